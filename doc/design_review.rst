@@ -1,0 +1,183 @@
+Design review
+=============
+
+The plan was read against the requirements by readers who had no part in it,
+in three readings (ordinary operation; limits, errors and mode changes; the
+budgets), and later in a second review of the plan. Each finding below came
+with a failing case. The fix is in the specification, and the last column
+names the bench run, assertion or layout run that covers it. Bench runs are
+the ``+test=`` entries of ``designs/fdt_top.json``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 34 30 24
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - 1
+     - high
+     - The square sums followed the builder, not the window row. With a
+       64-row buffer the builder could run 63 rows ahead, and the
+       normalizer then used rows ``y + 39`` to ``y + 62``.
+     - The builder runs at most 8 rows ahead. Sliding 24-row square sums per
+       window offset are queued 8 deep with their window row.
+     - ``long_band`` (100 rows or more, one window row walks all stages),
+       ``workload``; an assertion in the lane that the normalizer in use
+       carries the current window row.
+   * - 2
+     - high
+     - The verdict latency was counted from the first rectangle. A
+       three-rectangle stage-end word issues its last rectangle two cycles
+       later, so a row write or normalizer read pushed the verdict to 13 or
+       14 cycles.
+     - Count from the stage-end word's read. No row write or normalizer read
+       from that read until the last rectangle's memory read. Stage
+       accumulate and compare merged.
+     - An assertion in the lane (verdict at most 12 cycles after the
+       stage-end read) in every run; ``long_band`` and ``workload`` mix
+       two- and three-rectangle stage-end words with row writes.
+   * - 3
+     - high
+     - At power-up the divider was held while both resets were asserted, so
+       the control registers stayed unknown and ``noc_arvalid`` went
+       unknown.
+     - Both resets together are a system reset, released ``rst_n`` first and
+       ``rst_ctl_n`` at least 16 core cycles later. Only a system reset
+       clears the divider. The core ignores the control registers while the
+       control domain is in reset.
+     - ``system_reset``; the four-state power-up simulation
+       (``make sim-xcheck``).
+   * - 4
+     - high
+     - A core reset dropped ``noc_arvalid`` without a handshake, and beats of
+       bursts issued before the reset became band rows.
+     - The address register and the outstanding count are cleared only by a
+       system reset. The handshake completes, ``noc_rready`` is 0 in reset,
+       and old beats are drained and discarded.
+     - ``core_reset`` (reset with bursts outstanding and ``noc_arready`` held
+       low); AXI4 checkers on ``noc_`` in every run.
+   * - 5
+     - high
+     - Cascade words were assembled in the core domain, so a control reset
+       after 2 of 4 writes shifted every later word, and a cascade write
+       during a core reset was lost.
+     - Words are assembled and the lane configuration held in the control
+       domain. Lanes get whole words. The configuration is sent at every
+       frame start. Cascade commits wait while the core is in reset.
+     - ``ctl_reset`` (reset in the middle of a word), ``core_reset`` (commit
+       held during the reset), both followed by detection compared with the
+       model.
+   * - 6
+     - medium
+     - Clock insertion of 550 ps mean left 17 ps for skew under the 595 ps
+       limit, and the trunk to lane 3 (about 470 um) took up to 500 ps with
+       the platform's clock wire resistance.
+     - Mean of 500 ps (260 in the top, 240 in the lane). LVT trunk on M6 with
+       a non-default rule and M6's resistance for clock wires. Clock pin on
+       the west edge at strip height.
+     - Flat clock report per lane placement and per top memory, at the clock
+       tree stage and on the routed design (``runs/``).
+   * - 7
+     - medium
+     - A lane outline from the first synthesis ended at 55 to 60% after scan
+       and routing, and the strip above lanes 2 and 3 came out under 30 um.
+     - Outline from 1.25 times the synthesized area with scan at 54%, and
+       the die height from the lane height plus the strip.
+     - The floorplan check in CI (utilization, strip height, channels) and
+       the routed lane's utilization in ``runs/``.
+   * - 8
+     - medium
+     - A full raster of about 6,200 bands in the same queue as the tracking
+       bands starved the live tracks for two frames.
+     - Raster bands come from a resumable cursor at the lowest priority, and
+       tracking bands go first at every band boundary.
+     - ``track`` (several frames, raster quota smaller than a pass, tracks
+       held in every frame).
+   * - 9
+     - low
+     - A radix-2 root took about 24 cycles, and a short first stage stalled
+       the walker 8 cycles a row.
+     - Radix-4 root, one window row ahead, with a valid flag.
+     - ``long_band`` (first stage of two two-rectangle features) and the
+       workload's slot use.
+   * - 10
+     - low
+     - At level 0 the last band of a row evaluated windows past the row end.
+     - A window mask in the band header.
+     - ``window_mask`` (a level whose window count is not a multiple of
+       ``N_WIN``, a face at the right edge).
+   * - 11
+     - low
+     - Lane pins on M6 cannot sit on the north edge, since M6 runs
+       horizontally.
+     - North-edge pins on M5 only.
+     - Pin layer and side check in the floorplan check in CI.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 34 30 24
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - 12
+     - high
+     - Two staging banks fed about one lane at a time. A lane whose builder
+       was 8 rows ahead held the link and blocked its bank, so about 1.1 of
+       four lanes worked (27% slot use against the 80% goal).
+     - One queue per lane in the four staging memories, each with its own
+       pointers, filled while it has room. Fills and reads share each bank's
+       port cycle by cycle.
+     - ``workload`` (``FIGURE slot_use_pct``).
+   * - 13
+     - high
+     - Links registered at both ends had no transfer rule: with the usual
+       AXI rule a beat was taken twice, and a sender that advanced on its
+       registered ready lost the beats already in flight.
+     - The sender loads a beat only while its registered copy of ready is 1,
+       the receiver takes every valid beat, and ready falls while there is
+       still room for the three beats in flight.
+     - Every bench run compares the results with the model, so a lost or
+       repeated beat shows as a wrong box or hit count; random back-pressure
+       on ``box_`` and ``noc_`` in ``basic`` and ``track`` makes lanes stall.
+   * - 14
+     - high
+     - The raster ran only with no live track or after a track was lost, so
+       a second face entering while one was tracked was never found.
+     - The raster runs in every frame at the lowest priority, and wraps at
+       the end of the pyramid. A larger quota applies with no live track or
+       after a loss.
+     - ``track`` (a face enters while another is tracked).
+   * - 15
+     - medium
+     - The group table had no capacity or overflow rule; holding ``hit_``
+       for a full table blocked the band-done record and hung the frame.
+     - 64 groups. A hit that needs a new group in a full table is dropped and
+       ``GROUP_OVERFLOW`` is set. ``hit_`` is never held for a group.
+     - ``overflow``.
+   * - 16
+     - medium
+     - Scan capture ran in neither timed mode, and the divider bypass moved
+       the control registers' launch by the divider's clock-to-output.
+     - The ``shift`` mode holds ``test_mode`` at 1 and leaves ``scan_en``
+       free, so shift and capture paths are both timed with the bypass.
+     - Sign-off timing in ``shift`` mode at both corners.
+   * - 17
+     - medium
+     - With no confirmed track the top sent nothing, so the ISP could not
+       tell an empty list from a frame still in progress.
+     - Every frame's list ends with an end record carrying the frame tag and
+       the number of boxes, sent also when the number is 0.
+     - Every bench run compares the end record; ``track`` has frames with no
+       confirmed track.

@@ -1,0 +1,392 @@
+Specification
+=============
+
+The engine finds and tracks faces in the luma pyramid that the ISP writes to
+DRAM for each 4K frame. A top, ``fdt_top``, keeps up to 64 tracks, cuts each
+predicted search region into bands, reads the bands from DRAM and streams them
+to four identical cascade lanes, ``fdt_lane`` (instances ``u_lane0`` to
+``u_lane3``). A lane builds the band's integral image and evaluates a Haar
+cascade on ``N_WIN`` adjacent 24 x 24 windows at a time, at every row of the
+band. Hits return to the top, which groups them, updates the tracks with a
+Kalman filter and sends face boxes to the ISP's exposure statistics.
+
+The ports, link rules, record formats and registers are in
+``doc/interface.rst``. This note gives the function behind them, exactly enough
+for the reference model in ``model/`` to match the RTL bit for bit, and the
+clocking, reset and physical plan.
+
+.. contents::
+   :local:
+   :depth: 1
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - item
+     - value
+     - note
+   * - core clock ``clk``
+     - 841.75 ps
+     - 1,188 MHz, four times the 297 MHz pixel clock
+   * - control clock ``clk_ctl``
+     - 1,683.5 ps
+     - ``clk`` divided by two in the top
+   * - ``N_WIN``
+     - 3
+     - windows evaluated side by side in a lane, 2 to 4 allowed
+   * - band width
+     - ``23 + N_WIN`` pixels
+     - 26
+   * - integral row
+     - ``24 + N_WIN`` entries of 18 bits
+     - 486 bits, in one 512-bit memory row
+   * - cascade
+     - 512 words, 32 stages
+     - two ``fakeram_256x128`` in each lane
+   * - tracks
+     - 64
+     - two ``fakeram7_64x256`` in the top
+   * - pyramid levels
+     - 24 at most
+     - 1.25 steps; a 3840 x 2160 frame has 21 levels of 24 rows or more
+
+Lane function
+-------------
+
+Integral image
+~~~~~~~~~~~~~~
+
+A band of ``rows`` pixel rows ``p(r, c)`` (``0 <= r < rows``,
+``0 <= c < 23 + N_WIN``) gives ``rows + 1`` integral rows of ``24 + N_WIN``
+entries. Row 0 and column 0 are zero. Following the line-sum formulation in
+*Hardware Architecture for Object Detection Based on AdaBoost* (section on the
+integral image unit), each row is the running sum of its pixels added to the
+integral row above, all modulo 2^18::
+
+    s(r, 0) = 0,  s(r, c + 1) = s(r, c) + p(r, c)
+    I(0, c) = 0,  I(r + 1, c) = (I(r, c) + s(r, c)) mod 2^18
+
+A rectangle sum taken from four corners modulo 2^18 is exact, since the largest
+sum, 24 x 24 x 255 = 146,880, is below 2^18.
+
+Every integral row is written to both copies of the integral memory. The
+memories form a circular buffer of 64 rows. Rows are counted on from band to
+band, so the next band's rows can be written while the last window rows of the
+current band are still being evaluated. The builder may write row ``R`` (in
+this continuous count) only while ``R < w + 32``, where ``w`` is the top row
+of the window row under evaluation, so it never overwrites rows ``w`` to
+``w + 24``.
+
+Windows and window rows
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Window ``i`` (``0 <= i < N_WIN``) of window row ``w`` (``0 <= w <= rows - 24``)
+covers pixels ``p(w .. w + 23, i .. i + 23)``. Its level coordinates are
+``(x0 + i, y0 + w)``. Windows whose mask bit is 0 are never evaluated and
+never hit.
+
+Normalizer
+~~~~~~~~~~
+
+For each window::
+
+    S   = I(w+24, i+24) - I(w, i+24) - I(w+24, i) + I(w, i)        (mod 2^18)
+    SQ  = sum of p(r, c)^2 over the window                          (26 bits)
+    V   = 576 * SQ - S^2                                            (at most 33 bits, never negative)
+    std = floor(sqrt(V))                                            (17 bits)
+    norm = max(std, NORM_FLOOR)
+
+``std`` equals 576 times the standard deviation of the window's pixels. The
+square sums come from the builder, which keeps a sliding 24-row sum for each
+window offset and queues it with the window row, so the normalizer always
+belongs to the window row that uses it. The root is taken by radix-4 digit
+recurrence. There is no divider.
+
+Features and stages
+~~~~~~~~~~~~~~~~~~~
+
+For each feature word and each live window, with rectangles ``k`` at
+``(x, y, w, h)`` and weights ``wt`` from the word::
+
+    R_k  = I(w0+y+h, i+x+w) - I(w0+y, i+x+w) - I(w0+y+h, i+x) + I(w0+y, i+x)   (w0 = window row)
+    F    = sum of wt_k * R_k                                        (signed, 22 bits)
+    left = (F * 4096 < thr * norm)                                  (signed compare)
+    leaf = left ? leaf_left : leaf_right
+    stage_sum = stage_sum + leaf                                    (signed, 22 bits)
+
+``stage_sum`` is 0 at the first feature of each stage. At a ``stage_end`` word,
+after its leaf is added, the window passes the stage when
+``stage_sum >= stage_thr``. A window that fails a stage is dead for the rest of
+its window row. A window that passes the stage marked ``last`` is a hit.
+
+Walker and window sequencer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The walker issues one rectangle per cycle to all ``N_WIN`` evaluators at once.
+It starts each window row at address 0 and walks the words in order. It reads a
+stage-end word in the cycle before that word's first rectangle, never earlier.
+It does not wait for a stage verdict: it goes on with the next stage, and a
+late fail only masks the window. A window row ends when every window of the
+row is dead or has passed the last stage, or when the walker has issued the
+last word.
+
+A stage's verdict reaches the window sequencer at most 12 cycles after the
+stage-end word is read. To keep that bound, no integral row write and no
+normalizer corner read is granted from a stage-end word's read until its last
+rectangle's memory read. An assertion in the lane checks the bound in every
+simulation.
+
+The sequencer sends the hits of a window row in window order, after the row's
+verdicts are all in, and sends the band-done record after the band's last
+window row.
+
+Slot use
+~~~~~~~~
+
+The throughput figure ``slot_use_pct`` is the share of evaluator slots, four
+lanes times ``N_WIN`` evaluators times the cycles of the measured interval,
+in which an evaluator takes a rectangle of a window that its sequencer still
+holds live. Slots spent on integral row writes, normalizer reads, missing band
+data, dead windows and lanes without a band count as lost. The workload run
+measures it from the first band sent to the last band-done received, with
+bands queued for every lane throughout, and the goal is at least 80%. The
+lanes count their live slots in each band's statistics record, and the top
+adds them up in ``PERF_SLOTS`` and counts the interval in ``PERF_CYCLES``.
+
+Top function
+------------
+
+Frames
+~~~~~~
+
+A doorbell, while ``ENABLE`` is 1 and the core is idle and out of reset,
+starts a frame. The core then copies ``CTRL``, ``PYRAMID``,
+``RASTER_QUOTA``, ``TRACK_CFG``, the ``KF_*`` registers and ``NORM_FLOOR``,
+adds one to its frame tag (0 after a core reset, so the first frame is 1),
+sends the lane configuration to every lane, and predicts every live track.
+It then hands out bands: tracking bands first, at every band boundary, and
+then raster bands up to the frame's quota. When every band of the frame has
+returned its band-done record, the frame closes. Grouping, association, the
+Kalman update and the track bookkeeping follow, and then the box records and
+the end record. ``FRAME_DONE`` is set when the end record has moved.
+
+Arithmetic datapath
+~~~~~~~~~~~~~~~~~~~
+
+Every multiplication in the top goes through one shared multiply-accumulate
+datapath. All operands are 32-bit two's complement. One operation is::
+
+    mac(a, b, c, sh, neg) = sat32( (( neg ? -(a*b) : a*b ) + c * 2^sh + round) >> sh )
+    round = 2^(sh-1) for sh >= 1, else 0
+
+The shift is arithmetic (towards minus infinity) and ``sat32`` clips to
+``[-2^31, 2^31 - 1]``. An operation with ``c`` other than 0 has ``sh <= 16``.
+An addition ``c + a`` is written ``mac(a, 4096, c, 12, 0)`` and is exact.
+
+Positions, sizes, variances and gains are Q20.12 (12 fraction bits). The scale
+tables hold, for ``k`` = 0 to 23::
+
+    SCALE16[k] = floor(1.25^k * 2^16 + 1/2)
+    INV16[k]   = floor(0.8^k  * 2^16 + 1/2)
+    SIZE12[k]  = floor(24 * 1.25^k * 2^12 + 1/2)
+    SPLIT12[k] = floor(24 * 1.25^(k - 1/2) * 2^12 + 1/2)        (k >= 1)
+
+The RTL holds them as a table written by ``scripts/gen_scale_table.py``.
+
+Tracks
+~~~~~~
+
+A track holds, for each axis ``a`` of x (centre column), y (centre row) and s
+(size), all in level-0 pixels: position ``p``, velocity ``v`` and the
+covariance ``P00``, ``P01``, ``P11``. It also holds its hit count (0 to 15) and
+miss count (0 to 15). A live bit for each track is kept in a register and
+cleared by a core reset. The state sits in the two track memories at the
+track's index.
+
+Prediction, at frame start, for each live track in index order and each axis::
+
+    p   = mac(v, 4096, p, 12, 0)
+    t   = mac(P01, 8192, P00, 12, 0)
+    t   = mac(P11, 4096, t, 12, 0)
+    P00 = mac(KF_Q_POS, 4096, t, 12, 0)
+    P01 = mac(P11, 4096, P01, 12, 0)
+    P11 = mac(KF_Q_VEL, 4096, P11, 12, 0)
+
+Update with a measurement ``z``, for each axis::
+
+    S = mac(P00, 4096, KF_R, 12, 0);  if S < 1 then S = 1
+    e = position of the leading one of S (0 to 30)
+    m = S << (29 - e) if e <= 29, else S >> 1
+    y = Y0[m bits 28:26],   Y0[j] = floor(2^33 / (17 + 2j) + 1/2)
+    twice:  t = mac(m, y, 0, 29, 0);  u = mac(t, -4096, 2^18, 12, 0);  y = mac(y, u, 0, 29, 0)
+    K0  = mac(P00, y, 0, 17 + e, 0)
+    K1  = mac(P01, y, 0, 17 + e, 0)
+    r   = mac(p, -4096, z, 12, 0)
+    p   = mac(K0, r, p, 12, 0)
+    v   = mac(K1, r, v, 12, 0)
+    P11 = mac(K1, P01, P11, 12, 1)
+    P01 = mac(K0, P01, P01, 12, 1)
+    P00 = mac(K0, P00, P00, 12, 1)
+
+This is the Newton-Raphson reciprocal ``y = y (2 - m y)`` on the normalised
+``m``, so ``K0 = P00 / S`` and ``K1 = P01 / S`` in Q20.12. (``u`` is
+``2^30 - t``, written with ``c = 2^18`` shifted by 12.)
+
+Search regions
+~~~~~~~~~~~~~~
+
+For each live track in index order, from its predicted state: the centre level
+``kc`` is the number of levels ``k`` from 1 to ``PYRAMID - 1`` with
+``ps >= SPLIT12[k]``. The levels searched are ``kc - 1``, ``kc`` and
+``kc + 1``, in that order, leaving out those below 0 or at ``PYRAMID`` and
+above. At level ``k`` of width ``W`` and height ``H``, with ``M`` =
+``SEARCH_MARGIN``::
+
+    cx = mac(px, INV16[k], 0, 16, 0) >> 12      (arithmetic)
+    cy = mac(py, INV16[k], 0, 16, 0) >> 12
+    x_lo = max(cx - 12 - M, 0);  x_hi = min(cx - 12 + M, W - 24)
+    y_lo = max(cy - 12 - M, 0);  y_hi = min(cy - 12 + M, H - 24)
+
+Nothing is searched at that level when ``x_lo > x_hi`` or ``y_lo > y_hi``.
+Otherwise the bands have ``x0 = x_lo, x_lo + N_WIN, ...`` while ``x0 <= x_hi``,
+``y0 = y_lo`` and ``rows = y_hi - y_lo + 24``, with window ``i`` masked in when
+``x0 + i <= W - 24``.
+
+Raster
+~~~~~~
+
+While ``RASTER`` is 1, the raster runs in every frame at the lowest priority,
+whatever the tracks do, so that new faces are found while others are tracked.
+Its cursor walks the bands ``x0 = 0, N_WIN, 2 N_WIN, ...`` (while
+``x0 <= W - 24``) of level 0, then of level 1, and so on to level
+``PYRAMID - 1``, and then starts again at level 0. A raster band has
+``y0 = 0``, ``rows = H`` and the same window mask rule. A frame takes at most
+``RASTER_QUOTA[15:0]`` raster bands, or ``RASTER_QUOTA[31:16]`` when it starts
+with no live track or the previous frame lost one. The cursor keeps its place
+from frame to frame and is cleared by a core reset.
+
+Grouping
+~~~~~~~~
+
+Every hit ``(k, x, y)`` falls into the group with key
+``{k, y >> 3, x >> 3}``. A group keeps the smallest and largest ``x`` and
+``y`` of its hits and a hit count, saturated at 15, so the groups of a frame
+do not depend on the order in which hits arrive. The table holds 64 groups.
+When it is full, a hit whose key is not in the table is dropped and
+``GROUP_OVERFLOW`` is set, and which groups survive then depends on the order
+of arrival. The table is cleared when the frame closes.
+
+At the close, each group with at least ``MIN_GROUP_HITS`` hits is a detection
+with, in Q20.12::
+
+    cxk = (x_min + x_max) * 2^11 + 12 * 2^12;   cx = mac(cxk, SCALE16[k], 0, 16, 0)
+    cyk = (y_min + y_max) * 2^11 + 12 * 2^12;   cy = mac(cyk, SCALE16[k], 0, 16, 0)
+    s   = SIZE12[k]
+
+Detections are ordered by their key, as a number.
+
+Association and track bookkeeping
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The distance from a detection to a track is ``|cx - px| + |cy - py|`` and the
+track's gate is ``ps >> 1``, from its predicted state.
+
+1. For each live track in index order, the free detection at the least
+   distance within the gate is taken, the least key winning a tie.
+2. For each live track in index order: with a detection, the track is updated
+   with ``z = (cx, cy, s)``, its hit count goes up by one (saturated at 15) and
+   its miss count is cleared. Without one, its miss count goes up by one, and
+   the track is dropped when the count exceeds ``MAX_MISSES``.
+3. For each free detection in key order: if it lies within the gate of a live
+   track (for the gate, that track's present state), it is dropped as a second
+   view of that face. Otherwise it opens a track at the lowest free index,
+   with ``p = z``, ``v = 0``, ``P00 = KF_P_POS``, ``P01 = 0``,
+   ``P11 = KF_P_VEL`` on every axis, hit count 1 and miss count 0. With no
+   free index, it is dropped and ``TRACK_OVERFLOW`` is set.
+4. Each live track with at least ``CONFIRM_HITS`` hits sends a box record, in
+   index order, with each field ``(q + 2048) >> 12`` clipped to 0 to 4095.
+   The end record follows.
+
+NoC reads and staging
+~~~~~~~~~~~~~~~~~~~~~
+
+Each pixel row of a band is read with one burst from byte address
+``LVL_BASE[k] + (y0 + r) * LVL_STRIDE[k] + x0`` rounded down to 16 bytes,
+2 or 3 beats long, or with two bursts where the row would cross a 4 KB
+boundary. The staging buffer, four ``fakeram_256x64`` used as two 128-bit
+banks, keeps a queue of rows for each lane, aligned so that a row's first
+byte is the band's first pixel. A lane's queue is filled while it has room,
+and read towards the lane at the pace that its ``band_ready`` allows, so that
+each lane is fed independently of the others. Fills and reads share each
+bank's port cycle by cycle.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - mode
+     - settings
+   * - ``func``
+     - ``clk`` at 841.75 ps, ``clk_ctl`` at 1,683.5 ps, ``test_mode`` = 0,
+       ``scan_en`` = 0
+   * - ``shift``
+     - ``test_mode`` = 1, every register on ``clk`` at 5 ns, the divider
+       bypassed, memories disabled; ``scan_en`` is left free, so that both
+       shift and capture paths are timed with the bypass in place
+
+The divider and its bypass multiplexer sit behind wrappers. In ``shift`` mode
+``clk_ctl`` is ``clk`` itself, so capture paths between the control and core
+registers are timed for hold with the bypass in place.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released through a two-register
+synchronizer in their own domain. Behind the synchronizers every register has
+a synchronous reset, because the kit's scan registers have none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - reset
+     - effect
+   * - system (both asserted)
+     - Everything, as at power-up, including the clock divider, the NoC
+       master's address register and its count of outstanding bursts. The NoC
+       is reset with it. Released ``rst_n`` first and ``rst_ctl_n`` at least
+       16 core cycles later.
+   * - ``rst_n`` alone
+     - Clears the lanes, the tracks, the scheduler, the frame controller and
+       the NoC master except its address register and outstanding count. An
+       address already on ``noc_ar*`` completes its handshake, ``noc_rready``
+       is 0 during the reset, and afterwards the master drains and discards
+       the beats of bursts issued before it. The control registers and
+       ``clk_ctl`` keep running. Cascade commits on ``ctl_`` wait until the
+       reset ends. The next frame sends the lane configuration again.
+   * - ``rst_ctl_n`` alone
+     - Clears the control, status and interrupt registers and any
+       half-written cascade word. The level table, which has no reset, is
+       kept. A running frame finishes with the settings that it copied. The
+       core ignores the control registers while it sees the control domain in
+       reset.
+
+No port accepts a transfer while the logic behind it is in reset: the ready
+outputs of ``ctl_``, ``noc_r`` and the lane links are 0 then, and
+``box_valid`` is 0.
+
+Test
+----
+
+Every register except those of the reset synchronizers and the clock divider
+is a scan register. Each lane has four chains, brought to its ``scan_`` pins.
+The top has four chains. Top chain ``j`` runs from ``scan_in[j]`` through the
+top's own registers, then through chain ``j`` of lanes 0 to 3 in turn, to
+``scan_out[j]``. No chain ends on a synchronizer's first stage.
