@@ -141,8 +141,21 @@ rectangle's memory read. An assertion in the lane checks the bound in every
 simulation.
 
 The sequencer sends the hits of a window row in window order, after the row's
-verdicts are all in, and sends the band-done record after the band's last
-window row.
+verdicts are all in, and sends the band's statistics record and then its
+band-done record after the band's last window row. The statistics count adds,
+in each cycle in which a rectangle issues, the number of the row's windows that
+the sequencer still holds live. A window that fails stops counting 8 issue
+cycles after the last rectangle of its failing stage, when its verdict arrives.
+
+A few cases are settled as follows:
+
+- A band of fewer than 24 rows has no window row. Its rows still pass through
+  the builder, and the lane then sends a statistics record of 0 and a
+  band-done record with no hit.
+- With a window mask of 0, each window row issues word 0 and ends.
+- The walk also ends after word 511, with or without the ``last`` flag.
+- A configuration write is any ``csc_`` write with address bit 9 set. The
+  normalizer floor is 0 after a reset.
 
 Slot use
 ~~~~~~~~
@@ -222,7 +235,7 @@ Update with a measurement ``z``, for each axis::
     e = position of the leading one of S (0 to 30)
     m = S << (29 - e) if e <= 29, else S >> 1
     y = Y0[m bits 28:26],   Y0[j] = floor(2^33 / (17 + 2j) + 1/2)
-    twice:  t = mac(m, y, 0, 29, 0);  u = mac(t, -4096, 2^18, 12, 0);  y = mac(y, u, 0, 29, 0)
+    twice:  t = mac(m, y, 0, 29, 0);  u = mac(t, -4096, 2^30, 12, 0);  y = mac(y, u, 0, 29, 0)
     K0  = mac(P00, y, 0, 17 + e, 0)
     K1  = mac(P01, y, 0, 17 + e, 0)
     r   = mac(p, -4096, z, 12, 0)
@@ -234,7 +247,7 @@ Update with a measurement ``z``, for each axis::
 
 This is the Newton-Raphson reciprocal ``y = y (2 - m y)`` on the normalised
 ``m``, so ``K0 = P00 / S`` and ``K1 = P01 / S`` in Q20.12. (``u`` is
-``2^30 - t``, written with ``c = 2^18`` shifted by 12.)
+``2^30 - t``.)
 
 Search regions
 ~~~~~~~~~~~~~~
@@ -266,8 +279,17 @@ Its cursor walks the bands ``x0 = 0, N_WIN, 2 N_WIN, ...`` (while
 ``PYRAMID - 1``, and then starts again at level 0. A raster band has
 ``y0 = 0``, ``rows = H`` and the same window mask rule. A frame takes at most
 ``RASTER_QUOTA[15:0]`` raster bands, or ``RASTER_QUOTA[31:16]`` when it starts
-with no live track or the previous frame lost one. The cursor keeps its place
-from frame to frame and is cleared by a core reset.
+with no live track or the previous frame lost one (dropped a track in its
+bookkeeping). The cursor keeps its place from frame to frame and is cleared by
+a core reset. It is checked when next used, so a cursor at a level at or above
+``PYRAMID`` restarts at level 0, column 0. A quota larger than one pass scans
+bands again within the frame. The frame tag counts modulo 256.
+
+Every hit is counted, in its group and in ``FRAME_STATS``, also where raster
+and tracking bands overlap. The hit count of ``FRAME_STATS`` includes hits
+dropped for a full group table, and its detection count includes detections
+later dropped as second views or for lack of a free track. Bytes of a row past
+the level's width never affect a result.
 
 Grouping
 ~~~~~~~~
@@ -293,14 +315,17 @@ Association and track bookkeeping
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The distance from a detection to a track is ``|cx - px| + |cy - py|`` and the
-track's gate is ``ps >> 1``, from its predicted state.
+track's gate is ``ps >> 1``, from its predicted state. A detection at exactly
+the gate distance is inside the gate.
 
 1. For each live track in index order, the free detection at the least
    distance within the gate is taken, the least key winning a tie.
 2. For each live track in index order: with a detection, the track is updated
    with ``z = (cx, cy, s)``, its hit count goes up by one (saturated at 15) and
    its miss count is cleared. Without one, its miss count goes up by one, and
-   the track is dropped when the count exceeds ``MAX_MISSES``.
+   the track is dropped when the count exceeds ``MAX_MISSES``. The miss count
+   saturates at 15, so ``MAX_MISSES`` = 15 never drops a track. A dropped
+   index can be taken by a new track in step 3 of the same frame.
 3. For each free detection in key order: if it lies within the gate of a live
    track (for the gate, that track's present state), it is dropped as a second
    view of that face. Otherwise it opens a track at the lowest free index,

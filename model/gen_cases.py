@@ -1,0 +1,443 @@
+#!/usr/bin/env python3
+"""Writes every test case of tests/cases from the reference model."""
+
+import argparse
+import os
+import random
+import sys
+
+import cascade
+import lane
+import scene
+import top
+
+DRAM_BYTES = 1 << 20
+SCRIPT_ENTRIES = 4096
+COMMAND = "python3 model/gen_cases.py --out tests/cases"
+
+OP_WRITE = 1
+OP_READ = 2
+OP_FRAME = 3
+OP_BOX = 4
+OP_STATS = 5
+OP_END = 15
+
+# CYCLE ESTIMATE
+LANES = 4
+BAND_START = 33     # cycles before a band's first window row, with 8 rows built ahead
+FRAME_START = 50
+TRACK_PREDICT = 24
+TRACK_UPDATE = 60
+
+DEFAULT_SETTINGS = {
+    top.IRQ_ENABLE: 0x1,
+    top.KF_Q_POS: 2048,
+    top.KF_Q_VEL: 1024,
+    top.KF_R: 8192,
+    top.KF_P_POS: 16384,
+    top.KF_P_VEL: 65536,
+    top.NORM_FLOOR: cascade.NORM_FLOOR,
+}
+
+
+def track_cfg(confirm, max_misses, min_hits, margin):
+    return confirm | max_misses << 4 | min_hits << 8 | margin << 16
+
+
+def quota(no_track, tracking):
+    return no_track << 16 | tracking
+
+
+def round16(value):
+    return (value + 15) & ~15
+
+
+def estimate(result, tracks_before):
+    finish = [0] * LANES
+    live = 0
+    for band in result.bands:
+        cycles = BAND_START + sum(band.result.row_cycles)
+        lane_index = finish.index(min(finish))
+        finish[lane_index] += cycles
+        live += band.result.live_slots
+    interval = max(finish)
+    busy = max(interval, result.beats)
+    updates = sum(1 for chosen in result.chosen if chosen is not None)
+    overhead = (FRAME_START + TRACK_PREDICT * tracks_before + 2 * result.groups
+                + tracks_before * len(result.detections) + TRACK_UPDATE * updates + 4 * len(result.boxes))
+    share = live / (LANES * lane.N_WIN * interval) if interval else 0.0
+    return busy + overhead, interval, live, share
+
+
+# CASE
+class Case:
+    def __init__(self, name, purpose, seed):
+        self.name = name
+        self.purpose = purpose
+        self.rng = random.Random(seed)
+        self.dram = bytearray(DRAM_BYTES)
+        self.engine = top.Engine(self.dram)
+        self.entries = []
+        self.notes = []
+        self.frames = []
+        self.next_free = 0x1000
+        self.levels = []
+        self.words = 0
+        self.problems = []
+
+    # script
+    def write(self, address, value):
+        self.engine.write(address, value)
+        self.entries.append((OP_WRITE, address, 0, value & 0xFFFFFFFF))
+
+    def read(self, address, mask=None):
+        if mask is None:
+            mask = top.READ_MASKS.get(address, 0xFFFFFFFF)
+        value = self.engine.read(address)
+        self.entries.append((OP_READ, address, mask, value & mask))
+        return value
+
+    def load_cascade(self, words):
+        self.write(top.CSC_ADDR, 0)
+        for word in words:
+            for part in range(4):
+                self.write(top.CSC_DATA0 + 4 * part, word >> (32 * part) & 0xFFFFFFFF)
+        self.words = len(words)
+
+    def configure(self, ctrl, pyramid, raster_quota, cfg):
+        self.write(top.CTRL, ctrl)
+        self.write(top.PYRAMID, pyramid)
+        self.write(top.RASTER_QUOTA, raster_quota)
+        self.write(top.TRACK_CFG, cfg)
+        for address, value in DEFAULT_SETTINGS.items():
+            self.write(address, value)
+
+    def read_back(self):
+        self.read(top.ID, 0xFFFFFFFF)
+        for address in (top.CTRL, top.IRQ_ENABLE, top.PYRAMID, top.RASTER_QUOTA, top.TRACK_CFG, top.KF_Q_POS,
+                        top.KF_Q_VEL, top.KF_R, top.KF_P_POS, top.KF_P_VEL, top.NORM_FLOOR, top.CSC_ADDR):
+            self.read(address)
+        for k in range(len(self.levels)):
+            for address in (top.lvl_base(k), top.lvl_size(k), top.lvl_stride(k)):
+                self.read(address)
+
+    # images
+    def store_pyramid(self, levels, canvas=None):
+        """Places one frame's levels in DRAM and points LVL_* at them."""
+        for k, pixels in enumerate(levels):
+            width = len(pixels[0])
+            height = len(pixels)
+            stride = round16(width) if canvas is None or k else round16(len(canvas[0]))
+            base = self.next_free
+            for y in range(height):
+                start = base + y * stride
+                if canvas is not None and k == 0:
+                    line = canvas[y][:stride]
+                else:
+                    line = pixels[y] + [self.rng.randrange(256) for _ in range(stride - width)]
+                self.dram[start:start + stride] = bytes(line)
+            self.next_free = round16(base + height * stride + 48 + self.rng.randrange(0, 200))
+            assert self.next_free < DRAM_BYTES - 4096
+            geometry = (width, height, stride)
+            if k == len(self.levels):
+                self.levels.append(None)
+            if self.levels[k] != geometry:
+                self.levels[k] = geometry
+                self.write(top.lvl_size(k), width | height << 16)
+                self.write(top.lvl_stride(k), stride)
+            self.write(top.lvl_base(k), base)
+
+    def scene_levels(self, width, height, faces, texture=1.0, objects=6, grain=8, canvas_width=None, limit=24):
+        canvas_width = canvas_width or width
+        image = scene.background(canvas_width, height, self.rng, texture=texture, objects=objects, grain=grain)
+        scene.draw_faces(image, faces, self.rng)
+        return scene.pyramid(image, width, height, limit), image
+
+    # frames
+    def frame(self, compare=True, note=""):
+        tracks_before = self.engine.live_count()
+        result = self.engine.frame()
+        self.expect(result.gate_ties == 0, "frame %d has a distance equal to a gate" % (len(self.frames) + 1))
+        self.entries.append((OP_FRAME, top.DOORBELL, 0, 0 if compare else 1))
+        if compare:
+            for record in result.boxes + [result.end_record]:
+                self.entries.append((OP_BOX, 0, 0, record))
+        self.entries.append((OP_STATS, top.FRAME_STATS, 0xFFFFFFFF, result.stats))
+        # the testbench clears FRAME_DONE after each frame
+        self.engine.irq_status &= ~top.IRQ_FRAME_DONE
+        if compare:
+            self.read(top.STATUS, 0x007FFF00)
+        result.cycles, result.interval, result.live_slots, result.share = estimate(result, tracks_before)
+        result.note = note
+        result.compare = compare
+        self.frames.append(result)
+        return result
+
+    def expect(self, condition, message):
+        if not condition:
+            self.problems.append(message)
+
+    # output
+    def script_lines(self):
+        assert len(self.entries) < SCRIPT_ENTRIES
+        lines = []
+        for op, address, mask, data in self.entries + [(OP_END, 0, 0, 0)]:
+            lines.append("%032x" % (op << 124 | address << 112 | mask << 64 | data))
+        return lines
+
+    def dram_lines(self):
+        # Trailing zero words are left out; the bench's memory starts at zero.
+        used = len(self.dram.rstrip(b"\0"))
+        lines = []
+        for n in range((used + 15) // 16):
+            lines.append(self.dram[16 * n:16 * n + 16][::-1].hex())
+        return lines
+
+    def summary(self):
+        out = ["Generated by %s from the reference model in model/. Do not edit." % COMMAND, ""]
+        out.append("Case %s: %s" % (self.name, self.purpose))
+        out.append("")
+        out.append("Levels (width x height, stride):")
+        for k, (width, height, stride) in enumerate(self.levels):
+            out.append("  %2d  %4d x %-4d  %4d" % (k, width, height, stride))
+        out.append("Cascade: %d words, 32 stages, normalizer floor %d." % (self.words, cascade.NORM_FLOOR))
+        out.append("Script: %d entries, %d frames." % (len(self.entries) + 1, len(self.frames)))
+        for notes in self.notes:
+            out.append(notes)
+        total = 0
+        for n, frame in enumerate(self.frames):
+            total += frame.cycles
+            tracking = sum(1 for band in frame.bands if band.kind == "track")
+            out.append("")
+            out.append("Frame %d (tag %d)%s" % (n + 1, frame.tag, ": " + frame.note if frame.note else ""))
+            out.append("  bands %d (%d tracking, %d raster of quota %d), hits %d, groups %d, detections %d"
+                       % (len(frame.bands), tracking, len(frame.bands) - tracking, frame.quota, frame.hits,
+                          frame.groups, len(frame.detections)))
+            out.append("  distinct group keys %d" % frame.keys_seen)
+            out.append("  FRAME_STATS 0x%08x, tracks dropped %d, live after %d, group overflow %d, track overflow %d"
+                       % (frame.stats, frame.dropped, frame.live, frame.group_overflow, frame.track_overflow))
+            out.append("  estimated %d core cycles, lanes busy %d cycles, slot use %.1f%%, NoC beats %d"
+                       % (frame.cycles, frame.interval, 100 * frame.share, frame.beats))
+            passed = [count for band in frame.bands for count in band.result.stages_passed]
+            out.append("  windows evaluated %d, stages passed on average %.2f"
+                       % (len(passed), sum(passed) / max(1, len(passed))))
+            if not frame.compare:
+                out.append("  Records are not compared (FRAME with data[0] = 1): the surviving groups")
+                out.append("  depend on the order in which the lanes return their hits.")
+            hits = sorted(hit for band in frame.bands for hit in band.result.hits)
+            if len(hits) <= 300:
+                out.append("  hits (level, x, y): " + " ".join("(%d,%d,%d)" % hit for hit in hits))
+            for cx, cy, size, key in frame.detections[:40]:
+                out.append("  detection key 0x%06x  centre %.2f, %.2f  size %.2f"
+                           % (key, cx / 4096, cy / 4096, size / 4096))
+            if len(frame.detections) > 40:
+                out.append("  ... %d detections in all" % len(frame.detections))
+            if frame.compare:
+                for record in frame.boxes:
+                    out.append("  box 0x%016x  track %d hits %d centre %d, %d size %d"
+                               % (record, record >> 56 & 63, record >> 52 & 15, record >> 40 & 4095,
+                                  record >> 28 & 4095, record >> 16 & 4095))
+                out.append("  end 0x%016x" % frame.end_record)
+        out.append("")
+        out.append("Estimated core cycles for the case: %d." % total)
+        return "\n".join(out) + "\n"
+
+    def save(self, root):
+        folder = os.path.join(root, self.name)
+        os.makedirs(folder, exist_ok=True)
+        with open(os.path.join(folder, "dram.hex"), "w") as handle:
+            handle.write("\n".join(self.dram_lines()) + "\n")
+        with open(os.path.join(folder, "script.hex"), "w") as handle:
+            handle.write("\n".join(self.script_lines()) + "\n")
+        with open(os.path.join(folder, "case.txt"), "w") as handle:
+            handle.write(self.summary())
+
+
+# CASES
+def case_basic(words):
+    case = Case("basic", "two faces over three frames. The raster covers the pyramid in frame 1 and goes on "
+                "with 16 bands a frame while the faces are tracked. Boxes from frame 2 on.", 11)
+    case.load_cascade(words)
+    width, height = 96, 72
+    sizes = scene.level_sizes(width, height)
+    passes = sum((w - 24) // lane.N_WIN + 1 for w, _ in sizes)
+    case.configure(0x3, len(sizes), quota(passes, 16), track_cfg(2, 1, 3, 6))
+    for n in range(3):
+        faces = [scene.Face(14 + 3 * n, 20 + n, 24), scene.Face(54 - 2 * n, 28 + 2 * n, 30, tone=110)]
+        levels, _ = case.scene_levels(width, height, faces)
+        case.store_pyramid(levels)
+        if n == 0:
+            case.read_back()
+        result = case.frame()
+        case.expect(len(result.detections) >= 2, "faces not found in frame %d" % (n + 1))
+    case.expect(len(case.frames[2].boxes) == 2, "two boxes expected in frame 3")
+    return case
+
+
+def case_track(words):
+    case = Case("track", "one face moves steadily, one leaves the picture and is dropped, a third enters and is "
+                "found by the raster, which resumes its cursor from frame to frame.", 12)
+    case.load_cascade(words)
+    width, height = 96, 72
+    sizes = scene.level_sizes(width, height)
+    case.configure(0x3, len(sizes), quota(26, 12), track_cfg(2, 1, 3, 8))
+    for n in range(6):
+        faces = [scene.Face(10 + 3 * n, 12 + 2 * n, 24), scene.Face(58 + 7 * n, 40, 24, tone=150)]
+        if n >= 2:
+            faces.append(scene.Face(4, 47, 24, tone=115))
+        levels, _ = case.scene_levels(width, height, faces)
+        case.store_pyramid(levels)
+        if n == 0:
+            case.read_back()
+        case.frame()
+    case.notes.append("The leaving face starts at column 58 and moves 7 pixels a frame. The entering face "
+                      "is drawn at column 4 from frame 3 on and is reached when the raster comes back to level 0.")
+    case.expect(any(frame.dropped for frame in case.frames), "no track was dropped")
+    case.expect(case.frames[-1].live >= 2, "entering face not tracked")
+    return case
+
+
+def case_window_mask(words):
+    case = Case("window_mask", "level 0 has 74 window columns, not a multiple of 3, with a face at the right edge. "
+                "The padding past column 96 continues the face, so a window at column 74 would hit if the "
+                "band's mask were ignored.", 13)
+    case.load_cascade(words)
+    width, height = 97, 44
+    sizes = scene.level_sizes(width, height)
+    passes = sum((w - 24) // lane.N_WIN + 1 for w, _ in sizes)
+    case.configure(0x3, len(sizes), quota(passes, passes), track_cfg(2, 1, 2, 4))
+    for n in range(2):
+        faces = [scene.Face(74, 10, 24, tone=140), scene.Face(0, 16, 24, tone=120)]
+        levels, canvas = case.scene_levels(width, height, faces, canvas_width=round16(width))
+        case.store_pyramid(levels, canvas)
+        if n == 0:
+            case.read_back()
+        result = case.frame()
+        columns = [x for band in result.bands for k, x, y in band.result.hits if k == 0]
+        case.expect(columns and max(columns) == width - 24, "no hit at the last window column")
+        last = [band for band in result.bands if band.kind == "raster" and band.level == 0][-1]
+        case.expect(last.mask == 0b011, "last band of level 0 should mask window 2")
+        unmasked = lane.run_band(case.engine.band_pixels(last), 0, last.x0, 0, 0b111,
+                                 lane.cascade_program(case.engine.cascade), cascade.NORM_FLOOR)
+        case.expect(any(x == width - 23 for _, x, _ in unmasked.hits), "column 74 would not hit without the mask")
+    return case
+
+
+def case_long_band(words):
+    case = Case("long_band", "one band of 120 rows. Window rows 6 and 84 hold faces and walk all 32 stages. "
+                "The variance changes from row to row, so a normalizer of the wrong window row shows. A faint "
+                "face on a flat patch at row 45 is below the normalizer floor and must not hit.", 14)
+    case.load_cascade(words)
+    width, height = 26, 120
+    case.configure(0x3, 1, quota(1, 1), track_cfg(1, 1, 2, 4))
+    image = scene.background(width, height, case.rng, texture=1.5, objects=2, noise=2)
+    for y in range(height):
+        gain = 1 + (y // 9) % 3
+        image[y] = [max(0, min(255, 128 + gain * (p - 128))) for p in image[y]]
+    for y in range(42, 72):
+        image[y] = [120] * width
+    faint = scene.Face(1, 45, 24, tone=120, contrast=0.03)
+    scene.draw_faces(image, [faint], case.rng, noise=0)
+    scene.draw_faces(image, [scene.Face(1, 6, 24, tone=125), scene.Face(1, 84, 24, tone=145, contrast=0.9)],
+                     case.rng)
+    case.store_pyramid(scene.pyramid(image, width, height))
+    case.read_back()
+    result = case.frame()
+    rows = sorted({y for band in result.bands for _, _, y in band.result.hits})
+    case.expect(any(y > 64 for y in rows), "no hit past row 64")
+    case.expect(len(result.boxes) >= 2, "two boxes expected")
+    case.expect(not any(40 <= y <= 50 for y in rows), "the faint face hits")
+    band = result.bands[0]
+    program = lane.cascade_program(case.engine.cascade)
+    unfloored = lane.run_band(case.engine.band_pixels(band), 0, band.x0, band.y0, band.mask, program, 0)
+    case.expect(any(40 <= y <= 50 for _, _, y in unfloored.hits), "the faint face would not hit without the floor")
+    case.notes.append("Rectangles walked by a window row that passes every stage: %d."
+                      % sum(len(f.rects) for f in program))
+    return case
+
+
+def case_overflow(words):
+    case = Case("overflow", "a strip of 64 faces opens every track in frame 1. In frame 2 one face is away and a "
+                "new face shows at the left end, so a detection finds no free track and TRACK_OVERFLOW is set. "
+                "In frame 3 the new face moves onto a group boundary, so more than 64 groups are wanted with "
+                "MIN_GROUP_HITS = 1 and GROUP_OVERFLOW is set. Frame 3's records are not compared.", 15)
+    case.load_cascade(words)
+    count = 64
+    width, height = 20 + 24 * (count + 1) + 4, 24
+    bands = (width - 24) // lane.N_WIN + 1
+    case.configure(0x3, 1, quota(bands, 4), track_cfg(2, 2, 2, 1))
+    # Tracked faces sit at x = 4 mod 8 so that each one keeps its hits in one group cell.
+    # Their tones alternate because two equal neighbours also pass as a face between them.
+    tracked = [scene.Face(20 + 24 * i, 0, 24, tone=100 + 60 * (i % 2)) for i in range(1, count + 1)]
+    plans = (
+        (tracked, "64 faces, one track each"),
+        (tracked[1:] + [scene.Face(4, 0, 24, tone=128)], "face 1 away, new face at column 4"),
+        (tracked + [scene.Face(14, 0, 24, tone=128)], "every face, new face at column 14"),
+    )
+    for n, (faces, note) in enumerate(plans):
+        if n == 2:
+            case.write(top.TRACK_CFG, track_cfg(2, 2, 1, 1))
+        levels, _ = case.scene_levels(width, height, faces, texture=0.6, objects=10, limit=1)
+        case.store_pyramid(levels)
+        if n == 0:
+            case.read_back()
+        case.frame(compare=n < 2, note=note)
+        if n == 1:
+            case.read(top.IRQ_STATUS, top.IRQ_TRACK_OVERFLOW)
+        if n == 2:
+            case.read(top.IRQ_STATUS, top.IRQ_GROUP_OVERFLOW)
+    first, second, third = case.frames
+    case.expect(first.live == count and not first.track_overflow, "frame 1 should open 64 tracks")
+    case.expect(second.track_overflow and not second.group_overflow, "frame 2 should overflow the tracks only")
+    case.expect(third.group_overflow and len(third.detections) == 64, "frame 3 must fill the group table")
+    return case
+
+
+def case_workload(words):
+    case = Case("workload", "sustained workload: the raster covers the whole pyramid in two frames with every lane "
+                "busy, and three faces are found and tracked.", 16)
+    case.load_cascade(words)
+    width, height = 144, 108
+    sizes = scene.level_sizes(width, height)
+    passes = sum((w - 24) // lane.N_WIN + 1 for w, _ in sizes)
+    first = (passes + 1) // 2
+    case.configure(0x3, len(sizes), quota(first, passes - first), track_cfg(2, 2, 3, 4))
+    for n in range(2):
+        faces = [scene.Face(20 + 2 * n, 30, 24), scene.Face(70, 14 + 2 * n, 30, tone=115),
+                 scene.Face(96 - 2 * n, 56, 37.5, tone=140)]
+        levels, _ = case.scene_levels(width, height, faces, grain=12)
+        case.store_pyramid(levels)
+        if n == 0:
+            case.read_back()
+        case.frame()
+    case.notes.append("Raster pass of %d bands, %d in frame 1 and %d in frame 2." % (passes, first, passes - first))
+    return case
+
+
+CASES = (case_basic, case_track, case_window_mask, case_long_band, case_overflow, case_workload)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("--only", nargs="*")
+    options = parser.parse_args()
+    failed = False
+    features, _ = cascade.build()
+    words = [lane.pack_word(feature) for feature in features]
+    for make in CASES:
+        name = make.__name__[5:]
+        if options.only and name not in options.only:
+            continue
+        case = make(words)
+        case.save(options.out)
+        print("%-12s %3d frames %6d script entries %8d estimated cycles"
+              % (case.name, len(case.frames), len(case.entries) + 1, sum(f.cycles for f in case.frames)))
+        for problem in case.problems:
+            print("gen_cases: %s: %s" % (case.name, problem))
+            failed = True
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
