@@ -1,0 +1,72 @@
+// Clock and reset unit with the control clock divider, its test bypass and one reset synchronizer per domain.
+module fdt_clock_reset (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic rst_ctl_n,
+  input  logic test_mode,
+  output logic clk_ctl,
+  output logic core_rst,
+  output logic ctl_rst,
+  output logic sys_rst,
+  output logic core_reset_status
+);
+
+  logic core_rst_n;
+  logic ctl_rst_n;
+  logic system_n;
+  logic sys_rst_n;
+  logic clk_div;
+
+  // SYSTEM RESET
+  // Both resets asserted together form a system reset, and only it stops the divider.
+  assign system_n = rst_n | rst_ctl_n;
+
+  fdt_reset_sync u_sys_sync (
+    .clk       (clk),
+    .rst_in_n  (system_n),
+    .rst_out_n (sys_rst_n)
+  );
+
+  fdt_reset_sync u_core_sync (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .rst_out_n (core_rst_n)
+  );
+
+  // CONTROL CLOCK
+  fdt_clock_div u_clock_div (
+    .clk       (clk),
+    .sys_rst_n (sys_rst_n),
+    .clk_div   (clk_div)
+  );
+
+  fdt_clock_mux u_clock_mux (
+    .clk       (clk),
+    .clk_div   (clk_div),
+    .test_mode (test_mode),
+    .clk_out   (clk_ctl)
+  );
+
+  fdt_reset_sync u_ctl_sync (
+    .clk       (clk_ctl),
+    .rst_in_n  (rst_ctl_n),
+    .rst_out_n (ctl_rst_n)
+  );
+
+  assign core_rst = !core_rst_n;
+  assign ctl_rst = !ctl_rst_n;
+  assign sys_rst = !sys_rst_n;
+
+  // CORE RESET STATUS
+  // The control domain reads this flag on clk_ctl edges, so it stays set for
+  // two core cycles after the reset to be seen after the core's registers cleared.
+  logic reset_delay1;
+  logic reset_delay2;
+
+  always_ff @(posedge clk) begin
+    reset_delay1 <= core_rst;
+    reset_delay2 <= reset_delay1;
+    core_reset_status <= core_rst || reset_delay1 || reset_delay2;
+  end
+
+endmodule
