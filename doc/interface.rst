@@ -4,7 +4,7 @@ Interface
 This note gives everything that can be seen at the ports of ``fdt_top`` and
 ``fdt_lane``: the signals, the link protocols, the record formats and the
 control registers. The behaviour behind them is in the specification. Sizes
-below are for ``N_WIN`` = 3, the value built.
+below are for ``N_WIN`` = 2, the value built.
 
 Top ports
 ---------
@@ -452,7 +452,7 @@ come in either order or together.
    * - 0x000
      - ``ID``
      - RO
-     - 32'h4644_5410 + ``N_WIN`` (32'h4644_5413)
+     - 32'h4644_5410 + ``N_WIN`` (32'h4644_5412)
    * - 0x004
      - ``CTRL``
      - RW

@@ -36,14 +36,15 @@ Sizes
      - 1,683.5 ps
      - ``clk`` divided by two in the top
    * - ``N_WIN``
-     - 3
-     - windows evaluated side by side in a lane, 2 to 4 allowed
+     - 2
+     - windows evaluated side by side in a lane, 2 to 4 allowed; set from
+       the first synthesis (``runs/``)
    * - band width
      - ``23 + N_WIN`` pixels
-     - 26
+     - 25
    * - integral row
      - ``24 + N_WIN`` entries of 18 bits
-     - 486 bits, in one 512-bit memory row
+     - 468 bits, in one 512-bit memory row
    * - cascade
      - 512 words, 32 stages
      - two ``fakeram_256x128`` in each lane
@@ -144,8 +145,9 @@ The sequencer sends the hits of a window row in window order, after the row's
 verdicts are all in, and sends the band's statistics record and then its
 band-done record after the band's last window row. The statistics count adds,
 in each cycle in which a rectangle issues, the number of the row's windows that
-the sequencer still holds live. A window that fails stops counting 8 issue
-cycles after the last rectangle of its failing stage, when its verdict arrives.
+the sequencer still holds live. A window that fails stops counting when its
+verdict arrives, 8 clock cycles after the last rectangle of its failing stage,
+so it counts in the issue cycles among those 8.
 
 A few cases are settled as follows:
 

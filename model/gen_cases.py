@@ -186,7 +186,7 @@ class Case:
         return lines
 
     def dram_lines(self):
-        # Trailing zero words are left out; the bench's memory starts at zero.
+        # Trailing zero words are left out, because the testbench clears its memory before loading.
         used = len(self.dram.rstrip(b"\0"))
         lines = []
         for n in range((used + 15) // 16):
@@ -216,8 +216,8 @@ class Case:
             out.append("  distinct group keys %d" % frame.keys_seen)
             out.append("  FRAME_STATS 0x%08x, tracks dropped %d, live after %d, group overflow %d, track overflow %d"
                        % (frame.stats, frame.dropped, frame.live, frame.group_overflow, frame.track_overflow))
-            out.append("  estimated %d core cycles, lanes busy %d cycles, slot use %.1f%%, NoC beats %d"
-                       % (frame.cycles, frame.interval, 100 * frame.share, frame.beats))
+            out.append("  estimated %d core cycles, lanes busy %d cycles, live slots %d, slot use %.1f%%, NoC beats %d"
+                       % (frame.cycles, frame.interval, frame.live_slots, 100 * frame.share, frame.beats))
             passed = [count for band in frame.bands for count in band.result.stages_passed]
             out.append("  windows evaluated %d, stages passed on average %.2f"
                        % (len(passed), sum(passed) / max(1, len(passed))))
@@ -280,46 +280,75 @@ def case_track(words):
     case.load_cascade(words)
     width, height = 96, 72
     sizes = scene.level_sizes(width, height)
-    case.configure(0x3, len(sizes), quota(26, 12), track_cfg(2, 1, 3, 8))
+    passes = sum((w - 24) // lane.N_WIN + 1 for w, _ in sizes)
+    level_zero = (width - 24) // lane.N_WIN + 1
+
+    # Frame 1 takes level 0 alone. Frames 2 to 5 share the rest of the pass,
+    # so that the cursor comes back to the entering face's band in frame 5.
+    entering = scene.Face(4, 47, 24, tone=115)
+    reach = passes - level_zero + entering.x // lane.N_WIN + 1
+    tracking = (reach + 3) // 4
+    case.configure(0x3, len(sizes), quota(level_zero, tracking), track_cfg(2, 1, 3, 8))
     for n in range(6):
         faces = [scene.Face(10 + 3 * n, 12 + 2 * n, 24), scene.Face(58 + 7 * n, 40, 24, tone=150)]
         if n >= 2:
-            faces.append(scene.Face(4, 47, 24, tone=115))
+            faces.append(entering)
         levels, _ = case.scene_levels(width, height, faces)
         case.store_pyramid(levels)
         if n == 0:
             case.read_back()
         case.frame()
+    case.notes.append("Raster pass of %d bands. A frame with no track, or after a lost one, takes %d (level 0 in "
+                      "frame 1) and any other frame %d, so the cursor comes back to level 0 in frame 5."
+                      % (passes, level_zero, tracking))
     case.notes.append("The leaving face starts at column 58 and moves 7 pixels a frame. The entering face "
                       "is drawn at column 4 from frame 3 on and is reached when the raster comes back to level 0.")
+
+    found = set()
+    followed = set()
+    for n, frame in enumerate(case.frames):
+        for band in frame.bands:
+            if not any(x < 12 and y > 40 for _, x, y in band.result.hits):
+                continue
+            if band.kind == "raster":
+                found.add(n + 1)
+            else:
+                followed.add(n + 1)
     case.expect(any(frame.dropped for frame in case.frames), "no track was dropped")
-    case.expect(case.frames[-1].live >= 2, "entering face not tracked")
+    case.expect(found and min(found) > 3, "the raster does not find the entering face after the frame it enters")
+    case.expect(followed, "entering face not tracked")
+    case.expect(case.frames[-1].live >= 2, "fewer than two tracks at the end")
     return case
 
 
 def case_window_mask(words):
-    case = Case("window_mask", "level 0 has 74 window columns, not a multiple of 3, with a face at the right edge. "
-                "The padding past column 96 continues the face, so a window at column 74 would hit if the "
-                "band's mask were ignored.", 13)
+    # 73 is prime, so no N_WIN from 2 to 4 divides the level-0 window count.
+    width, height = 96, 44
+    last_column = width - 24
+    case = Case("window_mask", "level 0 has %d window columns, a count that no N_WIN of 2 to 4 divides, with a face "
+                "at the right edge. The padding past column %d continues the face, so a window at column %d would "
+                "hit if the band's mask were ignored." % (last_column + 1, width - 1, last_column + 1), 13)
     case.load_cascade(words)
-    width, height = 97, 44
     sizes = scene.level_sizes(width, height)
     passes = sum((w - 24) // lane.N_WIN + 1 for w, _ in sizes)
     case.configure(0x3, len(sizes), quota(passes, passes), track_cfg(2, 1, 2, 4))
+    program = lane.cascade_program(words)
     for n in range(2):
-        faces = [scene.Face(74, 10, 24, tone=140), scene.Face(0, 16, 24, tone=120)]
-        levels, canvas = case.scene_levels(width, height, faces, canvas_width=round16(width))
+        faces = [scene.Face(last_column + 1, 10, 24, tone=140), scene.Face(0, 16, 24, tone=120)]
+        levels, canvas = case.scene_levels(width, height, faces, canvas_width=round16(width + 1))
         case.store_pyramid(levels, canvas)
         if n == 0:
             case.read_back()
         result = case.frame()
         columns = [x for band in result.bands for k, x, y in band.result.hits if k == 0]
-        case.expect(columns and max(columns) == width - 24, "no hit at the last window column")
+        case.expect(columns and max(columns) == last_column, "no hit at the last window column")
         last = [band for band in result.bands if band.kind == "raster" and band.level == 0][-1]
-        case.expect(last.mask == 0b011, "last band of level 0 should mask window 2")
-        unmasked = lane.run_band(case.engine.band_pixels(last), 0, last.x0, 0, 0b111,
-                                 lane.cascade_program(case.engine.cascade), cascade.NORM_FLOOR)
-        case.expect(any(x == width - 23 for _, x, _ in unmasked.hits), "column 74 would not hit without the mask")
+        case.expect(last.mask == (1 << (last_column - last.x0 + 1)) - 1 and last.mask != (1 << lane.N_WIN) - 1,
+                    "last band of level 0 does not mask the windows past column %d" % last_column)
+        unmasked = lane.run_band(case.engine.band_pixels(last), 0, last.x0, 0, (1 << lane.N_WIN) - 1, program,
+                                 cascade.NORM_FLOOR)
+        case.expect(any(x == last_column + 1 for _, x, _ in unmasked.hits),
+                    "column %d would not hit without the mask" % (last_column + 1))
     return case
 
 
@@ -328,7 +357,7 @@ def case_long_band(words):
                 "The variance changes from row to row, so a normalizer of the wrong window row shows. A faint "
                 "face on a flat patch at row 45 is below the normalizer floor and must not hit.", 14)
     case.load_cascade(words)
-    width, height = 26, 120
+    width, height = lane.BAND_WIDTH, 120
     case.configure(0x3, 1, quota(1, 1), track_cfg(1, 1, 2, 4))
     image = scene.background(width, height, case.rng, texture=1.5, objects=2, noise=2)
     for y in range(height):
@@ -360,7 +389,8 @@ def case_overflow(words):
     case = Case("overflow", "a strip of 64 faces opens every track in frame 1. In frame 2 one face is away and a "
                 "new face shows at the left end, so a detection finds no free track and TRACK_OVERFLOW is set. "
                 "In frame 3 the new face moves onto a group boundary, so more than 64 groups are wanted with "
-                "MIN_GROUP_HITS = 1 and GROUP_OVERFLOW is set. Frame 3's records are not compared.", 15)
+                "MIN_GROUP_HITS = 1 and GROUP_OVERFLOW is set. Frame 3 also sets SEARCH_MARGIN to 0, so each track "
+                "searches one band. Frame 3's records are not compared.", 15)
     case.load_cascade(words)
     count = 64
     width, height = 20 + 24 * (count + 1) + 4, 24
@@ -372,11 +402,11 @@ def case_overflow(words):
     plans = (
         (tracked, "64 faces, one track each"),
         (tracked[1:] + [scene.Face(4, 0, 24, tone=128)], "face 1 away, new face at column 4"),
-        (tracked + [scene.Face(14, 0, 24, tone=128)], "every face, new face at column 14"),
+        (tracked + [scene.Face(14, 0, 24, tone=128)], "every face, new face at column 14, search margin 0"),
     )
     for n, (faces, note) in enumerate(plans):
         if n == 2:
-            case.write(top.TRACK_CFG, track_cfg(2, 2, 1, 1))
+            case.write(top.TRACK_CFG, track_cfg(2, 2, 1, 0))
         levels, _ = case.scene_levels(width, height, faces, texture=0.6, objects=10, limit=1)
         case.store_pyramid(levels)
         if n == 0:
@@ -390,6 +420,7 @@ def case_overflow(words):
     case.expect(first.live == count and not first.track_overflow, "frame 1 should open 64 tracks")
     case.expect(second.track_overflow and not second.group_overflow, "frame 2 should overflow the tracks only")
     case.expect(third.group_overflow and len(third.detections) == 64, "frame 3 must fill the group table")
+    case.expect(sum(band.kind == "track" for band in third.bands) == count, "frame 3 should search one band a track")
     return case
 
 

@@ -2,11 +2,12 @@
 
 from math import isqrt
 
-N_WIN = 3
+N_WIN = 2
 BAND_WIDTH = 23 + N_WIN
 WINDOW = 24
 MODULUS = 1 << 18
 VERDICT_LATENCY = 11
+FAIL_LIVE_ISSUES = 8    # issue cycles a failing window still counts after its stage's last rectangle
 ROW_OVERHEAD = 2
 WEIGHTS = (-1, 1, 2, 3)
 
@@ -197,7 +198,9 @@ def run_band(pixels, level, x0, y0, mask, program, norm_floor):
         row_end = max(finish[i] for i in evaluated)
         issued = min(row_end + VERDICT_LATENCY, total_rects)
         result.row_cycles.append(row_end + VERDICT_LATENCY + ROW_OVERHEAD)
-        live_slots = sum(min(finish[i] + VERDICT_LATENCY, issued) for i in evaluated)
+        # A failing window counts until its verdict reaches the sequencer.
+        # Grants that stall the walker are not modelled, so this is an estimate.
+        live_slots = sum(min(finish[i] + FAIL_LIVE_ISSUES, issued) for i in evaluated)
         result.live_slots += live_slots
         result.dead_slots += N_WIN * issued - live_slots
         for i in range(N_WIN):

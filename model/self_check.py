@@ -13,6 +13,8 @@ import arith
 import lane
 import top
 
+DRAM_WORDS = 65536
+
 failures = []
 
 
@@ -164,11 +166,15 @@ def read_hex(path, width_bits):
 
 
 def replay(folder, name, band_samples):
+    # dram.hex stops at the last word that is not zero, and the testbench
+    # clears the rest of its 64K-word memory.
     dram_words = read_hex(os.path.join(folder, "dram.hex"), 128)
-    check(len(dram_words) == 65536, "%s: dram.hex has %d words" % (name, len(dram_words)))
+    check(0 < len(dram_words) <= DRAM_WORDS, "%s: dram.hex has %d words" % (name, len(dram_words)))
+    check(dram_words and dram_words[-1] != 0, "%s: dram.hex ends with a zero word" % name)
     dram = bytearray()
     for word in dram_words:
         dram += word.to_bytes(16, "little")
+    dram += bytes(max(0, 16 * DRAM_WORDS - len(dram)))
     entries = read_hex(os.path.join(folder, "script.hex"), 128)
     check(len(entries) <= 4096 and entries and entries[-1] >> 124 == 15, "%s: script does not end with END" % name)
     engine = top.Engine(dram)
@@ -234,9 +240,10 @@ def main():
         print("%-12s %d frames replayed" % (name, frames))
     if programs:
         pixels = [[rng.randrange(256) for _ in range(lane.BAND_WIDTH)] for _ in range(40)]
-        check_band(pixels, 0, 0, 0, 0b101, programs[0], 0, "random band")
+        alternate = sum(1 << i for i in range(0, lane.N_WIN, 2))
+        check_band(pixels, 0, 0, 0, alternate, programs[0], 0, "random band")
         flat = [[255] * lane.BAND_WIDTH for _ in range(60)]
-        check_band(flat, 0, 0, 0, 0b111, programs[0], 0, "saturated band")
+        check_band(flat, 0, 0, 0, (1 << lane.N_WIN) - 1, programs[0], 0, "saturated band")
 
     for failure in failures:
         print("FAIL " + failure)

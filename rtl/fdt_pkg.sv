@@ -2,7 +2,7 @@
 package fdt_pkg;
 
   // SIZING
-  localparam int N_WIN = 3;                  // adjacent windows per lane
+  localparam int N_WIN = 2;                  // adjacent windows per lane
   localparam int WIN = 24;                   // window side, pixels
   localparam int BAND_PIXELS = WIN - 1 + N_WIN;
   localparam int II_COLS = WIN + N_WIN;      // integral entries per row
