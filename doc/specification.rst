@@ -63,10 +63,10 @@ Integral image
 
 A band of ``rows`` pixel rows ``p(r, c)`` (``0 <= r < rows``,
 ``0 <= c < 23 + N_WIN``) gives ``rows + 1`` integral rows of ``24 + N_WIN``
-entries. Row 0 and column 0 are zero. Following the line-sum formulation in
-*Hardware Architecture for Object Detection Based on AdaBoost* (section on the
-integral image unit), each row is the running sum of its pixels added to the
-integral row above, all modulo 2^18::
+entries. Row 0 and column 0 are zero. Following the cumulative line sum of
+*Low-Cost FPGA Face Detection for Analog Video Cameras* (section 3.2, Integral
+Image Processing Block), each row is the running sum of its pixels added to
+the integral row above, all modulo 2^18::
 
     s(r, 0) = 0,  s(r, c + 1) = s(r, c) + p(r, c)
     I(0, c) = 0,  I(r + 1, c) = (I(r, c) + s(r, c)) mod 2^18
@@ -119,7 +119,9 @@ For each feature word and each live window, with rectangles ``k`` at
     leaf = left ? leaf_left : leaf_right
     stage_sum = stage_sum + leaf                                    (signed, 22 bits)
 
-``stage_sum`` is 0 at the first feature of each stage. At a ``stage_end`` word,
+The threshold is scaled by the normalizer instead of the feature value being
+divided by it, as in section 3.2 of *Low-Cost FPGA Face Detection for Analog
+Video Cameras*. ``stage_sum`` is 0 at the first feature of each stage. At a ``stage_end`` word,
 after its leaf is added, the window passes the stage when
 ``stage_sum >= stage_thr``. A window that fails a stage is dead for the rest of
 its window row. A window that passes the stage marked ``last`` is a hit.
