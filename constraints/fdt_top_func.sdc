@@ -1,0 +1,81 @@
+# CORE CLOCK
+create_clock -name clk -period 841.75 [get_ports clk]
+
+# CONTROL CLOCK
+set clock_mux [get_cells -hierarchical *u_clock_ao]
+set clock_mux_out [get_pins -of_objects $clock_mux -filter "direction == output"]
+# The divided clock is defined on the bypass cell behind the divider register,
+# because a clock on the register's own output stops the tree builder.
+create_generated_clock -name clk_ctl -source [get_ports clk] -divide_by 2 $clock_mux_out
+# The control port's master gets clk_ctl through the forwarding pin.
+create_generated_clock -name clk_ctl_out -source $clock_mux_out -master_clock clk_ctl -divide_by 1 [get_ports clk_ctl_o]
+
+set_clock_uncertainty -setup 25 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# TEST PINS
+# Functional mode: memories enabled, divider selected, clock gates follow their enables.
+set_case_analysis 0 [get_ports test_mode]
+# Functional mode: every scan register takes its data input.
+set_case_analysis 0 [get_ports scan_en]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The memories have typical views only, so they carry 10% instead of 5%.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_64x256]
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
+set_load 5 [all_outputs]
+
+# RESETS
+# Both resets are asserted asynchronously and released through a two-register
+# synchronizer in their own domain. They reach the synchronizers within one
+# core cycle.
+set_max_delay 841.75 -ignore_clock_latency -from [get_ports {rst_n rst_ctl_n}]
+# The release is resolved by the synchronizers, so no hold check applies.
+set_false_path -hold -from [get_ports {rst_n rst_ctl_n}]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set control [at_mean_arrival clk_ctl]
+
+# NOC PORT
+set noc_in [get_ports -filter "direction == input" noc_*]
+set noc_out [get_ports -filter "direction == output" noc_*]
+set_input_delay {*}$core -max 420 $noc_in
+set_input_delay {*}$core -min 0 $noc_in
+set_output_delay {*}$core -max 420 $noc_out
+set_output_delay {*}$core -min 0 $noc_out
+
+# FACE-BOX PORT
+set box_in [get_ports -filter "direction == input" box_*]
+set box_out [get_ports -filter "direction == output" box_*]
+set_input_delay {*}$core -max 300 $box_in
+set_input_delay {*}$core -min 0 $box_in
+set_output_delay {*}$core -max 300 $box_out
+set_output_delay {*}$core -min 0 $box_out
+
+# CONTROL PORT
+set ctl_in [get_ports -filter "direction == input" ctl_*]
+set ctl_out [get_ports -filter "direction == output" ctl_*]
+set_input_delay {*}$control -max 670 $ctl_in
+set_input_delay {*}$control -min 0 $ctl_in
+set_output_delay {*}$control -max 670 $ctl_out
+set_output_delay {*}$control -min 0 $ctl_out
+
+# SCAN PORTS
+# The chains carry nothing while scan_en is held at 0, but once stitched they
+# are timed paths. The outputs get most of the cycle, because each chain ends
+# in lane 3 and crosses the top to the north edge.
+set_input_delay {*}$core -max 420 [get_ports scan_in*]
+set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_output_delay {*}$core -max 100 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]

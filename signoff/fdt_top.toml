@@ -1,0 +1,99 @@
+include = "signoff/fdt_top.limits.toml"
+design = "designs/fdt_top.json"
+
+[files]
+synth = "build/fdt_top/1_synth/fdt_top.v"
+def = "build/fdt_top/6_final/final.def"
+gds = "build/fdt_top/6_final/final.gds"
+
+# Ports that the locked limits leave open in one mode, and the drivers of
+# the clock, reset and test inputs.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.420]
+output_ns = [0.0, 0.100]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "noc_*"
+modes = ["shift"]
+input_ns = [0.0, 0.420]
+output_ns = [0.0, 0.420]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "box_*"
+modes = ["shift"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "ctl_*"
+modes = ["shift"]
+input_ns = [0.0, 0.670]
+output_ns = [0.0, 0.670]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "clk"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_n"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_ctl_n"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "test_mode"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "clk_ctl_o"
+load_ff = 5
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fdt_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fdt_top_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fdt_lane"
+lef = "build/fdt_lane/abstract/fdt_lane.lef"
+gds = "build/fdt_lane/6_final/final.gds"
+lib = { slow = "build/fdt_lane/abstract/fdt_lane_SS.lib", typical = "build/fdt_lane/abstract/fdt_lane_TT.lib", fast = "build/fdt_lane/abstract/fdt_lane_FF.lib" }
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "rst_ctl_n"]
+modes = ["func"]
+reason = "both resets are asserted asynchronously and released through a two-register synchronizer in their own domain"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
