@@ -50,6 +50,12 @@ sim:
 	@test -n "$(CASE)" || { echo "name a case: make sim CASE=NAME"; exit 1; }
 	$(call sim_recipe,tb/fdt_tb.f,fdt_tb,+case=$(CASE) $(SIM_ARGS),build/sim/$(CASE).log)
 
+# FOUR-STATE POWER-UP CHECK
+# No control output of the top may be unknown after the power-up order.
+sim-xcheck:
+	$(call sim_recipe,tb/fdt_xcheck.f,fdt_xcheck_tb,,build/sim/xcheck.log)
+	@grep -q "XCHECK PASS" build/sim/xcheck.log
+
 # SYNTHESIS
 define synth_rules
 build/$(1)/1_synth/inputs.stamp: FORCE
