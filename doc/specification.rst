@@ -78,9 +78,13 @@ Every integral row is written to both copies of the integral memory. The
 memories form a circular buffer of 64 rows. Rows are counted on from band to
 band, so the next band's rows can be written while the last window rows of the
 current band are still being evaluated. The builder may write row ``R`` (in
-this continuous count) only while ``R < w + 32``, where ``w`` is the top row
+this continuous count) only while ``R < w + 60``, where ``w`` is the top row
 of the window row under evaluation, so it never overwrites rows ``w`` to
-``w + 24``.
+``w + 24``. A row that completes a window row's square sums (pixel row 23 or
+later of its band) is taken only while the 8-entry square-sum queue, counting
+such rows already in the builder, has a free entry. The square sums therefore
+run at most 8 window rows ahead, while the first rows of the next band can be
+written as soon as the memory has room.
 
 Windows and window rows
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -105,7 +109,8 @@ For each window::
 square sums come from the builder, which keeps a sliding 24-row sum for each
 window offset and queues it with the window row, so the normalizer always
 belongs to the window row that uses it. The root is taken by radix-4 digit
-recurrence. There is no divider.
+recurrence. There is no divider. The unit holds two results, so it works up
+to two window rows ahead.
 
 Features and stages
 ~~~~~~~~~~~~~~~~~~~
@@ -135,13 +140,17 @@ stage-end word in the cycle before that word's first rectangle, never earlier.
 It does not wait for a stage verdict: it goes on with the next stage, and a
 late fail only masks the window. A window row ends when every window of the
 row is dead or has passed the last stage, or when the walker has issued the
-last word.
+last word. Once every window is dead and the row's first word has issued, the
+walker drops the row's remaining words, including the one in flight, and
+fetches word 0 for the next row in the same cycle.
 
 A stage's verdict reaches the window sequencer at most 12 cycles after the
 stage-end word is read. To keep that bound, no integral row write and no
 normalizer corner read is granted from a stage-end word's read until its last
-rectangle's memory read. An assertion in the lane checks the bound in every
-simulation.
+rectangle's memory read. Row writes and corner reads go first into the empty
+cycles at the start of a window row. Inside a row, only a band's first rows
+and the rows that the next window rows need are granted. Assertions in the
+lane check the bound and the grant rule in every simulation.
 
 The sequencer sends the hits of a window row in window order, after the row's
 verdicts are all in, and sends the band's statistics record and then its

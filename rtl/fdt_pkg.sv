@@ -40,7 +40,7 @@ package fdt_pkg;
   localparam int SQ_BITS = 26;               // square sum of one window
   localparam int FEATURE_BITS = 22;
   localparam int ROW_COUNT_BITS = 7;         // continuous integral row count
-  localparam int ROWS_AHEAD = 32;            // builder limit past the window row
+  localparam int ROWS_AHEAD = II_DEPTH - 4;  // builder limit past the window row
   localparam int BAND_QUEUE_DEPTH = 8;
   localparam int SQ_QUEUE_DEPTH = 8;
 

@@ -86,6 +86,7 @@ module fdt_lane
   logic                          band_index;
   logic [BAND_W-1:0]             band_header;
   logic                          write_request;
+  logic                          write_soon;
   logic [ROW_COUNT_BITS-1:0]     write_row;
   logic [II_ROW_BITS-1:0]        write_data;
   logic                          write_grant;
@@ -108,6 +109,7 @@ module fdt_lane
     .band_index    (band_index),
     .band_header   (band_header),
     .write_request (write_request),
+    .write_soon    (write_soon),
     .write_row     (write_row),
     .write_data    (write_data),
     .write_grant   (write_grant),
@@ -224,6 +226,7 @@ module fdt_lane
   fdt_lane_walker u_walker (
     .clk                (clk),
     .reset              (reset),
+    .cascade_write      (cascade_write),
     .word               (word),
     .word_low           (word_low),
     .word_high          (word_high),
@@ -240,6 +243,7 @@ module fdt_lane
     .slot_free          (slot_free),
     .slot_live          (slot_live),
     .write_request      (write_request),
+    .write_soon         (write_soon),
     .write_row          (write_row),
     .write_grant        (write_grant),
     .norm_request       (norm_request),

@@ -15,6 +15,7 @@ module fdt_lane_builder
   output logic                              band_index,
   output logic [BAND_W-1:0]                 band_header,
   output logic                              write_request,
+  output logic                              write_soon,    // the next window rows need the pending row
   output logic [ROW_COUNT_BITS-1:0]         write_row,
   output logic [II_ROW_BITS-1:0]            write_data,
   input  logic                              write_grant,
@@ -59,10 +60,29 @@ module fdt_lane_builder
 
   assign ahead = next_row - window_top;
 
+  // SQUARE SUM ROOM
+  // A row that completes a window row's square sums is taken only while the
+  // queue, with the pushes still in the pipeline, has room for it. Rows
+  // without a push are bounded by the memory alone, so the next band's first
+  // rows can be written while the current band is walked. That bound stops a
+  // few rows short of the buffer, because the last word of a window row can
+  // still issue after the walker has moved on to the next row.
+  localparam int FILL_W = $clog2(SQ_QUEUE_DEPTH) + 1;
+
+  logic              row_pushes;
+  logic [FILL_W-1:0] sq_fill;
+  logic [FILL_W-1:0] pushes_in_flight;
+  logic              sq_room;
+  logic              push_taken;
+  logic              push_done;
+
+  assign row_pushes = row_count >= 12'(WIN - 1);
+  assign sq_room = sq_fill + pushes_in_flight < FILL_W'(SQ_QUEUE_DEPTH);
+
   always_comb begin
     case (head_kind)
       KIND_HEADER: admit = band_free[band_parity] && ahead < ROW_COUNT_BITS'(ROWS_AHEAD);
-      KIND_FIRST:  admit = ahead < ROW_COUNT_BITS'(ROWS_AHEAD);
+      KIND_FIRST:  admit = ahead < ROW_COUNT_BITS'(ROWS_AHEAD) && (!row_pushes || sq_room);
       default:     admit = 1'b1;
     endcase
   end
@@ -70,6 +90,15 @@ module fdt_lane_builder
   assign take = advance & beat_valid & admit;
   assign front_row = next_row;
   assign beat_pop = take;
+  assign push_taken = take && head_kind == KIND_FIRST && row_pushes;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pushes_in_flight <= '0;
+    end else begin
+      pushes_in_flight <= pushes_in_flight + FILL_W'(push_taken) - FILL_W'(push_done);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -384,6 +413,29 @@ module fdt_lane_builder
 
   assign write_request = pending;
   assign write_data = integral;
+  assign push_done = write_grant && pending_sq;
+
+  // WRITE URGENCY
+  // A row that completes no square sum, or that the next window rows' square
+  // sums wait for, is wanted at once. Any other row waits for a cycle between
+  // window rows. The flag is registered from the next pending row and may lag
+  // the window row by a cycle, which only moves a grant.
+  logic [ROW_COUNT_BITS-1:0] soon_row;
+  logic                      soon_pushes;
+
+  always_comb begin
+    if (finish_header || finish_second) begin
+      soon_row = b4_target;
+      soon_pushes = finish_second && b4_row >= 12'(WIN - 1);
+    end else begin
+      soon_row = write_row;
+      soon_pushes = pending_sq;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_soon <= !soon_pushes || ROW_COUNT_BITS'(soon_row - window_top) < ROW_COUNT_BITS'(WIN + 2);
+  end
 
   // SQUARE SUMS
   fdt_lane_square_sum u_square_sum (
@@ -394,12 +446,13 @@ module fdt_lane_builder
     .second_half (finish_second),
     .row_sum     (b4_part),
     .row_index   (b4_row),
-    .push        (write_grant && pending_sq),
+    .push        (push_done),
     .push_row    (pending_sq_row),
     .pop         (sq_pop),
     .head_valid  (sq_valid),
     .head_row    (sq_row),
-    .head_sum    (sq_sum)
+    .head_sum    (sq_sum),
+    .fill        (sq_fill)
   );
 
 endmodule

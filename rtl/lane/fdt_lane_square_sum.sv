@@ -14,7 +14,8 @@ module fdt_lane_square_sum
   input  logic                                 pop,
   output logic                                 head_valid,
   output logic [ROW_COUNT_BITS-1:0]            head_row,
-  output logic [N_WIN-1:0][SQ_BITS-1:0]        head_sum
+  output logic [N_WIN-1:0][SQ_BITS-1:0]        head_sum,
+  output logic [$clog2(SQ_QUEUE_DEPTH):0]      fill
 );
 
   localparam int DEPTH = SQ_QUEUE_DEPTH;
@@ -107,6 +108,7 @@ module fdt_lane_square_sum
     end
   end
 
+  assign fill = count;
   assign head_row = queue_row[read_ptr];
   assign head_sum = queue_sum[read_ptr];
 

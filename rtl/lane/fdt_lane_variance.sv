@@ -31,7 +31,14 @@ module fdt_lane_variance
   logic [ROW_COUNT_BITS-1:0]     row;
 
   // CORNER READ
-  assign request = sq_valid & ~busy & ~norm_valid;
+  // Two results are held, so the read for a window row two ahead can go in
+  // the cycle that the walker takes the current one, which is a cycle
+  // without a rectangle.
+  logic                         spare_valid;
+  logic [ROW_COUNT_BITS-1:0]    spare_row;
+  logic [N_WIN-1:0][NORM_W-1:0] spare_norm;
+
+  assign request = sq_valid & ~busy & (~spare_valid | take);
   assign sq_pop = grant;
   assign addr_top = sq_row[5:0];
   assign addr_bottom = sq_row[5:0] + 6'(WIN);
@@ -120,33 +127,61 @@ module fdt_lane_variance
   end
 
   // NORMALIZER
+  // The head result goes to the walker and the spare one waits behind it.
+  logic [N_WIN-1:0][NORM_W-1:0] result;
+  logic                         fill_head;
+  logic                         fill_spare;
+  logic                         move_spare;
+
+  always_comb begin
+    for (int i = 0; i < N_WIN; i++) begin
+      if (root[i][NORM_W-1:0] > floor_value) begin
+        result[i] = root[i][NORM_W-1:0];
+      end else begin
+        result[i] = floor_value;
+      end
+    end
+  end
+
+  assign move_spare = take && spare_valid;
+  assign fill_head = root_done[0] && (!norm_valid || (take && !spare_valid));
+  assign fill_spare = root_done[0] && !fill_head;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       busy <= 1'b0;
       norm_valid <= 1'b0;
+      spare_valid <= 1'b0;
     end else begin
       if (grant) begin
         busy <= 1'b1;
       end
       if (root_done[0]) begin
         busy <= 1'b0;
-        norm_valid <= 1'b1;
-      end else if (take) begin
-        norm_valid <= 1'b0;
       end
+      norm_valid <= (norm_valid && !take) || move_spare || fill_head;
+      spare_valid <= (spare_valid && !take) || fill_spare;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (root_done[0]) begin
+    if (fill_head) begin
       norm_row <= row;
-      for (int i = 0; i < N_WIN; i++) begin
-        if (root[i][NORM_W-1:0] > floor_value) begin
-          norm[i] <= root[i][NORM_W-1:0];
-        end else begin
-          norm[i] <= floor_value;
-        end
-      end
+      norm <= result;
+    end else if (move_spare) begin
+      norm_row <= spare_row;
+      norm <= spare_norm;
+    end
+    if (fill_spare) begin
+      spare_row <= row;
+      spare_norm <= result;
+    end
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(fill_spare && spare_valid && !take));
     end
   end
 

@@ -4,6 +4,7 @@ module fdt_lane_walker
 (
   input  logic                              clk,
   input  logic                              reset,
+  input  logic                              cascade_write,
   input  logic [CSC_W-1:0]                  word,
   input  logic [CSC_W-1:0]                  word_low,    // both landing words, for the row address
   input  logic [CSC_W-1:0]                  word_high,
@@ -20,6 +21,7 @@ module fdt_lane_walker
   input  logic [1:0]                        slot_free,
   input  logic [1:0][N_WIN-1:0]             slot_live,
   input  logic                              write_request,
+  input  logic                              write_soon,
   input  logic [ROW_COUNT_BITS-1:0]         write_row,
   output logic                              write_grant,
   input  logic                              norm_request,
@@ -87,6 +89,7 @@ module fdt_lane_walker
   logic [21:0]      rect_now;
 
   logic       word_valid;
+  logic [1:0] issue_row_tag;
   logic [1:0] phase;
   logic [8:0] word_addr;
   logic [3:0] word_age;
@@ -118,24 +121,46 @@ module fdt_lane_walker
   // SLOT GRANTS
   // A row write or corner read takes the integral memory only where no
   // stage-end word is between its read and its last rectangle, to keep
-  // the verdict latency fixed.
-  logic       fetch_pending;
-  logic       grant_window;
-  logic       grant;
-  logic [3:0] request_age;
-  logic       hold;
+  // the verdict latency fixed. Between window rows no word issues, so that
+  // is where row writes go. Inside a row a write is granted only when the
+  // next window rows need it, or when it is one of a band's first rows,
+  // which have to be written anyway before that band can start.
+  logic                      fetch_pending;
+  logic                      pending_start;
+  logic                      abandon;
+  logic                      word_live;
+  logic                      pending_clear;
+  logic                      first_stage_end;
+  logic                      grant_window;
+  logic                      grant;
+  logic [3:0]                request_age;
+  logic                      hold;
 
-  assign grant_window = !fetch_pending && (!word_valid || (phase == 2'd0 && !word_stage_end));
+  // The cycle in which a word is read can take a grant only when that word
+  // is known not to end a stage. Of the words in flight, only word 0 is
+  // known, from its last read, and a cascade write makes it unknown again.
+  always_ff @(posedge clk) begin
+    if (reset || cascade_write) begin
+      first_stage_end <= 1'b1;
+    end else if (word_valid && word_addr == '0) begin
+      first_stage_end <= word_stage_end;
+    end
+  end
+
+  assign word_live = word_valid && !abandon;
+  assign pending_clear = !fetch_pending || abandon || (pending_start && !first_stage_end);
+  assign grant_window = (!word_live && pending_clear)
+                     || (!fetch_pending && phase == 2'd0 && !word_stage_end);
   assign norm_grant = norm_request && grant_window;
-  assign write_grant = write_request && grant_window && !norm_request;
+  assign write_grant = write_request && grant_window && !norm_request && (!word_live || write_soon);
   assign grant = norm_grant || write_grant;
-  assign issue = word_valid && !grant;
+  assign issue = word_live && !grant;
   assign hold = request_age >= 4'(AGE_LIMIT);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       request_age <= '0;
-    end else if (grant || !(write_request || norm_request)) begin
+    end else if (grant || !(norm_request || (write_request && write_soon))) begin
       request_age <= '0;
     end else if (!hold) begin
       request_age <= request_age + 1'b1;
@@ -161,15 +186,20 @@ module fdt_lane_walker
   logic                      start_ready;
   logic                      skip_band;
   logic                      fetch_start;
-  logic                      pending_start;
   logic [8:0]                pending_addr;
+  logic                      first_issued;
 
   assign next_rows = band_rows[next_band];
   assign next_last = next_index == next_rows - 12'(WIN);
   assign row_over = word_valid ? word_last : last_seen;
   assign all_dead = slot_live[walk_tag[0]] == '0;
   assign continue_row = walking && !row_over && !all_dead;
-  assign fetch_slot = !fetch_pending && !grant && (!word_valid || (issue && fetch_window));
+
+  // Once every window of the row is dead, the rest of the word in the
+  // register and the word in flight are dropped, and word 0 of the next row
+  // is fetched at once. The row's first word always issues in full.
+  assign abandon = walking && all_dead && first_issued;
+  assign fetch_slot = (!fetch_pending || abandon) && (!word_live || (issue && fetch_window));
   assign start_ready = band_valid[next_band] && next_rows >= 12'(WIN) && norm_valid
                     && norm_row == next_top && slot_free[next_tag[0]];
   // A band too short for a window row is passed over once the builder has taken all its rows.
@@ -220,7 +250,13 @@ module fdt_lane_walker
       fetch_pending <= 1'b0;
       pending_start <= 1'b0;
       pending_addr <= '0;
+      first_issued <= 1'b0;
     end else begin
+      if (fetch_start) begin
+        first_issued <= 1'b0;
+      end else if (issue && last_phase && issue_row_tag == walk_tag) begin
+        first_issued <= 1'b1;
+      end
       fetch_pending <= fetch;
       pending_start <= fetch_start;
       pending_addr <= fetch_addr;
@@ -252,7 +288,6 @@ module fdt_lane_walker
 
   // WORD REGISTER
   logic [ROW_COUNT_BITS-1:0]    issue_top;
-  logic [1:0]                   issue_row_tag;
   logic [N_WIN-1:0][NORM_W-1:0] norm_current;
   logic [ROW_COUNT_BITS-1:0]    norm_current_row;
   logic                         norm_current_valid;
@@ -285,7 +320,10 @@ module fdt_lane_walker
           stage_open <= !word_stage_end;
         end
       end
-      if (fetch_pending) begin
+      if (abandon) begin
+        word_valid <= 1'b0;
+      end
+      if (fetch_pending && !abandon) begin
         word_valid <= 1'b1;
         phase <= '0;
         word_addr <= pending_addr;
@@ -425,13 +463,29 @@ module fdt_lane_walker
   assign s6_age = control[6].age;
 
   // CHECKS
+  logic grant_at_read;              // a grant in the read cycle of the word now in the register
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      grant_at_read <= 1'b0;
+    end else begin
+      grant_at_read <= grant && fetch_pending && !abandon;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset) begin
       if (issue) begin
         assert (norm_current_valid && norm_current_row == issue_top);
       end
       if (grant) begin
-        assert (!fetch_pending && !(word_valid && word_stage_end));
+        assert (!(word_live && (fetch_pending || word_stage_end)));
+      end
+      if (abandon) begin
+        assert (issue_row_tag == walk_tag || !word_valid);
+      end
+      if (grant_at_read) begin
+        assert (!word_stage_end);
       end
     end
   end
