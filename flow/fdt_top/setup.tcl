@@ -1,0 +1,146 @@
+# KIT
+set platform [flow_env FLOW_HOME]/platforms/asap7
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set threshold_flavors {LVT RVT SLVT}
+set cell_lefs {}
+foreach flavor {R L SL} {
+  lappend cell_lefs $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+set macro_masters {fakeram7_64x256 fakeram_256x64}
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# INPUTS
+set design fdt_top
+set build_dir [flow_env BUILD_DIR]
+set netlist [flow_env NETLIST]
+set sdc_file [flow_env SDC_FILE]
+set shift_sdc_file [flow_env SHIFT_SDC_FILE]
+
+# LANE ABSTRACT
+# LANE_ABSTRACT_DIR holds the lane's LEF and timing views, or a stand-in of
+# the same outline and pins while the lane is not routed.
+set lane_master fdt_lane
+set lane_instances {u_lane0 u_lane1 u_lane2 u_lane3}
+set lane_abstract_dir [flow_env LANE_ABSTRACT_DIR]
+set lane_lef $lane_abstract_dir/fdt_lane.lef
+set lane_liberty [dict create \
+  SS $lane_abstract_dir/fdt_lane_SS.lib \
+  TT $lane_abstract_dir/fdt_lane_TT.lib \
+  FF $lane_abstract_dir/fdt_lane_FF.lib]
+
+# OUTLINE
+# The die follows from the lane row and the strip above lanes 2 and 3. The
+# notch is a share of the die, so the height is raised until the strip left
+# under the notch holds strip_height of rows.
+set width_grid 0.432                  ;# sites and M5 tracks
+set height_grid 2.16                  ;# eight rows and the rail pitch
+set notch_width_share 0.40
+set notch_height_share 0.35
+set lane_margin 2.592                 ;# um, die edge to the lane row, south and west and east
+set lane_channel 9.936                ;# um between lanes, 23 sites
+set lane_halo 2.16                    ;# um of rows cut around each lane
+set strip_height 30.0                 ;# um of rows between lanes 2 and 3 and the notch
+set notch_blockage_inset 0.5          ;# um
+
+# LINK REGISTERS
+# Each lane's link registers sit in a fence right above its pins.
+set link_fence_height 12.96           ;# um
+set link_fence_margin 2.16            ;# um beyond the outer pins, both sides
+
+# MEMORIES
+set staging_master fakeram_256x64
+set tracker_master fakeram7_64x256
+set staging_from_west 17.28           ;# um, west edge to the first staging column
+set staging_column_gap 17.28          ;# um between the two columns, pins face it
+set staging_top_gap 6.48              ;# um below the north edge
+set tracker_gap 4.32                  ;# um between the tracker memories and the notch
+set tracker_above_corner 21.6         ;# um from the inner corner up to the lower memory
+set macro_halo 2.16                   ;# um of rows cut around each memory
+set grid_halo 1.08                    ;# um around macros kept free of core straps
+
+# PINS
+# Clock, control and NoC ports on the west edge, face-box link on the notch
+# edges next to the inner corner, scan on the north edge.
+set west_pin_layer M4
+set north_pin_layer M5
+set clock_pin_layer M6
+set clock_port clk
+set west_pins_low {rst_n rst_ctl_n clk_ctl_o ctl_*}
+set west_pins_high {noc_*}
+set north_pins {test_mode scan_en scan_in* scan_out*}
+set notch_west_pins {box_valid box_data*}
+set notch_south_pins {box_ready}
+set notch_pin_reach 30.0              ;# um along each notch edge from the corner
+set notch_pin_setback 0.096           ;# um from a notch edge to the end of its pins
+set pin_spacing_tracks 2
+set pin_length 0.384                  ;# um, pins placed by hand
+
+# POWER GRID
+# The lanes bring M6 supply pins. The top joins them from M7 and carries a
+# mesh on M8 and M9 down from bumps on M9.
+set rail_width 0.018
+set rail_pitch 0.54
+set m2_rail_width 0.018
+set m5_strap_width 0.12
+set m5_strap_pitch 10.8
+set m6_strap_width 0.288
+set m6_strap_pitch 10.8
+set m7_strap_width 0.544
+set m7_strap_pitch 21.6
+set m8_strap_width 1.6
+set m8_strap_pitch 25.0
+set m9_strap_width 1.6
+set m9_strap_pitch 25.0
+set m6_m7_cut_pitch {0.34 0.08}
+set m8_m9_cut_pitch 0.114
+set bump_pitch 50.0                   ;# um between bumps of one rail
+set bump_offset 12.5                  ;# um, south edge to the first VDD bump
+
+# ROUTING
+set min_signal_layer M2
+set max_signal_layer M7
+set min_clock_layer M4
+set signal_rc_layer M3
+set clock_rc_layer M6
+
+# PLACEMENT
+set place_density 0.45
+set place_padding 1
+
+# CLOCK TREE
+set clock_trunk_buffer BUFx24_ASAP7_75t_L
+set clock_tap_buffer BUFx12f_ASAP7_75t_L
+set clock_pad_buffer BUFx4_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_trunk_layer M6
+set trunk_start 4.0                   ;# um from the west edge to the root buffer
+set trunk_repeater_distance 150.0     ;# um
+set macro_clock_offset 3.24           ;# um from a memory's pin edge to its clock buffer
+set clock_cluster_size 20
+set clock_cluster_diameter 40
+set lane_clock_latency 240            ;# ps, pin to register inside the lane, where the abstract gives none
+set clock_balance_tolerance 10        ;# ps
+set divider_registers {*u_clock_div*} ;# clock sources, out of the chains and of the core skew
+set clock_pad_limit 40
+set hold_buffer BUFx2_ASAP7_75t_R
+set hold_margin 10                    ;# ps
+
+# SCAN
+set scan_chains 4
+set scan_exclude $divider_registers
+set scan_buffer BUFx2_ASAP7_75t_R
+set scan_enable_buffer BUFx6f_ASAP7_75t_L
+set scan_enable_fanout 16
+
+# FINISH
+# Fill must match the threshold flavor of its neighbours, so every flavor
+# in use gets its own fillers and decaps.
+set fill_cells {}
+foreach flavor {R L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavor
+  }
+}

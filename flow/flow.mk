@@ -1,0 +1,108 @@
+# LAYOUT STAGES
+# Any router that takes OpenROAD's command line serves as LAYOUT_TOOL.
+BLOCK ?= fdt_lane
+THREADS ?= 8
+LAYOUT_TOOL ?= openroad
+LAYOUT_FLAGS ?= -exit -no_init -threads $(THREADS)
+PICTURE_TOOL ?= openroad
+
+BUILD_DIR ?= build/$(BLOCK)
+NETLIST ?= $(BUILD_DIR)/1_synth/$(BLOCK).v
+SDC_FILE ?= constraints/$(BLOCK)_func.sdc
+SHIFT_SDC_FILE ?= constraints/$(BLOCK)_shift.sdc
+
+# The top's own procedures are no input of the lane
+FLOW_LIBRARY := $(sort $(wildcard flow/lib/*.tcl))
+ifneq ($(BLOCK),fdt_top)
+FLOW_LIBRARY := $(filter-out flow/lib/top_%.tcl,$(FLOW_LIBRARY))
+endif
+BLOCK_FILES := $(sort $(wildcard flow/$(BLOCK)/*.tcl))
+
+-include flow/fdt_top.mk
+STAGE_INPUTS := $($(BLOCK)_STAGE_INPUTS)
+
+export BLOCK BUILD_DIR NETLIST SDC_FILE SHIFT_SDC_FILE THREADS
+
+# A stage runs again only when the content of its inputs, the flow library,
+# the block's files or the tool settings change. Dates are not looked at.
+define run_stage
+	@mkdir -p $(BUILD_DIR)/$(1)
+	@stamp=$(BUILD_DIR)/$(1)/inputs.sha256; \
+	inputs=$$( { sha256sum $(2) $(SDC_FILE) $(SHIFT_SDC_FILE) $(FLOW_LIBRARY) $(BLOCK_FILES) $(STAGE_INPUTS) | cut -d' ' -f1; \
+	  echo "$(LAYOUT_TOOL) $(LAYOUT_FLAGS) $(NETLIST) $(SDC_FILE) $(SHIFT_SDC_FILE) $(3)"; } | sha256sum | cut -d' ' -f1); \
+	if [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$inputs" ]; then \
+	  echo "$(1): inputs unchanged"; \
+	else \
+	  rm -rf $(BUILD_DIR)/$(1); mkdir -p $(BUILD_DIR)/$(1); \
+	  echo "$(1): running"; \
+	  if ! $(3) $(LAYOUT_TOOL) $(LAYOUT_FLAGS) flow/stages/$(4).tcl > $(BUILD_DIR)/$(1)/$(1).log 2>&1; then \
+	    tail -n 30 $(BUILD_DIR)/$(1)/$(1).log; echo "$(1): failed, see $(BUILD_DIR)/$(1)/$(1).log"; exit 1; \
+	  fi; \
+	  echo $$inputs > $$stamp; \
+	fi
+endef
+
+# Constraints that name nothing show up only as warnings while the SDC is read
+define unmatched_constraints
+	@if grep -E '^\[WARNING STA-[0-9]+\].*(not found|matches no|no .* matching)' $(1); then \
+	  echo "constraints name objects that do not exist"; exit 1; fi
+endef
+
+.PHONY: floorplan place cts route eco final gds abstract ci-place check-floorplan picture
+
+floorplan:
+	$(call run_stage,2_floorplan,$(NETLIST) flow/stages/2_floorplan.tcl,,2_floorplan)
+	$(call unmatched_constraints,$(BUILD_DIR)/2_floorplan/2_floorplan.log)
+
+place: floorplan
+	$(call run_stage,3_place,$(BUILD_DIR)/2_floorplan/2_floorplan.odb flow/stages/3_place.tcl,,3_place)
+
+cts: place
+	$(call run_stage,4_cts,$(BUILD_DIR)/3_place/3_place.odb flow/stages/4_cts.tcl,,4_cts)
+
+route: cts
+	$(call run_stage,5_route,$(BUILD_DIR)/4_cts/4_cts.odb flow/stages/5_route.tcl,,5_route)
+
+eco: route
+	$(call run_stage,5_eco,$(BUILD_DIR)/5_route/5_route.odb flow/stages/5_eco.tcl,,5_eco)
+
+final: eco
+	$(call run_stage,6_final,$(BUILD_DIR)/5_eco/5_eco.odb flow/stages/6_final.tcl,,6_final)
+
+# Cell layouts merged into the routed DEF by KLayout, with the kit's layer map
+KIT := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach flavor,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+  $(KIT)/lef/fakeram7_64x256.lef $(KIT)/lef/fakeram_256x128.lef $(KIT)/lef/fakeram_256x64.lef $(GDS_EXTRA_LEFS)
+GDS_CELLS := $(foreach flavor,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds) $(GDS_EXTRA_CELLS)
+gds: final
+	klayout -zz -rd lyt=$(KIT)/KLayout/asap7.lyt -rd def_file=$(BUILD_DIR)/6_final/final.def \
+	  -rd lefs="$(GDS_LEFS)" -rd cell_gds="$(GDS_CELLS)" -rd out=$(BUILD_DIR)/6_final/final.gds \
+	  -r flow/lib/stream_gds.py
+
+# One session a corner, so that each view keeps its own clock-to-output
+abstract: final
+	$(call run_stage,abstract_SS,$(BUILD_DIR)/6_final/6_final.odb flow/stages/abstract.tcl,CORNER=SS,abstract)
+	$(call run_stage,abstract_TT,$(BUILD_DIR)/6_final/6_final.odb flow/stages/abstract.tcl,CORNER=TT,abstract)
+	$(call run_stage,abstract_FF,$(BUILD_DIR)/6_final/6_final.odb flow/stages/abstract.tcl,CORNER=FF,abstract)
+
+# Floorplan and scan targets held against a stage's DEF; a block may name its own check
+FLOORPLAN_CHECK ?= $(or $($(BLOCK)_FLOORPLAN_CHECK),scripts/check_floorplan.tcl)
+define check_floorplan
+	CHECK_DEF=$(BUILD_DIR)/$(1)/$(1).def $(LAYOUT_TOOL) $(LAYOUT_FLAGS) $(FLOORPLAN_CHECK)
+endef
+
+# Synthesis output to global placement, failing on constraint, macro or supply faults
+ci-place: floorplan
+	$(call run_stage,ci_place,$(BUILD_DIR)/2_floorplan/2_floorplan.odb flow/stages/3_place.tcl,CI_ONLY=1,3_place)
+	$(call unmatched_constraints,$(BUILD_DIR)/ci_place/ci_place.log)
+	$(call check_floorplan,ci_place)
+
+CHECK_STAGE ?= 3_place
+check-floorplan:
+	$(call check_floorplan,$(CHECK_STAGE))
+
+PICTURE_STAGE ?= 3_place
+picture:
+	PICTURE_DEF=$(BUILD_DIR)/$(PICTURE_STAGE)/$(PICTURE_STAGE).def \
+	PICTURE_FILE=$(abspath $(BUILD_DIR)/$(PICTURE_STAGE)/$(BLOCK).png) \
+	QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit -no_init flow/lib/picture.tcl

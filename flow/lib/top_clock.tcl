@@ -1,0 +1,361 @@
+proc clock_net_of {port} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    error "clock: port $port has no net"
+  }
+  return [$bterm getNet]
+}
+
+proc new_clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# A buffer of the tree at a place in microns, to be legalized onto a row later
+proc new_clock_buffer {name master_name x y} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "clock: no cell $master_name"
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  set dbu [$block getDbUnitsPerMicron]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc buffer_pin {inst direction} {
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {$direction eq "input" && [$mterm getIoType] eq "INPUT"
+        || $direction eq "output" && [$mterm getIoType] eq "OUTPUT"} {
+      return $iterm
+    }
+  }
+  error "clock: [$inst getName] has no $direction pin"
+}
+
+# Each memory clock pin gets a buffer of its own beside the macro, of the
+# same cell as the nearest leaf buffer and fed from the net above that leaf,
+# so the pin lands level with the registers instead of loading a leaf.
+proc attach_memory_clocks_buffered {detached offset} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set register_loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        if {[is_register [$iterm getInst]]} {
+          incr register_loads
+        }
+      }
+    }
+    if {$register_loads == 0 || ![is_buffer [$driver getInst]]} {
+      continue
+    }
+    lassign [$driver getAvgXY] found x y
+    lappend leaves [list [$driver getInst] $x $y]
+  }
+  if {[llength $leaves] == 0} {
+    error "clock: no leaf buffers of the register tree found"
+  }
+  set index 0
+  foreach {iterm root} $detached {
+    lassign [$iterm getAvgXY] found px py
+    set best ""
+    set best_distance 0
+    foreach leaf $leaves {
+      lassign $leaf inst x y
+      set distance [expr {abs($x - $px) + abs($y - $py)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $inst
+        set best_distance $distance
+      }
+    }
+    set parent [lindex [input_nets $best] 0]
+    set box [[$iterm getInst] getBBox]
+    if {$px - [$box xMin] < [$box xMax] - $px} {
+      set x [expr {double([$box xMin]) / $dbu - $offset}]
+    } else {
+      set x [expr {double([$box xMax]) / $dbu + $offset}]
+    }
+    set buffer [new_clock_buffer clock_memory_$index [[$best getMaster] getName] $x [expr {double($py) / $dbu}]]
+    [buffer_pin $buffer input] connect $parent
+    set net [new_clock_net clock_memory_$index]
+    [buffer_pin $buffer output] connect $net
+    $iterm connect $net
+    puts "clock: [[$iterm getInst] getName] on its own buffer below [$best getName]"
+    incr index
+  }
+}
+
+proc pin_x {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [expr {double($x) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# Latest arrival of the clock at a pin, in ps, with the clock propagated
+proc clock_arrival {pin_name} {
+  set pin [get_pins $pin_name]
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+    error "clock: no arrival at $pin_name"
+  }
+  return $arrival
+}
+
+# Trunk segment net that serves a point at x, in microns
+proc trunk_segment_at {segments x} {
+  set chosen [lindex $segments 0 1]
+  foreach entry $segments {
+    if {[lindex $entry 0] <= $x} {
+      set chosen [lindex $entry 1]
+    }
+  }
+  return $chosen
+}
+
+proc register_mean {clock others excluded} {
+  return [mean [register_clock_arrivals $clock $others $excluded]]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Delay buffers in front of one input pin, added until its arrival reaches
+# the target or the count runs out; returns the buffers added
+proc pad_clock_pin {pin_name target cell tolerance limit} {
+  set added 0
+  while {[clock_arrival $pin_name] < $target - $tolerance && $added < $limit} {
+    set pin [get_pins $pin_name]
+    set name [string map {/ _ . _ [ _ ] _ \\ ""} $pin_name]
+    insert_buffer -buffer_cell $cell -load_pins $pin \
+      -buffer_name clock_pad_$name -net_name clock_pad_$name
+    estimate_parasitics -placement
+    incr added
+  }
+  return $added
+}
+
+# Insertion delay of the lane from the clock tree path of its slow view, in
+# ps, or the setup value where the view has none
+proc lane_clock_latency_ps {liberty fallback} {
+  set in [open $liberty]
+  set text [read $in]
+  close $in
+  set unit 1000.0
+  if {[regexp {time_unit\s*:\s*"1ps"} $text]} {
+    set unit 1.0
+  }
+  if {[regexp {timing_type\s*:\s*max_clock_tree_path\s*;[^\}]*?values\s*\(\s*"\s*([0-9.eE+-]+)} $text -> value]} {
+    puts "clock: lane latency [format %.1f [expr {$value * $unit}]] ps from $liberty"
+    return [expr {$value * $unit}]
+  }
+  puts "clock: $liberty gives no clock tree path, lane latency taken as $fallback ps"
+  return $fallback
+}
+
+# Hold buffers whose fanout, through buffers, reaches one of the given pins
+proc hold_buffers_towards {pins} {
+  set targets [dict create]
+  foreach pin $pins {
+    dict set targets [get_full_name $pin] 1
+  }
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match hold* [$inst getName]]} {
+      continue
+    }
+    set frontier [list $inst]
+    set hit 0
+    for {set depth 0} {$depth < 8 && !$hit && [llength $frontier]} {incr depth} {
+      set next {}
+      foreach current $frontier {
+        set net [[buffer_pin $current output] getNet]
+        if {$net eq "NULL"} {
+          continue
+        }
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal]} {
+            continue
+          }
+          set load [$iterm getInst]
+          if {[dict exists $targets "[$load getName]/[[$iterm getMTerm] getName]"]} {
+            set hit 1
+          } elseif {[string match hold* [$load getName]]} {
+            lappend next $load
+          }
+        }
+      }
+      set frontier $next
+    }
+    if {$hit} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc instance_area {insts} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  return $area
+}
+
+proc worst_hold_slack {args} {
+  set paths [find_timing_paths -path_delay min -group_path_count 1 {*}$args]
+  if {[llength $paths] == 0} {
+    return ""
+  }
+  return [format %.1f [get_property [lindex $paths 0] slack]]
+}
+
+proc pin_instance {pin} {
+  set name [get_full_name $pin]
+  return [[ord::get_db_block] findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+}
+
+# Clock pin arrivals of the standard-cell registers of one clock, in ps.
+# A generated clock's registers also count as its master's, so they are
+# taken out by name.
+proc register_clock_arrivals {clock {other_clocks {}} {excluded {}}} {
+  set others [dict create]
+  foreach other $other_clocks {
+    foreach pin [all_registers -clock_pins -clock $other] {
+      dict set others [get_full_name $pin] 1
+    }
+  }
+  set arrivals {}
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    if {[dict exists $others [get_full_name $pin]]} {
+      continue
+    }
+    set inst [pin_instance $pin]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set skip 0
+    foreach pattern $excluded {
+      if {[string match $pattern [string map {\\ ""} [$inst getName]]]} {
+        set skip 1
+      }
+    }
+    if {$skip} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne ""} {
+      lappend arrivals $arrival
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    error "clock: no register of $clock has an arrival"
+  }
+  return $arrivals
+}
+
+# Clock-closure record: each lane placement and each top memory against the
+# top's registers. A lane's registers are taken at its pin arrival plus its
+# latency. Returns the flat figures that the targets are read against.
+proc report_clock_closure {path lanes lane_latency clock divided_clock excluded} {
+  set block [ord::get_db_block]
+  set registers [register_clock_arrivals $clock [list $divided_clock] $excluded]
+  set register_mean [mean $registers]
+  set sinks $registers
+  set cell_area [instance_area [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP}} continue
+    set inst
+  }]]
+  set worst_hold 1e9
+  set out [open $path w]
+  puts $out [format "%-34s %10s %10s %10s %10s" sink insertion skew hold hold_area]
+  puts $out [format "%-34s %10s %10s %10s %10s" "" ps ps ps um2]
+  set hold [worst_hold_slack -to [all_registers -data_pins -clock $clock]]
+  puts $out [format "%-34s %10.1f %10.1f %10s %10s" "top registers, mean" $register_mean 0.0 $hold ""]
+  set divided [register_clock_arrivals $divided_clock]
+  puts $out [format "%-34s %10.1f %10.1f %10s %10s" "$divided_clock registers, mean" [mean $divided] \
+    [expr {[mean $divided] - $register_mean}] "" ""]
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    set inst [pin_instance $pin]
+    foreach pattern $excluded {
+      if {$inst ne "NULL" && [string match $pattern [string map {\\ ""} [$inst getName]]]} {
+        set arrival [get_property $pin arrival_max_rise]
+        puts $out [format "%-34s %10.1f %10.1f %10s %10s" "clock source [string map {\\ ""} [$inst getName]]" \
+          $arrival [expr {$arrival - $register_mean}] "" ""]
+      }
+    }
+  }
+  puts $out [format "%-34s %10.1f %10.1f %10s %10s" "top registers, earliest" [tcl::mathfunc::min {*}$registers] \
+    [expr {[tcl::mathfunc::min {*}$registers] - $register_mean}] "" ""]
+  puts $out [format "%-34s %10.1f %10.1f %10s %10s" "top registers, latest" [tcl::mathfunc::max {*}$registers] \
+    [expr {[tcl::mathfunc::max {*}$registers] - $register_mean}] "" ""]
+  set lane_master [[[$block findInst [lindex $lanes 0]] getMaster] getName]
+  foreach name $lanes {
+    set insertion [expr {[clock_arrival $name/clk] + $lane_latency}]
+    lappend sinks $insertion
+    set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+    set outputs [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+    set hold_in [worst_hold_slack -to $inputs]
+    set hold_out [worst_hold_slack -through $outputs]
+    set hold [expr {$hold_in eq "" ? $hold_out : $hold_out eq "" ? $hold_in : min($hold_in, $hold_out)}]
+    if {$hold ne ""} {
+      set worst_hold [expr {min($worst_hold, $hold)}]
+    }
+    set area [instance_area [hold_buffers_towards $inputs]]
+    puts $out [format "%-34s %10.1f %10.1f %10s %10.1f" $name $insertion \
+      [expr {$insertion - $register_mean}] $hold $area]
+  }
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [$master getName] eq $lane_master} {
+      continue
+    }
+    set name [$inst getName]
+    set insertion [clock_arrival $name/clk]
+    lappend sinks $insertion
+    set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+    set hold [worst_hold_slack -to $inputs]
+    if {$hold ne ""} {
+      set worst_hold [expr {min($worst_hold, $hold)}]
+    }
+    set area [instance_area [hold_buffers_towards $inputs]]
+    puts $out [format "%-34s %10.1f %10.1f %10s %10.1f" [string map {\\ ""} $name] $insertion \
+      [expr {$insertion - $register_mean}] $hold $area]
+  }
+  set hold_area [instance_area [lmap inst [$block getInsts] {
+    if {![string match hold* [$inst getName]]} continue
+    set inst
+  }]]
+  set figures [dict create \
+    insertion_ps [tcl::mathfunc::max {*}$sinks] \
+    skew_ps [expr {[tcl::mathfunc::max {*}$sinks] - [tcl::mathfunc::min {*}$sinks]}] \
+    divided_insertion_ps [tcl::mathfunc::max {*}$divided] \
+    divided_skew_ps [expr {[tcl::mathfunc::max {*}$divided] - [tcl::mathfunc::min {*}$divided]}] \
+    hold_slack_ps $worst_hold \
+    hold_buffer_pct [expr {100 * $hold_area / $cell_area}]]
+  puts $out ""
+  puts $out [format "hold buffers %.1f um2, %.2f%% of the cell area" $hold_area [dict get $figures hold_buffer_pct]]
+  dict for {key value} $figures {
+    puts $out [format "%-24s %.1f" $key $value]
+  }
+  close $out
+  return $figures
+}
