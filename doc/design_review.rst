@@ -181,3 +181,54 @@ Second review
        the number of boxes, sent also when the number is 0.
      - Every bench run compares the end record; ``track`` has frames with no
        confirmed track.
+
+Review of the lane throughput change
+------------------------------------
+
+The walker's early drop of dead rows, the builder's memory-bound row limit and
+the two-result normalizer (``runs/r02_slot_use.rst``) changed the lane's plan,
+so they were read again by a reader who had no part in them, against the
+requirements and the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 34 30 24
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - 18
+     - medium
+     - As written, the walker fetched word 0 of the next row in the drop
+       cycle unconditionally. With a one-feature first stage and a next band
+       whose 24th row had not arrived, the stage-end read blocked the row
+       write that its own normalizer waited for.
+     - Word 0 is fetched only when the next row can start (normalizer ready,
+       band held, sequencer slot free). The RTL already did so.
+     - Specification text; the lane's verdict and grant assertions in every
+       bench run.
+   * - 19
+     - low
+     - A dropped stage-end word never reaches its last rectangle's read, so
+       the grant blackout as written never ended.
+     - The blackout also ends when the word is dropped. The RTL already did
+       so.
+     - Specification text; grant assertion in the lane.
+   * - 20
+     - low
+     - Between window rows the top row ``w`` of the builder's bound was
+       undefined, and a short band between two others could stall the
+       builder.
+     - ``w`` is the next window row between rows, and short bands are stepped
+       past. The RTL already did so.
+     - Specification text; ``window_mask`` and ``long_band`` runs.
+   * - 21
+     - low
+     - Row urgency counted from the row under evaluation, so at a band
+       boundary the next band's rows waited until the last row of the
+       current band ended (about 17 idle cycles at every boundary).
+     - Urgency counts from the next window row to start.
+     - RTL change in the builder; ``workload`` cycles 89,058 before and
+       88,884 after, all runs passing.

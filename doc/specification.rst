@@ -79,8 +79,9 @@ memories form a circular buffer of 64 rows. Rows are counted on from band to
 band, so the next band's rows can be written while the last window rows of the
 current band are still being evaluated. The builder may write row ``R`` (in
 this continuous count) only while ``R < w + 60``, where ``w`` is the top row
-of the window row under evaluation, so it never overwrites rows ``w`` to
-``w + 24``. A row that completes a window row's square sums (pixel row 23 or
+of the window row under evaluation or, between rows, of the next window row to
+be evaluated (bands of fewer than 24 rows are stepped past once their rows are
+taken), so it never overwrites rows ``w`` to ``w + 24``. A row that completes a window row's square sums (pixel row 23 or
 later of its band) is taken only while the 8-entry square-sum queue, counting
 such rows already in the builder, has a free entry. The square sums therefore
 run at most 8 window rows ahead, while the first rows of the next band can be
@@ -141,15 +142,19 @@ It does not wait for a stage verdict: it goes on with the next stage, and a
 late fail only masks the window. A window row ends when every window of the
 row is dead or has passed the last stage, or when the walker has issued the
 last word. Once every window is dead and the row's first word has issued, the
-walker drops the row's remaining words, including the one in flight, and
-fetches word 0 for the next row in the same cycle.
+walker drops the row's remaining words, including the one in flight. It
+fetches word 0 of the next row in that cycle when the next row can start (its
+normalizer is ready, its band is held and a sequencer slot is free), and
+otherwise as soon as it can. A window row starts only under those conditions,
+so no stage-end word is ever read before its rectangles can issue.
 
 A stage's verdict reaches the window sequencer at most 12 cycles after the
 stage-end word is read. To keep that bound, no integral row write and no
 normalizer corner read is granted from a stage-end word's read until its last
-rectangle's memory read. Row writes and corner reads go first into the empty
+rectangle's memory read, or until the word is dropped. Row writes and corner reads go first into the empty
 cycles at the start of a window row. Inside a row, only a band's first rows
-and the rows that the next window rows need are granted. Assertions in the
+and the rows that the next window row to start, or the one after it, needs
+are granted. Assertions in the
 lane check the bound and the grant rule in every simulation.
 
 The sequencer sends the hits of a window row in window order, after the row's

@@ -78,6 +78,7 @@ module fdt_lane
 
   // BUILDER
   logic [ROW_COUNT_BITS-1:0]     window_top;
+  logic [ROW_COUNT_BITS-1:0]     next_top;
   logic [ROW_COUNT_BITS-1:0]     front_row;
   logic                          band_passed;
   logic                          band_passed_index;
@@ -103,6 +104,7 @@ module fdt_lane
     .beat_data     (beat_data),
     .beat_pop      (beat_pop),
     .window_top    (window_top),
+    .next_top      (next_top),
     .front_row     (front_row),
     .band_free     (band_free),
     .band_write    (band_write),
@@ -255,6 +257,7 @@ module fdt_lane
     .mem_addr_top       (mem_addr_top),
     .mem_addr_bottom    (mem_addr_bottom),
     .window_top         (window_top),
+    .next_top           (next_top),
     .band_passed        (band_passed),
     .band_passed_index  (band_passed_index),
     .row_start          (row_start),

@@ -9,6 +9,7 @@ module fdt_lane_builder
   input  logic [BAND_W-1:0]                 beat_data,
   output logic                              beat_pop,
   input  logic [ROW_COUNT_BITS-1:0]         window_top,
+  input  logic [ROW_COUNT_BITS-1:0]         next_top,      // next window row to start
   output logic [ROW_COUNT_BITS-1:0]         front_row,
   input  logic [1:0]                        band_free,
   output logic                              band_write,
@@ -433,8 +434,10 @@ module fdt_lane_builder
     end
   end
 
+  // Urgency counts from the next row to start, so that at a band boundary the
+  // next band's rows are written while the current band's last row runs.
   always_ff @(posedge clk) begin
-    write_soon <= !soon_pushes || ROW_COUNT_BITS'(soon_row - window_top) < ROW_COUNT_BITS'(WIN + 2);
+    write_soon <= !soon_pushes || ROW_COUNT_BITS'(soon_row - next_top) < ROW_COUNT_BITS'(WIN + 2);
   end
 
   // SQUARE SUMS

@@ -33,6 +33,7 @@ module fdt_lane_walker
   output logic [5:0]                        mem_addr_top,
   output logic [5:0]                        mem_addr_bottom,
   output logic [ROW_COUNT_BITS-1:0]         window_top,
+  output logic [ROW_COUNT_BITS-1:0]         next_top,
   output logic                              band_passed,
   output logic                              band_passed_index,
   output logic                              row_start,
@@ -173,7 +174,6 @@ module fdt_lane_walker
   logic [1:0]                walk_tag;
   logic [ROW_COUNT_BITS-1:0] walk_top;
   logic [1:0]                next_tag;
-  logic [ROW_COUNT_BITS-1:0] next_top;
   logic [11:0]               next_index;
   logic                      next_band;
   logic [11:0]               next_rows;
