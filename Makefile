@@ -4,7 +4,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BLOCKS := fdt_lane fdt_top
 
 .DELETE_ON_ERROR:
-.PHONY: all lint cases sim synth equiv equiv-layout early gds signoff ci FORCE
+.PHONY: all lint cases sim sim-xcheck synth equiv equiv-layout early gds signoff test ci FORCE
 
 all: synth
 
@@ -91,8 +91,9 @@ gds: final
 
 # SIGN-OFF
 EARLY_INPUT ?= build/$(BLOCK)/1_synth/$(BLOCK).v
+EARLY_OUT ?= build/signoff/$(BLOCK).early
 early: $(EARLY_INPUT)
-	signoff run signoff/$(BLOCK).toml --early $(EARLY_INPUT)
+	signoff run signoff/$(BLOCK).toml --early $(EARLY_INPUT) --out $(EARLY_OUT)
 
 # The lane is signed off first, because the top reads its views and its run.
 signoff:
@@ -102,6 +103,13 @@ signoff:
 	signoff run signoff/fdt_top.toml
 
 # CONTINUOUS INTEGRATION
+# The test command: function checks of both levels with mutants and coverage,
+# the model's self-check, the power-up check, the lane's flow to global
+# placement with its early sign-off, floorplan check and equivalence proof,
+# and the top's synthesis with its early sign-off and equivalence proof.
+test:
+	scripts/run_ci.sh
+
 ci:
 	signoff run signoff/fdt_lane.toml --only lock,design,bench
 	signoff run signoff/fdt_top.toml --only lock,design,bench
