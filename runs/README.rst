@@ -1,0 +1,62 @@
+Runs
+====
+
+One row for each run that reached a stage worth recording. Figures are at the
+slow corner (SS, 0.63 V, 100 C) with 5% OCV and the specification's
+uncertainty unless the record says otherwise. Each record gives the failing
+paths or report lines, the diagnosis and the fix that followed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 18 9 9 9 9 6 12 8
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+     - record
+   * - R01
+     - lane x3
+     - synthesis, ``N_WIN`` 2, 3, 4
+     - +3, +2, -3 (estimate)
+     -
+     -
+     -
+     -
+     - 13,189 / 14,153 / 15,154 um2
+     - ``r01_lane_sizing.rst``
+   * - R02
+     - top (RTL)
+     - bench, workload
+     -
+     -
+     -
+     -
+     -
+     - slot use 71 to 82
+     - ``r02_slot_use.rst``
+   * - R03
+     - lane
+     - GDS and abstract
+     - +24.1
+     - 0
+     - +13.3
+     - 0
+     - 0
+     - 5,515 um2 cells, 52.8%
+     - ``r03_lane_first_layout.rst``
+   * - R04
+     - top (stand-in)
+     - detailed route
+     - -66.4 (clock tree)
+     - -1,051
+     - +1.0 (FF)
+     - 0.098 (placement)
+     - 0
+     - 65.9%
+     - ``r04_top_trial.rst``
