@@ -74,6 +74,11 @@ model = ["sim/macros/fakeram7_64x256.sv"]
 name = "fakeram_256x128"
 model = ["sim/macros/fakeram_256x128.sv"]
 
+# The top's staging memory, which the lane's bench instantiates around it.
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/macros/fakeram_256x64.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
