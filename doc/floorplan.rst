@@ -19,8 +19,8 @@ Outline
 -------
 
 The outline is computed in ``setup.tcl`` from a recorded figure of the lane's
-synthesis. The netlist in use holds 30,623 cells, 8,202 of them registers,
-and 13,188.1 um2 of area with the memories. The figure is recorded again
+synthesis. The netlist in use holds 31,386 cells, 8,252 of them registers,
+and 13,241.8 um2 of area with the memories. The figure is recorded again
 whenever the synthesis moves by more than the check's tolerance, and frozen
 with the RTL.
 
@@ -35,30 +35,38 @@ with the RTL.
      - 9,033.4 um2
      - macro LEFs
    * - standard cells after synthesis
-     - 4,154.8 um2
-     - 13,188.1 less the memories
-   * - scan, 8,202 x (1.35 - 1.08) x 0.27
-     - 598.0 um2
+     - 4,208.4 um2
+     - 13,241.8 less the memories
+   * - scan, 8,252 x (1.35 - 1.08) x 0.27
+     - 601.6 um2
      - SDFHx1 over DFFHQNx1
-   * - routed cells, 1.25 x (4,154.8 + 598.0)
-     - 5,940.9 um2
-     - planned growth to routing
-   * - core, (9,033.4 + 5,940.9) / 0.54
-     - 27,730 um2
+   * - routed cells, 1.16 x (4,208.4 + 601.6)
+     - 5,579.6 um2
+     - measured growth to routing
+   * - core, (9,033.4 + 5,579.6) / 0.54
+     - 27,061 um2
      - 54% utilization
-   * - core width, sqrt(27,730 / 1.75) on a 0.432 um grid
-     - 125.712 um
+   * - core width, sqrt(27,061 / 1.75) on a 0.432 um grid
+     - 124.416 um
      - sites and M5 tracks
    * - core height, on a 2.16 um grid (eight rows)
-     - 220.32 um
+     - 218.16 um
      -
    * - die, core plus 0.432 um and 1.08 um margins
-     - 126.576 x 222.48 um
+     - 125.280 x 220.32 um
      - abstract size
+
+The growth factor from the synthesized netlist with scan to the routed cells
+is the one measured on the previous routed lane, 5,514.7 um2 over 4,752.8 um2,
+or 1.16. The plan had estimated 1.25, and that lane came out at 52.8% instead
+of 54%. The target is the utilization, so the measured factor now sets the
+outline. It has to be measured again if the timing margin changes much, since
+repair and hold buffering make up most of the growth.
 
 The margins keep the outer rails and their vias inside the die. Utilization
 counts cells, taps and memories over the core, and leaves out filler and
-decap cells.
+decap cells. The flow computes the core's area from the die outline clipped
+to the core box, so an L-shaped core is counted without its notch.
 
 Memories
 --------
@@ -78,19 +86,19 @@ east column is not.
    * - ``u_integral_mem.u_top_low``
      - 64x256
      - MY
-     - 0.432, 174.576
+     - 0.432, 172.416
    * - ``u_integral_mem.u_top_high``
      - 64x256
      - MY
-     - 0.432, 126.816
+     - 0.432, 124.656
    * - ``u_integral_mem.u_bottom_low``
      - 64x256
      - R0
-     - 92.880, 174.576
+     - 91.584, 172.416
    * - ``u_integral_mem.u_bottom_high``
      - 64x256
      - R0
-     - 92.880, 126.816
+     - 91.584, 124.656
    * - ``u_cascade_mem.u_low``
      - 256x128
      - MY
@@ -98,7 +106,7 @@ east column is not.
    * - ``u_cascade_mem.u_high``
      - 256x128
      - R0
-     - 109.392, 1.104
+     - 108.096, 1.104
 
 Copy A (top rows) is on the west and copy B (bottom rows) on the east, so the
 two 486-bit reads of a rectangle arrive from opposite sides into the column
@@ -113,8 +121,8 @@ the ``csc_`` writes arrive only between bands.
 - Stacked memories stand 0.96 um apart. Abutted, the router could not reach
   the corner pins where they meet (four spacing and short markers on M4 in
   the first routed run).
-- The two stacks leave 41.7 um of rows between them at each side, and the
-  middle strip is 59.2 um wide.
+- The two stacks leave 39.6 um of rows between them at each side, and the
+  middle strip is 57.9 um wide.
 
 Keep-outs
 ---------
@@ -143,22 +151,22 @@ to its pin count.
      - x (um)
    * - ``band_*``
      - 130
-     - 34.68 to 60.87
+     - 34.68 to 60.23
    * - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in*``
      - 7
-     - 60.87 to 62.28
+     - 60.23 to 61.60
    * - ``clk``
      - 1
-     - 63.28
+     - 62.60
    * - ``scan_out*``
      - 4
-     - 64.28 to 64.90
+     - 63.60 to 64.21
    * - ``hit_*``
      - 34
-     - 64.90 to 70.20
+     - 64.21 to 69.40
    * - ``csc_*``
      - 139
-     - 70.20 to 91.88
+     - 69.40 to 90.58
 
 The supply pins are the M6 straps where they meet the west and east edges.
 The top joins them from M7.
@@ -202,9 +210,9 @@ Placement and scan
 - After a first global placement, the registers are cut into four strips of
   equal count from west to east. Each chain runs south through the west half
   of its strip and back north through the east half, so that both ends are
-  near the pins. The chains are 2,050, 2,051, 2,050 and 2,051 long.
-- ``scan_en`` drives a buffer tree of fanout 24 built by location (357
-  buffers in two levels).
+  near the pins. The chains are 2,063 registers long each.
+- ``scan_en`` drives a buffer tree of fanout 24 built by location (359
+  buffers in two levels). Timing repair later rebuilds it.
 - Global placement is timing driven with a target density of 0.54 and one
   site of padding on each side of a cell.
 - Repairs use no ``*xp33`` cell. An INVxp33 that repair had put into the
@@ -233,6 +241,36 @@ takes 25 fF, so that buffer is a BUFx8.
   of 20 within 40 um.
 - Routing of clock nets from M4 to M6.
 
+Flow library
+------------
+
+The stage scripts and ``flow/lib`` serve the lane and the top alike. Some
+behaviour matters to both levels:
+
+- ``read_kit`` and the picture script also read a hardened partition's LEF
+  (``lane_lef``) and its Liberty for the corner in use (``lane_liberty``,
+  one file a corner), where a block's ``setup.tcl`` sets them. A partition
+  LEF that draws a signal pin twice is refused. The router reaches one of
+  the two shapes, and extraction then finds wire that ends at no pin. A
+  stand-in lane abstract with two ``scan_en`` pins caused exactly that on
+  four ``scan_en`` nets of the top.
+- The scan swap rebuilds each register under its own name, and a register
+  that was in a fence group or region is put back into it.
+- Utilization is taken over the die outline clipped to the core box, so an
+  L-shaped core counts without its notch. For the rectangular lane this is
+  the core box itself.
+- The ECO records every net's pins before its repairs and destroys the
+  wires of the nets whose pins changed or moved before it reroutes them,
+  so that no old wire is left ending at nothing. On the lane the router's
+  incremental global route had already taken such wires off (555 nets), and
+  none were left to destroy.
+- Buffers that the flow creates take names apart from their nets
+  (``clkbuf_memory_<N>`` drives ``clknet_memory_<N>``). A netlist in which
+  a cell and a wire share a name is refused by some readers, and the
+  sign-off command's netlist checks stopped on it.
+- Every threshold flavor gets its own filler and decap cells, since each
+  flavor has its own implant.
+
 Checks
 ------
 
@@ -258,6 +296,19 @@ logic``, ``pin hit_valid on M4, not M5``). It also failed once on the routed
 lane itself, where repair had put a CKINVDCx20 into a chain and the trace did
 not follow it. The trace now follows that cell class.
 
+``scripts/check_lane.tcl`` holds the finished lane to the two targets that
+the sign-off command does not measure. ``make check-lane BLOCK=fdt_lane``
+runs it and then the floorplan check on ``6_final``. It fails when:
+
+- SLVT cells are more than 32% of the cells (taps, fill and decaps are not
+  counted)
+- the hold buffers, which the hold repair names ``hold<N>``, take 10% of the
+  cell area or more
+
+It was seen to fail on two copies of the routed DEF, one with every cell
+turned to its SLVT flavor (100%) and one with every buffer, inverter and
+delay cell renamed as a hold buffer (13.3%).
+
 ``make ci-place BLOCK=fdt_lane`` runs the floorplan, both global placements,
 legalization and this check. It fails on check_setup warnings (unconstrained
 endpoints, missing delays or clocks), on any constraint that names a missing
@@ -265,17 +316,37 @@ object while the SDC is read, on a memory that is not fixed, is off the grid,
 leaves the core or overlaps another, and on an unconnected supply pin or
 grid. It was seen to fail on an SDC with ``band_valld`` in place of
 ``band_valid`` and on one without the input delay of ``hit_ready``.
+``make check-floorplan BLOCK=fdt_lane`` checks ``ci_place`` by default and
+builds it first, so both targets run from a clean build folder.
+
+Scan shift
+----------
+
+``make scan-shift BLOCK=fdt_lane`` simulates the routed netlist
+(``6_final/final.v``) with the kit's cell models and no specify blocks.
+``test_mode`` and ``scan_en`` are held at 1 while random bits are shifted into
+all four chains at once for twice the chain length plus 200 cycles. From
+the cycle after the chain length on, each ``scan_out`` must give the bit
+that entered that many cycles earlier, inverted once per register, since an
+SDFH stores its scan input and drives only QN. The chain lengths come from
+the stitching step's log, and their sum must equal the scan registers in the
+netlist. The kit models name only the R flavor, so the L and SL cells are
+simulated with copies of the same models made under ``build/``.
+
+``make scan-shift SCAN_SWAP=1`` runs the same test on a copy of the netlist
+with the scan inputs of two registers exchanged. It must fail.
 
 Results
 -------
 
-Run of ``make final abstract gds ci-place BLOCK=fdt_lane`` on the netlist of
-30,623 cells, with ``constraints/fdt_lane_func.sdc`` and
+Run of ``make abstract gds BLOCK=fdt_lane THREADS=6`` on the netlist of
+31,386 cells (8,252 registers), with ``constraints/fdt_lane_func.sdc`` and
 ``constraints/fdt_lane_shift.sdc`` (SS and FF, 5% derates, 25 ps and 8 ps
-uncertainty). Global placement is timed at SS with placement parasitics and
-ideal clocks, later stages with a propagated clock, and the routed stages
-with extracted parasitics read back for each corner. Hold is the worse of SS
-and FF.
+uncertainty). It took about three minutes from the floorplan to the GDS and
+the three timing views. Global placement is timed at SS with placement
+parasitics and ideal clocks, later stages with a propagated clock, and the
+routed stages with extracted parasitics read back for each corner. Hold is
+the worse of SS and FF.
 
 .. list-table::
    :header-rows: 1
@@ -288,33 +359,47 @@ and FF.
      - util (%)
      - cells (um2)
      - DRC
-   * - global placement
-     - 6.2
-     - 0
+   * - floorplan
+     - -70.9
+     - -277.2
      - ideal
-     - 51.5
-     - 5,143.8
+     - 52.1
+     - 5,021.8
+     -
+   * - global placement
+     - -58.8
+     - -348.2
+     - ideal
+     - 52.7
+     - 5,194.3
      -
    * - clock tree
-     - 7.4
+     - 19.5
      - 0
      - 10.0
-     - 52.3
-     - 5,360.8
+     - 53.5
+     - 5,403.0
      -
    * - global route
-     - -31.9
-     - -101.4
-     - 0.1
-     - 52.3
-     - 5,360.8
+     - -15.0
+     - -49.5
+     - 2.2
+     - 53.5
+     - 5,403.0
      -
-   * - routed, after ECO
-     - 24.1
+   * - detailed route
+     - 23.8
      - 0
-     - 13.3
-     - 52.8
-     - 5,514.7
+     - 7.3
+     - 53.7
+     - 5,452.1
+     - 0
+   * - routed, after ECO
+     - 23.5
+     - 0
+     - 13.0
+     - 54.1
+     - 5,561.5
      - 0
 
 .. list-table::
@@ -324,26 +409,35 @@ and FF.
    * - routed lane
      - value
    * - clock insertion at SS, early to late derated
-     - 208.0 to 270.1 ps
+     - 208.7 to 271.4 ps
    * - clock skew at SS, registers and memory clock pins
-     - 62.1 ps
+     - 62.7 ps
    * - shift mode at 5 ns, setup and hold
-     - 2,744.5 ps and 13.3 ps
+     - 2,471.8 ps and 13.0 ps
    * - hold buffers
-     - 4,476 cells, 275.1 um2 (5.0% of cell area)
+     - 4,476 cells, 271.0 um2 (4.9% of cell area)
    * - global route overflow
-     - none left (one gcell edge at its adjusted capacity)
-   * - antenna violations
-     - 0
+     - none (4 gcell edges over the adjusted capacity, all with free tracks)
    * - SLVT cells
-     - 1,612 of 37,978 (4.2%)
-   * - equivalence with the RTL, ``scan_en`` at 0
-     - proved for the placed and the routed netlist
+     - 2,344 of 38,591 (6.1%)
+   * - scan chains
+     - 4 x 2,063 registers, shift test passed
 
-The sign-off command's checks placement, macros, grid, routing, electrical,
-slack and clocks passed on this routed lane (antenna does not apply to the
-kit). Its setup slack is 9.8 ps under the flow's, and its hold slack agrees
-within 0.1 ps.
+The routed utilization is 54.1%, so the measured growth factor of 1.16 held
+on the new netlist (routed cells 5,561.5 um2 against 5,579.6 planned).
+Global placement misses by 58.8 ps before any repair, on the new walker and
+variance paths, and the repair after the clock tree closes it.
+
+The sign-off command ran whole on this layout (``signoff run
+signoff/fdt_lane.toml -j 6``, 35 minutes). 26 checks passed, and two failed:
+
+- ``gatesim`` fails on the synthesized and on the final netlist alike, from
+  every random start and from all ones. The testbench's port check reports
+  ``noc_rready is 1 in core reset`` at 1 ns. ``noc_rready`` is a top port
+  driven by the top's RTL, which the testbench runs around the lane
+  netlists, so the fault lies in the top's reset or in the check and not in
+  the lane's layout.
+- ``record`` finds no row for the lane in ``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -352,51 +446,40 @@ within 0.1 ps.
    * - sign-off figure
      - value
    * - setup slack, func at SS
-     - 33.9 ps
+     - 35.2 ps
    * - hold slack, func and shift at FF
-     - 13.2 ps
+     - 13.0 ps
    * - setup slack, shift at SS
-     - 2,756 ps
+     - 2,490 ps
    * - clock latency at SS (mean arrival)
-     - 241 ps
+     - 236 ps
    * - clock skew
-     - 15.5 ps
+     - 17.3 ps
    * - clock slew
-     - 26.5 ps
+     - 29.0 ps
    * - port skew
-     - 9.0 ps
+     - 11.1 ps
+   * - static IR drop, VDD and VSS
+     - 0.14% and 0.15%
+   * - power on the testbench's workload
+     - 51.4 mW
    * - utilization
-     - 52.8%
-   * - router violations
+     - 54.1%
+   * - router and deck violations
      - 0
 
-The routed cell area came out at 1.16 times the synthesized area with scan,
-against the 1.25 planned, so utilization is 52.8% and not 54%. We keep the
-planned factor until the RTL is frozen, since the standard-cell area has
-already moved by 16% between two syntheses.
-
-Global placement meets the period in this run, with ``u_builder.b3_part``
-the worst endpoint (6.2 ps). With the weakest cells still allowed it missed
-by 6.0 ps at ``u_variance.g_root[0].u_sqrt.rest`` (from
-``u_variance.sum_squared``). Earlier netlists missed by up to 32.6 ps from
-``u_builder.b2_group`` to ``u_builder.b3_part`` and into
-``u_variance.piece_product``, and the slack there moved by tens of
-picoseconds with the power grid alone. Repair after the clock tree closed all
-of them. The routed figures rest on
-typical-only memory views derated by 10%, so they are estimates.
-
-The memory clock buffer sets where the memories fall in the spread of
-arrivals. A BUFx12f put them about 40 ps ahead of the registers on the routed
-lane (skew 59.4 ps). With a BUFx8 the latest sink is a memory clock pin
-(270.1 ps) and the earliest a register (208.0 ps).
-
-Barring the weakest cells from repair doubled the hold-buffer area (134.5 to
-275.1 um2), because the smallest delay cells are gone too. It stays under the
-10% limit.
+The setup slack at sign-off is 11.7 ps better than the flow's own. Its
+``rtl`` check proves all but 18 of 26,128 compare points and covers those
+(``g_evaluator[0].u_evaluator.partial[3]``) with 20,000 random cycles. Its
+DRC deck ran on 60 of the die's 299 windows. Paths through the memories,
+the power and the IR drop rest on typical-only memory views, so they are
+estimates.
 
 Not done
 --------
 
-- The other sign-off checks on the routed lane (function, logic, power, ir,
-  drc, lvs and the constraint checks), and its early run.
-- Static IR drop with the workload's activity.
+- The lane's row in ``runs/signoff.csv``, which a run with ``--record``
+  writes.
+- The gate-level testbench runs, until the reset fault above is settled.
+- Static IR drop with the top's feed points rather than the lane's own M6
+  pins.

@@ -7,7 +7,7 @@ LAYOUT_FLAGS ?= -exit -no_init -threads $(THREADS)
 PICTURE_TOOL ?= openroad
 
 BUILD_DIR ?= build/$(BLOCK)
-NETLIST ?= $(BUILD_DIR)/1_synth/$(BLOCK).v
+NETLIST ?= build/$(BLOCK)/1_synth/$(BLOCK).v
 SDC_FILE ?= constraints/$(BLOCK)_func.sdc
 SHIFT_SDC_FILE ?= constraints/$(BLOCK)_shift.sdc
 
@@ -48,7 +48,8 @@ define unmatched_constraints
 	  echo "constraints name objects that do not exist"; exit 1; fi
 endef
 
-.PHONY: floorplan place cts route eco final gds abstract ci-place check-floorplan picture
+.PHONY: floorplan place cts route eco final gds abstract ci-place check-floorplan check-lane \
+  scan-shift picture
 
 floorplan:
 	$(call run_stage,2_floorplan,$(NETLIST) flow/stages/2_floorplan.tcl,,2_floorplan)
@@ -97,9 +98,31 @@ ci-place: floorplan
 	$(call unmatched_constraints,$(BUILD_DIR)/ci_place/ci_place.log)
 	$(call check_floorplan,ci_place)
 
-CHECK_STAGE ?= 3_place
-check-floorplan:
+# On a clean build folder the check places the design first
+CHECK_STAGE ?= ci_place
+check-floorplan: $(if $(filter ci_place,$(CHECK_STAGE)),ci-place)
 	$(call check_floorplan,$(CHECK_STAGE))
+
+# Lane targets that sign-off does not measure, on the finished layout
+LANE_CHECK_STAGE ?= 6_final
+check-lane:
+	@test -f $(BUILD_DIR)/$(LANE_CHECK_STAGE)/$(LANE_CHECK_STAGE).def || \
+	  { echo "no layout at $(BUILD_DIR)/$(LANE_CHECK_STAGE)"; exit 1; }
+	CHECK_DEF=$(BUILD_DIR)/$(LANE_CHECK_STAGE)/$(LANE_CHECK_STAGE).def $(LAYOUT_TOOL) $(LAYOUT_FLAGS) scripts/check_lane.tcl
+	$(call check_floorplan,$(LANE_CHECK_STAGE))
+
+# Scan shift through every chain of the routed netlist, on the kit's cell
+# models without timing. SCAN_SWAP=1 exchanges two scan inputs in a copy of
+# the netlist, which must fail.
+SCAN_NETLIST ?= $(BUILD_DIR)/6_final/final.v
+SCAN_DIR ?= $(BUILD_DIR)/scan_shift$(if $(SCAN_SWAP),_broken)
+scan-shift:
+	@test -f $(SCAN_NETLIST) || { echo "no netlist $(SCAN_NETLIST)"; exit 1; }
+	python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --place-log $(BUILD_DIR)/3_place/3_place.log \
+	  --models $(KIT)/verilog/stdcell --macros $(wildcard sim/macros/*.sv) --bench scripts/scan_shift.sv \
+	  --out $(SCAN_DIR) $(if $(SCAN_SWAP),--swap)
+	$(call sim_recipe,$(SCAN_DIR)/files.f,scan_shift_tb,$$(cat $(SCAN_DIR)/plusargs) +nospecify,$(SCAN_DIR)/scan_shift.log)
+	@grep -q "SCAN SHIFT PASS" $(SCAN_DIR)/scan_shift.log
 
 PICTURE_STAGE ?= 3_place
 picture:

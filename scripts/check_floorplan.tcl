@@ -3,13 +3,7 @@ source flow/lib/floorplan.tcl
 source flow/lib/scan.tcl
 source flow/[flow_env BLOCK]/setup.tcl
 
-read_lef $tech_lef
-foreach lef $cell_lefs {
-  read_lef $lef
-}
-foreach master $macro_masters {
-  read_lef $platform/lef/$master.lef
-}
+read_lefs
 read_def [flow_env CHECK_DEF]
 
 set block [ord::get_db_block]

@@ -1,5 +1,6 @@
 # OPEN THE ROUTED DESIGN
 remove_fillers
+set routed_nets [net_signatures]
 global_route -start_incremental
 
 # LAST VIOLATIONS
@@ -25,6 +26,7 @@ foreach name $untouched {
 detailed_placement
 
 # REROUTE
+destroy_changed_wires $routed_nets
 global_route -end_incremental
 filler_placement $fill_cells
 global_connect

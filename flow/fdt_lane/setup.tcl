@@ -19,14 +19,17 @@ set sdc_file [flow_env SDC_FILE]
 set shift_sdc_file [flow_env SHIFT_SDC_FILE]
 
 # OUTLINE
-# Standard-cell area and register count of the lane's synthesis (13,188.1 um2
-# with the memories, 30,623 cells), memories left out. Scan adds the SDFHx1
-# over DFFHQNx1 difference to each register, and the routed cell area is taken
-# as 1.25 times the area with scan.
-set synth_cell_area 4154.8            ;# um2
-set synth_registers 8202
+# Standard-cell area and register count of the lane's synthesis (13,241.8 um2
+# with the memories, 31,386 cells), memories left out. Scan adds the SDFHx1
+# over DFFHQNx1 difference to each register.
+set synth_cell_area 4208.4            ;# um2
+set synth_registers 8252
 set scan_growth [expr {(1.35 - 1.08) * 0.27}]
-set routed_factor 1.25
+
+# Routed cell area over synthesized area with scan, as measured on the last
+# routed lane (5,514.7 over 4,752.8 um2). The planned 1.25 was an estimate and
+# left the lane at 52.8%, so the measured figure sets the outline.
+set routed_factor 1.16
 set target_utilization 0.54
 set macro_area [expr {4 * 33.25 * 46.8 + 2 * 16.72 * 84.0}]
 set routed_cell_area [expr {$routed_factor * ($synth_cell_area + $synth_registers * $scan_growth)}]

@@ -71,9 +71,11 @@ proc attach_memory_clocks {detached buffer_master offset} {
       error "clock: no leaf buffer on [$root getName] for [[$iterm getInst] getName]"
     }
     set memory [$iterm getInst]
-    set name "clkbuf_memory_[incr index]"
-    set buffer [odb::dbInst_create $block [$db findMaster $buffer_master] $name]
-    set net [odb::dbNet_create $block $name]
+    # Instance and net take different names, since a netlist reader may refuse
+    # a cell named like a wire
+    incr index
+    set buffer [odb::dbInst_create $block [$db findMaster $buffer_master] "clkbuf_memory_$index"]
+    set net [odb::dbNet_create $block "clknet_memory_$index"]
     $net setSigType CLOCK
     [$buffer findITerm A] connect [[$best findITerm A] getNet]
     [$buffer findITerm Y] connect $net

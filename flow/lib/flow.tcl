@@ -22,9 +22,19 @@ proc liberty_files {corner} {
   return $files
 }
 
-# Libraries for one corner, or one scene a corner when several are named
-proc read_kit {corners} {
-  set ::session_corners $corners
+# A block that places a hardened partition names its LEF in lane_lef and its
+# Liberty per corner in the dict lane_liberty.
+proc partition_liberty {corner} {
+  if {![info exists ::lane_liberty]} {
+    return {}
+  }
+  if {![dict exists $::lane_liberty $corner]} {
+    error "flow: no partition timing view for corner $corner"
+  }
+  return [list [dict get $::lane_liberty $corner]]
+}
+
+proc read_lefs {} {
   read_lef $::tech_lef
   foreach lef $::cell_lefs {
     read_lef $lef
@@ -32,15 +42,43 @@ proc read_kit {corners} {
   foreach master $::macro_masters {
     read_lef $::platform/lef/$master.lef
   }
+  if {[info exists ::lane_lef]} {
+    read_lef $::lane_lef
+    check_partition_pins $::lane_lef
+  }
+}
+
+# A port drawn twice in an abstract becomes one terminal with two shapes far
+# apart. The router reaches one of them and the extractor then finds wire
+# that ends at no pin, so such an abstract is refused at once.
+proc check_partition_pins {lef} {
+  set repeated {}
+  foreach master [[lindex [[ord::get_db] getLibs] end] getMasters] {
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND} && [llength [$mterm getMPins]] > 1} {
+        lappend repeated [$master getName]/[$mterm getName]
+      }
+    }
+  }
+  if {[llength $repeated]} {
+    error "flow: $lef draws these pins more than once: [lrange $repeated 0 9]"
+  }
+}
+
+# Libraries for one corner, or one scene a corner when several are named
+proc read_kit {corners} {
+  set ::session_corners $corners
+  read_lefs
   if {[llength $corners] == 1} {
-    foreach lib [liberty_files [lindex $corners 0]] {
+    set corner [lindex $corners 0]
+    foreach lib [concat [liberty_files $corner] [partition_liberty $corner]] {
       read_liberty $lib
     }
     return
   }
   define_corners {*}$corners
   foreach corner $corners {
-    foreach lib [liberty_files $corner] {
+    foreach lib [concat [liberty_files $corner] [partition_liberty $corner]] {
       read_liberty -corner $corner $lib
     }
   }
@@ -133,12 +171,49 @@ proc fill_cell {master} {
   return [expr {[$master getType] eq "CORE_SPACER" || [string match DECAP* [$master getName]]}]
 }
 
+# Die outline clipped to the core box, one box edge at a time. The die can be
+# a polygon (an L-shaped top), while the core is kept as its bounding box.
+proc clip_to_side {points axis limit keep_above} {
+  set kept {}
+  foreach point $points next [concat [lrange $points 1 end] [lrange $points 0 0]] {
+    set inside [expr {$keep_above ? [lindex $point $axis] >= $limit : [lindex $point $axis] <= $limit}]
+    set next_inside [expr {$keep_above ? [lindex $next $axis] >= $limit : [lindex $next $axis] <= $limit}]
+    if {$inside} {
+      lappend kept $point
+    }
+    if {$inside != $next_inside} {
+      set other [expr {1 - $axis}]
+      set share [expr {double($limit - [lindex $point $axis]) / ([lindex $next $axis] - [lindex $point $axis])}]
+      set crossing [expr {[lindex $point $other] + $share * ([lindex $next $other] - [lindex $point $other])}]
+      lappend kept [expr {$axis == 0 ? [list $limit $crossing] : [list $crossing $limit]}]
+    }
+  }
+  return $kept
+}
+
+proc core_outline_area {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set points [[$block getDieAreaPolygon] getPoints]
+  set points [clip_to_side $points 0 [$core xMin] 1]
+  set points [clip_to_side $points 0 [$core xMax] 0]
+  set points [clip_to_side $points 1 [$core yMin] 1]
+  set points [clip_to_side $points 1 [$core yMax] 0]
+  set twice 0.0
+  foreach point $points next [concat [lrange $points 1 end] [lrange $points 0 0]] {
+    lassign $point x1 y1
+    lassign $next x2 y2
+    set twice [expr {$twice + double($x1) * $y2 - double($x2) * $y1}]
+  }
+  return [expr {abs($twice) / 2 / $dbu / $dbu}]
+}
+
 # Utilization as the specification counts it: cells, taps and macros over the core
 proc core_utilization {} {
   set block [ord::get_db_block]
-  set core [$block getCoreArea]
   set dbu [$block getDbUnitsPerMicron]
-  set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+  set core_area [core_outline_area]
   set used 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -191,4 +266,44 @@ proc cell_area {} {
     set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   }
   return $area
+}
+
+# Pins, location and master of every net's cells, to find the nets that an ECO
+# touched
+proc net_signatures {} {
+  set signatures {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+# A routed net whose pins changed or moved keeps its old wire through an
+# incremental reroute, and that wire then ends at no pin. Such wires are
+# destroyed so that the router draws those nets anew.
+proc destroy_changed_wires {before} {
+  set count 0
+  set after [net_signatures]
+  dict for {name pins} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+      continue
+    }
+    set net [[ord::get_db_block] findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  puts "eco: wires of $count changed nets destroyed"
+  return $count
 }

@@ -44,10 +44,19 @@ proc scan_swap_flops {exclude enable_port} {
         dict set nets [[$iterm getMTerm] getName] $net
       }
     }
+    # A fenced register keeps its fence
+    set group [$inst getGroup]
+    set region [$inst getRegion]
     odb::dbInst_destroy $inst
     set scan_inst [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$flavor] $name]
     dict for {pin net} $nets {
       [$scan_inst findITerm $pin] connect $net
+    }
+    if {$group ne "NULL"} {
+      $group addInst $scan_inst
+    }
+    if {$region ne "NULL"} {
+      $region addInst $scan_inst
     }
     [$scan_inst findITerm SE] connect $enable
     incr count
@@ -184,7 +193,7 @@ proc buffer_tree {port buffer_master fanout} {
     set drivers {}
     foreach group [location_groups $items $fanout] {
       set name "${port}_tree_${level}_[llength $drivers]"
-      set buffer [odb::dbInst_create $block $master $name]
+      set buffer [odb::dbInst_create $block $master ${name}_buffer]
       set net [odb::dbNet_create $block $name]
       set sx 0
       set sy 0
