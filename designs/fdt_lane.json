@@ -74,7 +74,8 @@
       "+test=core_reset +case=basic",
       "+test=ctl_reset +case=basic",
       "+test=system_reset +case=basic",
-      "+test=errors +case=basic"
+      "+test=errors +case=basic",
+      "+test=exact +case=exact"
     ]
   },
   "spec": "doc/specification.rst",

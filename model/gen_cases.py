@@ -445,7 +445,132 @@ def case_workload(words):
     return case
 
 
-CASES = (case_basic, case_track, case_window_mask, case_long_band, case_overflow, case_workload)
+def zero_feature(rng, mirrored, threshold=0):
+    """Three rectangles whose weighted sum is 0 for any picture: a rectangle less its two halves."""
+    w = rng.randrange(2, 25)
+    h = rng.randrange(1, 25)
+    x = rng.randrange(0, 25 - w)
+    y = rng.randrange(0, 25 - h)
+    sign = -1 if mirrored else 1
+    if rng.randrange(2):
+        part = rng.randrange(1, w)
+        rects = [(x, y, w, h, sign), (x, y, part, h, -sign), (x + part, y, w - part, h, -sign)]
+    else:
+        h = max(h, 2)
+        y = min(y, 24 - h)
+        part = rng.randrange(1, h)
+        rects = [(x, y, w, h, sign), (x, y, w, part, -sign), (x, y + part, w, h - part, -sign)]
+    return lane.Feature(rects, threshold, -100, 1)
+
+
+def pair_feature(rng):
+    """One rectangle taken once with each sign, two issue cycles that sum to 0."""
+    w = rng.randrange(1, 25)
+    h = rng.randrange(1, 25)
+    x = rng.randrange(0, 25 - w)
+    y = rng.randrange(0, 25 - h)
+    return lane.Feature([(x, y, w, h, 1), (x, y, w, h, -1)], 0, -100, 1)
+
+
+def exact_cascade(rng, sizes, norm_features=0, pairs_below=0):
+    """Every window passes only when each sum is exact, and with norm_features only when the normalizer is 0."""
+    program = []
+    for stage, size in enumerate(sizes):
+        features = []
+        for n in range(size):
+            if len(program) + n < pairs_below and n % 2 == 0:
+                features.append(pair_feature(rng))
+            elif n < norm_features:
+                # a threshold of 1 turns left exactly when the normalizer is above 0
+                features.append(zero_feature(rng, n % 2 == 1, threshold=1))
+            else:
+                features.append(zero_feature(rng, n % 2 == 1))
+        features[-1].stage_end = True
+        features[-1].stage_threshold = size
+        features[-1].last = stage == len(sizes) - 1
+        program.extend(features)
+    return [lane.pack_word(feature) for feature in program]
+
+
+def all_pass_slots(case, result):
+    program = lane.cascade_program(case.engine.cascade)
+    rects = sum(len(feature.rects) for feature in program)
+    slots = 0
+    for band in result.bands:
+        windows = bin(band.mask).count("1")
+        case.expect(len(band.result.hits) == windows * (band.rows - 23), "a window of an exact band does not hit")
+        slots += windows * (band.rows - 23) * rects
+    return slots
+
+
+def case_exact(words):
+    case = Case("exact", "cascades of features that sum to 0 on any picture, so that every window passes only when "
+                "its rectangle sums are exact. Frame 1 walks all 512 words, with words of two and three "
+                "rectangles below word 256 and of three above, so that a stage crosses from one cascade memory "
+                "to the other. Frame 2 takes a band of 100 rows, past the 64-row integral buffer. Frame 3 has a flat "
+                "picture and a floor of 0, and its features also need a normalizer of exactly 0. Every window "
+                "hits, so PERF_SLOTS is exact. The testbench writes word 511 without its last flag, since the walk "
+                "ends after it anyway. Frames 4 to 6 run 24 levels with the last cascade.", 17)
+    width = 23 + 4 * lane.N_WIN
+    sizes = ((width, 26), (width, 100), (width, 100))
+    case.configure(0x3, 1, quota(4, 4), track_cfg(2, 2, 15, 2))
+    # 32 stages over 512 words, with a stage across the boundary of the two cascade memories
+    long_stages = [17] * 15 + [15] * 16 + [17]
+    cascades = (exact_cascade(case.rng, long_stages, pairs_below=256), exact_cascade(case.rng, [4] * 4),
+                exact_cascade(case.rng, [4] * 4, norm_features=2))
+    for n, ((level_width, level_height), program) in enumerate(zip(sizes, cascades)):
+        case.load_cascade(program)
+        if n < 2:
+            image = scene.background(level_width, level_height, case.rng, texture=1.5, objects=4, noise=6)
+        else:
+            case.write(top.NORM_FLOOR, 0)
+            image = [[255] * level_width for _ in range(level_height)]
+        case.store_pyramid([image])
+        if n == 0:
+            case.read_back()
+        result = case.frame()
+        slots = all_pass_slots(case, result)
+        # a statistics entry, since the model keeps no PERF_ registers
+        case.entries.append((OP_STATS, top.PERF_SLOTS, 0xFFFFFFFF, slots))
+        case.notes.append("Frame %d: %d cascade words, %d bands of %d rows, PERF_SLOTS %d."
+                          % (n + 1, case.words, len(result.bands), level_height, slots))
+
+    # With the last cascade only flat windows hit. Frame 4 drops track 0 and
+    # has a second view of a later track. Frame 5 finds faces at level 7 and
+    # at levels 16 to 23, and the track of level 7 searches levels 6 to 8 in
+    # frame 6.
+    case.write(top.PYRAMID, 24)
+    case.write(top.RASTER_QUOTA, quota(32, 32))
+    case.write(top.TRACK_CFG, track_cfg(1, 0, 1, 2))
+    for n in range(3):
+        levels = []
+        for k in range(24):
+            level_width, level_height = (31, 30) if k == 6 else (25, 24)
+            if k == 0:
+                level_height = 60
+            picture = scene.background(level_width, level_height, case.rng, texture=1.5, objects=4, noise=6)
+            if (k == 0 and n == 0) or ((k == 7 or k >= 16) and n > 0):
+                for y in range(level_height - 30 if k == 0 else 0, level_height):
+                    picture[y] = [200] * level_width
+            levels.append(picture)
+        case.store_pyramid(levels)
+        result = case.frame()
+        if n == 0:
+            case.expect(case.engine.tracks[0] is None and case.engine.live_count() > 0
+                        and len(result.detections) > len(result.opened) + sum(c is not None for c in result.chosen),
+                        "frame 4 should free track 0 and drop a second view of a later track")
+        if n == 2:
+            case.expect(any(band.kind == "track" and band.level == 6 for band in result.bands),
+                        "frame 6 should search level 6 for the track of level 7")
+        case.notes.append("Frame %d: PYRAMID 24, %d bands, %d detections, %d tracks dropped, %d live."
+                          % (n + 4, len(result.bands), len(result.detections), result.dropped, result.live))
+
+    # leave the trained cascade loaded, as the other cases do
+    case.load_cascade(words)
+    return case
+
+
+CASES = (case_basic, case_track, case_window_mask, case_long_band, case_overflow, case_workload, case_exact)
 
 
 def main():

@@ -267,13 +267,16 @@ module fdt_tb;
   int unsigned box_taken = 0;     // records taken from the queue or dropped
 
   longint unsigned end_record_cycle = 0;
+  int unsigned end_records = 0;
 
   always @(posedge clk) begin
     if (box_valid === 1'b1 && box_ready) begin
       box_queue.push_back(box_data);
       box_records++;
-      if (box_data[63:62] == BOX_KIND_END)
+      if (box_data[63:62] == BOX_KIND_END) begin
         end_record_cycle = cycle;
+        end_records++;
+      end
     end
     box_ready <= !box_hold && random_below(box_random, 100) < box_ready_pct;
   end
@@ -576,6 +579,7 @@ module fdt_tb;
 
   // SCRIPT RUNNER
   bit wait_core_before_reads = 0;   // set while a rerun starts inside a core reset
+  bit retry_frame = 0;              // a restart repeats the frame instead of the script
   bit runner_waiting_core = 0;
   bit check_ignored_doorbell = 0;
   int unsigned data1_writes = 0;
@@ -587,6 +591,23 @@ module fdt_tb;
   longint unsigned frame_end = 0;
   longint unsigned perf_cycles = 0;
   longint unsigned perf_slots = 0;
+
+  // The exact case walks all 512 words. Its word 511 is written without the
+  // last flag, which the walk must not need there, while the model keeps it.
+  localparam logic [11:0] REG_CSC_DATA2 = 12'h04C;
+  logic [8:0] csc_word_address = '0;
+
+  function automatic logic [31:0] script_write_value(input logic [11:0] address, input logic [31:0] value);
+    logic [31:0] written;
+    written = value;
+    if (test_name == "exact" && address == REG_CSC_DATA2 && csc_word_address == 9'd511)
+      written[4] = 1'b0;
+    if (address == REG_CSC_ADDR)
+      csc_word_address = value[8:0];
+    else if (address == REG_CSC_DATA3)
+      csc_word_address++;
+    return written;
+  endfunction
 
   task automatic replay_writes(input int unsigned last);
     for (int unsigned i = 0; i <= last; i++)
@@ -639,7 +660,7 @@ module fdt_tb;
       restart = 0;
       case (op)
         OP_WRITE: begin
-          write_ok(address, value);
+          write_ok(address, script_write_value(address, value));
           after_write(pc, address);
           pc++;
         end
@@ -652,14 +673,15 @@ module fdt_tb;
           while (pc + 1 + expected.size() < SCRIPT_WORDS && script[pc + 1 + expected.size()][127:124] == OP_BOX)
             expected.push_back(script[pc + 1 + expected.size()][63:0]);
           run_frame(pc, !entry[0], expected, restart);
-          pc += 1 + expected.size();
+          if (!(restart && retry_frame))
+            pc += 1 + expected.size();
         end
         OP_BOX: begin
           fail($sformatf("script entry %0d: BOX outside a frame", pc));
           pc++;
         end
         OP_STATS: begin
-          read_expect(REG_FRAME_STATS, 32'hFFFF_FFFF, value);
+          read_expect(address, mask, value);
           pc++;
         end
         OP_WRITE_ERR: begin
@@ -677,8 +699,9 @@ module fdt_tb;
           break;
         end
       endcase
-      if (restart)
+      if (restart && !retry_frame)
         pc = 0;
+      retry_frame = 0;
     end
   endtask
 
@@ -695,6 +718,8 @@ module fdt_tb;
     frame_started(pc, restart);
     if (restart)
       return;
+    if (!(test_name == "ctl_reset" && frames_done == 0))
+      check_results_held(pc);
 
     index = 0;
     ended = 0;
@@ -734,6 +759,47 @@ module fdt_tb;
     if (settings_disturbed)
       restore_settings();
     frames_done++;
+  endtask
+
+  // FRAME RESULTS HELD
+  // FRAME_STATS and the PERF_ registers describe the last finished frame, so
+  // they hold while the next frame fetches. A read counts only when it was
+  // answered before that frame's end record moved. They read 0 until the
+  // first frame after a core reset has finished.
+  logic [31:0] held_stats = '0;
+  logic [31:0] held_cycles = '0;
+  logic [31:0] held_slots = '0;
+
+  task automatic clear_held_results();
+    held_stats = '0;
+    held_cycles = '0;
+    held_slots = '0;
+  endtask
+
+  task automatic check_results_held(input int unsigned pc);
+    int unsigned accepted;
+    int unsigned ends;
+    int unsigned waited;
+    logic [31:0] value;
+    logic [11:0] address [3];
+    logic [31:0] expected [3];
+
+    activity = $sformatf("reading the last frame's results during the frame at script entry %0d", pc);
+    address = '{REG_FRAME_STATS, REG_PERF_CYCLES, REG_PERF_SLOTS};
+    expected = '{held_stats, held_cycles, held_slots};
+    ends = end_records;
+    accepted = u_noc.accepted;
+    waited = 0;
+    while (u_noc.accepted < accepted + 4 && end_records == ends && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    for (int i = 0; i < 3; i++) begin
+      read_ok(address[i], value);
+      if (end_records == ends && value !== expected[i])
+        fail($sformatf("frame at entry %0d: register 0x%03h reads %08h while the frame runs, expected %08h from the last frame",
+                       pc, address[i], value, expected[i]));
+    end
   endtask
 
   // Extra frames after the script are not compared with the model. They
@@ -808,7 +874,12 @@ module fdt_tb;
       disturb_settings();
     if (reset_done)
       return;
-    if (test_name == "core_reset") begin
+    if (test_name == "core_reset" && pulses_done < CORE_PULSES) begin
+      core_reset_pulse();
+      restart = 1;
+      retry_frame = 1;
+    end
+    else if (test_name == "core_reset") begin
       core_reset_in_traffic();
       reset_done = 1;
       restart = 1;
@@ -860,6 +931,9 @@ module fdt_tb;
                      lanes * windows, value));
     perf_cycles += 64'(value);
     perf_slots += 64'(slots);
+    held_stats = stats;
+    held_cycles = value;
+    held_slots = slots;
     if (test_name == "workload" && value != 0)
       $display("frame at entry %0d: PERF_CYCLES %0d, PERF_SLOTS %0d, slot use %0d%%", pc, value, slots,
                (100 * longint'(slots)) / (lanes * windows * value));
@@ -891,6 +965,46 @@ module fdt_tb;
     write_ok(REG_IRQ_ENABLE, enable);
   endtask
 
+  // Short core resets land while the lanes evaluate, each after a different
+  // number of NoC bursts. A reset of one core cycle is the shortest that the
+  // synchronizer passes on, and it leaves half-done work that must be
+  // cleared. They all hit the first frame, which starts from the same state
+  // after every core reset, so the frame is simply repeated.
+  localparam int CORE_PULSES = 40;
+  int unsigned pulses_done = 0;
+  bit [31:0] pulse_random = 32'h5851_F42D;
+
+  task automatic core_reset_pulse();
+    int unsigned accepted;
+    int unsigned bursts;
+    int unsigned length;
+    int unsigned waited;
+
+    activity = "short core reset";
+    bursts = 8 + random_below(pulse_random, 400);
+    length = pulses_done % 4 == 3 ? 2 + random_below(pulse_random, 2) : 1;
+    accepted = u_noc.accepted;
+    waited = 0;
+    while (u_noc.accepted < accepted + bursts && waited < 50000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 50000)
+      fail("short core reset: the frame made too few NoC requests");
+    $display("core reset of %0d cycles at cycle %0d, after %0d bursts", length, cycle, u_noc.accepted - accepted);
+    #(period_ns / 4.0);
+    rst_n = 1'b0;
+    core_cycles(length);
+    #(period_ns / 4.0);
+    rst_n = 1'b1;
+    clear_held_results();
+    drop_box_records();
+    wait_status(STATUS_CORE_RESET, 32'h0, "the core to leave a short reset");
+    drop_box_records();
+    write_ok(REG_IRQ_STATUS, 32'h1F);
+    pulses_done++;
+  endtask
+
   // The core reset meets an address waiting for noc_arready and bursts
   // still owed data. The rerun starts inside the reset, so that its first
   // cascade commit has to wait for the core.
@@ -920,6 +1034,7 @@ module fdt_tb;
     $display("core reset at cycle %0d with %0d bursts outstanding and an address waiting", cycle, u_noc.outstanding);
     #(period_ns / 4.0);
     rst_n = 1'b0;
+    clear_held_results();
     drop_box_records();
     read_expect(REG_STATUS, STATUS_CORE_RESET, STATUS_CORE_RESET);
 
@@ -1059,14 +1174,24 @@ module fdt_tb;
     if (waited >= 50000)
       fail("system reset: fewer than two bursts outstanding");
     activity = "system reset";
+
+    // The reset is asserted while clk_ctl_o is low. The divider is held from
+    // the assertion on, so clk_ctl_o must not rise again until the release.
+    do begin
+      @(posedge clk);
+      #(period_ns / 4.0);
+    end while (clk_ctl_o !== 1'b0);
     $display("system reset at cycle %0d with %0d bursts outstanding", cycle, u_noc.outstanding);
-    #(period_ns / 4.0);
     rst_n = 1'b0;
     rst_ctl_n = 1'b0;
+    clear_held_results();
     for (int i = 0; i < 20; i++) begin
       @(posedge clk);
       if (i >= 2 && (noc_arvalid !== 1'b0 || box_valid !== 1'b0))
         fail("system reset: NoC request or box record during the reset");
+      @(negedge clk);
+      if (clk_ctl_o !== 1'b0)
+        fail($sformatf("system reset: clk_ctl_o is 1 in core cycle %0d of the reset", i));
     end
     drop_box_records();
     power_up(16);
@@ -1241,6 +1366,7 @@ module fdt_tb;
     void'($value$plusargs("case_root=%s", case_root));
     void'($value$plusargs("seed=%d", seed));
     box_random ^= seed * 32'h0019_660D;
+    pulse_random ^= seed * 32'h2F6B_5A3D;
     ctl_random ^= seed * 32'h3C6E_F372;
     read_random ^= seed * 32'h6C07_8965;
     u_noc.random_state ^= seed * 32'h0DEC_E66D;
@@ -1258,7 +1384,7 @@ module fdt_tb;
         box_ready_pct = 50;
         ctl_backpressure = 1;
       end
-      "window_mask", "long_band", "overflow": begin
+      "window_mask", "long_band", "overflow", "exact": begin
         u_noc.latency_min = 4;
         u_noc.latency_max = 24;
         u_noc.ar_ready_pct = 80;
