@@ -62,8 +62,8 @@ module fdt_tb;
 
   // CLOCK AND RESETS
   logic clk = 1'b0;
-  logic rst_n;
-  logic rst_ctl_n;
+  logic rst_n = 1'b1;
+  logic rst_ctl_n = 1'b1;
   logic clk_ctl_o;
   longint unsigned cycle = 0;
 
@@ -270,7 +270,7 @@ module fdt_tb;
   int unsigned end_records = 0;
 
   always @(posedge clk) begin
-    if (box_valid === 1'b1 && box_ready) begin
+    if (rst_n === 1'b1 && box_valid === 1'b1 && box_ready) begin
       box_queue.push_back(box_data);
       box_records++;
       if (box_data[63:62] == BOX_KIND_END) begin
@@ -495,7 +495,10 @@ module fdt_tb;
   // RESETS
   // Resets are asserted and released a quarter period after an edge, like
   // asynchronous inputs.
+  // The resets start high and fall after a short delay, so that the
+  // synchronizers see a falling edge and clear at once, as at power-up.
   task automatic power_up(input int unsigned gap);
+    #(period_ns / 8.0);
     rst_n = 1'b0;
     rst_ctl_n = 1'b0;
     core_cycles(12);
