@@ -10,6 +10,11 @@ create_generated_clock -name clk_ctl -source [get_ports clk] -divide_by 2 $clock
 # The control port's master gets clk_ctl through the forwarding pin.
 create_generated_clock -name clk_ctl_out -source $clock_mux_out -master_clock clk_ctl -divide_by 1 [get_ports clk_ctl_o]
 
+# The bypass cell meets the divider's output with clk. Its select is static
+# in every mode, and the divider changes only while clk is high, so the cell
+# is checked as a gate that passes its data input while clk is low.
+set_clock_gating_check -setup 0 -hold 0 -low $clock_mux
+
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
@@ -35,6 +40,10 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
 set_load 5 [all_outputs]
 
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set control [at_mean_arrival clk_ctl]
+
 # RESETS
 # Both resets are asserted asynchronously and released through a two-register
 # synchronizer in their own domain. They reach the synchronizers within one
@@ -42,10 +51,9 @@ set_load 5 [all_outputs]
 set_max_delay 841.75 -ignore_clock_latency -from [get_ports {rst_n rst_ctl_n}]
 # The release is resolved by the synchronizers, so no hold check applies.
 set_false_path -hold -from [get_ports {rst_n rst_ctl_n}]
-
-source /opt/signoff/sdc.tcl
-set core [at_mean_arrival clk]
-set control [at_mean_arrival clk_ctl]
+# The launch point of each bound: a reset takes its own domain's clock.
+set_input_delay {*}$core 0 [get_ports rst_n]
+set_input_delay {*}$control 0 [get_ports rst_ctl_n]
 
 # NOC PORT
 set noc_in [get_ports -filter "direction == input" noc_*]
@@ -70,6 +78,18 @@ set_input_delay {*}$control -max 670 $ctl_in
 set_input_delay {*}$control -min 0 $ctl_in
 set_output_delay {*}$control -max 670 $ctl_out
 set_output_delay {*}$control -min 0 $ctl_out
+
+# FORWARDED CLOCK
+# clk_ctl_o is timed as data against clk_ctl. An output delay of the period
+# less 84 ps for setup and of 84 ps for hold puts each edge at the pin within
+# 84 ps (5% of the divided period) of the control registers' mean, the point
+# that the control port's budgets count from. Rise and fall are checked
+# against their own edge.
+set clock_out [get_ports clk_ctl_o]
+set_output_delay {*}$control -rise -max 1599.5 $clock_out
+set_output_delay {*}$control -rise -min 84 $clock_out
+set_output_delay {*}$control -clock_fall -fall -max 1599.5 $clock_out -add_delay
+set_output_delay {*}$control -clock_fall -fall -min 84 $clock_out -add_delay
 
 # SCAN PORTS
 # The chains carry nothing while scan_en is held at 0, but once stitched they

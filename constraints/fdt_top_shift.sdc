@@ -8,6 +8,11 @@ set clock_mux_out [get_pins -of_objects $clock_mux -filter "direction == output"
 # itself through the bypass cell.
 create_generated_clock -name clk_ctl_out -source $clock_mux_out -master_clock clk -divide_by 1 [get_ports clk_ctl_o]
 
+# The bypass cell meets the divider's output with clk. Its select is static
+# in every mode, and the divider changes only while clk is high, so the cell
+# is checked as a gate that passes its data input while clk is low.
+set_clock_gating_check -setup 0 -hold 0 -low $clock_mux
+
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
@@ -32,6 +37,9 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
 set_load 5 [all_outputs]
 
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+
 # RESETS
 # Both resets are asserted asynchronously and released through a two-register
 # synchronizer in their own domain. They reach the synchronizers within one
@@ -39,9 +47,8 @@ set_load 5 [all_outputs]
 set_max_delay 841.75 -ignore_clock_latency -from [get_ports {rst_n rst_ctl_n}]
 # The release is resolved by the synchronizers, so no hold check applies.
 set_false_path -hold -from [get_ports {rst_n rst_ctl_n}]
-
-source /opt/signoff/sdc.tcl
-set core [at_mean_arrival clk]
+# The launch point of each bound. Both domains run on clk in this mode.
+set_input_delay {*}$core 0 [get_ports {rst_n rst_ctl_n}]
 
 # NOC PORT
 set noc_in [get_ports -filter "direction == input" noc_*]
@@ -67,6 +74,16 @@ set_input_delay {*}$core -max 670 $ctl_in
 set_input_delay {*}$core -min 0 $ctl_in
 set_output_delay {*}$core -max 670 $ctl_out
 set_output_delay {*}$core -min 0 $ctl_out
+
+# FORWARDED CLOCK PIN
+# clk_ctl_o is timed as data against clk, with the same 84 ps window around
+# the registers' mean as in the functional mode (the period less 84 ps for
+# setup, 84 ps for hold). Rise and fall are checked against their own edge.
+set clock_out [get_ports clk_ctl_o]
+set_output_delay {*}$core -rise -max 4916 $clock_out
+set_output_delay {*}$core -rise -min 84 $clock_out
+set_output_delay {*}$core -clock_fall -fall -max 4916 $clock_out -add_delay
+set_output_delay {*}$core -clock_fall -fall -min 84 $clock_out -add_delay
 
 # SCAN PORTS
 set scan_in [get_ports {scan_en scan_in*}]

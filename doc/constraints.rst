@@ -122,7 +122,50 @@ top's scan outputs get most of the cycle.
 The lane's ``rst_n`` comes from a register in the top, so it is timed as a
 link input. The top's ``rst_n`` and ``rst_ctl_n`` are asynchronous. They
 have a maximum delay of one core cycle (841.75 ps, without clock latency) to
-the synchronizers and no hold check.
+the synchronizers and no hold check. Each also has an input delay of 0
+against its own domain's clock (``clk`` in ``shift``), which gives the bound
+its launch point and no budget of its own.
+
+Forwarded clock and bypass cell
+-------------------------------
+
+``clk_ctl_o`` carries ``clk_ctl`` to the control port's master, and the
+``ctl_*`` budgets count from the mean arrival at the control registers. The
+edge at the pin must therefore stay close to that mean. The port is timed as
+data against ``clk_ctl`` (``clk`` in ``shift``), with a window of 84 ps (5%
+of the divided period) on each side. Setup is checked one period later, so
+its output delay is the period less 84 ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - edge at ``clk_ctl_o``
+     - output delay, max (ps)
+     - output delay, min (ps)
+   * - rise, against the rising edge, ``func``
+     - 1,599.5
+     - 84
+   * - fall, against the falling edge, ``func``
+     - 1,599.5
+     - 84
+   * - rise and fall, ``shift``
+     - 4,916
+     - 84
+
+An earlier version moved the check onto the launching edge with multicycles
+of 0 and -1. The sign-off did not count the forwarded edge as a path of
+those multicycles and failed them as exceptions that match nothing, so the
+window is now set by the delays alone.
+
+The bypass cell ``u_clock_ao`` (an ``AO22`` of the kit) meets the divider's output
+with ``clk``. Its select is static in both modes, so it cannot glitch, but a
+data pin that meets a clock must have a gating check. The cell is checked as
+a gate that passes its data input while ``clk`` is low, with margins of 0.
+The divider changes just after the rising edge of ``clk``, so the check
+holds with almost half a cycle to spare. The cell is found by its own name,
+which matches exactly one cell (``*u_clock_mux*`` also matches the select
+inverter).
 
 Lane link budgets
 -----------------
@@ -200,9 +243,11 @@ exceptions in both modes with ideal clocks:
      - result
    * - ``--early`` on ``build/fdt_lane/1_synth/fdt_lane.v``
      - lock, exceptions, constrained and sdc pass (18,958 timed endpoints)
-   * - ``--early`` on ``build/fdt_top/1_synth/fdt_top.v``
+   * - ``--early`` on ``build/fdt_top/1_synth/fdt_top.v``, with the reset
+       launch points, the forwarded clock window and the gating check
      - lock, exceptions, constrained and sdc pass (30,297 timed endpoints,
-       with the slow view of a routed lane for the four lane instances)
+       7 exceptions over 24 endpoints, with the slow view of the routed lane
+       for the four lane instances)
    * - ``--early`` on a routed lane with stitched chains, built from an
        earlier version of the lane RTL (``N_WIN`` = 3)
      - lock, taps, exceptions, constrained and sdc pass (51,559 timed
@@ -235,7 +280,11 @@ The sign-off configurations used for these runs carry port entries for the
 lane and for the top's ``scan_*`` ports in ``func`` and its ``noc_*``,
 ``box_*`` and ``ctl_*`` ports in ``shift``, with the budgets above.
 
-Not run yet: the whole sign-off of either level, the top's timing with a
-clock tree, and flat timing of the lanes in their four placements, which
-alone shows whether the top's link registers stay within the margins
-derived above.
+The top's timing with a clock tree and flat timing of the lanes in their
+four placements were run on the routed top and lane, and their figures are
+in the top floorplan document (sections "Run on the synthesized top" and
+"Flat timing"). Through the lane pins, hold is at least +56 ps at FF in
+both modes, so the link budgets hold there. Setup through lane 0's pins
+misses by 80 ps at SS in ``func``, on the path from ``scan_in[0]`` to the
+lane's first scan register, which carries delay cells from hold repair in
+``shift`` on top of the 420 ps input budget. The whole sign-off of the top has not been run.

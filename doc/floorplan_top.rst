@@ -13,22 +13,22 @@ with it.
 Outline
 -------
 
-The lane outline is 131.328 x 231.120 um, the core that the lane's setup
-derives from its first synthesis (130.464 x 228.960 um) plus its margins. We
-keep 2.592 um (six sites) between the die edge and the lane row on the
-south, west and east, and channels of 9.936 um (23 sites) between lanes.
+The lane outline comes from the lane's abstract, at present 125.280 x
+220.320 um. We keep 2.592 um (six sites) between the die edge and the lane
+row on the south, west and east, and channels of 9.936 um (23 sites)
+between lanes.
 
-- Width: 2 x 2.592 + 4 x 131.328 + 3 x 9.936 = 560.304 um, on the 0.432 um
+- Width: 2 x 2.592 + 4 x 125.280 + 3 x 9.936 = 536.112 um, on the 0.432 um
   grid of sites and M5 tracks.
 - Height: the notch takes 35% of the height, so its lower edge sits at
-  0.65 H. Above the lanes (top edge at 233.712 um) the rows are cut for
+  0.65 H. Above the lanes (top edge at 222.912 um) the rows are cut for
   2.16 um, and the strip must then still hold 30 um of rows. That gives
-  H >= (233.712 + 2.16 + 30) / 0.65 = 409.03 um, and 410.400 um on the
+  H >= (222.912 + 2.16 + 30) / 0.65 = 392.42 um, and 393.120 um on the
   2.16 um grid of eight rows. Rounded down to that grid, 35% of it is
-  142.560 um, which leaves 31.968 um of rows in the strip. Had the rounding
+  136.080 um, which leaves 31.968 um of rows in the strip. Had the rounding
   left less than 30 um, the height would grow a grid step at a time.
-- Notch: 40% of the width, rounded down to its grid, is 223.776 um. The
-  inner corner is at (336.528, 267.840).
+- Notch: 40% of the width, rounded down to its grid, is 214.272 um. The
+  inner corner is at (321.840, 257.040).
 
 .. list-table:: Main sizes
    :header-rows: 1
@@ -37,22 +37,17 @@ south, west and east, and channels of 9.936 um (23 sites) between lanes.
    * - item
      - value
    * - die, bounding box
-     - 560.304 x 410.400 um
+     - 536.112 x 393.120 um
    * - notch
-     - 223.776 x 142.560 um (39.9% x 34.7%), corner at (336.528, 267.840)
-   * - core
-     - the L itself, 198,047 um2
+     - 214.272 x 136.080 um (40.0% x 34.6%), corner at (321.840, 257.040)
    * - lanes
-     - x = 2.592, 143.856, 285.120, 426.384 um, y = 2.592 um, R0
+     - x = 2.592, 137.808, 273.024, 408.240 um, y = 2.592 um, R0
    * - channels
      - 9.936 um
    * - strip, lane top to notch
      - 34.128 um, of which 31.968 um are rows
    * - lanes under the notch
-     - lane 3 wholly, lane 2 for 79.9 of its 131.3 um
-   * - utilization
-     - 65.7% of the core at the floorplan, 65.9% after placement (lanes,
-       memories, cells and taps)
+     - lane 3 wholly, lane 2 for 76.5 of its 125.3 um
 
 The die and the core are both the L-shaped polygon, so no row exists in the
 notch. A hard placement blockage covers the notch as well, and routing
@@ -61,10 +56,12 @@ strip's top row keep their outer halves. The grid drops a rail that would
 lie on the notch's lower edge, so the strip's top row stops at the inner
 corner.
 
-The lanes take 61% of the core. The rest, about 70,700 um2 less the
-channels, holds the top's 16,000 cells and six memories, so the top's own
-density is low by construction. The room carries the link registers, the
-clock trunk, the hold buffers and the strip's routing.
+The core is the L itself, 181,598 um2, and the lanes take 61% of it. The
+rest, about 71,200 um2 less the channels, holds the top's 43,400 cells
+(7,900 um2 after placement) and six memories, so the top's own density is
+low by construction. The room carries the link registers, the clock trunk,
+the hold buffers and the strip's routing. Lanes, memories, cells and taps
+come to 68.5% of the core after placement.
 
 Lanes and channels
 ------------------
@@ -86,12 +83,22 @@ Memories
      - place
    * - staging
      - 4 x ``fakeram_256x64``
-     - two columns of two, 17.28 um from the west edge next to the NoC pins,
-       with their pin edges facing a 17.28 um channel between the columns
+     - one row 4.32 um above the link register fences, in two pairs whose
+       pin edges face a 17.28 um channel, ending 8.64 um west of the tracker
+       memories (x = 165.5 to 275.6 um, y = 242.352 um)
    * - tracks
      - 2 x ``fakeram7_64x256``
-     - stacked against the notch's west edge, 4.32 um from it and 21.6 um
-       above the inner corner, pins facing west into the tracker logic
+     - stacked against the notch's west edge, 4.32 um from it, starting
+       21.6 um above the inner corner or above the staging row's halo,
+       whichever is higher, pins facing west into the tracker logic
+
+Both staging banks are read by the link registers of all four lanes, and
+the read data crosses to them in one cycle after the 240 ps derated read.
+With the staging memories beside the NoC pins, as first planned, the read
+to lane 3 crossed about 500 um and placement missed setup by 132 ps on
+these paths. Above the middle of the lane row the farthest lane is about
+250 um away, and the NoC side has a register (``beat_data``) between the
+port and the memory, so its longer wire costs nothing at the port.
 
 Memories are found by their master, in name order, and need no instance
 path.
@@ -121,7 +128,7 @@ Pins
    * - ``clk``
      - west
      - M6
-     - y = 251.280 um, the first M6 track clear of the straps above the
+     - y = 240.464 um, the first M6 track clear of the straps above the
        middle of the strip
    * - ``rst_n``, ``rst_ctl_n``, ``clk_ctl_o``, ``ctl_*``
      - west
@@ -198,7 +205,7 @@ because the default via arrays break the via spacing rules above M6.
 Each rail has a bump on every second of its M9 straps (50 um apart) and
 every 50 um along the strap. The VSS bumps sit 12.5 um east of and 25 um
 above the VDD bumps, and none lies in the notch. A bump feeds its strap at
-five points, 3 um apart, under the pad. That is 76 VDD and 81 VSS bumps. The
+five points, 3 um apart, under the pad. That is 76 VDD and 69 VSS bumps. The
 floorplan writes them to ``build/fdt_top/2_floorplan/bumps.toml`` as lines
 for the ``[power]`` table of the sign-off configuration::
 
@@ -222,26 +229,69 @@ says, and the near lanes are as late as the far ones by construction. The
 trunk nets carry wires of double width and spacing on M6, and the tree
 builder is given M6's resistance for clock wires.
 
-- Lanes. After the tree is built, a lane pin that still arrives more than
-  10 ps before the latest one is padded with buffers in front of it. In the
-  trial below none needed a pad.
-- Registers. All of the top's registers hang on one register tree whose
-  root is a tap on the trunk. The tap is padded until the registers' mean
-  arrival matches the lane pin arrival plus the lane's own latency, which is
-  read from the clock tree path in the lane's slow view (240 ps in the
-  placeholder views).
+Below the trunk the tree has five taps, each a ``BUFx12f`` with a tree of
+its own, so that every group of sinks can be padded apart from the others:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 30 42
+
+   * - tap
+     - fed from
+     - sinks
+   * - ``clock_tap_registers``
+     - trunk, above the registers' mean position
+     - the core registers outside clock gates
+   * - ``clock_tap_gates``
+     - trunk, beside the register tap
+     - the 73 core clock gates
+   * - ``clock_tap_divider``
+     - clock port, ahead of the trunk root
+     - the divider register, and the mux's ``clk`` input through its pads
+   * - ``clock_tap_control``
+     - bypass mux
+     - the control registers outside clock gates
+   * - ``clock_tap_control_gates``
+     - bypass mux
+     - the 72 control clock gates
+
+- Lanes. After the trees are built, a lane pin that still arrives more than
+  10 ps before the latest one is padded with buffers in front of it.
+- Registers. Each tap is padded until the mean arrival of its registers
+  matches the lane pin arrival plus the lane's own latency, which is read
+  from the clock tree path in the lane's slow view (242.9 ps now). The tree
+  builder does not balance a clock gate against the registers beside it. On
+  one tree the registers behind the gates came out about 150 ps after the
+  others, so the gates have taps of their own.
+- Control clock. The divider, its inverter and the mux are moved beside the
+  clock pin, and the divider's tap hangs on the port net. Fed from the trunk
+  where they happened to be placed, the control registers ended about 130
+  ps after the core registers, and control-to-core paths missed setup. The
+  mux is given the x2 drive of its kit cell. Should the control registers
+  still end late, the core target is raised with them, up to a mean of
+  560 ps, which keeps 35 ps of the 595 ps limit for the spread of the latest
+  sinks. The divider register is a clock source and is left out of the core
+  skew.
+- Bypass. In ``shift`` the control registers take ``clk`` through the
+  mux's bypass input, which skips the divider's clock-to-output and its
+  inverter. They ended about 180 ps before the core registers there, and
+  hold repair in ``shift`` then loaded the control-to-core paths with delay
+  that made ``func`` miss setup by 476 ps at the clock tree stage. The
+  bypass input is padded towards the ``func`` arrival for as long as the
+  mux's gating check keeps 15 ps of hold, because the divider must still
+  change after ``clk`` rises at the mux. That allows about three pads, so
+  the control registers stay about 100 ps early in ``shift``.
+- Forwarded clock. ``clk_ctl_o`` leaves the mux net and gets a buffer of its
+  own in the control tree, fed one level above the control leaf nearest the
+  pin. The port's edge then stays within the 84 ps window that the
+  constraints put around the control registers' mean.
 - Memories. Their clock pins leave the clock net while the tree is built.
   Each then gets a buffer of its own beside the macro, of the same cell as
   the nearest leaf buffer and fed from the net above that leaf, so the pin
   lands level with the registers.
-- Control clock. The divider register and the bypass mux's clock input
-  take an early tap of their own, so that ``clk_ctl``'s tree behind the mux
-  can end near the core registers. The mux is given the x2 drive of its kit
-  cell, since it drives the control tree's root and the ``clk_ctl_o`` pin.
-  The divider register is a clock source and is left out of the core skew.
-- The trunk, taps, pads and memory clock buffers are kept as built by the
-  repairs that follow, which would otherwise resize them and undo the
-  balance.
+- The trunk, taps, pads, forwarding and memory clock buffers are kept as
+  built by the repairs that follow, which would otherwise resize them and
+  undo the balance.
 
 The clock-closure record (``scripts/clock_closure_top.tcl``, one corner a
 session) lists each lane placement and each top memory with its insertion
@@ -267,8 +317,10 @@ settings and fails on any of:
   0 and 1 reaching under the notch, lane 3 not wholly under it, or less than
   half of lane 2 under it
 - a channel over 12 um, or a strip under 30 um
-- macros outside the die, loose or overlapping, staging memories away from
-  the west arm, or tracker memories away from the notch's west edge
+- macros outside the die, loose or overlapping, staging memories below the
+  lanes' top, east of the notch's west edge or with their centre outside
+  the middle half of the die's width, or tracker memories away from the
+  notch's west edge
 - a lane without its link register fence, or a placed link register outside
   it
 - ``clk``, ``noc_`` or ``ctl_`` pins off the west edge, the clock pin below
@@ -282,67 +334,190 @@ On a routed DEF it also fails on any signal wire above M7, in the notch, or
 over a lane on a layer other than M7 (short of the pin row at the lane's
 north edge).
 
-It was run on the floorplan, placed, clock-tree and routed DEFs of the trial
-below and passed. It was also run on a copy of the placed DEF with three
-faults put in by hand (lane 1 moved 4 um east, the clock pin moved to
-y = 100 um, one cell moved into the notch) and failed with exactly those
-three findings, and on a copy of the routed DEF with one segment moved to
-M8 and one M4 segment moved over lane 1, and failed with those two. A
-missing DEF or lane abstract also fails. The clock-closure check failed as
-it should on the placed database, which has no tree yet.
+On the stand-in netlist of the first trial it passed on the floorplan,
+placed, clock-tree and routed DEFs, and failed with exactly the faults put
+by hand into copies of them (lane 1 moved 4 um east, the clock pin moved to
+y = 100 um, one cell in the notch, one segment on M8, one M4 segment over
+lane 1). A missing DEF or lane abstract also fails. On the synthesized top
+it passed on the final DEF of the run below, and failed on a copy of that
+DEF with one staging memory moved back to the west edge (17.28, 344.64 um),
+which is how the new staging rule was seen to fail.
 
-Trial run
----------
+Flat timing
+-----------
 
-The flow was run through detailed routing on a stand-in top netlist with the
-specified ports, memories and link registers (15,145 cells, 4,683 registers
-after synthesis), against the top's functional and shift constraints, with a
-placeholder lane abstract of the lane's present outline whose timing views
-put the lane's registers 240 ps behind its clock pin. Its figures rest on
-that abstract and on the memories' typical-only views, so they are
-estimates, and they will move once the top's RTL and the routed lane exist.
+``scripts/flat_timing.tcl`` (``make flat-timing BLOCK=fdt_top``) links both
+levels' routed netlists, with the lane's own netlist in each of the four
+placements, reads the top's parasitics and the lane's under each lane
+instance (``read_spef -path``), and reads the top's constraints, one mode
+and corner a session (``func`` and ``shift`` at SS and FF). The lane's
+cascade memories get the 10% derate of the lane's own constraints. It
+reports the worst setup and hold over the whole design and through each
+lane's pins, and fails on negative slack, on a timed endpoint that
+``check_setup`` finds unconstrained, on a missing or empty input, and on
+any driver with loads that has no parasitics. A driver without loads (an
+unused memory output, a spare tie cell) has no wire and is not counted. With
+the lane's parasitics cut after 20,000 nets it failed with 86,680 drivers
+without parasitics, and with no lane folder it failed on the missing
+netlist.
 
-.. list-table:: Trial of the top flow, slow corner unless named
+Run on the synthesized top
+--------------------------
+
+The flow was run from the synthesized top (43,435 cells, 12,907 registers)
+to the final stage with the lane abstract of 125.280 x 220.320 um. Figures
+are at the slow corner with the 5% derates, and rest on the memories'
+typical-only views, so they are estimates.
+
+.. list-table:: Top flow, slow corner
    :header-rows: 1
-   :widths: 55 45
+   :widths: 22 13 13 13 13 13 13
 
-   * - figure
-     - value
-   * - global placement, setup WNS / TNS
-     - +11.8 ps / 0 ps
-   * - global placement, final overflow
-     - 0.098
-   * - clock tree stage, setup WNS / TNS (slow and fast loaded)
-     - -66.4 ps / -1,051.2 ps
-   * - clock tree stage, hold WNS (slow and fast loaded)
-     - +10.2 ps, shift mode -5.9 ps
-   * - lane clock pins
-     - 293.0 to 294.3 ps, fast corner 204.3 to 205.4 ps
-   * - flat insertion delay, latest sink
-     - 565.1 ps (limit 595)
-   * - flat skew, core registers, memories and lane registers
-     - 56.1 ps, fast corner 48.0 ps (limit 100)
-   * - memory clock pins
-     - 19 to 52 ps after the registers' mean
-   * - ``clk_ctl`` insertion delay
-     - 645.7 ps (limit 714), its registers 129 ps after the core registers
-   * - worst hold at a lane or memory
-     - +28.7 ps, fast corner +1.0 ps
-   * - hold buffers
-     - 67.3 um2, 2.2% of the cell area
-   * - detailed route
-     - 0 violations, 410,652 um of signal wire, none in the notch, none
-       above M7, none over a lane
+   * - stage
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - util.
+     - cell area (um2)
+     - hold buffers (um2)
+   * - global placement
+     - -59.4
+     - -1.65
+     - +34.1
+     - 68.5%
+     - 7,857
+     -
+   * - placement
+     - -58.4
+     - -1.46
+     - +33.7
+     - 68.5%
+     - 7,857
+     -
+   * - clock tree
+     - -239.8
+     - -46.4
+     - +10.0
+     - 69.1%
+     - 9,064
+     - 794
+   * - route
+     - -527.6
+     - -143.5
+     - +8.9
+     - 69.6%
+     - 9,945
+     -
+   * - final
+     - -527.6
+     - -143.5
+     - +10.3
+     - 69.6%
+     - 9,945
+     - 1,655
 
-What the trial leaves open:
+Global placement ended at an overflow of 0.0995, and its constraint, memory
+and supply checks passed. Global routing left 103 gcell edges over their
+adjusted capacity, all with free tracks. Detailed routing ended with 2
+violations (end-of-line keep-out on M2 at one register pin of ``u_mac``)
+and 759 mm of signal wire. The GDS of the top holds the lane's own layout in
+its four placements.
 
-- The control registers end 129 ps after the core registers, because the
-  tree behind the bypass mux is longer than the core tree's share. Setup
-  from the control registers into the core registers loses that time, and
-  these paths make the clock stage's setup miss.
-- Shift mode misses hold by 5.9 ps after the clock stage's repair.
-- Extraction after the detailed route stopped on four scan-enable nets whose
-  metal reaches no pin, so the routed design has no parasitics and the ECO
-  was not run.
-- Static IR drop and sign-off were not run. Hold inside the lanes and the
-  lanes' own skew are not in these figures.
+.. list-table:: Clock-closure record, final stage with extracted parasitics
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - sink
+     - insertion SS / FF (ps)
+     - offset from the top registers' mean, SS (ps)
+     - worst hold SS / FF (ps)
+   * - top registers, mean
+     - 503.8 / 311.9
+     - 0
+     - +32.8 / +10.3
+   * - ``clk_ctl`` registers, mean
+     - 442.5 / 244.0
+     - -61.3
+     -
+   * - ``u_lane0``
+     - 512.7 / 331.9
+     - +8.8
+     - +104.0 / +64.2
+   * - ``u_lane1``
+     - 514.4 / 333.2
+     - +10.5
+     - +128.8 / +62.0
+   * - ``u_lane2``
+     - 519.3 / 336.7
+     - +15.5
+     - +117.1 / +56.9
+   * - ``u_lane3``
+     - 515.7 / 333.7
+     - +11.8
+     - +125.7 / +58.9
+   * - staging memories
+     - 514.8 to 535.6 / 316.0 to 327.7
+     - +11.0 to +31.7
+     - +100.1 / +27.7
+   * - tracker memories
+     - 601.3, 605.2 / 364.1, 367.5
+     - +97.4, +101.3
+     - +143.5 / +32.5
+
+The flat insertion delay is 605.2 ps at SS (limit 595) and the skew 145.5
+ps (limit 100), both set by the tracker memories, whose clock buffers hang
+about 100 ps late. At FF they are 367.5 ps and 79.8 ps. ``clk_ctl`` ends
+465.0 ps at its latest. Hold buffers take 1,655 um2, 16.6% of the cell area
+(limit 10%). SLVT cells are 8.3% of the top's cells.
+
+.. list-table:: Flat timing with both levels' parasitics
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - mode, corner
+     - setup WNS (ps)
+     - hold WNS (ps)
+     - worst setup through lane pins (ps)
+     - worst hold through lane pins (ps)
+   * - ``func``, SS
+     - -527.6
+     - +14.9
+     - -80.4 (lane 0)
+     - +104.8
+   * - ``func``, FF
+     - +53.3
+     - +10.3
+     - +159.2
+     - +56.3
+   * - ``shift``, SS
+     - +149.1
+     - -182.3
+     - +1,157.6
+     - +104.8
+   * - ``shift``, FF
+     - +137.7
+     - -80.6
+     - +2,312.8
+     - +56.3
+
+Every run also reports one unconstrained endpoint, ``noc_rresp[0]``.
+
+What the run leaves open:
+
+- Setup misses in ``func`` on paths from the control registers (including
+  the control reset synchronizer) into the frame controller and band
+  generator, by up to 528 ps. Each carries 400 to 600 ps of hold buffers.
+  Hold repair runs with the slow and fast corners in one session and in
+  ``shift`` too. There the control registers still arrive 100 to 150 ps
+  before the core registers, because the bypass input may be padded only as
+  far as the mux's gating check allows. The same paths read +217 to +324
+  ps of hold at FF in a session of one corner, so most of that delay is not
+  needed.
+- The ``clk_ctl_o`` window misses hold in ``shift`` (-140 ps at the final
+  stage, -182 ps in flat timing) for the same reason.
+- In flat timing at SS, ``scan_in[0]`` misses setup by 80 ps in ``func``
+  at the first scan register of lane 0, through three delay cells that
+  hold repair put in for ``shift``, on top of the 420 ps input budget.
+- Insertion delay, skew and hold-buffer area over their limits, as above.
+- Static IR drop, DRC and LVS of the assembled GDS were left to the
+  sign-off run.

@@ -8,12 +8,38 @@ export LANE_ABSTRACT_DIR
 # A change of the lane's outline, pins or timing views reruns the top from
 # its floorplan.
 fdt_top_STAGE_INPUTS := $(LANE_ABSTRACT)
+
+# The top's GDS is the assembled block, so the lane's own layout fills its
+# four placements.
+ifeq ($(BLOCK),fdt_top)
+GDS_EXTRA_LEFS := $(LANE_ABSTRACT_DIR)/fdt_lane.lef
+GDS_EXTRA_CELLS := build/fdt_lane/6_final/final.gds
+endif
 fdt_top_FLOORPLAN_CHECK := scripts/check_floorplan_top.tcl
 
 .PHONY: clock-closure-top
 
-# Clock-closure record, one corner a session
+# Clock-closure record, one corner a session. The final stage is read with
+# its extracted parasitics, earlier stages with estimated ones.
 CLOCK_STAGE ?= 4_cts
 clock-closure-top:
-	BLOCK=fdt_top CORNER=SS CLOCK_STAGE=$(CLOCK_STAGE) $(LAYOUT_TOOL) $(LAYOUT_FLAGS) scripts/clock_closure_top.tcl
-	BLOCK=fdt_top CORNER=FF CLOCK_STAGE=$(CLOCK_STAGE) $(LAYOUT_TOOL) $(LAYOUT_FLAGS) scripts/clock_closure_top.tcl
+	@for corner in SS FF; do \
+	  spef=$(if $(filter 6_final,$(CLOCK_STAGE)),build/fdt_top/6_final/final_$$corner.spef,none); \
+	  BLOCK=fdt_top CORNER=$$corner CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_SPEF=$$spef \
+	    $(LAYOUT_TOOL) $(LAYOUT_FLAGS) scripts/clock_closure_top.tcl \
+	    > build/fdt_top/$(CLOCK_STAGE)/clock_closure_$$corner.log 2>&1 || status=1; \
+	  sed -n '/^sink/,$$p' build/fdt_top/$(CLOCK_STAGE)/clock_closure_$$corner.log; \
+	done; exit $${status:-0}
+
+# Flat timing across both levels, from each level's routed netlist and
+# parasitics, one mode and corner a session
+FLAT_MODES ?= func shift
+FLAT_CORNERS ?= SS FF
+.PHONY: flat-timing
+flat-timing:
+	@status=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  echo "flat timing: $$mode $$corner"; \
+	  BLOCK=fdt_top MODE=$$mode CORNER=$$corner $(LAYOUT_TOOL) $(LAYOUT_FLAGS) scripts/flat_timing.tcl \
+	    > build/fdt_top/flat_$${mode}_$${corner}.log 2>&1 || status=1; \
+	  grep -E "^(whole|u_lane|CHECK FAILED|checks passed|Error)" build/fdt_top/flat_$${mode}_$${corner}.log; \
+	done; done; exit $$status

@@ -211,8 +211,12 @@ foreach inst [$block getInsts] {
   switch -- [[$inst getMaster] getName] \
     $staging_master {
       incr staging_count
-      if {[$box xMax] > $notch_x / 2 || [llength $lanes] == 4 && [$box yMin] < $lane_top} {
-        fail "staging memory [$inst getName] is not in the west arm next to the NoC pins"
+      # The staging banks feed all four lanes, so they sit above the lane
+      # row, within its middle half and west of the notch.
+      set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+      if {[$box xMax] > $notch_x || [llength $lanes] == 4 && [$box yMin] < $lane_top
+          || abs($centre - ($die_x0 + $die_x1) / 2) > ($die_x1 - $die_x0) / 4} {
+        fail "staging memory [$inst getName] is not above the middle of the lane row"
       }
     } \
     $tracker_master {

@@ -7,29 +7,21 @@ source flow/lib/top_clock.tcl
 # latencies and the lane views their clock-to-output.
 set corner [flow_env CORNER]
 set stage [flow_env CLOCK_STAGE 4_cts]
-read_lef $tech_lef
-foreach lef $cell_lefs {
-  read_lef $lef
-}
-foreach master $macro_masters {
-  read_lef $platform/lef/$master.lef
-}
-read_lef $lane_lef
-foreach lib [liberty_files $corner] {
-  read_liberty $lib
-}
-read_liberty [dict get $lane_liberty $corner]
+read_kit $corner
 read_db $build_dir/$stage/$stage.odb
-set ::clock_tree_built 1
-read_sdc $sdc_file
 set_parasitic_model
-set_propagated_clock [all_clocks]
 set parasitics [flow_env CLOCK_SPEF none]
 if {$parasitics ne "none"} {
   read_spef $parasitics
 } else {
   estimate_parasitics -placement
 }
+
+# Port delays count from the mean clock arrival, so the constraints are read
+# once the parasitics are in.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
 
 set latency [lane_clock_latency_ps [dict get $lane_liberty $corner] $lane_clock_latency]
 set record $build_dir/$stage/clock_closure_$corner.rpt
@@ -38,9 +30,31 @@ set in [open $record]
 puts [read $in]
 close $in
 
+# SLVT SHARE
+# Standard cells of the top, fill and taps aside
+set logic_cells 0
+set slvt_cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [fill_cell $master] || [$master getType] eq "CORE_WELLTAP"} {
+    continue
+  }
+  incr logic_cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt_cells
+  }
+}
+set slvt_pct [expr {100.0 * $slvt_cells / max(1, $logic_cells)}]
+puts [format "SLVT cells %d of %d, %.1f%%" $slvt_cells $logic_cells $slvt_pct]
+
 # TARGETS
 # The specification's clock limits, read flat through the hierarchy
 set failures {}
+if {$logic_cells == 0} {
+  lappend failures "no standard cells found"
+} elseif {$slvt_pct > 32} {
+  lappend failures [format "SLVT cells are %.1f%% of the cells" $slvt_pct]
+}
 if {[dict get $figures insertion_ps] > 595} {
   lappend failures [format "insertion delay %.1f ps is over 595 ps" [dict get $figures insertion_ps]]
 }

@@ -102,6 +102,7 @@ foreach iterm $register_sinks {
 # Divider and bypass mux on an early tap of their own, so that the control
 # tree behind the mux can end level with the core registers.
 set early_sinks {}
+set divider_cells {}
 set divided_clocks {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -110,6 +111,7 @@ foreach clock [all_clocks] {
     }
     lappend divided_clocks [get_property $clock full_name]
     set source_inst [pin_instance $source]
+    set bypass_mux $source_inst
 
     # The bypass mux drives the control tree's root and the forwarded clock
     # pin, so it gets the stronger drive of its kit cell.
@@ -118,6 +120,7 @@ foreach clock [all_clocks] {
     if {$stronger_master ne "NULL"} {
       $source_inst swapMaster $stronger_master
     }
+    lappend divider_cells $source_inst
     foreach iterm [$source_inst getITerms] {
       if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
         continue
@@ -135,6 +138,7 @@ foreach clock [all_clocks] {
           break
         }
         set driver_inst [$driver getInst]
+        lappend divider_cells $driver_inst
         if {[is_register $driver_inst]} {
           foreach pin [$driver_inst getITerms] {
             if {[$pin getNet] eq $register_net} {
@@ -151,10 +155,19 @@ foreach clock [all_clocks] {
     }
   }
 }
+# The tap hangs on the port net ahead of the trunk's root, and the divider,
+# its inverter and the mux move beside it at the clock pin. Fed from the trunk
+# where they happened to be placed, they started the control tree about
+# 130 ps after the core registers' tree.
 if {[llength $early_sinks]} {
-  set divider_x [pin_x [lindex $early_sinks 0]]
+  set divider_x [expr {$trunk_start + $divider_offset}]
   set divider_tap [new_clock_buffer clock_tap_divider $clock_tap_buffer $divider_x $trunk_y]
-  [buffer_pin $divider_tap input] connect [trunk_segment_at $segments $divider_x]
+  [buffer_pin $divider_tap input] connect $port_net
+  set cell_x [expr {round(($divider_x + $divider_offset) * $dbu)}]
+  foreach inst [lsort -unique $divider_cells] {
+    $inst setLocation $cell_x [expr {round($trunk_y * $dbu)}]
+    set cell_x [expr {$cell_x + [[$inst getMaster] getWidth]}]
+  }
   set divider_net [new_clock_net clock_divider]
   [buffer_pin $divider_tap output] connect $divider_net
   foreach iterm $early_sinks {
@@ -172,27 +185,169 @@ foreach net $lane_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
-# REGISTER AND CONTROL TREES
-# The control clock is defined on the bypass mux, so its tree starts there.
-set control_nets {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    if {[get_property $source is_port]} {
-      continue
-    }
-    set net [get_nets -of_objects $source]
-    if {$net ne ""} {
-      lappend control_nets [get_full_name $net]
-    }
+# CLOCK GATES AND CONTROL TAPS
+# The tree builder does not balance a gate against the registers beside it,
+# which left the registers behind the gates about 150 ps late. So the gates
+# of each clock hang on a tap of their own, and the registers behind them are
+# padded apart from the others once the trees stand. The core's gate tap is
+# fed from the trunk. The mux drives two taps, one for the control registers
+# and one for the control gates, and no tree of its own.
+set mux_net [[$block findBTerm clk_ctl_o] getNet]
+lassign [[[$mux_net getFirstOutput] getInst] getLocation] mux_x mux_y
+set mux_x [expr {double($mux_x) / $dbu}]
+set mux_y [expr {double($mux_y) / $dbu}]
+set core_gate_tap [gate_tap $register_net [trunk_segment_at $segments $register_x] \
+  clock_tap_gates $register_x $trunk_y $clock_tap_buffer]
+set control_gate_tap [gate_tap $mux_net $mux_net clock_tap_control_gates $mux_x $mux_y $clock_tap_buffer]
+
+set control_tap [new_clock_buffer clock_tap_control $clock_tap_buffer $mux_x $mux_y]
+set control_net [new_clock_net clock_control_registers]
+foreach iterm [$mux_net getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getInst] ne $control_gate_tap} {
+    $iterm disconnect
+    $iterm connect $control_net
   }
 }
+[buffer_pin $control_tap input] connect $mux_net
+[buffer_pin $control_tap output] connect $control_net
+
+set gate_nets {}
+foreach tap [list $core_gate_tap $control_gate_tap] {
+  if {$tap ne ""} {
+    lappend gate_nets [[[buffer_pin $tap output] getNet] getName]
+  }
+}
+
+# The gates' outputs get trees of their own, or the builder leaves them
+# unbuffered with hundreds of registers on one gate.
+set gate_cells [get_cells -filter "ref_name =~ ICG*" *]
+set gated_nets [lsort -unique [lmap pin [get_pins -of_objects $gate_cells -filter "direction == output"] {
+  get_full_name [get_nets -of_objects $pin]
+}]]
+puts "clock: [llength $gated_nets] gated clock nets"
+
 set_wire_rc -clock -layer $clock_rc_layer
-clock_tree_synthesis -clk_nets [concat [list [$register_net getName]] $control_nets] \
+clock_tree_synthesis -clk_nets [concat $gated_nets [list [$register_net getName] [$control_net getName]] $gate_nets] \
   -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 
+# BYPASS INPUT
+# In shift mode the control registers take clk through the mux's bypass
+# input, which skips the divider's clock-to-output and its inverter, so they
+# ended well before the core registers and hold repair in shift mode loaded
+# the control-to-core paths with delay that the functional mode then missed
+# setup by. The bypass input is padded towards the functional arrival, but
+# only while the mux's gating check keeps its hold margin, since the divider
+# must still change after clk rises there.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+if {[llength $early_sinks]} {
+  set bypass_pin ""
+  set divided_pin ""
+  foreach iterm [$bypass_mux getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {[$iterm getNet] eq $divider_net} {
+      set bypass_pin [$bypass_mux getName]/[[$iterm getMTerm] getName]
+      continue
+    }
+    # The divided input is driven by the divider register through at most
+    # one inverter.
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set driver_inst [$driver getInst]
+    if {![is_register $driver_inst] && [is_buffer $driver_inst]} {
+      set driver [[lindex [input_nets $driver_inst] 0] getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set driver_inst [$driver getInst]
+    }
+    if {[is_register $driver_inst]} {
+      set divided_pin [$bypass_mux getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  if {$bypass_pin eq "" || $divided_pin eq ""} {
+    error "clock: bypass and divided inputs of [$bypass_mux getName] not found"
+  }
+  set added 0
+  while {$added < $clock_pad_limit} {
+    set before [lmap cell [get_cells -quiet clock_pad_bypass*] {get_full_name $cell}]
+    insert_buffer -buffer_cell $clock_pad_buffer -load_pins [get_pins $bypass_pin] \
+      -buffer_name clock_pad_bypass -net_name clock_pad_bypass
+    estimate_parasitics -placement
+    set gating_hold [worst_hold_slack -through [get_pins $divided_pin]]
+    if {$gating_hold eq "" || $gating_hold < $clock_gating_margin} {
+      foreach cell [get_cells clock_pad_bypass*] {
+        if {[get_full_name $cell] ni $before} {
+          remove_buffers [get_full_name $cell]
+        }
+      }
+      estimate_parasitics -placement
+      break
+    }
+    incr added
+  }
+  set functional_arrival [tap_mean $control_net 0]
+  set gating_hold [worst_hold_slack -through [get_pins $divided_pin]]
+  enter_shift_mode
+  puts [format "clock: %d pad buffers at the bypass input, control registers at %.1f ps in shift mode and %.1f ps in the functional mode, gating hold %s ps" \
+    $added [tap_mean $control_net 0] $functional_arrival $gating_hold]
+  reread_constraints
+}
+
 # MEMORY CLOCK PINS ON THE REGISTER TREE
 attach_memory_clocks_buffered $memory_clocks $macro_clock_offset
+
+# FORWARDED CLOCK
+# clk_ctl_o must leave with the control registers' edge, not the mux's, so
+# the port moves from the mux output to a buffer of its own in the control
+# tree. It is fed one level above the leaf nearest the pin, which makes up
+# for its wire to the pin.
+set forward_port [$block findBTerm clk_ctl_o]
+set pin_box [[lindex [$forward_port getBPins] 0] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set forward_leaf ""
+set forward_distance 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf_leaf* [[$driver getInst] getName]]} {
+    continue
+  }
+  if {[tree_root [$driver getInst]] ne $control_net} {
+    continue
+  }
+  lassign [$driver getAvgXY] found x y
+  set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+  if {$forward_leaf eq "" || $distance < $forward_distance} {
+    set forward_leaf [$driver getInst]
+    set forward_distance $distance
+  }
+}
+if {$forward_leaf eq ""} {
+  error "clock: no leaf buffer of the control tree found for clk_ctl_o"
+}
+$forward_port disconnect
+$mux_net rename clock_control_root
+set forward_net [odb::dbNet_create $block clk_ctl_o]
+$forward_net setSigType CLOCK
+$forward_port connect $forward_net
+lassign [[$forward_leaf findITerm A] getAvgXY] found leaf_x leaf_y
+set forward_buffer [new_clock_buffer clock_forward [[$forward_leaf getMaster] getName] \
+  [expr {double($leaf_x) / $dbu}] [expr {double($leaf_y) / $dbu}]]
+set forward_feed [[$forward_leaf findITerm A] getNet]
+set parent [$forward_feed getFirstOutput]
+if {$parent ne "NULL" && [string match clkbuf* [[$parent getInst] getName]]} {
+  set forward_feed [[[$parent getInst] findITerm A] getNet]
+}
+[buffer_pin $forward_buffer input] connect $forward_feed
+[buffer_pin $forward_buffer output] connect $forward_net
+puts [format "clock: clk_ctl_o from beside %s, %.1f um from the pin" [$forward_leaf getName] \
+  [expr {double($forward_distance) / $dbu}]]
 
 # BALANCE
 # A lane pin still early after the tree is padded to the latest one. The
@@ -206,39 +361,40 @@ set register_arrival [register_mean $clock_port $divided_clocks $divider_registe
 if {$register_arrival > $lane_target + $lane_latency + $clock_balance_tolerance} {
   set lane_target [expr {$register_arrival - $lane_latency}]
 }
+
+# Control registers that still end late take the whole core along, as far as
+# the insertion limit leaves room, because they can only be padded later.
+foreach clock $divided_clocks {
+  set control_arrival [register_mean $clock {} {}]
+  if {$control_arrival > $lane_target + $lane_latency + $clock_balance_tolerance} {
+    set lane_target [expr {min($control_arrival - $clock_balance_tolerance, $clock_target_limit) - $lane_latency}]
+    puts [format "clock: %s registers at %.1f ps, core target raised to %.1f ps" \
+      $clock $control_arrival [expr {$lane_target + $lane_latency}]]
+  }
+}
 foreach name $lane_instances {
   set added [pad_clock_pin $name/clk $lane_target $clock_pad_buffer $clock_balance_tolerance $clock_pad_limit]
   puts [format "clock: %s pin at %.1f ps after %d pad buffers" $name [clock_arrival $name/clk] $added]
 }
 
 set register_target [expr {$lane_target + $lane_latency}]
-set added 0
 set register_tap_input [$register_tap getName]/[[[buffer_pin $register_tap input] getMTerm] getName]
-while {[register_mean $clock_port $divided_clocks $divider_registers] < $register_target - $clock_balance_tolerance && $added < $clock_pad_limit} {
-  insert_buffer -buffer_cell $clock_pad_buffer -load_pins [get_pins $register_tap_input] \
-    -buffer_name clock_pad_registers -net_name clock_pad_registers
-  estimate_parasitics -placement
-  incr added
+pad_tap $register_tap_input $register_net 0 $register_target $clock_pad_buffer \
+  $clock_balance_tolerance $clock_pad_limit clock_pad_registers
+if {$core_gate_tap ne ""} {
+  pad_tap [$core_gate_tap getName]/A [[buffer_pin $core_gate_tap output] getNet] 1 $register_target $clock_pad_buffer \
+    $clock_balance_tolerance $clock_pad_limit clock_pad_gates
 }
-puts [format "clock: registers at %.1f ps mean after %d pad buffers, lane registers at %.1f ps" \
-  [register_mean $clock_port $divided_clocks $divider_registers] $added $register_target]
 
-# The control registers are brought level with the core registers by delay
-# in front of the divider's tap.
-if {[llength $early_sinks]} {
-  set divider_input [$divider_tap getName]/[[[buffer_pin $divider_tap input] getMTerm] getName]
-  foreach clock $divided_clocks {
-    set added 0
-    while {[register_mean $clock {} {}] < $register_target - $clock_balance_tolerance && $added < $clock_pad_limit} {
-      insert_buffer -buffer_cell $clock_pad_buffer -load_pins [get_pins $divider_input] \
-        -buffer_name clock_pad_divider -net_name clock_pad_divider
-      estimate_parasitics -placement
-      incr added
-    }
-    puts [format "clock: %s registers at %.1f ps mean after %d pad buffers" $clock [register_mean $clock {} {}] $added]
-  }
+# The control registers and those behind the control gates are each brought
+# level with the core registers by delay in front of their own tap.
+pad_tap [$control_tap getName]/A $control_net 0 $register_target $clock_pad_buffer \
+  $clock_balance_tolerance $clock_pad_limit clock_pad_control
+if {$control_gate_tap ne ""} {
+  pad_tap [$control_gate_tap getName]/A [[buffer_pin $control_gate_tap output] getNet] 1 $register_target \
+    $clock_pad_buffer $clock_balance_tolerance $clock_pad_limit clock_pad_control_gates
 }
 
 # The repairs that follow would resize or swap the hand-built trunk, taps and
 # pads and undo the balance, so these cells are kept as they are.
-set_dont_touch [get_cells {clock_trunk_* clock_branch_* clock_tap_* clock_pad_* clock_memory_*}]
+set_dont_touch [get_cells {clock_trunk_* clock_branch_* clock_tap_* clock_pad_* clock_memory_* clock_forward}]

@@ -75,31 +75,9 @@ foreach name $lane_instances {
   set lane_x [expr {$lane_x + $lane_width + $lane_channel}]
 }
 
-# STAGING MEMORIES
-# Two columns of two next to the NoC pins, pins facing the channel between
-# the columns where the fill and drain registers sit.
-set staging [lsort -dictionary [lmap inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $staging_master} continue
-  $inst getName
-}]]
-if {[llength $staging] != 4} {
-  error "floorplan: expected 4 $staging_master instances, found [llength $staging]"
-}
-set staging_master_box [[ord::get_db] findMaster $staging_master]
-set staging_width [expr {double([$staging_master_box getWidth]) / $dbu}]
-set staging_height [expr {double([$staging_master_box getHeight]) / $dbu}]
-set west_column_x [snap_down $staging_from_west 0.048]
-set east_column_x [snap_down [expr {$west_column_x + $staging_width + $staging_column_gap}] 0.048]
-set upper_y [snap_down [expr {$die_height - $staging_top_gap - $staging_height}] 0.048]
-set lower_y [snap_down [expr {$upper_y - $staging_height - 2 * $macro_halo}] 0.048]
-place_macro -macro_name [lindex $staging 0] -location [list $west_column_x $upper_y] -orientation MY
-place_macro -macro_name [lindex $staging 1] -location [list $west_column_x $lower_y] -orientation MY
-place_macro -macro_name [lindex $staging 2] -location [list $east_column_x $upper_y] -orientation R0
-place_macro -macro_name [lindex $staging 3] -location [list $east_column_x $lower_y] -orientation R0
-
 # TRACKER MEMORIES
-# Stacked against the notch's west edge just above the inner corner, pins
-# facing west into the tracker logic. The face-box pins sit below them.
+# Stacked against the notch's west edge above the inner corner, pins facing
+# west into the tracker logic. The face-box pins sit below them.
 set tracker [lsort -dictionary [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $tracker_master} continue
   $inst getName
@@ -111,7 +89,35 @@ set tracker_master_box [[ord::get_db] findMaster $tracker_master]
 set tracker_width [expr {double([$tracker_master_box getWidth]) / $dbu}]
 set tracker_height [expr {double([$tracker_master_box getHeight]) / $dbu}]
 set tracker_x [snap_down [expr {$notch_x - $tracker_gap - $tracker_width}] 0.048]
-set tracker_y [snap_down [expr {$notch_y + $tracker_above_corner}] 0.048]
+
+# STAGING MEMORIES
+# Both banks are read by the link registers of all four lanes, so the four
+# memories stand in one row right above the lane fences, ending just west of
+# the tracker memories. Each pair faces a channel where its registers sit.
+set staging [lsort -dictionary [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $staging_master} continue
+  $inst getName
+}]]
+if {[llength $staging] != 4} {
+  error "floorplan: expected 4 $staging_master instances, found [llength $staging]"
+}
+set staging_master_box [[ord::get_db] findMaster $staging_master]
+set staging_width [expr {double([$staging_master_box getWidth]) / $dbu}]
+set staging_height [expr {double([$staging_master_box getHeight]) / $dbu}]
+set pair_width [expr {2 * $staging_width + $staging_column_gap}]
+set staging_east [expr {$tracker_x - $staging_tracker_gap}]
+set staging_west [expr {$staging_east - 2 * $pair_width - $staging_pair_gap}]
+set staging_y [snap_up [expr {$lane_top + $lane_halo + $link_fence_height + $staging_fence_gap}] 0.048]
+foreach pair {0 1} {
+  set pair_x [expr {$staging_west + $pair * ($pair_width + $staging_pair_gap)}]
+  place_macro -macro_name [lindex $staging $pair] \
+    -location [list [snap_down $pair_x 0.048] $staging_y] -orientation MY
+  place_macro -macro_name [lindex $staging [expr {$pair + 2}]] \
+    -location [list [snap_down [expr {$pair_x + $staging_width + $staging_column_gap}] 0.048] $staging_y] -orientation R0
+}
+
+# The tracker memories start above the staging row's halo.
+set tracker_y [snap_up [expr {max($notch_y + $tracker_above_corner, $staging_y + $staging_height + 2 * $macro_halo)}] 0.048]
 foreach name $tracker {
   place_macro -macro_name $name -location [list $tracker_x $tracker_y] -orientation R0
   set tracker_y [snap_down [expr {$tracker_y + $tracker_height + 2 * $macro_halo}] 0.048]

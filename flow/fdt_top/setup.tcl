@@ -52,9 +52,10 @@ set link_fence_margin 2.16            ;# um beyond the outer pins, both sides
 # MEMORIES
 set staging_master fakeram_256x64
 set tracker_master fakeram7_64x256
-set staging_from_west 17.28           ;# um, west edge to the first staging column
-set staging_column_gap 17.28          ;# um between the two columns, pins face it
-set staging_top_gap 6.48              ;# um below the north edge
+set staging_column_gap 17.28          ;# um between the two memories of a pair, pins face it
+set staging_pair_gap 8.64             ;# um between the two pairs
+set staging_fence_gap 4.32            ;# um from the top of the link fences to the row
+set staging_tracker_gap 8.64          ;# um from the row to the tracker memories
 set tracker_gap 4.32                  ;# um between the tracker memories and the notch
 set tracker_above_corner 21.6         ;# um from the inner corner up to the lower memory
 set macro_halo 2.16                   ;# um of rows cut around each memory
@@ -105,6 +106,11 @@ set min_clock_layer M4
 set signal_rc_layer M3
 set clock_rc_layer M6
 
+# REPAIR
+# Repairs keep off the weakest cells, and scan registers and clock gates come
+# from the netlist only.
+set repair_dont_use {*xp33_ASAP7* SDF* ICG*}
+
 # PLACEMENT
 set place_density 0.45
 set place_padding 1
@@ -118,11 +124,16 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_trunk_layer M6
 set trunk_start 4.0                   ;# um from the west edge to the root buffer
 set trunk_repeater_distance 150.0     ;# um
+set divider_offset 4.0                 ;# um from the trunk root to the divider tap, and on to the divider
 set macro_clock_offset 3.24           ;# um from a memory's pin edge to its clock buffer
 set clock_cluster_size 20
 set clock_cluster_diameter 40
 set lane_clock_latency 240            ;# ps, pin to register inside the lane, where the abstract gives none
 set clock_balance_tolerance 10        ;# ps
+# The mean arrival that the core registers may be raised to, which leaves
+# 35 ps of the 595 ps insertion limit for the spread of the latest sinks.
+set clock_target_limit 560            ;# ps
+set clock_gating_margin 25           ;# ps of hold kept at the bypass mux
 set divider_registers {*u_clock_div*} ;# clock sources, out of the chains and of the core skew
 set clock_pad_limit 40
 set hold_buffer BUFx2_ASAP7_75t_R
@@ -134,6 +145,9 @@ set scan_exclude $divider_registers
 set scan_buffer BUFx2_ASAP7_75t_R
 set scan_enable_buffer BUFx6f_ASAP7_75t_L
 set scan_enable_fanout 16
+
+# SHIFT MODE
+source [file join [file dirname [info script]] .. lib top_modes.tcl]
 
 # FINISH
 # Fill must match the threshold flavor of its neighbours, so every flavor

@@ -359,3 +359,84 @@ proc report_clock_closure {path lanes lane_latency clock divided_clock excluded}
   close $out
   return $figures
 }
+
+# Tree root net of a register clock pin, through the buffers of the tree
+proc pin_tree_root {iterm} {
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    return [$iterm getNet]
+  }
+  if {![string match clkbuf* [[$driver getInst] getName]]} {
+    return [$iterm getNet]
+  }
+  return [tree_root [$driver getInst]]
+}
+
+# A tap of the tree for the clock gates on a root net: a buffer fed from the
+# given net, which takes every gate's clock pin off the root net
+proc gate_tap {root_net feed_net name x y master} {
+  set gates {}
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend gates $iterm
+    }
+  }
+  if {[llength $gates] == 0} {
+    return ""
+  }
+  set tap [new_clock_buffer $name $master $x $y]
+  [buffer_pin $tap input] connect $feed_net
+  set net [new_clock_net $name]
+  [buffer_pin $tap output] connect $net
+  foreach iterm $gates {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  puts "clock: [llength $gates] clock gates on $name"
+  return $tap
+}
+
+# Mean register arrival under one tap of the tree, in ps. With gated set,
+# only registers behind a clock gate on that tap count, else only the others.
+proc tap_mean {tap_net gated} {
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    set inst [pin_instance $pin]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set root [pin_tree_root [$inst findITerm [get_property $pin lib_pin_name]]]
+    set driver [$root getFirstOutput]
+    set behind_gate [expr {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]}]
+    if {$behind_gate != $gated} {
+      continue
+    }
+    if {$behind_gate} {
+      set root [pin_tree_root [[$driver getInst] findITerm CLK]]
+    }
+    if {$root ne $tap_net} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne ""} {
+      lappend arrivals $arrival
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    error "clock: no register under [$tap_net getName]"
+  }
+  return [mean $arrivals]
+}
+
+# Pads in front of one pin until the registers under a tap reach the target
+proc pad_tap {pin_name tap_net gated target cell tolerance limit name} {
+  set added 0
+  while {[tap_mean $tap_net $gated] < $target - $tolerance && $added < $limit} {
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $pin_name] -buffer_name $name -net_name $name
+    estimate_parasitics -placement
+    incr added
+  }
+  puts [format "clock: %s %s registers at %.1f ps after %d pad buffers" [$tap_net getName] \
+    [expr {$gated ? "gated" : "direct"}] [tap_mean $tap_net $gated] $added]
+  return $added
+}
