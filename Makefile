@@ -4,7 +4,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BLOCKS := fdt_lane fdt_top
 
 .DELETE_ON_ERROR:
-.PHONY: all lint cases sim sim-xcheck synth equiv equiv-layout early gds signoff test ci FORCE
+.PHONY: all lint cases sim sim-xcheck synth equiv equiv-layout early gds signoff views test ci FORCE
 
 all: synth
 
@@ -96,11 +96,23 @@ early: $(EARLY_INPUT)
 	signoff run signoff/$(BLOCK).toml --early $(EARLY_INPUT) --out $(EARLY_OUT)
 
 # The lane is signed off first, because the top reads its views and its run.
+# Every step runs, and the target fails at the end if any step failed.
 signoff:
-	$(MAKE) BLOCK=fdt_lane abstract
-	signoff run signoff/fdt_lane.toml
-	$(MAKE) BLOCK=fdt_top final
-	signoff run signoff/fdt_top.toml
+	status=0; \
+	$(MAKE) BLOCK=fdt_lane abstract gds || status=1; \
+	signoff run signoff/fdt_lane.toml -j $(THREADS) || status=1; \
+	$(MAKE) BLOCK=fdt_lane check-lane scan-shift || status=1; \
+	$(MAKE) BLOCK=fdt_top gds || status=1; \
+	signoff run signoff/fdt_top.toml -j $(THREADS) || status=1; \
+	$(MAKE) BLOCK=fdt_top clock-closure-top flat-timing || status=1; \
+	$(MAKE) BLOCK=fdt_top check-floorplan CHECK_STAGE=6_final || status=1; \
+	$(MAKE) sim-xcheck || status=1; \
+	exit $$status
+
+# Hand-off views: GDS, LEF, Liberty, netlists, SPEF and SDC of both levels
+views:
+	$(MAKE) BLOCK=fdt_lane abstract gds
+	$(MAKE) BLOCK=fdt_top gds
 
 # CONTINUOUS INTEGRATION
 # The test command: function checks of both levels with mutants and coverage,

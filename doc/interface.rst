@@ -557,6 +557,27 @@ come in either order or together.
 ``k`` runs from 0 to 23. ``ctl_irq`` is 1 while any bit of ``IRQ_STATUS``
 whose enable is 1 is set, one ``clk_ctl`` cycle after the bit changes.
 
+A few rules complete the map:
+
+- An address whose bits 1:0 are not 0 gets SLVERR. ``DOORBELL`` and
+  ``CSC_DATA0`` to ``CSC_DATA3`` read as 0 with OKAY. Read data comes one
+  ``clk_ctl`` cycle after the read address is taken.
+- A control reset clears every register except the level table, including
+  ``KF_R`` and the ``CSC_DATA`` words. Software writes the registers again
+  after it.
+- ``PYRAMID`` above 24 acts as 24, and 0 gives no band.
+- ``FRAME_STATS``, ``PERF_CYCLES``, ``PERF_SLOTS`` and the tag in ``STATUS``
+  change when a frame's end record has moved, and hold until the next frame
+  ends. They read 0 after a core reset. ``PERF_CYCLES`` is 0 for a frame with
+  no band, and ``PERF_SLOTS`` saturates at 2^32 - 1.
+- ``BUS_ERROR`` is set only by beats that are used. Beats drained after a core
+  reset never set it.
+- ``ENABLE`` is checked when the doorbell is written. A pending doorbell is
+  dropped by a reset of either domain.
+- No ready output is 1 at the first three edges of its clock after its reset
+  input rises, and ``clk_ctl_o`` stays low through a system reset asserted
+  while it is low. A ``rst_n`` pulse of one core cycle is a complete reset.
+
 Where requests meet
 -------------------
 

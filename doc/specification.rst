@@ -171,7 +171,8 @@ A few cases are settled as follows:
   the builder, and the lane then sends a statistics record of 0 and a
   band-done record with no hit.
 - With a window mask of 0, each window row issues word 0 and ends.
-- The walk also ends after word 511, with or without the ``last`` flag.
+- The walk also ends after word 511, with or without the ``last`` flag, and
+  a window that passes word 511's stage is a hit.
 - A configuration write is any ``csc_`` write with address bit 9 set. The
   normalizer floor is 0 after a reset.
 

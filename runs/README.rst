@@ -60,3 +60,23 @@ paths or report lines, the diagnosis and the fix that followed.
      - 0
      - 65.9%
      - ``r04_top_trial.rst``
+   * - R05
+     - lane
+     - sign-off
+     - +35.2 (sign-off)
+     - 0
+     - +13.0 (FF)
+     - 0
+     - 0
+     - 5,561 um2 cells, 54.1%
+     - ``r05_lane_signoff.rst``
+   * - R06
+     - top
+     - assembled GDS
+     - -527.6
+     - -143,500
+     - +10.3
+     - 0.0995 (placement)
+     - 3
+     - 9,945 um2 cells, 69.6%
+     - ``r06_top_first_route.rst``

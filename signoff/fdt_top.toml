@@ -1,4 +1,4 @@
-include = "signoff/fdt_top.limits.toml"
+include = ["signoff/fdt_top.limits.toml", "signoff/fdt_top_power.toml"]
 design = "designs/fdt_top.json"
 
 [files]
