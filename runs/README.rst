@@ -80,3 +80,13 @@ paths or report lines, the diagnosis and the fix that followed.
      - 3
      - 9,945 um2 cells, 69.6%
      - ``r06_top_first_route.rst``
+   * - R07
+     - lane
+     - SIGNOFF PASS
+     - +35.2
+     - 0
+     - +13.0 (FF)
+     - 0
+     - 0
+     - 5,561 um2 cells, 54.1%
+     - ``r07_lane_signoff_pass.rst``

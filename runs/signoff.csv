@@ -1,0 +1,15 @@
+name,figure,value
+fdt_lane,bench_cycles,88884
+fdt_lane,bench_slot_use_pct,82
+fdt_lane,cell_area_um2,5561.5
+fdt_lane,core_area_um2,27142.6
+fdt_lane,die_area_um2,27601.7
+fdt_lane,excepted_endpoints,0
+fdt_lane,exceptions,3
+fdt_lane,hold_slack_ns,0.012956
+fdt_lane,period_ns,0.84175
+fdt_lane,power_mw,51.4305
+fdt_lane,setup_slack_ns,0.035233
+fdt_lane,synth_cells,31380
+fdt_lane,timed_endpoints,43822
+fdt_lane,wire_length_um,317748

@@ -8,15 +8,48 @@ to four hardened cascade lanes, `fdt_lane`. Each lane builds the band's
 integral image and walks a Haar cascade over two adjacent windows at a time.
 Grouped face boxes go to the ISP's exposure statistics over a 64-bit link.
 
-LAYOUT_PICTURE
+![fdt_top after routing: four lanes along the south edge, the notch at the northeast corner](doc/fdt_top_layout.png)
 
 ## Status
 
-STATUS_TEXT
+The lane, `fdt_lane`, is signed off: a whole run of `signoff run
+signoff/fdt_lane.toml` on commit 734783c's RTL, bench and layout ended in
+`SIGNOFF PASS fdt_lane: 27 passed` (`runs/r07_lane_signoff_pass.rst`). Its
+memory timing, power and IR drop rest on the memories' typical-only views
+with a 10% derate, so those figures are estimates.
+
+The top, and so the design as a whole, is not signed off. It is routed and streamed to an assembled GDS with the four lane
+placements, but it misses setup at the slow corner by 533.6 ps on
+control-to-core paths padded with hold buffers, misses the insertion, skew
+and hold-buffer targets at the tracker memories, and has not had a whole
+sign-off run (`runs/r06_top_first_route.rst`). Every open item stands in
+`signoff/pending` with its figure. The runs named in the table below are
+recorded in `runs/`.
 
 ## Targets and results
 
-RESULTS_TABLE
+| target | limit | lane | top | run |
+|---|---|---|---|---|
+| setup at SS, func | 0 ps or more | +35.2 ps | -533.6 ps | R07, R06 sign-off |
+| hold at FF, func | 0 ps or more | +13.0 ps | +10.3 ps (flow) | R07, R06 |
+| hold, shift mode | 0 ps or more | +13.0 ps | -182.3 ps at SS (flat) | R05, R06 flat timing |
+| setup and hold uncertainty | 25 ps and 8 ps | in the SDC, sdc check passes | in the SDC, passes early | R05, CI |
+| port budgets (noc 420, box 300, ctl 670 ps) | as given | lane links 420 ps each side | in the SDC, passes early | CI |
+| lane utilization | 54% | 54.06% | | R07 sign-off |
+| channels between lanes | 12 um or less | | 9.936 um | R06 floorplan check |
+| SLVT share of cells | 32% or less | 6.1% | 8.3% | R05, R06 |
+| skew, flat, flops and memory clock pins | 100 ps or less | 17.3 ps (lane alone) | 145.5 ps at SS | R05, R06 clock closure |
+| insertion delay, core | 595 ps or less | 236 ps mean | 605.2 ps at SS | R05, R06 |
+| insertion delay, divided clock | 714 ps or less | | 442.5 ps mean | R06 |
+| hold buffers | under 10% of cell area | 4.9% | 16.6% | R05, R06 |
+| static IR drop | 1% lane, 2% top | 0.146% (estimate) | not run | R07 |
+| verdict latency | 12 cycles or less | 11 (lane assertion) | | every bench run |
+| slot use, workload | 80% or more | | 82% | R02, sign-off bench |
+| link hop | one register-to-register hop | lane pins registered | top pins registered | RTL |
+| DRC, LVS | clean | clean | 3 router markers | R07, R06 |
+| mutants caught, general and control | 85% and 70% | 86.7% and 70% | 86.7% and 85% | R07, CI |
+| coverage, lines and branches | 90% | 98.0% and 95.4% | 98.3% and 96.2% | R07, CI |
+| sign-off verdict | SIGNOFF PASS | PASS | not run whole | R07 |
 
 ## Repository
 
