@@ -13,7 +13,7 @@ Grouped face boxes go to the ISP's exposure statistics over a 64-bit link.
 ## Status
 
 The lane, `fdt_lane`, is signed off: a whole run of `signoff run
-signoff/fdt_lane.toml` on commit 734783c's RTL, bench and layout ended in
+signoff/fdt_lane.toml` on the RTL and bench of commit 64acab0 ended in
 `SIGNOFF PASS fdt_lane: 27 passed` (`runs/r07_lane_signoff_pass.rst`). Its
 memory timing, power and IR drop rest on the memories' typical-only views
 with a 10% derate, so those figures are estimates.
