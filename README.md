@@ -18,8 +18,8 @@ signoff/fdt_lane.toml` on the RTL and bench of commit 64acab0 ended in
 memory timing, power and IR drop rest on the memories' typical-only views
 with a 10% derate, so those figures are estimates.
 
-The top, and so the design as a whole, is not signed off. It is routed and streamed to an assembled GDS with the four lane
-placements, but it misses setup at the slow corner by 533.6 ps on
+The top, and so the design as a whole, is not signed off. It is routed and
+streamed to an assembled GDS with the four lane placements, but it misses setup at the slow corner by 533.6 ps on
 control-to-core paths padded with hold buffers, misses the insertion, skew
 and hold-buffer targets at the tracker memories, and has not had a whole
 sign-off run (`runs/r06_top_first_route.rst`). Every open item stands in
@@ -80,7 +80,8 @@ The synthesis, place-and-route, simulation and equivalence tools are listed in
 |---|---|
 | `make test` | the CI suite (see below) |
 | `make cases` | regenerates `tests/cases/` from the model |
-| `make sim` | every bench run on the RTL |
+| `make sim CASE=NAME` | one case of the bench on the RTL in the four-state simulator |
+| `make sim-xcheck` | the four-state power-up check of the control outputs |
 | `make synth BLOCK=fdt_lane` | synthesis of one level |
 | `make route BLOCK=fdt_lane` | the layout flow of one level up to routing |
 | `make views` | hand-off views: GDS, LEF, Liberty, netlists, SPEF, SDC |
