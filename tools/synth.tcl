@@ -65,10 +65,15 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 set_clock_latency 0 [all_clocks]
 
 # The clock gates that the RTL places stay as written, also one whose enable
-# turns out constant.
+# turns out constant, and so do the cells of the control clock, which the
+# constraints name.
 set placed_cells [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 if {[llength $placed_cells]} {
     set_dont_touch $placed_cells
+}
+set clock_cells [get_cells -hierarchical {*u_clock_ao *u_select_inv}]
+if {[llength $clock_cells] != 0} {
+    set_dont_touch $clock_cells
 }
 
 # SYNTHESIS
