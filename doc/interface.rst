@@ -606,8 +606,9 @@ Where requests meet
    * - Writes to ``LVL_*`` during a frame
      - The running frame reads the level table while it fetches. Software
        writes it only while ``BUSY`` is 0.
-   * - A NoC read response with SLVERR or DECERR
-     - The beat is used as returned and ``BUS_ERROR`` is set.
+   * - A NoC read response other than OKAY
+     - The beat is used as returned and ``BUS_ERROR`` is set. EXOKAY counts
+       as an error too, because the engine issues no exclusive read.
    * - ``box_ready`` held at 0
      - The frame does not end until its end record has moved. A doorbell
        then waits as pending.

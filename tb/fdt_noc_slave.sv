@@ -27,7 +27,7 @@ module fdt_noc_slave (
   int unsigned latency_max = 8;
   int unsigned ar_ready_pct = 100;
   int unsigned r_valid_pct = 100;
-  int unsigned error_every = 0;   // every Nth beat returns SLVERR or DECERR, 0 for none
+  int unsigned error_every = 0;   // every Nth beat returns an error, 0 for none
   bit hold_ar = 0;                // arready held at 0
   bit hold_r = 0;                 // no new beat offered
   bit [31:0] random_state = 32'h1234_5678;
@@ -43,7 +43,7 @@ module fdt_noc_slave (
   burst_t bursts[$];
   int unsigned beat = 0;
   int unsigned beats_offered = 0;
-  bit error_decerr = 0;
+  int unsigned error_kind = 0;    // 0 SLVERR, 1 DECERR, 2 EXOKAY
   longint unsigned cycle = 0;
 
   initial begin
@@ -135,8 +135,7 @@ module fdt_noc_slave (
           rresp <= 2'b00;
           beats_offered++;
           if (error_every != 0 && beats_offered % error_every == 0) begin
-            rresp <= error_decerr ? 2'b11 : 2'b10;
-            error_decerr = !error_decerr;
+            rresp <= error_kind == 0 ? 2'b10 : error_kind == 1 ? 2'b11 : 2'b01;
           end
           rvalid <= 1'b1;
         end

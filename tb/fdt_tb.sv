@@ -913,6 +913,8 @@ module fdt_tb;
                        pc, u_noc.error_beats - error_beats_cleared));
       write_ok(REG_IRQ_STATUS, IRQ_BUS_ERROR);
       error_beats_cleared = u_noc.error_beats;
+      // each frame's error beats are of one kind, so every kind is checked alone
+      u_noc.error_kind = (u_noc.error_kind + 1) % 3;
     end
     else if ((irq & IRQ_BUS_ERROR) != 0) begin
       fail($sformatf("frame at entry %0d: BUS_ERROR set with no error beat", pc));

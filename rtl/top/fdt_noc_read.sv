@@ -10,7 +10,7 @@ module fdt_noc_read (
   output logic         noc_arvalid,
   input  logic         noc_arready,
   input  logic [127:0] noc_rdata,
-  input  logic [1:0]   noc_rresp,           // bit 0 tells SLVERR from DECERR and is not needed
+  input  logic [1:0]   noc_rresp,
   input  logic         noc_rlast,
   input  logic         noc_rvalid,
   output logic         noc_rready,
@@ -197,7 +197,8 @@ module fdt_noc_read (
 
   always_ff @(posedge clk) begin
     beat_last <= noc_rlast;
-    beat_error <= noc_rresp[1];
+    // No read is exclusive, so EXOKAY is as much an error as SLVERR or DECERR
+    beat_error <= noc_rresp != 2'b00;
     beat_data <= noc_rdata;
   end
 
