@@ -76,14 +76,16 @@ set_output_delay {*}$core -max 670 $ctl_out
 set_output_delay {*}$core -min 0 $ctl_out
 
 # FORWARDED CLOCK PIN
-# clk_ctl_o is timed as data against clk, with the same 84 ps window around
-# the registers' mean as in the functional mode (the period less 84 ps for
-# setup, 84 ps for hold). Rise and fall are checked against their own edge.
+# clk_ctl_o is timed as data against clk. As in the functional mode, each
+# edge must leave within 5% of the forwarded clock's period of the
+# registers' mean, here 250 ps of the 5 ns shift clock (the period less
+# 250 ps for setup, 250 ps for hold). Rise and fall are checked against
+# their own edge.
 set clock_out [get_ports clk_ctl_o]
-set_output_delay {*}$core -rise -max 4916 $clock_out
-set_output_delay {*}$core -rise -min 84 $clock_out
-set_output_delay {*}$core -clock_fall -fall -max 4916 $clock_out -add_delay
-set_output_delay {*}$core -clock_fall -fall -min 84 $clock_out -add_delay
+set_output_delay {*}$core -rise -max 4750 $clock_out
+set_output_delay {*}$core -rise -min 250 $clock_out
+set_output_delay {*}$core -clock_fall -fall -max 4750 $clock_out -add_delay
+set_output_delay {*}$core -clock_fall -fall -min 250 $clock_out -add_delay
 
 # SCAN PORTS
 set scan_in [get_ports {scan_en scan_in*}]

@@ -132,9 +132,10 @@ Forwarded clock and bypass cell
 ``clk_ctl_o`` carries ``clk_ctl`` to the control port's master, and the
 ``ctl_*`` budgets count from the mean arrival at the control registers. The
 edge at the pin must therefore stay close to that mean. The port is timed as
-data against ``clk_ctl`` (``clk`` in ``shift``), with a window of 84 ps (5%
-of the divided period) on each side. Setup is checked one period later, so
-its output delay is the period less 84 ps:
+data against ``clk_ctl`` (``clk`` in ``shift``), with a window of 5% of the
+forwarded clock's period on each side: 84 ps of the divided period in
+``func``, 250 ps of the 5 ns shift clock in ``shift``. Setup is checked one
+period later, so its output delay is the period less the window:
 
 .. list-table::
    :header-rows: 1
@@ -150,8 +151,8 @@ its output delay is the period less 84 ps:
      - 1,599.5
      - 84
    * - rise and fall, ``shift``
-     - 4,916
-     - 84
+     - 4,750
+     - 250
 
 An earlier version moved the check onto the launching edge with multicycles
 of 0 and -1. The sign-off did not count the forwarded edge as a path of

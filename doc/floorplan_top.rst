@@ -267,7 +267,10 @@ its own, so that every group of sinks can be padded apart from the others:
   clock pin, and the divider's tap hangs on the port net. Fed from the trunk
   where they happened to be placed, the control registers ended about 130
   ps after the core registers, and control-to-core paths missed setup. The
-  mux is given the x2 drive of its kit cell. Should the control registers
+  mux is given the x2 drive of its kit cell, the divider register the x3
+  and its inverter the x4. With the smallest cells the divided clock left
+  the mux about 120 ps after the bypassed one, and the difference showed as
+  hold in ``shift`` on every control path. Should the control registers
   still end late, the core target is raised with them, up to a mean of
   560 ps, which keeps 35 ps of the 595 ps limit for the spread of the latest
   sinks. The divider register is a clock source and is left out of the core
@@ -287,11 +290,27 @@ its own, so that every group of sinks can be padded apart from the others:
   constraints put around the control registers' mean.
 - Memories. Their clock pins leave the clock net while the tree is built.
   Each then gets a buffer of its own beside the macro, of the same cell as
-  the nearest leaf buffer and fed from the net above that leaf, so the pin
-  lands level with the registers.
-- The trunk, taps, pads, forwarding and memory clock buffers are kept as
-  built by the repairs that follow, which would otherwise resize them and
-  undo the balance.
+  the nearest leaf buffer of the core registers' own tree and fed from the
+  net above that leaf, so the pin lands level with the registers. An
+  earlier version took the nearest leaf of any tree, and hung the tracker
+  memories behind a clock gate and a staging memory on the control tree,
+  which would have clocked them wrongly.
+- Gates and memories, one by one. Each clock gate's registers, and each
+  memory clock pin, are then brought to the registers' target. One that ends
+  more than 10 ps late is fed from the net higher up its tap's tree whose
+  arrival takes off about that much, and one that ends early gets pads in
+  front of its clock input, counted from 25 ps a pad and corrected once.
+- The trunk, taps, pads, forwarding and memory clock buffers, and the
+  divider's cells, are kept as built by the repairs that follow, which would
+  otherwise resize them and undo the balance.
+- Hold is repaired after the tree, on placement estimates, and in the ECO
+  stage on the extracted parasitics, but not at global route. The global
+  route estimate put the trunk about 120 ps later than the routed wires do
+  (lane pins at 380 ps against 270 ps), and hold repair there padded the
+  control-to-core paths with up to 800 ps that the routed design then
+  missed setup by. For the same reason the tree is not balanced again after
+  routing: on one trial that moved the groups 25 to 50 ps apart and turned
+  22 ends within the hold margin into 127 misses.
 
 The clock-closure record (``scripts/clock_closure_top.tcl``, one corner a
 session) lists each lane placement and each top memory with its insertion

@@ -106,53 +106,51 @@ set divider_cells {}
 set divided_clocks {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
-    if {[get_property $source is_port]} {
-      continue
+    if {![get_property $source is_port]} {
+      lappend divided_clocks [get_property $clock full_name]
     }
-    lappend divided_clocks [get_property $clock full_name]
-    set source_inst [pin_instance $source]
-    set bypass_mux $source_inst
+  }
+}
 
-    # The bypass mux drives the control tree's root and the forwarded clock
-    # pin, so it gets the stronger drive of its kit cell.
-    regsub {x1_} [[$source_inst getMaster] getName] {x2_} stronger
-    set stronger_master [[ord::get_db] findMaster $stronger]
-    if {$stronger_master ne "NULL"} {
-      $source_inst swapMaster $stronger_master
+# The bypass mux drives the forwarded clock pin until the tree is built, and
+# the control tree's root, so it gets the stronger drive of its kit cell.
+set bypass_mux [[[[$block findBTerm clk_ctl_o] getNet] getFirstOutput] getInst]
+regsub {x1_} [[$bypass_mux getMaster] getName] {x2_} stronger
+set stronger_master [[ord::get_db] findMaster $stronger]
+if {$stronger_master ne "NULL"} {
+  $bypass_mux swapMaster $stronger_master
+}
+lappend divider_cells $bypass_mux
+foreach iterm [$bypass_mux getITerms] {
+  if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  if {[$iterm getNet] eq $register_net} {
+    lappend early_sinks $iterm
+    continue
+  }
+  # The divider's register has only an inverted output, so an inverter
+  # or buffer may stand between it and the mux.
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 3 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
     }
-    lappend divider_cells $source_inst
-    foreach iterm [$source_inst getITerms] {
-      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
-        continue
-      }
-      if {[$iterm getNet] eq $register_net} {
-        lappend early_sinks $iterm
-        continue
-      }
-      # The divider's register has only an inverted output, so an inverter
-      # or buffer may stand between it and the mux.
-      set net [$iterm getNet]
-      for {set depth 0} {$depth < 3 && $net ne "NULL"} {incr depth} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-          break
+    set driver_inst [$driver getInst]
+    lappend divider_cells $driver_inst
+    if {[is_register $driver_inst]} {
+      foreach pin [$driver_inst getITerms] {
+        if {[$pin getNet] eq $register_net} {
+          lappend early_sinks $pin
         }
-        set driver_inst [$driver getInst]
-        lappend divider_cells $driver_inst
-        if {[is_register $driver_inst]} {
-          foreach pin [$driver_inst getITerms] {
-            if {[$pin getNet] eq $register_net} {
-              lappend early_sinks $pin
-            }
-          }
-          break
-        }
-        if {![is_buffer $driver_inst]} {
-          break
-        }
-        set net [lindex [input_nets $driver_inst] 0]
       }
+      break
     }
+    if {![is_buffer $driver_inst]} {
+      break
+    }
+    set net [lindex [input_nets $driver_inst] 0]
   }
 }
 # The tap hangs on the port net ahead of the trunk's root, and the divider,
@@ -163,6 +161,18 @@ if {[llength $early_sinks]} {
   set divider_x [expr {$trunk_start + $divider_offset}]
   set divider_tap [new_clock_buffer clock_tap_divider $clock_tap_buffer $divider_x $trunk_y]
   [buffer_pin $divider_tap input] connect $port_net
+  # The divider's register and inverter start the control tree. With the
+  # smallest cells the divided clock left the mux about 120 ps after the
+  # bypassed one, which shift mode then saw as hold on every control path.
+  foreach inst [lsort -unique $divider_cells] {
+    set name [[$inst getMaster] getName]
+    if {[regsub {^DFFHQNx[12]_} $name DFFHQNx3_ stronger] || [regsub {^INVx[1-3]_} $name INVx4_ stronger]} {
+      set stronger_master [[ord::get_db] findMaster $stronger]
+      if {$stronger_master ne "NULL"} {
+        $inst swapMaster $stronger_master
+      }
+    }
+  }
   set cell_x [expr {round(($divider_x + $divider_offset) * $dbu)}]
   foreach inst [lsort -unique $divider_cells] {
     $inst setLocation $cell_x [expr {round($trunk_y * $dbu)}]
@@ -300,7 +310,7 @@ if {[llength $early_sinks]} {
 }
 
 # MEMORY CLOCK PINS ON THE REGISTER TREE
-attach_memory_clocks_buffered $memory_clocks $macro_clock_offset
+attach_memory_clocks_buffered $memory_clocks $macro_clock_offset $register_net
 
 # FORWARDED CLOCK
 # clk_ctl_o must leave with the control registers' edge, not the mux's, so
@@ -395,6 +405,22 @@ if {$control_gate_tap ne ""} {
     $clock_pad_buffer $clock_balance_tolerance $clock_pad_limit clock_pad_control_gates
 }
 
+# GATES AND MEMORIES
+# Each gate's registers, and each memory clock pin, are brought to the same
+# target. A gate with many registers has a deeper tree of its own and ended
+# up to 90 ps late, so it is fed from higher up the tap's tree.
+set gate_nets {}
+foreach tap [list $core_gate_tap $control_gate_tap] {
+  if {$tap ne ""} {
+    lappend gate_nets [[buffer_pin $tap output] getNet]
+  }
+}
+balance_clock_inputs $gate_nets [memory_clock_pins $lane_master] $register_target \
+  $clock_balance_tolerance $clock_pad_buffer $clock_pad_delay $clock_pad_limit
+
 # The repairs that follow would resize or swap the hand-built trunk, taps and
 # pads and undo the balance, so these cells are kept as they are.
 set_dont_touch [get_cells {clock_trunk_* clock_branch_* clock_tap_* clock_pad_* clock_memory_* clock_forward}]
+foreach inst [lsort -unique $divider_cells] {
+  set_dont_touch [get_cells [$inst getName]]
+}

@@ -114,6 +114,7 @@ set repair_dont_use {*xp33_ASAP7* SDF* ICG*}
 # PLACEMENT
 set place_density 0.45
 set place_padding 1
+set port_buffer BUFx4_ASAP7_75t_R
 
 # CLOCK TREE
 set clock_trunk_buffer BUFx24_ASAP7_75t_L
@@ -136,8 +137,14 @@ set clock_target_limit 560            ;# ps
 set clock_gating_margin 25           ;# ps of hold kept at the bypass mux
 set divider_registers {*u_clock_div*} ;# clock sources, out of the chains and of the core skew
 set clock_pad_limit 40
+set clock_pad_delay 25                ;# ps of one pad buffer at the slow corner
 set hold_buffer BUFx2_ASAP7_75t_R
 set hold_margin 10                    ;# ps
+# Global-route estimates put the clock trunk about 120 ps late, so hold
+# repair there padded the control-to-core paths by up to 800 ps that routed
+# wires then did not need. Hold is repaired after the tree and on the
+# extracted parasitics in the ECO stage only.
+set hold_repair_at_global_route 0
 
 # SCAN
 set scan_chains 4

@@ -42,8 +42,10 @@ proc buffer_pin {inst direction} {
 
 # Each memory clock pin gets a buffer of its own beside the macro, of the
 # same cell as the nearest leaf buffer and fed from the net above that leaf,
-# so the pin lands level with the registers instead of loading a leaf.
-proc attach_memory_clocks_buffered {detached offset} {
+# so the pin lands level with the registers instead of loading a leaf. Only
+# leaves of the core registers' own tree qualify: a leaf behind a clock gate
+# or on the control tree would clock the memory wrongly.
+proc attach_memory_clocks_buffered {detached offset root_net} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set leaves {}
@@ -64,6 +66,9 @@ proc attach_memory_clocks_buffered {detached offset} {
       }
     }
     if {$register_loads == 0 || ![is_buffer [$driver getInst]]} {
+      continue
+    }
+    if {[tree_root [$driver getInst]] ne $root_net} {
       continue
     }
     lassign [$driver getAvgXY] found x y
@@ -360,16 +365,22 @@ proc report_clock_closure {path lanes lane_latency clock divided_clock excluded}
   return $figures
 }
 
-# Tree root net of a register clock pin, through the buffers of the tree
+# Tree root net of a register clock pin, through the buffers of the tree and
+# the pads in front of its gate
 proc pin_tree_root {iterm} {
-  set driver [[$iterm getNet] getFirstOutput]
-  if {$driver eq "NULL"} {
-    return [$iterm getNet]
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return $net
+    }
+    set name [[$driver getInst] getName]
+    if {![string match clkbuf* $name] && ![string match clock_pad_input* $name]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
   }
-  if {![string match clkbuf* [[$driver getInst] getName]]} {
-    return [$iterm getNet]
-  }
-  return [tree_root [$driver getInst]]
+  return $net
 }
 
 # A tap of the tree for the clock gates on a root net: a buffer fed from the
@@ -439,4 +450,231 @@ proc pad_tap {pin_name tap_net gated target cell tolerance limit name} {
   puts [format "clock: %s %s registers at %.1f ps after %d pad buffers" [$tap_net getName] \
     [expr {$gated ? "gated" : "direct"}] [tap_mean $tap_net $gated] $added]
   return $added
+}
+
+# CLOCK BALANCE
+
+# Clock arrival at every register and memory clock pin, in ps, by instance
+proc sink_arrivals {} {
+  set arrivals [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq ""} {
+      continue
+    }
+    set name [get_full_name $pin]
+    dict set arrivals [string range $name 0 [expr {[string last / $name] - 1}]] $arrival
+  }
+  return $arrivals
+}
+
+# Clock input pins fed by a net through the buffers of the tree. Registers,
+# memories and clock gates end the search.
+proc tree_loads {net} {
+  set loads {}
+  set frontier [list $net]
+  while {[llength $frontier]} {
+    set next {}
+    foreach current $frontier {
+      foreach iterm [$current getITerms] {
+        # Register clock pins are of the clock type, which isInputSignal leaves out
+        if {[[$iterm getMTerm] getIoType] ne "INPUT" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[is_buffer $inst] && ![[$inst getMaster] isBlock]} {
+          set out [output_net $inst]
+          if {$out ne "NULL"} {
+            lappend next $out
+          }
+        } else {
+          lappend loads $iterm
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $loads
+}
+
+proc is_clock_gate {inst} {
+  return [string match ICG* [[$inst getMaster] getName]]
+}
+
+# Mean arrival of the registers behind one clock gate, in ps
+proc gate_mean {gate arrivals} {
+  set values {}
+  foreach iterm [tree_loads [output_net $gate]] {
+    set name [[$iterm getInst] getName]
+    if {[dict exists $arrivals $name]} {
+      lappend values [dict get $arrivals $name]
+    }
+  }
+  if {[llength $values] == 0} {
+    return ""
+  }
+  return [mean $values]
+}
+
+proc sta_pin {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc pin_arrival {iterm} {
+  set arrival [get_property [sta_pin $iterm] arrival_max_rise]
+  if {$arrival eq ""} {
+    error "clock: no arrival at [get_full_name [sta_pin $iterm]]"
+  }
+  return $arrival
+}
+
+# Nets above a clock input pin, through the buffers of the tree, each with
+# the arrival at the input of the buffer that it feeds. The search stops at
+# the trunk, which feeds the lanes and must not be loaded further.
+proc feed_points {iterm} {
+  set points {}
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![is_buffer $inst] || [string match clock_trunk* [$inst getName]] || [string match clock_branch* [$inst getName]]} {
+      break
+    }
+    set input [lindex [lmap pin [$inst getITerms] {
+      if {![$pin isInputSignal] || [$pin getNet] eq "NULL"} continue
+      set pin
+    }] 0]
+    if {$input eq ""} {
+      break
+    }
+    set upper [$input getNet]
+    set upper_driver [$upper getFirstOutput]
+    if {$upper_driver eq "NULL" || [string match clock_trunk* [[$upper_driver getInst] getName]]} {
+      break
+    }
+    lappend points [list $upper [pin_arrival $input]]
+    set net $upper
+  }
+  return $points
+}
+
+# A clock input whose sinks end later than the target is moved up its tree to
+# the net whose arrival takes off about that much. Returns 1 when it moved.
+proc raise_feed {iterm late} {
+  set here [pin_arrival $iterm]
+  set best ""
+  set best_error $late
+  foreach point [feed_points $iterm] {
+    lassign $point net arrival
+    set error [expr {abs($here - $arrival - $late)}]
+    if {$error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+  }
+  if {$best eq ""} {
+    return 0
+  }
+  $iterm disconnect
+  $iterm connect $best
+  puts [format "clock: %s fed from %s, %.1f ps late before" [[$iterm getInst] getName] [$best getName] $late]
+  return 1
+}
+
+# Delay buffers in front of one clock input pin
+proc pad_input {iterm count cell name} {
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell $cell -load_pins [sta_pin $iterm] -buffer_name $name -net_name $name
+  }
+}
+
+# Every clock gate fed from a tap, and every memory clock pin, is brought to
+# the target arrival: sinks that end late are fed from higher up the tree,
+# early ones get delay buffers in front of their clock input, counted from
+# the delay of one pad, and a second round corrects the count.
+proc balance_clock_inputs {tap_nets memory_pins target tolerance pad_cell pad_delay limit} {
+  set inputs {}
+  set ::memory_of_buffer [dict create]
+  foreach net $tap_nets {
+    foreach iterm [tree_loads $net] {
+      if {[is_clock_gate [$iterm getInst]]} {
+        lappend inputs $iterm gate
+      }
+    }
+  }
+  # A memory's own buffer is moved or padded, and its clock pin is measured
+  foreach iterm $memory_pins {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+      error "clock: [[$iterm getInst] getName] has no clock buffer of its own"
+    }
+    dict set ::memory_of_buffer [[$driver getInst] getName] $iterm
+    lappend inputs [buffer_pin [$driver getInst] input] memory
+  }
+
+  set arrivals [sink_arrivals]
+  set moved 0
+  foreach {iterm kind} $inputs {
+    set arrival [sink_group_arrival $iterm $kind $arrivals]
+    if {$arrival ne "" && $arrival > $target + $tolerance} {
+      incr moved [raise_feed $iterm [expr {$arrival - $target}]]
+    }
+  }
+  estimate_parasitics -placement
+
+  set padded 0
+  foreach round {1 2} {
+    set arrivals [sink_arrivals]
+    foreach {iterm kind} $inputs {
+      set arrival [sink_group_arrival $iterm $kind $arrivals]
+      if {$arrival eq "" || $arrival >= $target - $tolerance} {
+        continue
+      }
+      set count [expr {$round == 1 ? max(1, round(($target - $arrival) / $pad_delay)) : 1}]
+      set count [expr {min($count, $limit)}]
+      pad_input $iterm $count $pad_cell clock_pad_input
+      incr padded $count
+    }
+    estimate_parasitics -placement
+  }
+
+  set arrivals [sink_arrivals]
+  set spread {}
+  foreach {iterm kind} $inputs {
+    set arrival [sink_group_arrival $iterm $kind $arrivals]
+    if {$arrival ne ""} {
+      lappend spread $arrival
+    }
+  }
+  puts [format "clock: %d gates and memories, %d fed from higher up, %d pad buffers, arrivals %.1f to %.1f ps against %.1f" \
+    [expr {[llength $inputs] / 2}] $moved $padded [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread] $target]
+}
+
+# Arrival that a clock input is balanced by: the mean of a gate's registers,
+# or the memory's own clock pin
+proc sink_group_arrival {iterm kind arrivals} {
+  if {$kind eq "gate"} {
+    return [gate_mean [$iterm getInst] $arrivals]
+  }
+  set memory_pin [dict get $::memory_of_buffer [[$iterm getInst] getName]]
+  set name [[$memory_pin getInst] getName]
+  if {[dict exists $arrivals $name]} {
+    return [dict get $arrivals $name]
+  }
+  return [pin_arrival $memory_pin]
+}
+
+# Memory clock pins of the top, as ODB terminals
+proc memory_clock_pins {lane_master} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && [$master getName] ne $lane_master} {
+      lappend pins [$inst findITerm clk]
+    }
+  }
+  return $pins
 }

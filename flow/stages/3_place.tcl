@@ -21,6 +21,9 @@ global_connect
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -density $place_density \
   -pad_left $place_padding -pad_right $place_padding
+if {[file exists flow/$design/place.tcl]} {
+  source flow/$design/place.tcl
+}
 estimate_parasitics -placement
 repair_design
 global_connect

@@ -20,8 +20,10 @@ report_stage $build_dir/$stage/global_route
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin
-repair_shift_mode $hold_margin
+if {![info exists hold_repair_at_global_route] || $hold_repair_at_global_route} {
+  repair_timing -hold -hold_margin $hold_margin
+  repair_shift_mode $hold_margin
+}
 detailed_placement
 global_route -end_incremental
 
