@@ -43,7 +43,7 @@ set centre_x [expr {([lindex $lane_xs 1] + [lindex $lane_xs 2]) / 2}]
 
 set root [new_clock_buffer clock_trunk_root $clock_trunk_buffer $trunk_start $trunk_y]
 [buffer_pin $root input] connect $port_net
-set segment [new_clock_net clock_trunk_0]
+set segment [new_clock_net clock_trunk_wire_0]
 [buffer_pin $root output] connect $segment
 set segments [list [list $trunk_start $segment]]
 set x [expr {$trunk_start + $trunk_repeater_distance}]
@@ -51,7 +51,7 @@ set index 1
 while {$x < $centre_x - $trunk_repeater_distance / 2} {
   set repeater [new_clock_buffer clock_trunk_$index $clock_trunk_buffer $x $trunk_y]
   [buffer_pin $repeater input] connect $segment
-  set segment [new_clock_net clock_trunk_$index]
+  set segment [new_clock_net clock_trunk_wire_$index]
   [buffer_pin $repeater output] connect $segment
   lappend segments [list $x $segment]
   set x [expr {$x + $trunk_repeater_distance}]
@@ -71,7 +71,7 @@ foreach side {west east} pair {{0 1} {2 3}} {
   set branch_x [expr {([lindex $xs 0] + [lindex $xs 1]) / 2}]
   set branch [new_clock_buffer clock_branch_$side $clock_trunk_buffer $branch_x $trunk_y]
   [buffer_pin $branch input] connect $branch_net
-  set tap_net [new_clock_net clock_branch_$side]
+  set tap_net [new_clock_net clock_branch_wire_$side]
   [buffer_pin $branch output] connect $tap_net
   lappend trunk_nets $tap_net
   foreach name $names x $xs {

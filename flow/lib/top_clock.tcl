@@ -6,7 +6,11 @@ proc clock_net_of {port} {
   return [$bterm getNet]
 }
 
+# A netlist reader refuses a net named like a cell, so the name must be free
 proc new_clock_net {name} {
+  if {[[ord::get_db_block] findInst $name] ne "NULL"} {
+    error "clock: net name $name is taken by a cell"
+  }
   set net [odb::dbNet_create [ord::get_db_block] $name]
   $net setSigType CLOCK
   return $net
@@ -99,7 +103,7 @@ proc attach_memory_clocks_buffered {detached offset root_net} {
     }
     set buffer [new_clock_buffer clock_memory_$index [[$best getMaster] getName] $x [expr {double($py) / $dbu}]]
     [buffer_pin $buffer input] connect $parent
-    set net [new_clock_net clock_memory_$index]
+    set net [new_clock_net clock_memory_wire_$index]
     [buffer_pin $buffer output] connect $net
     $iterm connect $net
     puts "clock: [[$iterm getInst] getName] on its own buffer below [$best getName]"
@@ -397,7 +401,7 @@ proc gate_tap {root_net feed_net name x y master} {
   }
   set tap [new_clock_buffer $name $master $x $y]
   [buffer_pin $tap input] connect $feed_net
-  set net [new_clock_net $name]
+  set net [new_clock_net ${name}_wire]
   [buffer_pin $tap output] connect $net
   foreach iterm $gates {
     $iterm disconnect
