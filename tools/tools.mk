@@ -9,6 +9,13 @@ SYNTH_EFFORT ?= high
 SYNTH_VERSION := $(shell $(SYNTH_TOOL) --version 2>/dev/null | head -1)
 SIM_SEED ?= 1
 
+# LAYOUT
+# At the top the tree builder must not delay a gated tree on its own to spare
+# hold cells (its message CTS-0957): that put one gate's registers 107 ps
+# late, and the flat skew limit leaves no room for it.
+CLOCK_TREE_ARGS_fdt_top := -no_tree_balance
+CLOCK_TREE_ARGS = $(CLOCK_TREE_ARGS_$(BLOCK))
+
 # SYNTHESIS
 # $(call synth_recipe,BLOCK): netlist, stages for the equivalence check, reports
 define synth_recipe
