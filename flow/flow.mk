@@ -48,7 +48,7 @@ define unmatched_constraints
 	  echo "constraints name objects that do not exist"; exit 1; fi
 endef
 
-.PHONY: floorplan place cts route eco final gds abstract ci-place check-floorplan check-lane \
+.PHONY: floorplan place cts route balance eco final gds abstract ci-place check-floorplan check-lane \
   scan-shift picture
 
 floorplan:
@@ -59,13 +59,20 @@ place: floorplan
 	$(call run_stage,3_place,$(BUILD_DIR)/2_floorplan/2_floorplan.odb flow/stages/3_place.tcl,,3_place)
 
 cts: place
-	$(call run_stage,4_cts,$(BUILD_DIR)/3_place/3_place.odb flow/stages/4_cts.tcl,,4_cts)
+	$(call run_stage,4_cts,$(BUILD_DIR)/3_place/3_place.odb flow/stages/4_cts.tcl,$(if $(CLOCK_TREE_ARGS),CLOCK_TREE_ARGS="$(CLOCK_TREE_ARGS)"),4_cts)
 
 route: cts
 	$(call run_stage,5_route,$(BUILD_DIR)/4_cts/4_cts.odb flow/stages/5_route.tcl,,5_route)
 
-eco: route
-	$(call run_stage,5_eco,$(BUILD_DIR)/5_route/5_route.odb flow/stages/5_eco.tcl,,5_eco)
+# A block may level its clock tree once more on the routed wires, in a stage
+# of its own (flow/BLOCK/balance.tcl) that the ECO then starts from.
+ECO_FROM := $(if $(wildcard flow/$(BLOCK)/balance.tcl),5_balance,5_route)
+
+balance: route
+	$(call run_stage,5_balance,$(BUILD_DIR)/5_route/5_route.odb flow/stages/5_balance.tcl,,5_balance)
+
+eco: $(if $(filter 5_balance,$(ECO_FROM)),balance,route)
+	$(call run_stage,5_eco,$(BUILD_DIR)/$(ECO_FROM)/$(ECO_FROM).odb flow/stages/5_eco.tcl,$(if $(filter-out 5_route,$(ECO_FROM)),ECO_FROM=$(ECO_FROM)),5_eco)
 
 final: eco
 	$(call run_stage,6_final,$(BUILD_DIR)/5_eco/5_eco.odb flow/stages/6_final.tcl,,6_final)

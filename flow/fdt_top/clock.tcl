@@ -236,10 +236,14 @@ set gated_nets [lsort -unique [lmap pin [get_pins -of_objects $gate_cells -filte
 }]]
 puts "clock: [llength $gated_nets] gated clock nets"
 
+# The tool settings may add options of the tree builder (CLOCK_TREE_ARGS).
+# One tree builder delayed the tree behind one gate by 107 ps on its own to
+# spare hold cells, which the skew limit does not allow.
+set tree_args [expr {[info exists ::env(CLOCK_TREE_ARGS)] ? $::env(CLOCK_TREE_ARGS) : ""}]
 set_wire_rc -clock -layer $clock_rc_layer
 clock_tree_synthesis -clk_nets [concat $gated_nets [list [$register_net getName] [$control_net getName]] $gate_nets] \
   -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter {*}$tree_args
 
 # BYPASS INPUT
 # In shift mode the control registers take clk through the mux's bypass

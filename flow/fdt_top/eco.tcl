@@ -18,6 +18,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 repair_design
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
+# Delay cells put in for hold drive slowly, and four pins behind them passed
+# the slew limit, so the electrical repair runs once more.
+repair_design
 set block [ord::get_db_block]
 foreach name $untouched {
   set inst [$block findInst $name]

@@ -149,7 +149,7 @@ proc load_stage {stage corners} {
   read_kit $corners
   read_db $::build_dir/$stage/$stage.odb
   set_dont_use $::repair_dont_use
-  set ::clock_tree_built [expr {$stage in {4_cts 5_route 5_eco 6_final}}]
+  set ::clock_tree_built [expr {$stage in {4_cts 5_route 5_balance 5_eco 6_final}}]
   read_sdc $::sdc_file
   set_parasitic_model
 }

@@ -509,7 +509,8 @@ proc is_clock_gate {inst} {
 proc gate_mean {gate arrivals} {
   set values {}
   foreach iterm [tree_loads [output_net $gate]] {
-    set name [[$iterm getInst] getName]
+    # The database escapes the brackets that the timer's names leave bare
+    set name [string map {\\ ""} [[$iterm getInst] getName]]
     if {[dict exists $arrivals $name]} {
       lappend values [dict get $arrivals $name]
     }
@@ -664,7 +665,7 @@ proc sink_group_arrival {iterm kind arrivals} {
     return [gate_mean [$iterm getInst] $arrivals]
   }
   set memory_pin [dict get $::memory_of_buffer [[$iterm getInst] getName]]
-  set name [[$memory_pin getInst] getName]
+  set name [string map {\\ ""} [[$memory_pin getInst] getName]]
   if {[dict exists $arrivals $name]} {
     return [dict get $arrivals $name]
   }
@@ -681,4 +682,96 @@ proc memory_clock_pins {lane_master} {
     }
   }
   return $pins
+}
+
+# The same balance on a routed design, in two steps: the moves are chosen on
+# the extracted parasitics first, and made once the router follows changes.
+proc plan_clock_inputs {tap_nets memory_pins target tolerance pad_delay limit} {
+  set ::memory_of_buffer [dict create]
+  set inputs {}
+  foreach net $tap_nets {
+    foreach iterm [tree_loads $net] {
+      if {[is_clock_gate [$iterm getInst]]} {
+        lappend inputs $iterm gate
+      }
+    }
+  }
+  foreach iterm $memory_pins {
+    set driver [[$iterm getNet] getFirstOutput]
+    dict set ::memory_of_buffer [[$driver getInst] getName] $iterm
+    lappend inputs [buffer_pin [$driver getInst] input] memory
+  }
+  set arrivals [sink_arrivals]
+  set plan {}
+  foreach {iterm kind} $inputs {
+    set arrival [sink_group_arrival $iterm $kind $arrivals]
+    if {$arrival eq ""} {
+      continue
+    }
+    if {$arrival > $target + $tolerance} {
+      set late [expr {$arrival - $target}]
+      set here [pin_arrival $iterm]
+      set best ""
+      set best_error $late
+      foreach point [feed_points $iterm] {
+        lassign $point net feed_arrival
+        set error [expr {abs($here - $feed_arrival - $late)}]
+        if {$error < $best_error} {
+          set best $net
+          set best_error $error
+        }
+      }
+      if {$best ne ""} {
+        lappend plan [list $iterm feed $best $arrival]
+      }
+    } elseif {$arrival < $target - $tolerance} {
+      set count [expr {min($limit, max(1, round(($target - $arrival) / $pad_delay)))}]
+      lappend plan [list $iterm pad $count $arrival]
+    }
+  }
+  return $plan
+}
+
+# Pads left driving nothing once their input was fed from further up
+proc remove_loose_pads {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![string match clock_pad_input* [$inst getName]]} {
+        continue
+      }
+      set net [output_net $inst]
+      if {$net ne "NULL" && [llength [tree_loads $net]] > 0} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        $iterm disconnect
+      }
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      odb::dbInst_destroy $inst
+      incr removed
+      set found 1
+    }
+  }
+  return $removed
+}
+
+proc apply_clock_plan {plan pad_cell} {
+  foreach step $plan {
+    lassign $step iterm action value arrival
+    set name [[$iterm getInst] getName]
+    if {$action eq "feed"} {
+      $iterm disconnect
+      $iterm connect $value
+      puts [format "clock: %s at %.1f ps fed from %s" $name $arrival [$value getName]]
+    } else {
+      pad_input $iterm $value $pad_cell clock_pad_input
+      puts [format "clock: %s at %.1f ps gets %d pad buffers" $name $arrival $value]
+    }
+  }
 }
