@@ -281,9 +281,10 @@ its own, so that every group of sinks can be padded apart from the others:
   hold repair in ``shift`` then loaded the control-to-core paths with delay
   that made ``func`` miss setup by 476 ps at the clock tree stage. The
   bypass input is padded towards the ``func`` arrival for as long as the
-  mux's gating check keeps 15 ps of hold, because the divider must still
-  change after ``clk`` rises at the mux. That allows about three pads, so
-  the control registers stay about 100 ps early in ``shift``.
+  mux's gating check keeps 25 ps of hold, because the divider must still
+  change after ``clk`` rises at the mux. With the stronger divider cells
+  that allows no pad, so the control registers stay about 100 ps early in
+  ``shift`` (404 ps against 505 ps at SS after the tree).
 - Forwarded clock. ``clk_ctl_o`` leaves the mux net and gets a buffer of its
   own in the control tree, fed one level above the control leaf nearest the
   pin. The port's edge then stays within the 84 ps window that the
@@ -300,6 +301,19 @@ its own, so that every group of sinks can be padded apart from the others:
   more than 10 ps late is fed from the net higher up its tap's tree whose
   arrival takes off about that much, and one that ends early gets pads in
   front of its clock input, counted from 25 ps a pad and corrected once.
+  The tree builder is told not to delay a gated tree on its own to spare
+  hold cells (``CLOCK_TREE_ARGS`` in the tool settings): it had put the
+  tracker's capture gate 107 ps late that way.
+- After routing. The routed wires spread the gated registers from 454 to
+  565 ps at SS, where the placement estimate had every gate within 8 ps. A
+  stage of its own (``5_balance``) reads the extracted parasitics in a
+  session of the slow corner alone, chooses for each gate and memory a feed
+  point higher up or a number of pads, then makes the changes, removes pads
+  left without a load, and routes the changed nets again. The taps are not
+  padded again there: on one trial that moved whole groups 25 to 50 ps
+  apart and turned 22 ends within the hold margin into 127 misses. With two
+  corners loaded the gated trees' arrivals were read far from those of a
+  session of one corner, so this is not done in the ECO stage.
 - The trunk, taps, pads, forwarding and memory clock buffers, and the
   divider's cells, are kept as built by the repairs that follow, which would
   otherwise resize them and undo the balance.
@@ -308,9 +322,7 @@ its own, so that every group of sinks can be padded apart from the others:
   route estimate put the trunk about 120 ps later than the routed wires do
   (lane pins at 380 ps against 270 ps), and hold repair there padded the
   control-to-core paths with up to 800 ps that the routed design then
-  missed setup by. For the same reason the tree is not balanced again after
-  routing: on one trial that moved the groups 25 to 50 ps apart and turned
-  22 ends within the hold margin into 127 misses.
+  missed setup by.
 
 The clock-closure record (``scripts/clock_closure_top.tcl``, one corner a
 session) lists each lane placement and each top memory with its insertion
@@ -380,163 +392,99 @@ the lane's parasitics cut after 20,000 nets it failed with 86,680 drivers
 without parasitics, and with no lane folder it failed on the missing
 netlist.
 
-Run on the synthesized top
---------------------------
+Current layout
+--------------
 
-The flow was run from the synthesized top (43,435 cells, 12,907 registers)
-to the final stage with the lane abstract of 125.280 x 220.320 um. Figures
-are at the slow corner with the 5% derates, and rest on the memories'
-typical-only views, so they are estimates.
+The figures below are from the layout of run 10 (``runs/`` R09), built from
+the synthesized top of 43,705 cells (12,907 registers) with the lane
+abstract of 125.280 x 220.320 um, at the slow corner with the 5% derates.
+Paths through the memories rest on their typical-only views, so they are
+estimates. WNS and hold are the flow's own view, hold with the slow and fast
+corners loaded together.
 
 .. list-table:: Top flow, slow corner
    :header-rows: 1
-   :widths: 22 13 13 13 13 13 13
+   :widths: 22 13 13 13 13 13
 
    * - stage
      - WNS (ps)
-     - TNS (ns)
      - hold (ps)
      - util.
      - cell area (um2)
      - hold buffers (um2)
-   * - global placement
-     - -59.4
-     - -1.65
-     - +34.1
-     - 68.5%
-     - 7,857
-     -
-   * - placement
-     - -58.4
-     - -1.46
-     - +33.7
-     - 68.5%
-     - 7,857
-     -
    * - clock tree
-     - -239.8
-     - -46.4
+     - -202.6
      - +10.0
-     - 69.1%
-     - 9,064
-     - 794
+     - 69.0%
+     - 8,853
+     - 676
    * - route
-     - -527.6
-     - -143.5
-     - +8.9
-     - 69.6%
-     - 9,945
+     - +1.3
+     - +4.4
+     - 69.1%
+     - 8,948
      -
    * - final
-     - -527.6
-     - -143.5
-     - +10.3
-     - 69.6%
-     - 9,945
-     - 1,655
+     - +1.2
+     - +5.3
+     - 69.2%
+     - 9,252
+     - 1,026 (11.1%)
 
-Global placement ended at an overflow of 0.0995, and its constraint, memory
-and supply checks passed. Global routing left 103 gcell edges over their
-adjusted capacity, all with free tracks. Detailed routing ended with 2
-violations (end-of-line keep-out on M2 at one register pin of ``u_mac``)
-and 759 mm of signal wire. The GDS of the top holds the lane's own layout in
-its four placements.
+Global placement ended at an overflow of 0.0991, global route had no
+overflow, and the router left three M2 end-of-line markers between two
+mirrored ``OAI31xp67`` cells of the multiply-accumulate unit.
 
-.. list-table:: Clock-closure record, final stage with extracted parasitics
+.. list-table:: Clock closure, routed, extracted parasitics
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 40 30 30
 
-   * - sink
-     - insertion SS / FF (ps)
-     - offset from the top registers' mean, SS (ps)
-     - worst hold SS / FF (ps)
-   * - top registers, mean
-     - 503.8 / 311.9
-     - 0
-     - +32.8 / +10.3
-   * - ``clk_ctl`` registers, mean
-     - 442.5 / 244.0
-     - -61.3
+   * - figure
+     - SS
+     - FF
+   * - insertion delay, latest sink (limit 595 ps)
+     - 542.8 ps
+     - 351.1 ps
+   * - skew over registers, memories and lanes (limit 100 ps)
+     - 52.8 ps
+     - 51.0 ps
+   * - lanes' registers against the top registers' mean
+     - +10.2 to +22.4 ps
      -
-   * - ``u_lane0``
-     - 512.7 / 331.9
-     - +8.8
-     - +104.0 / +64.2
-   * - ``u_lane1``
-     - 514.4 / 333.2
-     - +10.5
-     - +128.8 / +62.0
-   * - ``u_lane2``
-     - 519.3 / 336.7
-     - +15.5
-     - +117.1 / +56.9
-   * - ``u_lane3``
-     - 515.7 / 333.7
-     - +11.8
-     - +125.7 / +58.9
-   * - staging memories
-     - 514.8 to 535.6 / 316.0 to 327.7
-     - +11.0 to +31.7
-     - +100.1 / +27.7
-   * - tracker memories
-     - 601.3, 605.2 / 364.1, 367.5
-     - +97.4, +101.3
-     - +143.5 / +32.5
+   * - memories against the top registers' mean
+     - +3.8 to +10.4 ps
+     -
+   * - ``clk_ctl`` latest sink (limit 714 ps)
+     - 527.2 ps
+     - 298.4 ps
+   * - hold buffers (limit under 10%)
+     - 11.1% of the cell area
+     -
 
-The flat insertion delay is 605.2 ps at SS (limit 595) and the skew 145.5
-ps (limit 100), both set by the tracker memories, whose clock buffers hang
-about 100 ps late. At FF they are 367.5 ps and 79.8 ps. ``clk_ctl`` ends
-465.0 ps at its latest. Hold buffers take 1,655 um2, 16.6% of the cell area
-(limit 10%). SLVT cells are 8.3% of the top's cells.
+Flat timing with both levels' parasitics (``make flat-timing``), setup and
+hold WNS in ps:
 
-.. list-table:: Flat timing with both levels' parasitics
+.. list-table::
    :header-rows: 1
-   :widths: 20 20 20 20 20
 
-   * - mode, corner
-     - setup WNS (ps)
-     - hold WNS (ps)
-     - worst setup through lane pins (ps)
-     - worst hold through lane pins (ps)
-   * - ``func``, SS
-     - -527.6
-     - +14.9
-     - -80.4 (lane 0)
-     - +104.8
-   * - ``func``, FF
-     - +53.3
-     - +10.3
-     - +159.2
-     - +56.3
-   * - ``shift``, SS
-     - +149.1
-     - -182.3
-     - +1,157.6
-     - +104.8
-   * - ``shift``, FF
-     - +137.7
-     - -80.6
-     - +2,312.8
-     - +56.3
+   * - mode
+     - SS
+     - FF
+   * - ``func``
+     - +1.2 / +5.4
+     - +43.9 / +1.4
+   * - ``shift``
+     - +132.2 / +17.0
+     - +291.8 / -34.6
 
-Every run also reports one unconstrained endpoint, ``noc_rresp[0]``.
+What is still open:
 
-What the run leaves open:
-
-- Setup misses in ``func`` on paths from the control registers (including
-  the control reset synchronizer) into the frame controller and band
-  generator, by up to 528 ps. Each carries 400 to 600 ps of hold buffers.
-  Hold repair runs with the slow and fast corners in one session and in
-  ``shift`` too. There the control registers still arrive 100 to 150 ps
-  before the core registers, because the bypass input may be padded only as
-  far as the mux's gating check allows. The same paths read +217 to +324
-  ps of hold at FF in a session of one corner, so most of that delay is not
-  needed.
-- The ``clk_ctl_o`` window misses hold in ``shift`` (-140 ps at the final
-  stage, -182 ps in flat timing) for the same reason.
-- In flat timing at SS, ``scan_in[0]`` misses setup by 80 ps in ``func``
-  at the first scan register of lane 0, through three delay cells that
-  hold repair put in for ``shift``, on top of the 420 ps input budget.
-- Insertion delay, skew and hold-buffer area over their limits, as above.
-- Static IR drop, DRC and LVS of the assembled GDS were left to the
-  sign-off run.
+- Hold in ``shift`` on paths that start at control registers, which the
+  divider's bypass clocks about 100 ps before the core registers in that
+  mode (the shift miss of the flat timing is ``ctl_rdata`` against its 0 ps
+  hold budget). The trials of R10 show that repairing it in the ECO costs
+  the functional mode's setup.
+- Hold buffers at 11.1% of the cell area. Of the 14,869 delay cells, 11,292
+  sit on paths into scan inputs, where neighbours in a chain meet.
+- The three routing markers, which an ECO step that moves one of the two
+  cells clears (R10), not yet in the flow.
