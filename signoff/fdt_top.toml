@@ -1,5 +1,7 @@
 include = ["signoff/fdt_top.limits.toml", "signoff/fdt_top_power.toml"]
 design = "designs/fdt_top.json"
+# The top with four lanes takes several times a block's time in each tool.
+patience = 3
 
 [files]
 synth = "build/fdt_top/1_synth/fdt_top.v"
@@ -91,6 +93,12 @@ scheme = "reset"
 from = ["rst_n", "rst_ctl_n"]
 modes = ["func"]
 reason = "both resets are asserted asynchronously and released through a two-register synchronizer in their own domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "rst_ctl_n"]
+modes = ["shift"]
+reason = "in shift mode the resets enter through the same two-register synchronizers, which stay out of the scan chains"
 
 [[inserted]]
 hold = { scan_en = 0 }
