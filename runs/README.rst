@@ -90,3 +90,33 @@ paths or report lines, the diagnosis and the fix that followed.
      - 0
      - 5,561 um2 cells, 54.1%
      - ``r07_lane_signoff_pass.rst``
+   * - R08
+     - top
+     - sign-off, stopped in DRC
+     - +9.8 (flow); sign-off setup met
+     - 0
+     - -0.5 (sign-off, shift FF)
+     - 0.0991 (placement)
+     - 3
+     - 9,240 um2 cells, 69.2%
+     - ``r08_top_clock_and_hold.rst``
+   * - R09
+     - top
+     - sign-off
+     - +1.2 (flow)
+     - 0
+     - see record
+     - 0.0991 (placement)
+     - 3
+     - 9,252 um2 cells, 69.2%
+     - ``r09_top_gates_on_routed_wires.rst``
+   * - R10
+     - top x3
+     - GDS (trials C, E), tree (D)
+     - -267.2, -15.6
+     -
+     - +5.2, +2.0 (flow)
+     -
+     - 0 after the marker step
+     - 9,429 / 9,362 um2 cells
+     - ``r10_top_shift_hold_trials.rst``

@@ -1,0 +1,125 @@
+R09: gated trees balanced on the routed wires
+=============================================
+
+R08 ended with the tracker's capture registers at 619 ps and the smallest
+gates' registers at 421 ps at SS, a flat skew of 197.9 ps against 100.
+
+Causes found
+------------
+
+- The tree builder delayed the capture gate's tree by up to 107 ps on its
+  own, to spare hold cells (its log: ``A tree is built to end up to 107 ps
+  later than it could``). The tool settings now turn that off for the top.
+- The per-gate balance after the tree never measured most gates. It looked
+  registers up by their database names, which escape brackets, in a table
+  keyed by the timer's names, which do not; only registers without brackets
+  were found. Names are now compared without the escapes.
+- Even balanced after the tree, the gated registers spread from 454 to
+  565 ps once routed, where the placement estimate had every gate within
+  8 ps. Read with two corners loaded, the routed arrivals of the gated trees
+  were far from those of a session of one corner, so the balance could not
+  be done in the ECO stage.
+
+Fix: a stage after routing (``5_balance``) reads the extracted parasitics in
+a session of the slow corner alone, chooses for each of the 145 gates and 6
+memories a feed point higher up its tap's tree or a number of pads, makes
+the changes, removes pads left without a load, and routes the changed nets
+again. The ECO starts from it.
+
+Runs
+----
+
+Figures in the flow's own view (SS setup, both corners for hold), and the
+clock-closure record at SS with the extracted parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - final WNS (ps)
+     - hold (ps)
+     - insertion (ps)
+     - skew (ps)
+     - hold buffers
+   * - R08, run 6
+     - (reference)
+     - +9.8
+     - +10.1
+     - 619.0
+     - 197.9
+     - 10.9%
+   * - 8
+     - tree builder may not delay gated trees
+     - -3.0
+     - +10.1
+     - 564.6
+     - 110.6
+     - 10.4%
+   * - 10
+     - gate balance measured by name again, ``5_balance`` after routing
+     - +1.2
+     - +5.3
+     - 542.8
+     - 52.8
+     - 11.1%
+
+In run 10 the balance after routing moved 41 gates and memories against a
+target of 499.1 ps (a feed from higher up for 22, one pad for 19) and removed
+14 pads left without a load. At FF the insertion is 351.1 ps and the skew
+51.0 ps. At SS the memories lie 3.8 to 10.4 ps after the registers' mean, and
+the lanes' registers 10.2 to 22.4 ps after it.
+
+Sign-off of run 10
+------------------
+
+A first whole run was stopped after 17 minutes, with the lane's routed
+netlist named as its model for gate-level runs: that netlist holds fill,
+decap and tap cells, which have no model, so power, IR drop and gate-level
+simulation could not build. Without it, ``signoff run signoff/fdt_top.toml
+-j 4 --record`` was run again in full on the same layout:
+
+.. code-block:: text
+
+   PASS  placement, grid, macros, size, design, bench, coverage
+   PASS  structure, equiv, rtl, lvs, power, crossings, electrical, clocks,
+         corners, parasitics, sdc, constrained, exceptions (these thirteen
+         failed only on their stale pending rows, since removed)
+   OPEN  slack    39 of 42: hold/shift/FF -17.8 ps at 352 scan inputs,
+                  hold/shift/SS -6.7 ps and TT -9.1 ps at scan_en into SE
+   OPEN  ir       drop 3.25% on VDD, 3.18% on VSS (limit 2%), worst at
+                  u_staging.u_bank0_low
+   OPEN  routing  3 M2 end-of-line markers, _40230_ and _40344_
+   OPEN  gatesim  0 of 22: the lane walker's assertion at the first edge
+   (still running at the time of writing: drc, 432 windows; mutants;
+    then levels, goals and record)
+
+Every setup check passed at every corner, and every hold check in ``func``.
+The slew misses of R08 are gone, and so is its port skew: all 13 items of
+the clocks check pass. The top's power includes each lane's 51.43 mW from
+the lane's own run.
+
+Diagnosis: the balance after routing moves gated registers against the
+control registers, which run about 100 ps early in shift mode through the
+divider's bypass, and the ECO repairs hold in the functional mode only. The
+trials of R10 address it. The lane's routed netlist as its model for
+gate-level runs was dropped again: it needs a copy without fill, decap and
+tap cells, which is not written yet.
+
+Flat timing of run 10 (``make flat-timing``), setup and hold WNS in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - SS
+     - FF
+   * - func
+     - +1.2 / +5.4
+     - +43.9 / +1.4
+   * - shift
+     - +132.2 / +17.0
+     - +291.8 / -34.6
+
+The shift miss is ``ctl_rdata`` against its 0 ps hold budget, launched from
+a control register that the bypass clocks 137 ps before the mean register.

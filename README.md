@@ -13,43 +13,53 @@ Grouped face boxes go to the ISP's exposure statistics over a 64-bit link.
 ## Status
 
 The lane, `fdt_lane`, is signed off: a whole run of `signoff run
-signoff/fdt_lane.toml` on the RTL and bench of commit 64acab0 ended in
-`SIGNOFF PASS fdt_lane: 27 passed` (`runs/r07_lane_signoff_pass.rst`). Its
-memory timing, power and IR drop rest on the memories' typical-only views
-with a 10% derate, so those figures are estimates.
+signoff/fdt_lane.toml` ended in `SIGNOFF PASS fdt_lane: 27 passed`
+(`runs/r07_lane_signoff_pass.rst`). Its layout rebuilds bit for bit from the
+current flow (the same `final.def`), and its bench checks pass on the current
+bench. Its memory timing, power and IR drop rest on the memories'
+typical-only views with a 10% derate, so those figures are estimates.
 
-The top, and so the design as a whole, is not signed off. It is routed and
-streamed to an assembled GDS with the four lane placements, but it misses setup at the slow corner by 533.6 ps on
-control-to-core paths padded with hold buffers, misses the insertion, skew
-and hold-buffer targets at the tracker memories, and has not had a whole
-sign-off run (`runs/r06_top_first_route.rst`). Every open item stands in
-`signoff/pending` with its figure. The runs named in the table below are
-recorded in `runs/`.
+The top, and so the design as a whole, is not signed off. The layout of
+`runs/r09_top_gates_on_routed_wires.rst` (commit fcb8c96, the flow as it
+stands) meets setup at every corner and mode, the insertion-delay and skew
+targets, LVS and the electrical limits, but the whole sign-off run still
+fails hold in `shift` mode on 352 scan inputs fed from control registers
+(-17.8 ps at FF), static IR drop (3.25% against 2%), gate-level simulation
+at the top, and the router's three end-of-line markers, and the hold buffers
+take 11.1% of the cell area against under 10%. The top's scan shift
+simulation has not been run. Every open item stands in `signoff/pending`
+with its figure and cause; the runs named below are recorded in `runs/`.
+
+RTL freeze: the RTL is frozen at commit 76c2214, its last change (the NoC
+response rule). The lane outline is 125.280 x 220.320 um (core 124.416 x
+218.160 um) at 54.06% utilization, and the die 536.112 x 393.120 um with a
+notch of 214.272 x 136.080 um at the northeast corner. Later RTL changes
+need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
 | target | limit | lane | top | run |
 |---|---|---|---|---|
-| setup at SS, func | 0 ps or more | +35.2 ps | -533.6 ps | R07, R06 sign-off |
-| hold at FF, func | 0 ps or more | +13.0 ps | +10.3 ps (flow) | R07, R06 |
-| hold, shift mode | 0 ps or more | +13.0 ps | -182.3 ps at SS (flat) | R05, R06 flat timing |
-| setup and hold uncertainty | 25 ps and 8 ps | in the SDC, sdc check passes | in the SDC, passes early | R05, CI |
-| port budgets (noc 420, box 300, ctl 670 ps) | as given | lane links 420 ps each side | in the SDC, passes early | CI |
-| lane utilization | 54% | 54.06% | | R07 sign-off |
-| channels between lanes | 12 um or less | | 9.936 um | R06 floorplan check |
-| SLVT share of cells | 32% or less | 6.1% | 8.3% | R05, R06 |
-| skew, flat, flops and memory clock pins | 100 ps or less | 17.3 ps (lane alone) | 145.5 ps at SS | R05, R06 clock closure |
-| insertion delay, core | 595 ps or less | 236 ps mean | 605.2 ps at SS | R05, R06 |
-| insertion delay, divided clock | 714 ps or less | | 442.5 ps mean | R06 |
-| hold buffers | under 10% of cell area | 4.9% | 16.6% | R05, R06 |
-| static IR drop | 1% lane, 2% top | 0.146% (estimate) | not run | R07 |
+| setup at SS, func | 0 ps or more | +35.2 ps | met at every corner (sign-off) | R07, R09 |
+| hold at FF, func | 0 ps or more | +13.0 ps | met at every corner (sign-off) | R07, R09 |
+| hold, shift mode | 0 ps or more | met | -17.8 ps at FF, 352 scan inputs | R07, R09 |
+| setup and hold uncertainty | 25 ps and 8 ps | in the SDC, sdc check passes | in the SDC, sdc check passes | R07, R09 |
+| port budgets (noc 420, box 300, ctl 670 ps) | as given | lane links 420 ps each side | in the SDC, sdc check passes | R07, R09 |
+| lane utilization | 54% | 54.06% | | R07 |
+| channels between lanes | 12 um or less | | 9.936 um | floorplan check, CI |
+| SLVT share of cells | 32% or less | 6.1% | 6.6% | R05, R09 clock closure |
+| skew, flat, flops and memory clock pins | 100 ps or less | 17.3 ps (lane alone) | 52.8 ps at SS, 51.0 ps at FF | R07, R09 |
+| insertion delay, core | 595 ps or less | 236 ps mean | 542.8 ps at SS | R07, R09 |
+| insertion delay, divided clock | 714 ps or less | | 527.2 ps at SS | R09 |
+| hold buffers | under 10% of cell area | 4.9% | 11.1% | R05, R09 |
+| static IR drop | 1% lane, 2% top | 0.146% (estimate) | 3.25% VDD, 3.18% VSS (sign-off) | R07, R09 |
 | verdict latency | 12 cycles or less | 11 (lane assertion) | | every bench run |
 | slot use, workload | 80% or more | | 82% | R02, sign-off bench |
 | link hop | one register-to-register hop | lane pins registered | top pins registered | RTL |
-| DRC, LVS | clean | clean | 3 router markers | R07, R06 |
-| mutants caught, general and control | 85% and 70% | 86.7% and 70% | 86.7% and 85% | R07, CI |
-| coverage, lines and branches | 90% | 98.0% and 95.4% | 98.3% and 96.2% | R07, CI |
-| sign-off verdict | SIGNOFF PASS | PASS | not run whole | R07 |
+| DRC, LVS | clean | clean | LVS passes; 3 router markers; DRC see R09 | R07, R09 |
+| mutants caught, general and control | 85% and 70% | 86.7% and 70% | 86.7% and 85% | R07, R09 |
+| coverage, lines and branches | 90% | 98.0% and 95.4% | 98.3% and 96.2% | R07, R09 |
+| sign-off verdict | SIGNOFF PASS | PASS | not signed off: slack, ir, routing, gatesim open | R07, R09 |
 
 ## Repository
 
