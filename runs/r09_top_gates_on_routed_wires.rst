@@ -123,3 +123,16 @@ Flat timing of run 10 (``make flat-timing``), setup and hold WNS in ps:
 
 The shift miss is ``ctl_rdata`` against its 0 ps hold budget, launched from
 a control register that the bypass clocks 137 ps before the mean register.
+
+Found afterwards
+----------------
+
+Reading the routed netlist for the top's scan shift simulation, which has
+not been written for the top yet, showed that lane 3's ``scan_out`` pins are
+unconnected. The RTL joins the lanes' chains from ``scan_in`` through lanes
+0 to 3 to ``scan_out``, and the top's stitching then drives each
+``scan_out`` port from the last register of its own chain, dropping the
+lane's pin that drove it. The lanes' registers are therefore not observable
+at the top. The stitching must start the top's chains at lane 3's
+``scan_out`` pins, which rebuilds the top; it is listed in
+``signoff/pending`` under ``top_scan_chains``.
