@@ -129,6 +129,18 @@ proc scan_stitch_chains {chains in_prefix out_prefix buffer_master} {
     set order [chain_order [lrange $flops $first $last]]
 
     set previous [port_net "${in_prefix}\[$chain\]"]
+    # A hardened block that drives the output port carries chains of its own,
+    # joined in the RTL from the input port. The chain then goes on from the
+    # block's pin, and only the last register drives the port.
+    set out_net [port_net "${out_prefix}\[$chain\]"]
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+        set block_net [odb::dbNet_create $block "scan_block_out_$chain"]
+        $iterm disconnect
+        $iterm connect $block_net
+        set previous $block_net
+      }
+    }
     foreach inst $order {
       [$inst findITerm SI] connect $previous
       set previous [[$inst findITerm QN] getNet]
@@ -139,7 +151,6 @@ proc scan_stitch_chains {chains in_prefix out_prefix buffer_master} {
     }
 
     # The output port's tie cell gives way to a buffer from the last register
-    set out_net [port_net "${out_prefix}\[$chain\]"]
     foreach iterm [$out_net getITerms] {
       set driver [$iterm getInst]
       if {[$iterm isOutputSignal]} {
