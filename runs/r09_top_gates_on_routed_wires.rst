@@ -133,6 +133,33 @@ unconnected. The RTL joins the lanes' chains from ``scan_in`` through lanes
 0 to 3 to ``scan_out``, and the top's stitching then drives each
 ``scan_out`` port from the last register of its own chain, dropping the
 lane's pin that drove it. The lanes' registers are therefore not observable
-at the top. The stitching must start the top's chains at lane 3's
-``scan_out`` pins, which rebuilds the top; it is listed in
-``signoff/pending`` under ``top_scan_chains``.
+at the top. The stitching now continues each chain from lane 3's
+``scan_out`` pin (commit 88d0625). The top rebuilt with it, in the flow's
+own view and its clock-closure record at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 10
+     - rebuilt
+   * - final WNS, func
+     - +1.2 ps
+     - +6.5 ps
+   * - hold, func
+     - +5.3 ps
+     - +9.2 ps
+   * - hold, shift
+     - -10.2 ps
+     - -8.0 ps
+   * - router markers
+     - 3
+     - 0
+   * - insertion, skew
+     - 542.8 ps, 52.8 ps
+     - 533.3 ps, 52.5 ps
+   * - hold buffers
+     - 11.1%
+     - 12.0%
+
+It has not been through the sign-off yet.

@@ -27,9 +27,15 @@ fails hold in `shift` mode on 352 scan inputs fed from control registers
 (-17.8 ps at FF), static IR drop (3.25% against 2%), gate-level simulation
 at the top, and the router's three end-of-line markers, and the hold buffers
 take 11.1% of the cell area against under 10%. The top's scan shift
-simulation has not been run, and reading the routed netlist shows that the
-top's stitching leaves lane 3's scan outputs unconnected, so the lanes'
-chains are not observable at the top yet. Every open item stands in `signoff/pending`
+simulation has not been run.
+
+Reading that layout's netlist showed lane 3's scan outputs unconnected: the
+top's stitching had cut the lanes' chains off the scan ports. The flow now
+continues each chain from lane 3's pin (commit 88d0625). The top rebuilt
+with it has not been through the sign-off yet; in the flow's own view it
+meets setup (+6.5 ps) and hold (+9.2 ps) in `func`, misses hold in `shift`
+by 8.0 ps, has no router marker, and its clock closure gives 533.3 ps of
+insertion, 52.5 ps of skew and 12.0% of hold buffers at SS. Every open item stands in `signoff/pending`
 with its figure and cause; the runs named below are recorded in `runs/`.
 
 RTL freeze: the RTL is frozen at commit 76c2214, its last change (the NoC
