@@ -488,3 +488,7 @@ What is still open:
   sit on paths into scan inputs, where neighbours in a chain meet.
 - The three routing markers, which an ECO step that moves one of the two
   cells clears (R10), not yet in the flow.
+- The scan chains of this layout end at lane 3: its ``scan_out`` pins were
+  left unconnected. The flow now continues each chain from them, and the top
+  rebuilt that way (R09) has no routing marker but has not been through the
+  sign-off yet.
