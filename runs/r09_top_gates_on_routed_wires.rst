@@ -162,4 +162,17 @@ own view and its clock-closure record at SS:
      - 11.1%
      - 12.0%
 
-It has not been through the sign-off yet.
+A partial sign-off of the rebuilt top (``--only slack,electrical,clocks,
+sdc,constrained,exceptions,crossings,routing``, with a copy of the
+configuration that names its build folder) gave:
+
+.. code-block:: text
+
+   PASS  crossings    6 of 6
+   PASS  routing      6 of 6 (no marker)
+   FAIL  slack        41 of 42: hold/shift/FF -13.4 ps on 18 endpoints,
+                      u_ctl_regs.kf_r[15] to u_frame_ctl.frame_r[15]
+   FAIL  electrical   11 of 13: 4 pins over 0.32 ns at SS, worst 0.331 ns
+                      at g_port[0].u_port.band_data[98], behind a hold cell
+
+Its whole sign-off has not been run.

@@ -31,11 +31,13 @@ simulation has not been run.
 
 Reading that layout's netlist showed lane 3's scan outputs unconnected: the
 top's stitching had cut the lanes' chains off the scan ports. The flow now
-continues each chain from lane 3's pin (commit 88d0625). The top rebuilt
-with it has not been through the sign-off yet; in the flow's own view it
-meets setup (+6.5 ps) and hold (+9.2 ps) in `func`, misses hold in `shift`
-by 8.0 ps, has no router marker, and its clock closure gives 533.3 ps of
-insertion, 52.5 ps of skew and 12.0% of hold buffers at SS. Every open item stands in `signoff/pending`
+continues each chain from lane 3's pin (commit 88d0625). On the top rebuilt
+with it, a partial sign-off (slack, electrical, clocks, constraints,
+crossings, routing) finds setup and functional hold met everywhere, no
+routing marker, hold in `shift` missed by 13.4 ps on 18 endpoints and four
+pins 11 ps over the slew limit; its clock closure gives 533.3 ps of
+insertion, 52.5 ps of skew and 12.0% of hold buffers at SS. Its whole
+sign-off has not been run. Every open item stands in `signoff/pending`
 with its figure and cause; the runs named below are recorded in `runs/`.
 
 RTL freeze: the RTL is frozen at commit 76c2214, its last change (the NoC
