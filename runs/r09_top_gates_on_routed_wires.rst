@@ -170,6 +170,8 @@ configuration that names its build folder) gave:
 
    PASS  crossings    6 of 6
    PASS  routing      6 of 6 (no marker)
+   PASS  clocks       13 of 13
+   PASS  sdc, constrained, exceptions
    FAIL  slack        41 of 42: hold/shift/FF -13.4 ps on 18 endpoints,
                       u_ctl_regs.kf_r[15] to u_frame_ctl.frame_r[15]
    FAIL  electrical   11 of 13: 4 pins over 0.32 ns at SS, worst 0.331 ns

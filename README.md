@@ -33,9 +33,10 @@ Reading that layout's netlist showed lane 3's scan outputs unconnected: the
 top's stitching had cut the lanes' chains off the scan ports. The flow now
 continues each chain from lane 3's pin (commit 88d0625). On the top rebuilt
 with it, a partial sign-off (slack, electrical, clocks, constraints,
-crossings, routing) finds setup and functional hold met everywhere, no
-routing marker, hold in `shift` missed by 13.4 ps on 18 endpoints and four
-pins 11 ps over the slew limit; its clock closure gives 533.3 ps of
+crossings, routing) passes the clock, constraint, crossing and routing
+checks and meets setup and functional hold everywhere, but misses hold in
+`shift` by 13.4 ps on 18 endpoints and has four pins 11 ps over the slew
+limit; its clock closure gives 533.3 ps of
 insertion, 52.5 ps of skew and 12.0% of hold buffers at SS. Its whole
 sign-off has not been run. Every open item stands in `signoff/pending`
 with its figure and cause; the runs named below are recorded in `runs/`.
