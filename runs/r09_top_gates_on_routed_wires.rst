@@ -91,13 +91,21 @@ simulation could not build. Without it, ``signoff run signoff/fdt_top.toml
                   u_staging.u_bank0_low
    OPEN  routing  3 M2 end-of-line markers, _40230_ and _40344_
    OPEN  gatesim  0 of 22: the lane walker's assertion at the first edge
-   (still running at the time of writing: drc, 432 windows; mutants;
-    then levels, goals and record)
+   PASS  drc      on 432 of the die's 2,160 windows, drawn at random;
+                  153,969 markers in 16 rules that stock blocks break too
+                  are not judged
+   PASS  mutants, goals (slot use 82%), record (15 figures)
+   OPEN  levels   the lane's PASS predates a change of
+                  rtl/top/fdt_noc_read.sv, which the lane's bench includes
+   SIGNOFF FAIL fdt_top (not signed off): 9 passed; open: gatesim,
+                routing, ir, slack, levels (the 16 failed checks failed
+                only on stale pending rows)
 
 Every setup check passed at every corner, and every hold check in ``func``.
 The slew misses of R08 are gone, and so is its port skew: all 13 items of
-the clocks check pass. The top's power includes each lane's 51.43 mW from
-the lane's own run.
+the clocks check pass. Setup slack is +10.8 ps at SS. The top's power is
+254.2 mW, which includes each lane's 51.43 mW from the lane's own run. The
+whole run took 3 hours 12 minutes, most of it DRC.
 
 Diagnosis: the balance after routing moves gated registers against the
 control registers, which run about 100 ps early in shift mode through the
