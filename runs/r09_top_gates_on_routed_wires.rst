@@ -95,8 +95,10 @@ simulation could not build. Without it, ``signoff run signoff/fdt_top.toml
                   153,969 markers in 16 rules that stock blocks break too
                   are not judged
    PASS  mutants, goals (slot use 82%), record (15 figures)
-   OPEN  levels   the lane's PASS predates a change of
-                  rtl/top/fdt_noc_read.sv, which the lane's bench includes
+   OPEN  levels   the lane's PASS predated a change of
+                  rtl/top/fdt_noc_read.sv, which the lane's bench includes;
+                  a new whole lane run then ended in SIGNOFF PASS fdt_lane,
+                  27 passed, with the same figures
    SIGNOFF FAIL fdt_top (not signed off): 9 passed; open: gatesim,
                 routing, ir, slack, levels (the 16 failed checks failed
                 only on stale pending rows)

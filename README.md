@@ -13,13 +13,12 @@ Grouped face boxes go to the ISP's exposure statistics over a 64-bit link.
 ## Status
 
 The lane, `fdt_lane`, is signed off: a whole run of `signoff run
-signoff/fdt_lane.toml` ended in `SIGNOFF PASS fdt_lane: 27 passed`
-(`runs/r07_lane_signoff_pass.rst`). Its layout rebuilds bit for bit from the
-current flow (the same `final.def`), and its bench checks pass on the current
-bench. Its sign-off report predates the NoC response change in the top's
-RTL, which the lane's bench includes, so the top's levels check asks for a
-new lane run. Its memory timing, power and IR drop rest on the memories'
-typical-only views with a 10% derate, so those figures are estimates.
+signoff/fdt_lane.toml` on the current files ended in `SIGNOFF PASS fdt_lane:
+27 passed`, with the same figures as the first pass
+(`runs/r07_lane_signoff_pass.rst`, `runs/signoff.csv`). Its layout rebuilds
+bit for bit from the current flow (the same `final.def`). Its memory timing,
+power and IR drop rest on the memories' typical-only views with a 10%
+derate, so those figures are estimates.
 
 The top, and so the design as a whole, is not signed off. The layout of
 `runs/r09_top_gates_on_routed_wires.rst` (commit fcb8c96, the flow as it
@@ -72,7 +71,7 @@ need a reason from a report, a review or a failing test.
 | DRC, LVS | clean | clean | LVS and DRC pass (DRC on 432 of 2,160 windows); 3 router markers | R07, R09 |
 | mutants caught, general and control | 85% and 70% | 86.7% and 70% | 86.7% and 85% | R07, R09 |
 | coverage, lines and branches | 90% | 98.0% and 95.4% | 98.3% and 96.2% | R07, R09 |
-| sign-off verdict | SIGNOFF PASS | PASS | not signed off: slack, ir, routing, gatesim, levels open | R07, R09 |
+| sign-off verdict | SIGNOFF PASS | PASS | not signed off: slack, ir, routing, gatesim open | R07, R09 |
 
 ## Repository
 
