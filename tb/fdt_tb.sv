@@ -502,6 +502,7 @@ module fdt_tb;
     rst_n = 1'b0;
     rst_ctl_n = 1'b0;
     core_cycles(12);
+    $asserton;
     #(period_ns / 4.0);
     rst_n = 1'b1;
     for (int unsigned i = 0; i < gap; i++) begin
@@ -1365,6 +1366,9 @@ module fdt_tb;
     logic [31:0] id;
     logic [1:0] response;
 
+    // The design's own assertions judge its state, which is arbitrary until
+    // the power-up reset has reached every register, so they start off.
+    $assertoff;
     void'($value$plusargs("test=%s", test_name));
     if (!$value$plusargs("case=%s", case_name))
       case_name = test_name;
