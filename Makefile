@@ -105,6 +105,7 @@ signoff:
 	$(MAKE) BLOCK=fdt_top gds || status=1; \
 	signoff run signoff/fdt_top.toml -j $(THREADS) || status=1; \
 	$(MAKE) BLOCK=fdt_top clock-closure-top flat-timing || status=1; \
+	$(MAKE) BLOCK=fdt_top scan-shift || status=1; \
 	$(MAKE) BLOCK=fdt_top check-floorplan CHECK_STAGE=6_final || status=1; \
 	$(MAKE) sim-xcheck || status=1; \
 	exit $$status

@@ -120,15 +120,25 @@ check-lane:
 
 # Scan shift through every chain of the routed netlist, on the kit's cell
 # models without timing. SCAN_SWAP=1 exchanges two scan inputs in a copy of
-# the netlist, which must fail.
+# the netlist, which must fail. At the top the chains run through the lanes'
+# routed netlist too.
 SCAN_NETLIST ?= $(BUILD_DIR)/6_final/final.v
 SCAN_DIR ?= $(BUILD_DIR)/scan_shift$(if $(SCAN_SWAP),_broken)
+SCAN_LANE_DIR ?= build/fdt_lane
+ifeq ($(BLOCK),fdt_top)
+SCAN_BENCH := scripts/scan_shift_top.sv
+SCAN_BLOCK_FILES := $(SCAN_LANE_DIR)/6_final/final.v $(SCAN_LANE_DIR)/3_place/3_place.log
+SCAN_BLOCK_ARGS := --block-netlist $(SCAN_LANE_DIR)/6_final/final.v --block-place-log $(SCAN_LANE_DIR)/3_place/3_place.log
+else
+SCAN_BENCH := scripts/scan_shift.sv
+endif
 scan-shift:
-	@test -f $(SCAN_NETLIST) || { echo "no netlist $(SCAN_NETLIST)"; exit 1; }
+	@for file in $(SCAN_NETLIST) $(SCAN_BLOCK_FILES); do \
+	  test -f $$file || { echo "no file $$file"; exit 1; }; done
 	python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --place-log $(BUILD_DIR)/3_place/3_place.log \
-	  --models $(KIT)/verilog/stdcell --macros $(wildcard sim/macros/*.sv) --bench scripts/scan_shift.sv \
-	  --out $(SCAN_DIR) $(if $(SCAN_SWAP),--swap)
-	$(call sim_recipe,$(SCAN_DIR)/files.f,scan_shift_tb,$$(cat $(SCAN_DIR)/plusargs) +nospecify,$(SCAN_DIR)/scan_shift.log)
+	  --models $(KIT)/verilog/stdcell --macros $(wildcard sim/macros/*.sv) --bench $(SCAN_BENCH) \
+	  $(SCAN_BLOCK_ARGS) --out $(SCAN_DIR) $(if $(SCAN_SWAP),--swap)
+	$(call sim_recipe,$(SCAN_DIR)/files.f,$(basename $(notdir $(SCAN_BENCH)))_tb,$$(cat $(SCAN_DIR)/plusargs) +nospecify,$(SCAN_DIR)/scan_shift.log)
 	@grep -q "SCAN SHIFT PASS" $(SCAN_DIR)/scan_shift.log
 
 PICTURE_STAGE ?= 3_place

@@ -9,6 +9,13 @@ MODULE = re.compile(r"^module\s+(\w+)_ASAP7_75t_R\b.*?^endmodule\b", re.S | re.M
 SCAN_CELL = re.compile(r"^\s*(SDFH\w+)\s+(\S+)\s*\(", re.M)
 SCAN_INPUT = re.compile(r"\.SI\(([^()]*)\)")
 CHAIN_LINE = re.compile(r"^scan: chain (\d+) holds (\d+) registers$", re.M)
+MODULE_NAME = re.compile(r"^module\s+(\w+)", re.M)
+
+
+def read(path):
+    if not os.path.isfile(path):
+        sys.exit("scan shift: no file %s" % path)
+    return open(path).read()
 
 
 def flavour_models(model_dir, out_dir):
@@ -31,7 +38,7 @@ def flavour_models(model_dir, out_dir):
 
 
 def chain_lengths(place_log, chains):
-    found = {int(chain): int(length) for chain, length in CHAIN_LINE.findall(open(place_log).read())}
+    found = {int(chain): int(length) for chain, length in CHAIN_LINE.findall(read(place_log))}
     if sorted(found) != list(range(chains)):
         sys.exit("scan shift: %s names chains %s, expected 0 to %d" % (place_log, sorted(found), chains - 1))
     return [found[chain] for chain in range(chains)]
@@ -40,7 +47,7 @@ def chain_lengths(place_log, chains):
 def swap_scan_inputs(netlist, out_path):
     """A copy of the netlist with the scan inputs of two registers exchanged,
     to see the test fail on a broken chain."""
-    text = open(netlist).read()
+    text = read(netlist)
     cells = list(SCAN_CELL.finditer(text))
     if len(cells) < 4:
         sys.exit("scan shift: too few scan registers to break a chain")
@@ -58,35 +65,67 @@ def swap_scan_inputs(netlist, out_path):
     return out_path
 
 
+def checked_lengths(netlist, place_log, chains):
+    lengths = chain_lengths(place_log, chains)
+    registers = len(SCAN_CELL.findall(read(netlist)))
+    if registers != sum(lengths):
+        sys.exit("scan shift: %d scan registers in %s, chains hold %d" % (registers, netlist, sum(lengths)))
+    return lengths
+
+
+# A chain of the top runs through the chain of the same number in every placed
+# block, so the block's length counts once per instance.
+def block_instances(netlist, block_netlist):
+    names = MODULE_NAME.findall(read(block_netlist))
+    if len(names) != 1:
+        sys.exit("scan shift: %s holds %d modules, expected one" % (block_netlist, len(names)))
+    instance = re.compile(r"^\s*%s\s+(\S+)\s*\(" % re.escape(names[0]), re.M)
+    instances = instance.findall(read(netlist))
+    if not instances:
+        sys.exit("scan shift: %s places no %s" % (netlist, names[0]))
+    print("scan shift: %s placed as %s" % (names[0], " ".join(instances)))
+    return len(instances)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--place-log", required=True)
     parser.add_argument("--models", required=True)
     parser.add_argument("--macros", nargs="+", required=True)
+    parser.add_argument("--block-netlist")
+    parser.add_argument("--block-place-log")
     parser.add_argument("--bench", required=True)
     parser.add_argument("--chains", type=int, default=4)
     parser.add_argument("--swap", action="store_true")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+    if bool(args.block_netlist) != bool(args.block_place_log):
+        sys.exit("scan shift: --block-netlist needs --block-place-log and the reverse")
 
     os.makedirs(args.out, exist_ok=True)
     netlist = args.netlist
     if args.swap:
         netlist = swap_scan_inputs(netlist, os.path.join(args.out, "broken_netlist.v"))
 
-    lengths = chain_lengths(args.place_log, args.chains)
-    registers = len(SCAN_CELL.findall(open(netlist).read()))
-    if registers != sum(lengths):
-        sys.exit("scan shift: %d scan registers in %s, chains hold %d" % (registers, netlist, sum(lengths)))
+    lengths = checked_lengths(netlist, args.place_log, args.chains)
+    netlists = [netlist]
+
+    if args.block_netlist:
+        block_lengths = checked_lengths(args.block_netlist, args.block_place_log, args.chains)
+        instances = block_instances(netlist, args.block_netlist)
+        print("scan shift: own chains %s, block chains %s" % (" ".join(map(str, lengths)),
+                                                            " ".join(map(str, block_lengths))))
+        lengths = [own + instances * block for own, block in zip(lengths, block_lengths)]
+        netlists.insert(0, args.block_netlist)
 
     kit_files, copies = flavour_models(args.models, args.out)
     with open(os.path.join(args.out, "files.f"), "w") as out:
-        for path in kit_files + copies + args.macros + [netlist, args.bench]:
+        for path in kit_files + copies + args.macros + netlists + [args.bench]:
             out.write(os.path.abspath(path) + "\n")
     with open(os.path.join(args.out, "plusargs"), "w") as out:
         out.write(" ".join("+length%d=%d" % (chain, length) for chain, length in enumerate(lengths)) + "\n")
-    print("scan shift: chains %s, %d registers" % (" ".join(map(str, lengths)), registers))
+    print("scan shift: chains %s, %d registers" % (" ".join(map(str, lengths)), sum(lengths)))
 
 
 if __name__ == "__main__":
