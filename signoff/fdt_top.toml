@@ -3,10 +3,14 @@ design = "designs/fdt_top.json"
 # The top with four lanes takes several times a block's time in each tool.
 patience = 3
 
+# The layout's build folder; a trial layout is judged with -D layout=FOLDER.
+[vars]
+layout = "build/fdt_top"
+
 [files]
 synth = "build/fdt_top/1_synth/fdt_top.v"
-def = "build/fdt_top/6_final/final.def"
-gds = "build/fdt_top/6_final/final.gds"
+def = "$layout/6_final/final.def"
+gds = "$layout/6_final/final.gds"
 
 # Ports that the locked limits leave open in one mode, and the drivers of
 # the clock, reset and test inputs.

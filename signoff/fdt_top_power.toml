@@ -2,386 +2,386 @@
 # build/fdt_top/2_floorplan/bumps.toml; copied here when the floorplan's bump grid changes.
 [power]
 sources.VDD = [
-  ["M9", 18.500, 6.500],
-  ["M9", 18.500, 9.500],
-  ["M9", 18.500, 12.500],
-  ["M9", 18.500, 15.500],
-  ["M9", 18.500, 18.500],
-  ["M9", 18.500, 56.500],
-  ["M9", 18.500, 59.500],
-  ["M9", 18.500, 62.500],
-  ["M9", 18.500, 65.500],
-  ["M9", 18.500, 68.500],
-  ["M9", 18.500, 106.500],
-  ["M9", 18.500, 109.500],
-  ["M9", 18.500, 112.500],
-  ["M9", 18.500, 115.500],
-  ["M9", 18.500, 118.500],
-  ["M9", 18.500, 156.500],
-  ["M9", 18.500, 159.500],
-  ["M9", 18.500, 162.500],
-  ["M9", 18.500, 165.500],
-  ["M9", 18.500, 168.500],
-  ["M9", 18.500, 206.500],
-  ["M9", 18.500, 209.500],
-  ["M9", 18.500, 212.500],
-  ["M9", 18.500, 215.500],
-  ["M9", 18.500, 218.500],
-  ["M9", 18.500, 256.500],
-  ["M9", 18.500, 259.500],
-  ["M9", 18.500, 262.500],
-  ["M9", 18.500, 265.500],
-  ["M9", 18.500, 268.500],
-  ["M9", 18.500, 306.500],
-  ["M9", 18.500, 309.500],
-  ["M9", 18.500, 312.500],
-  ["M9", 18.500, 315.500],
-  ["M9", 18.500, 318.500],
-  ["M9", 18.500, 356.500],
-  ["M9", 18.500, 359.500],
-  ["M9", 18.500, 362.500],
-  ["M9", 18.500, 365.500],
-  ["M9", 18.500, 368.500],
-  ["M9", 68.500, 6.500],
-  ["M9", 68.500, 9.500],
-  ["M9", 68.500, 12.500],
-  ["M9", 68.500, 15.500],
-  ["M9", 68.500, 18.500],
-  ["M9", 68.500, 56.500],
-  ["M9", 68.500, 59.500],
-  ["M9", 68.500, 62.500],
-  ["M9", 68.500, 65.500],
-  ["M9", 68.500, 68.500],
-  ["M9", 68.500, 106.500],
-  ["M9", 68.500, 109.500],
-  ["M9", 68.500, 112.500],
-  ["M9", 68.500, 115.500],
-  ["M9", 68.500, 118.500],
-  ["M9", 68.500, 156.500],
-  ["M9", 68.500, 159.500],
-  ["M9", 68.500, 162.500],
-  ["M9", 68.500, 165.500],
-  ["M9", 68.500, 168.500],
-  ["M9", 68.500, 206.500],
-  ["M9", 68.500, 209.500],
-  ["M9", 68.500, 212.500],
-  ["M9", 68.500, 215.500],
-  ["M9", 68.500, 218.500],
-  ["M9", 68.500, 256.500],
-  ["M9", 68.500, 259.500],
-  ["M9", 68.500, 262.500],
-  ["M9", 68.500, 265.500],
-  ["M9", 68.500, 268.500],
-  ["M9", 68.500, 306.500],
-  ["M9", 68.500, 309.500],
-  ["M9", 68.500, 312.500],
-  ["M9", 68.500, 315.500],
-  ["M9", 68.500, 318.500],
-  ["M9", 68.500, 356.500],
-  ["M9", 68.500, 359.500],
-  ["M9", 68.500, 362.500],
-  ["M9", 68.500, 365.500],
-  ["M9", 68.500, 368.500],
-  ["M9", 118.500, 6.500],
-  ["M9", 118.500, 9.500],
-  ["M9", 118.500, 12.500],
-  ["M9", 118.500, 15.500],
-  ["M9", 118.500, 18.500],
-  ["M9", 118.500, 56.500],
-  ["M9", 118.500, 59.500],
-  ["M9", 118.500, 62.500],
-  ["M9", 118.500, 65.500],
-  ["M9", 118.500, 68.500],
-  ["M9", 118.500, 106.500],
-  ["M9", 118.500, 109.500],
-  ["M9", 118.500, 112.500],
-  ["M9", 118.500, 115.500],
-  ["M9", 118.500, 118.500],
-  ["M9", 118.500, 156.500],
-  ["M9", 118.500, 159.500],
-  ["M9", 118.500, 162.500],
-  ["M9", 118.500, 165.500],
-  ["M9", 118.500, 168.500],
-  ["M9", 118.500, 206.500],
-  ["M9", 118.500, 209.500],
-  ["M9", 118.500, 212.500],
-  ["M9", 118.500, 215.500],
-  ["M9", 118.500, 218.500],
-  ["M9", 118.500, 256.500],
-  ["M9", 118.500, 259.500],
-  ["M9", 118.500, 262.500],
-  ["M9", 118.500, 265.500],
-  ["M9", 118.500, 268.500],
-  ["M9", 118.500, 306.500],
-  ["M9", 118.500, 309.500],
-  ["M9", 118.500, 312.500],
-  ["M9", 118.500, 315.500],
-  ["M9", 118.500, 318.500],
-  ["M9", 118.500, 356.500],
-  ["M9", 118.500, 359.500],
-  ["M9", 118.500, 362.500],
-  ["M9", 118.500, 365.500],
-  ["M9", 118.500, 368.500],
-  ["M9", 168.500, 6.500],
-  ["M9", 168.500, 9.500],
-  ["M9", 168.500, 12.500],
-  ["M9", 168.500, 15.500],
-  ["M9", 168.500, 18.500],
-  ["M9", 168.500, 56.500],
-  ["M9", 168.500, 59.500],
-  ["M9", 168.500, 62.500],
-  ["M9", 168.500, 65.500],
-  ["M9", 168.500, 68.500],
-  ["M9", 168.500, 106.500],
-  ["M9", 168.500, 109.500],
-  ["M9", 168.500, 112.500],
-  ["M9", 168.500, 115.500],
-  ["M9", 168.500, 118.500],
-  ["M9", 168.500, 156.500],
-  ["M9", 168.500, 159.500],
-  ["M9", 168.500, 162.500],
-  ["M9", 168.500, 165.500],
-  ["M9", 168.500, 168.500],
-  ["M9", 168.500, 206.500],
-  ["M9", 168.500, 209.500],
-  ["M9", 168.500, 212.500],
-  ["M9", 168.500, 215.500],
-  ["M9", 168.500, 218.500],
-  ["M9", 168.500, 256.500],
-  ["M9", 168.500, 259.500],
-  ["M9", 168.500, 262.500],
-  ["M9", 168.500, 265.500],
-  ["M9", 168.500, 268.500],
-  ["M9", 168.500, 306.500],
-  ["M9", 168.500, 309.500],
-  ["M9", 168.500, 312.500],
-  ["M9", 168.500, 315.500],
-  ["M9", 168.500, 318.500],
-  ["M9", 168.500, 356.500],
-  ["M9", 168.500, 359.500],
-  ["M9", 168.500, 362.500],
-  ["M9", 168.500, 365.500],
-  ["M9", 168.500, 368.500],
-  ["M9", 218.500, 6.500],
-  ["M9", 218.500, 9.500],
-  ["M9", 218.500, 12.500],
-  ["M9", 218.500, 15.500],
-  ["M9", 218.500, 18.500],
-  ["M9", 218.500, 56.500],
-  ["M9", 218.500, 59.500],
-  ["M9", 218.500, 62.500],
-  ["M9", 218.500, 65.500],
-  ["M9", 218.500, 68.500],
-  ["M9", 218.500, 106.500],
-  ["M9", 218.500, 109.500],
-  ["M9", 218.500, 112.500],
-  ["M9", 218.500, 115.500],
-  ["M9", 218.500, 118.500],
-  ["M9", 218.500, 156.500],
-  ["M9", 218.500, 159.500],
-  ["M9", 218.500, 162.500],
-  ["M9", 218.500, 165.500],
-  ["M9", 218.500, 168.500],
-  ["M9", 218.500, 206.500],
-  ["M9", 218.500, 209.500],
-  ["M9", 218.500, 212.500],
-  ["M9", 218.500, 215.500],
-  ["M9", 218.500, 218.500],
-  ["M9", 218.500, 256.500],
-  ["M9", 218.500, 259.500],
-  ["M9", 218.500, 262.500],
-  ["M9", 218.500, 265.500],
-  ["M9", 218.500, 268.500],
-  ["M9", 218.500, 306.500],
-  ["M9", 218.500, 309.500],
-  ["M9", 218.500, 312.500],
-  ["M9", 218.500, 315.500],
-  ["M9", 218.500, 318.500],
-  ["M9", 218.500, 356.500],
-  ["M9", 218.500, 359.500],
-  ["M9", 218.500, 362.500],
-  ["M9", 218.500, 365.500],
-  ["M9", 218.500, 368.500],
-  ["M9", 268.500, 6.500],
-  ["M9", 268.500, 9.500],
-  ["M9", 268.500, 12.500],
-  ["M9", 268.500, 15.500],
-  ["M9", 268.500, 18.500],
-  ["M9", 268.500, 56.500],
-  ["M9", 268.500, 59.500],
-  ["M9", 268.500, 62.500],
-  ["M9", 268.500, 65.500],
-  ["M9", 268.500, 68.500],
-  ["M9", 268.500, 106.500],
-  ["M9", 268.500, 109.500],
-  ["M9", 268.500, 112.500],
-  ["M9", 268.500, 115.500],
-  ["M9", 268.500, 118.500],
-  ["M9", 268.500, 156.500],
-  ["M9", 268.500, 159.500],
-  ["M9", 268.500, 162.500],
-  ["M9", 268.500, 165.500],
-  ["M9", 268.500, 168.500],
-  ["M9", 268.500, 206.500],
-  ["M9", 268.500, 209.500],
-  ["M9", 268.500, 212.500],
-  ["M9", 268.500, 215.500],
-  ["M9", 268.500, 218.500],
-  ["M9", 268.500, 256.500],
-  ["M9", 268.500, 259.500],
-  ["M9", 268.500, 262.500],
-  ["M9", 268.500, 265.500],
-  ["M9", 268.500, 268.500],
-  ["M9", 268.500, 306.500],
-  ["M9", 268.500, 309.500],
-  ["M9", 268.500, 312.500],
-  ["M9", 268.500, 315.500],
-  ["M9", 268.500, 318.500],
-  ["M9", 268.500, 356.500],
-  ["M9", 268.500, 359.500],
-  ["M9", 268.500, 362.500],
-  ["M9", 268.500, 365.500],
-  ["M9", 268.500, 368.500],
-  ["M9", 318.500, 6.500],
-  ["M9", 318.500, 9.500],
-  ["M9", 318.500, 12.500],
-  ["M9", 318.500, 15.500],
-  ["M9", 318.500, 18.500],
-  ["M9", 318.500, 56.500],
-  ["M9", 318.500, 59.500],
-  ["M9", 318.500, 62.500],
-  ["M9", 318.500, 65.500],
-  ["M9", 318.500, 68.500],
-  ["M9", 318.500, 106.500],
-  ["M9", 318.500, 109.500],
-  ["M9", 318.500, 112.500],
-  ["M9", 318.500, 115.500],
-  ["M9", 318.500, 118.500],
-  ["M9", 318.500, 156.500],
-  ["M9", 318.500, 159.500],
-  ["M9", 318.500, 162.500],
-  ["M9", 318.500, 165.500],
-  ["M9", 318.500, 168.500],
-  ["M9", 318.500, 206.500],
-  ["M9", 318.500, 209.500],
-  ["M9", 318.500, 212.500],
-  ["M9", 318.500, 215.500],
-  ["M9", 318.500, 218.500],
-  ["M9", 318.500, 256.500],
-  ["M9", 318.500, 259.500],
-  ["M9", 318.500, 262.500],
-  ["M9", 318.500, 265.500],
-  ["M9", 318.500, 268.500],
-  ["M9", 318.500, 306.500],
-  ["M9", 318.500, 309.500],
-  ["M9", 318.500, 312.500],
-  ["M9", 318.500, 315.500],
-  ["M9", 318.500, 318.500],
-  ["M9", 318.500, 356.500],
-  ["M9", 318.500, 359.500],
-  ["M9", 318.500, 362.500],
-  ["M9", 318.500, 365.500],
-  ["M9", 318.500, 368.500],
-  ["M9", 368.500, 6.500],
-  ["M9", 368.500, 9.500],
-  ["M9", 368.500, 12.500],
-  ["M9", 368.500, 15.500],
-  ["M9", 368.500, 18.500],
-  ["M9", 368.500, 56.500],
-  ["M9", 368.500, 59.500],
-  ["M9", 368.500, 62.500],
-  ["M9", 368.500, 65.500],
-  ["M9", 368.500, 68.500],
-  ["M9", 368.500, 106.500],
-  ["M9", 368.500, 109.500],
-  ["M9", 368.500, 112.500],
-  ["M9", 368.500, 115.500],
-  ["M9", 368.500, 118.500],
-  ["M9", 368.500, 156.500],
-  ["M9", 368.500, 159.500],
-  ["M9", 368.500, 162.500],
-  ["M9", 368.500, 165.500],
-  ["M9", 368.500, 168.500],
-  ["M9", 368.500, 206.500],
-  ["M9", 368.500, 209.500],
-  ["M9", 368.500, 212.500],
-  ["M9", 368.500, 215.500],
-  ["M9", 368.500, 218.500],
-  ["M9", 418.500, 6.500],
-  ["M9", 418.500, 9.500],
-  ["M9", 418.500, 12.500],
-  ["M9", 418.500, 15.500],
-  ["M9", 418.500, 18.500],
-  ["M9", 418.500, 56.500],
-  ["M9", 418.500, 59.500],
-  ["M9", 418.500, 62.500],
-  ["M9", 418.500, 65.500],
-  ["M9", 418.500, 68.500],
-  ["M9", 418.500, 106.500],
-  ["M9", 418.500, 109.500],
-  ["M9", 418.500, 112.500],
-  ["M9", 418.500, 115.500],
-  ["M9", 418.500, 118.500],
-  ["M9", 418.500, 156.500],
-  ["M9", 418.500, 159.500],
-  ["M9", 418.500, 162.500],
-  ["M9", 418.500, 165.500],
-  ["M9", 418.500, 168.500],
-  ["M9", 418.500, 206.500],
-  ["M9", 418.500, 209.500],
-  ["M9", 418.500, 212.500],
-  ["M9", 418.500, 215.500],
-  ["M9", 418.500, 218.500],
-  ["M9", 468.500, 6.500],
-  ["M9", 468.500, 9.500],
-  ["M9", 468.500, 12.500],
-  ["M9", 468.500, 15.500],
-  ["M9", 468.500, 18.500],
-  ["M9", 468.500, 56.500],
-  ["M9", 468.500, 59.500],
-  ["M9", 468.500, 62.500],
-  ["M9", 468.500, 65.500],
-  ["M9", 468.500, 68.500],
-  ["M9", 468.500, 106.500],
-  ["M9", 468.500, 109.500],
-  ["M9", 468.500, 112.500],
-  ["M9", 468.500, 115.500],
-  ["M9", 468.500, 118.500],
-  ["M9", 468.500, 156.500],
-  ["M9", 468.500, 159.500],
-  ["M9", 468.500, 162.500],
-  ["M9", 468.500, 165.500],
-  ["M9", 468.500, 168.500],
-  ["M9", 468.500, 206.500],
-  ["M9", 468.500, 209.500],
-  ["M9", 468.500, 212.500],
-  ["M9", 468.500, 215.500],
-  ["M9", 468.500, 218.500],
-  ["M9", 518.500, 6.500],
-  ["M9", 518.500, 9.500],
-  ["M9", 518.500, 12.500],
-  ["M9", 518.500, 15.500],
-  ["M9", 518.500, 18.500],
-  ["M9", 518.500, 56.500],
-  ["M9", 518.500, 59.500],
-  ["M9", 518.500, 62.500],
-  ["M9", 518.500, 65.500],
-  ["M9", 518.500, 68.500],
-  ["M9", 518.500, 106.500],
-  ["M9", 518.500, 109.500],
-  ["M9", 518.500, 112.500],
-  ["M9", 518.500, 115.500],
-  ["M9", 518.500, 118.500],
-  ["M9", 518.500, 156.500],
-  ["M9", 518.500, 159.500],
-  ["M9", 518.500, 162.500],
-  ["M9", 518.500, 165.500],
-  ["M9", 518.500, 168.500],
-  ["M9", 518.500, 206.500],
-  ["M9", 518.500, 209.500],
-  ["M9", 518.500, 212.500],
-  ["M9", 518.500, 215.500],
-  ["M9", 518.500, 218.500],
+  ["M9", 12.250, 6.500],
+  ["M9", 12.250, 9.500],
+  ["M9", 12.250, 12.500],
+  ["M9", 12.250, 15.500],
+  ["M9", 12.250, 18.500],
+  ["M9", 12.250, 56.500],
+  ["M9", 12.250, 59.500],
+  ["M9", 12.250, 62.500],
+  ["M9", 12.250, 65.500],
+  ["M9", 12.250, 68.500],
+  ["M9", 12.250, 106.500],
+  ["M9", 12.250, 109.500],
+  ["M9", 12.250, 112.500],
+  ["M9", 12.250, 115.500],
+  ["M9", 12.250, 118.500],
+  ["M9", 12.250, 156.500],
+  ["M9", 12.250, 159.500],
+  ["M9", 12.250, 162.500],
+  ["M9", 12.250, 165.500],
+  ["M9", 12.250, 168.500],
+  ["M9", 12.250, 206.500],
+  ["M9", 12.250, 209.500],
+  ["M9", 12.250, 212.500],
+  ["M9", 12.250, 215.500],
+  ["M9", 12.250, 218.500],
+  ["M9", 12.250, 256.500],
+  ["M9", 12.250, 259.500],
+  ["M9", 12.250, 262.500],
+  ["M9", 12.250, 265.500],
+  ["M9", 12.250, 268.500],
+  ["M9", 12.250, 306.500],
+  ["M9", 12.250, 309.500],
+  ["M9", 12.250, 312.500],
+  ["M9", 12.250, 315.500],
+  ["M9", 12.250, 318.500],
+  ["M9", 12.250, 356.500],
+  ["M9", 12.250, 359.500],
+  ["M9", 12.250, 362.500],
+  ["M9", 12.250, 365.500],
+  ["M9", 12.250, 368.500],
+  ["M9", 62.250, 6.500],
+  ["M9", 62.250, 9.500],
+  ["M9", 62.250, 12.500],
+  ["M9", 62.250, 15.500],
+  ["M9", 62.250, 18.500],
+  ["M9", 62.250, 56.500],
+  ["M9", 62.250, 59.500],
+  ["M9", 62.250, 62.500],
+  ["M9", 62.250, 65.500],
+  ["M9", 62.250, 68.500],
+  ["M9", 62.250, 106.500],
+  ["M9", 62.250, 109.500],
+  ["M9", 62.250, 112.500],
+  ["M9", 62.250, 115.500],
+  ["M9", 62.250, 118.500],
+  ["M9", 62.250, 156.500],
+  ["M9", 62.250, 159.500],
+  ["M9", 62.250, 162.500],
+  ["M9", 62.250, 165.500],
+  ["M9", 62.250, 168.500],
+  ["M9", 62.250, 206.500],
+  ["M9", 62.250, 209.500],
+  ["M9", 62.250, 212.500],
+  ["M9", 62.250, 215.500],
+  ["M9", 62.250, 218.500],
+  ["M9", 62.250, 256.500],
+  ["M9", 62.250, 259.500],
+  ["M9", 62.250, 262.500],
+  ["M9", 62.250, 265.500],
+  ["M9", 62.250, 268.500],
+  ["M9", 62.250, 306.500],
+  ["M9", 62.250, 309.500],
+  ["M9", 62.250, 312.500],
+  ["M9", 62.250, 315.500],
+  ["M9", 62.250, 318.500],
+  ["M9", 62.250, 356.500],
+  ["M9", 62.250, 359.500],
+  ["M9", 62.250, 362.500],
+  ["M9", 62.250, 365.500],
+  ["M9", 62.250, 368.500],
+  ["M9", 112.250, 6.500],
+  ["M9", 112.250, 9.500],
+  ["M9", 112.250, 12.500],
+  ["M9", 112.250, 15.500],
+  ["M9", 112.250, 18.500],
+  ["M9", 112.250, 56.500],
+  ["M9", 112.250, 59.500],
+  ["M9", 112.250, 62.500],
+  ["M9", 112.250, 65.500],
+  ["M9", 112.250, 68.500],
+  ["M9", 112.250, 106.500],
+  ["M9", 112.250, 109.500],
+  ["M9", 112.250, 112.500],
+  ["M9", 112.250, 115.500],
+  ["M9", 112.250, 118.500],
+  ["M9", 112.250, 156.500],
+  ["M9", 112.250, 159.500],
+  ["M9", 112.250, 162.500],
+  ["M9", 112.250, 165.500],
+  ["M9", 112.250, 168.500],
+  ["M9", 112.250, 206.500],
+  ["M9", 112.250, 209.500],
+  ["M9", 112.250, 212.500],
+  ["M9", 112.250, 215.500],
+  ["M9", 112.250, 218.500],
+  ["M9", 112.250, 256.500],
+  ["M9", 112.250, 259.500],
+  ["M9", 112.250, 262.500],
+  ["M9", 112.250, 265.500],
+  ["M9", 112.250, 268.500],
+  ["M9", 112.250, 306.500],
+  ["M9", 112.250, 309.500],
+  ["M9", 112.250, 312.500],
+  ["M9", 112.250, 315.500],
+  ["M9", 112.250, 318.500],
+  ["M9", 112.250, 356.500],
+  ["M9", 112.250, 359.500],
+  ["M9", 112.250, 362.500],
+  ["M9", 112.250, 365.500],
+  ["M9", 112.250, 368.500],
+  ["M9", 162.250, 6.500],
+  ["M9", 162.250, 9.500],
+  ["M9", 162.250, 12.500],
+  ["M9", 162.250, 15.500],
+  ["M9", 162.250, 18.500],
+  ["M9", 162.250, 56.500],
+  ["M9", 162.250, 59.500],
+  ["M9", 162.250, 62.500],
+  ["M9", 162.250, 65.500],
+  ["M9", 162.250, 68.500],
+  ["M9", 162.250, 106.500],
+  ["M9", 162.250, 109.500],
+  ["M9", 162.250, 112.500],
+  ["M9", 162.250, 115.500],
+  ["M9", 162.250, 118.500],
+  ["M9", 162.250, 156.500],
+  ["M9", 162.250, 159.500],
+  ["M9", 162.250, 162.500],
+  ["M9", 162.250, 165.500],
+  ["M9", 162.250, 168.500],
+  ["M9", 162.250, 206.500],
+  ["M9", 162.250, 209.500],
+  ["M9", 162.250, 212.500],
+  ["M9", 162.250, 215.500],
+  ["M9", 162.250, 218.500],
+  ["M9", 162.250, 256.500],
+  ["M9", 162.250, 259.500],
+  ["M9", 162.250, 262.500],
+  ["M9", 162.250, 265.500],
+  ["M9", 162.250, 268.500],
+  ["M9", 162.250, 306.500],
+  ["M9", 162.250, 309.500],
+  ["M9", 162.250, 312.500],
+  ["M9", 162.250, 315.500],
+  ["M9", 162.250, 318.500],
+  ["M9", 162.250, 356.500],
+  ["M9", 162.250, 359.500],
+  ["M9", 162.250, 362.500],
+  ["M9", 162.250, 365.500],
+  ["M9", 162.250, 368.500],
+  ["M9", 212.250, 6.500],
+  ["M9", 212.250, 9.500],
+  ["M9", 212.250, 12.500],
+  ["M9", 212.250, 15.500],
+  ["M9", 212.250, 18.500],
+  ["M9", 212.250, 56.500],
+  ["M9", 212.250, 59.500],
+  ["M9", 212.250, 62.500],
+  ["M9", 212.250, 65.500],
+  ["M9", 212.250, 68.500],
+  ["M9", 212.250, 106.500],
+  ["M9", 212.250, 109.500],
+  ["M9", 212.250, 112.500],
+  ["M9", 212.250, 115.500],
+  ["M9", 212.250, 118.500],
+  ["M9", 212.250, 156.500],
+  ["M9", 212.250, 159.500],
+  ["M9", 212.250, 162.500],
+  ["M9", 212.250, 165.500],
+  ["M9", 212.250, 168.500],
+  ["M9", 212.250, 206.500],
+  ["M9", 212.250, 209.500],
+  ["M9", 212.250, 212.500],
+  ["M9", 212.250, 215.500],
+  ["M9", 212.250, 218.500],
+  ["M9", 212.250, 256.500],
+  ["M9", 212.250, 259.500],
+  ["M9", 212.250, 262.500],
+  ["M9", 212.250, 265.500],
+  ["M9", 212.250, 268.500],
+  ["M9", 212.250, 306.500],
+  ["M9", 212.250, 309.500],
+  ["M9", 212.250, 312.500],
+  ["M9", 212.250, 315.500],
+  ["M9", 212.250, 318.500],
+  ["M9", 212.250, 356.500],
+  ["M9", 212.250, 359.500],
+  ["M9", 212.250, 362.500],
+  ["M9", 212.250, 365.500],
+  ["M9", 212.250, 368.500],
+  ["M9", 262.250, 6.500],
+  ["M9", 262.250, 9.500],
+  ["M9", 262.250, 12.500],
+  ["M9", 262.250, 15.500],
+  ["M9", 262.250, 18.500],
+  ["M9", 262.250, 56.500],
+  ["M9", 262.250, 59.500],
+  ["M9", 262.250, 62.500],
+  ["M9", 262.250, 65.500],
+  ["M9", 262.250, 68.500],
+  ["M9", 262.250, 106.500],
+  ["M9", 262.250, 109.500],
+  ["M9", 262.250, 112.500],
+  ["M9", 262.250, 115.500],
+  ["M9", 262.250, 118.500],
+  ["M9", 262.250, 156.500],
+  ["M9", 262.250, 159.500],
+  ["M9", 262.250, 162.500],
+  ["M9", 262.250, 165.500],
+  ["M9", 262.250, 168.500],
+  ["M9", 262.250, 206.500],
+  ["M9", 262.250, 209.500],
+  ["M9", 262.250, 212.500],
+  ["M9", 262.250, 215.500],
+  ["M9", 262.250, 218.500],
+  ["M9", 262.250, 256.500],
+  ["M9", 262.250, 259.500],
+  ["M9", 262.250, 262.500],
+  ["M9", 262.250, 265.500],
+  ["M9", 262.250, 268.500],
+  ["M9", 262.250, 306.500],
+  ["M9", 262.250, 309.500],
+  ["M9", 262.250, 312.500],
+  ["M9", 262.250, 315.500],
+  ["M9", 262.250, 318.500],
+  ["M9", 262.250, 356.500],
+  ["M9", 262.250, 359.500],
+  ["M9", 262.250, 362.500],
+  ["M9", 262.250, 365.500],
+  ["M9", 262.250, 368.500],
+  ["M9", 312.250, 6.500],
+  ["M9", 312.250, 9.500],
+  ["M9", 312.250, 12.500],
+  ["M9", 312.250, 15.500],
+  ["M9", 312.250, 18.500],
+  ["M9", 312.250, 56.500],
+  ["M9", 312.250, 59.500],
+  ["M9", 312.250, 62.500],
+  ["M9", 312.250, 65.500],
+  ["M9", 312.250, 68.500],
+  ["M9", 312.250, 106.500],
+  ["M9", 312.250, 109.500],
+  ["M9", 312.250, 112.500],
+  ["M9", 312.250, 115.500],
+  ["M9", 312.250, 118.500],
+  ["M9", 312.250, 156.500],
+  ["M9", 312.250, 159.500],
+  ["M9", 312.250, 162.500],
+  ["M9", 312.250, 165.500],
+  ["M9", 312.250, 168.500],
+  ["M9", 312.250, 206.500],
+  ["M9", 312.250, 209.500],
+  ["M9", 312.250, 212.500],
+  ["M9", 312.250, 215.500],
+  ["M9", 312.250, 218.500],
+  ["M9", 312.250, 256.500],
+  ["M9", 312.250, 259.500],
+  ["M9", 312.250, 262.500],
+  ["M9", 312.250, 265.500],
+  ["M9", 312.250, 268.500],
+  ["M9", 312.250, 306.500],
+  ["M9", 312.250, 309.500],
+  ["M9", 312.250, 312.500],
+  ["M9", 312.250, 315.500],
+  ["M9", 312.250, 318.500],
+  ["M9", 312.250, 356.500],
+  ["M9", 312.250, 359.500],
+  ["M9", 312.250, 362.500],
+  ["M9", 312.250, 365.500],
+  ["M9", 312.250, 368.500],
+  ["M9", 362.250, 6.500],
+  ["M9", 362.250, 9.500],
+  ["M9", 362.250, 12.500],
+  ["M9", 362.250, 15.500],
+  ["M9", 362.250, 18.500],
+  ["M9", 362.250, 56.500],
+  ["M9", 362.250, 59.500],
+  ["M9", 362.250, 62.500],
+  ["M9", 362.250, 65.500],
+  ["M9", 362.250, 68.500],
+  ["M9", 362.250, 106.500],
+  ["M9", 362.250, 109.500],
+  ["M9", 362.250, 112.500],
+  ["M9", 362.250, 115.500],
+  ["M9", 362.250, 118.500],
+  ["M9", 362.250, 156.500],
+  ["M9", 362.250, 159.500],
+  ["M9", 362.250, 162.500],
+  ["M9", 362.250, 165.500],
+  ["M9", 362.250, 168.500],
+  ["M9", 362.250, 206.500],
+  ["M9", 362.250, 209.500],
+  ["M9", 362.250, 212.500],
+  ["M9", 362.250, 215.500],
+  ["M9", 362.250, 218.500],
+  ["M9", 412.250, 6.500],
+  ["M9", 412.250, 9.500],
+  ["M9", 412.250, 12.500],
+  ["M9", 412.250, 15.500],
+  ["M9", 412.250, 18.500],
+  ["M9", 412.250, 56.500],
+  ["M9", 412.250, 59.500],
+  ["M9", 412.250, 62.500],
+  ["M9", 412.250, 65.500],
+  ["M9", 412.250, 68.500],
+  ["M9", 412.250, 106.500],
+  ["M9", 412.250, 109.500],
+  ["M9", 412.250, 112.500],
+  ["M9", 412.250, 115.500],
+  ["M9", 412.250, 118.500],
+  ["M9", 412.250, 156.500],
+  ["M9", 412.250, 159.500],
+  ["M9", 412.250, 162.500],
+  ["M9", 412.250, 165.500],
+  ["M9", 412.250, 168.500],
+  ["M9", 412.250, 206.500],
+  ["M9", 412.250, 209.500],
+  ["M9", 412.250, 212.500],
+  ["M9", 412.250, 215.500],
+  ["M9", 412.250, 218.500],
+  ["M9", 462.250, 6.500],
+  ["M9", 462.250, 9.500],
+  ["M9", 462.250, 12.500],
+  ["M9", 462.250, 15.500],
+  ["M9", 462.250, 18.500],
+  ["M9", 462.250, 56.500],
+  ["M9", 462.250, 59.500],
+  ["M9", 462.250, 62.500],
+  ["M9", 462.250, 65.500],
+  ["M9", 462.250, 68.500],
+  ["M9", 462.250, 106.500],
+  ["M9", 462.250, 109.500],
+  ["M9", 462.250, 112.500],
+  ["M9", 462.250, 115.500],
+  ["M9", 462.250, 118.500],
+  ["M9", 462.250, 156.500],
+  ["M9", 462.250, 159.500],
+  ["M9", 462.250, 162.500],
+  ["M9", 462.250, 165.500],
+  ["M9", 462.250, 168.500],
+  ["M9", 462.250, 206.500],
+  ["M9", 462.250, 209.500],
+  ["M9", 462.250, 212.500],
+  ["M9", 462.250, 215.500],
+  ["M9", 462.250, 218.500],
+  ["M9", 512.250, 6.500],
+  ["M9", 512.250, 9.500],
+  ["M9", 512.250, 12.500],
+  ["M9", 512.250, 15.500],
+  ["M9", 512.250, 18.500],
+  ["M9", 512.250, 56.500],
+  ["M9", 512.250, 59.500],
+  ["M9", 512.250, 62.500],
+  ["M9", 512.250, 65.500],
+  ["M9", 512.250, 68.500],
+  ["M9", 512.250, 106.500],
+  ["M9", 512.250, 109.500],
+  ["M9", 512.250, 112.500],
+  ["M9", 512.250, 115.500],
+  ["M9", 512.250, 118.500],
+  ["M9", 512.250, 156.500],
+  ["M9", 512.250, 159.500],
+  ["M9", 512.250, 162.500],
+  ["M9", 512.250, 165.500],
+  ["M9", 512.250, 168.500],
+  ["M9", 512.250, 206.500],
+  ["M9", 512.250, 209.500],
+  ["M9", 512.250, 212.500],
+  ["M9", 512.250, 215.500],
+  ["M9", 512.250, 218.500],
 ]
 sources.VSS = [
   ["M9", 6.000, 31.500],

@@ -201,7 +201,7 @@ add_pdn_connect -grid lane -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 define_pdn_grid -macro -cells $macro_masters -name memory -voltage_domains CORE \
   -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
 add_pdn_stripe -grid memory -layer M5 -width $m5_strap_width -spacing 0.072 \
-  -pitch [expr {$m5_strap_pitch / 2}] -offset 1.0
+  -pitch $memory_m5_strap_pitch -offset 1.0
 add_pdn_connect -grid memory -layers {M4 M5}
 add_pdn_connect -grid memory -layers {M5 M6}
 pdngen
