@@ -99,8 +99,7 @@ foreach iterm $register_sinks {
   $iterm connect $register_net
 }
 
-# Divider and bypass mux on an early tap of their own, so that the control
-# tree behind the mux can end level with the core registers.
+# Divider and bypass mux on a tap of their own
 set early_sinks {}
 set divider_cells {}
 set divided_clocks {}
@@ -153,14 +152,18 @@ foreach iterm [$bypass_mux getITerms] {
     set net [lindex [input_nets $driver_inst] 0]
   }
 }
-# The tap hangs on the port net ahead of the trunk's root, and the divider,
-# its inverter and the mux move beside it at the clock pin. Fed from the trunk
-# where they happened to be placed, they started the control tree about
-# 130 ps after the core registers' tree.
+# The tap hangs on the trunk beside the register tap, and the divider, its
+# inverter and the mux move next to it, so that the control and core trees
+# share the trunk's wire and part only in cells. Fed from the trunk where they
+# happened to be placed, they started the control tree about 130 ps after the
+# core registers' tree. Hung on the port ahead of the trunk, with pads behind
+# the mux to catch up at the slow corner, the control registers came 94 ps
+# ahead of the core registers at the fast corner, and the hold pads on the
+# control-to-core paths then cost those paths 59 ps of setup.
 if {[llength $early_sinks]} {
-  set divider_x [expr {$trunk_start + $divider_offset}]
+  set divider_x [expr {$register_x - 3 * $divider_offset}]
   set divider_tap [new_clock_buffer clock_tap_divider $clock_tap_buffer $divider_x $trunk_y]
-  [buffer_pin $divider_tap input] connect $port_net
+  [buffer_pin $divider_tap input] connect [trunk_segment_at $segments $divider_x]
   # The divider's register and inverter start the control tree. With the
   # smallest cells the divided clock left the mux about 120 ps after the
   # bypassed one, which shift mode then saw as hold on every control path.
