@@ -152,6 +152,10 @@ set hold_repair_at_global_route 0
 
 # SCAN
 set scan_chains 4
+# Ordered by location alone, 7,679 of the 12,900 scan inputs needed hold
+# pads against the clock skew between neighbours on different clock nets.
+set scan_order chain_order_by_clock
+set scan_band_height 2.16             ;# um, eight rows
 set scan_exclude $divider_registers
 set scan_buffer BUFx2_ASAP7_75t_R
 set scan_enable_buffer BUFx6f_ASAP7_75t_L

@@ -107,9 +107,62 @@ proc chain_order {flops} {
   return $order
 }
 
+# Registers on one clock net stay together, so that a link joins two groups
+# of the clock tree only where the chain moves on to the next net, and a
+# hold pad is needed only there. The nets follow chain_order by their
+# centres, and each net's registers run in bands of rows, east and west in
+# turn, so that neighbours in the chain share a leaf buffer.
+proc chain_order_by_clock {flops} {
+  set members [dict create]
+  foreach inst $flops {
+    dict lappend members [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+
+  # NET ORDER
+  set centres {}
+  dict for {name insts} $members {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $insts {
+      incr sum_x [instance_x $inst]
+      incr sum_y [instance_y $inst]
+    }
+    lappend centres [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}] $name]
+  }
+  set xs [lsort -integer [lmap centre $centres {lindex $centre 0}]]
+  set split [lindex $xs [expr {[llength $xs] / 2}]]
+  set down {}
+  set up {}
+  foreach centre $centres {
+    if {[lindex $centre 0] < $split} {
+      lappend down $centre
+    } else {
+      lappend up $centre
+    }
+  }
+  set names [concat [lmap centre [lsort -integer -decreasing -index 1 $down] {lindex $centre 2}] \
+               [lmap centre [lsort -integer -increasing -index 1 $up] {lindex $centre 2}]]
+
+  # BANDS WITHIN A NET
+  set band [expr {round($::scan_band_height * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set order {}
+  foreach name $names {
+    set keys {}
+    foreach inst [dict get $members $name] {
+      set row [expr {[instance_y $inst] / $band}]
+      set x [instance_x $inst]
+      lappend keys [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+    }
+    foreach key [lsort -integer -index 0 [lsort -integer -index 1 $keys]] {
+      lappend order [lindex $key 2]
+    }
+  }
+  return $order
+}
+
 # Chains cut the placed scan registers into strips of equal count from west to
 # east. A chain inverts at every SDFH (QN only); the shift test accounts for it.
-proc scan_stitch_chains {chains in_prefix out_prefix buffer_master} {
+proc scan_stitch_chains {chains in_prefix out_prefix buffer_master {order_proc chain_order}} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set flops {}
@@ -126,7 +179,7 @@ proc scan_stitch_chains {chains in_prefix out_prefix buffer_master} {
   for {set chain 0} {$chain < $chains} {incr chain} {
     set first [expr {$chain * $total / $chains}]
     set last [expr {($chain + 1) * $total / $chains - 1}]
-    set order [chain_order [lrange $flops $first $last]]
+    set order [$order_proc [lrange $flops $first $last]]
 
     set previous [port_net "${in_prefix}\[$chain\]"]
     # A hardened block that drives the output port carries chains of its own,

@@ -14,7 +14,7 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer \
 global_placement -density $place_density -pad_left $place_padding -pad_right $place_padding
 
 # SCAN CHAINS
-scan_stitch_chains $scan_chains scan_in scan_out $scan_buffer
+scan_stitch_chains $scan_chains scan_in scan_out $scan_buffer $scan_order
 buffer_tree scan_en $scan_enable_buffer $scan_enable_fanout
 global_connect
 
