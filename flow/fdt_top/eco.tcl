@@ -18,9 +18,60 @@ foreach inst [[ord::get_db_block] getInsts] {
 repair_design
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
+
+# SHIFT-MODE HOLD
+# In shift mode the bypass clocks the control registers ahead of the core
+# registers, and a few control-to-core paths miss hold at the fast corner.
+# A hold repair in that mode also delays wires that the functional mode times
+# against one core cycle (setup -267 ps when tried), so each missing pin gets
+# a delay cell of its own, and only where its functional setup slack pays for it.
+proc shift_hold_misses {margin} {
+  enter_shift_mode
+  set misses {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 500 \
+                      -endpoint_path_count 1 -slack_max $margin] {
+    lappend misses [$path_end pin] [expr {1e12 * [$path_end slack]}]
+  }
+  reread_constraints
+  return $misses
+}
+
+# Slacks in ps
+set setup_reserve 50
+set delay_cell HB2xp67_ASAP7_75t_R
+for {set round 1} {$round <= 4} {incr round} {
+  set misses [shift_hold_misses $hold_margin]
+  set padded 0
+  foreach {pin slack} $misses {
+    set name [get_full_name $pin]
+    set setup_slack [get_property $pin slack_max]
+    if {$setup_slack ne "" && $setup_slack < $hold_margin - $slack + $setup_reserve} {
+      puts [format "eco: %s misses shift hold by %.1f ps, but its setup slack is %.1f ps" \
+        $name $slack $setup_slack]
+      continue
+    }
+    # An output port gets its pad after the port buffer
+    if {[$pin is_top_level_port]} {
+      insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects [get_ports $name]] \
+        -buffer_name shift_hold_pad -net_name shift_hold_net
+    } else {
+      insert_buffer -buffer_cell $delay_cell -load_pins $pin \
+        -buffer_name shift_hold_pad -net_name shift_hold_net
+    }
+    incr padded
+  }
+  puts [format "eco: shift hold round %d, %d pins under the margin, %d padded" \
+    $round [expr {[llength $misses] / 2}] $padded]
+  if {$padded == 0} {
+    break
+  }
+}
+
 # Delay cells put in for hold drive slowly, and four pins behind them passed
-# the slew limit, so the electrical repair runs once more.
-repair_design
+# the slew limit, so the electrical repair runs once more. Sign-off's
+# extraction read 3% more slew than the router's on those pins, so a margin
+# is kept.
+repair_design -slew_margin 10
 set block [ord::get_db_block]
 foreach name $untouched {
   set inst [$block findInst $name]
