@@ -25,47 +25,66 @@ repair_timing -hold -hold_margin $hold_margin
 # A hold repair in that mode also delays wires that the functional mode times
 # against one core cycle (setup -267 ps when tried), so each missing pin gets
 # a delay cell of its own, and only where its functional setup slack pays for it.
-proc shift_hold_misses {margin} {
-  enter_shift_mode
+proc hold_misses {mode margin endpoints} {
+  if {$mode eq "shift"} {
+    enter_shift_mode
+  }
   set misses {}
-  foreach path_end [find_timing_paths -path_delay min -group_path_count 500 \
+  set to [expr {[llength $endpoints] ? [list -to $endpoints] : {}}]
+  foreach path_end [find_timing_paths -path_delay min {*}$to -group_path_count 500 \
                       -endpoint_path_count 1 -slack_max $margin] {
     lappend misses [$path_end pin] [expr {1e12 * [$path_end slack]}]
   }
-  reread_constraints
+  if {$mode eq "shift"} {
+    reread_constraints
+  }
   return $misses
 }
 
 # Slacks in ps
-set setup_reserve 50
-set delay_cell HB2xp67_ASAP7_75t_R
-for {set round 1} {$round <= 4} {incr round} {
-  set misses [shift_hold_misses $hold_margin]
-  set padded 0
-  foreach {pin slack} $misses {
-    set name [get_full_name $pin]
-    set setup_slack [get_property $pin slack_max]
-    if {$setup_slack ne "" && $setup_slack < $hold_margin - $slack + $setup_reserve} {
-      puts [format "eco: %s misses shift hold by %.1f ps, but its setup slack is %.1f ps" \
-        $name $slack $setup_slack]
-      continue
+proc pad_hold_misses {mode margin endpoints} {
+  set setup_reserve 50
+  set delay_cell HB2xp67_ASAP7_75t_R
+  for {set round 1} {$round <= 4} {incr round} {
+    set misses [hold_misses $mode $margin $endpoints]
+    set padded 0
+    foreach {pin slack} $misses {
+      set name [get_full_name $pin]
+      set setup_slack [get_property $pin slack_max]
+      if {$setup_slack ne "" && $setup_slack < $margin - $slack + $setup_reserve} {
+        puts [format "eco: %s misses %s hold by %.1f ps, but its setup slack is %.1f ps" \
+          $name $mode $slack $setup_slack]
+        continue
+      }
+      # An output port gets its pad after the port buffer
+      if {[$pin is_top_level_port]} {
+        insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects [get_ports $name]] \
+          -buffer_name hold_pad -net_name hold_pad_net
+      } else {
+        insert_buffer -buffer_cell $delay_cell -load_pins $pin \
+          -buffer_name hold_pad -net_name hold_pad_net
+      }
+      incr padded
     }
-    # An output port gets its pad after the port buffer
-    if {[$pin is_top_level_port]} {
-      insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects [get_ports $name]] \
-        -buffer_name shift_hold_pad -net_name shift_hold_net
-    } else {
-      insert_buffer -buffer_cell $delay_cell -load_pins $pin \
-        -buffer_name shift_hold_pad -net_name shift_hold_net
+    puts [format "eco: %s hold round %d, %d pins under %.0f ps, %d padded" \
+      $mode $round [expr {[llength $misses] / 2}] $margin $padded]
+    if {$padded == 0} {
+      break
     }
-    incr padded
-  }
-  puts [format "eco: shift hold round %d, %d pins under the margin, %d padded" \
-    $round [expr {[llength $misses] / 2}] $padded]
-  if {$padded == 0} {
-    break
   }
 }
+
+pad_hold_misses shift $hold_margin {}
+
+# PORT HOLD
+# The block's ports are timed against the mean clock arrival of all of its
+# registers. Three quarters of them sit in the lanes, which end about 28 ps
+# after the top's registers at FF, so the mean that the top sees alone is
+# about 20 ps early, and the outputs keep that much more hold margin here.
+set port_hold_margin [expr {$hold_margin + 20}]
+set outputs [get_ports -filter "direction == output" {noc_* ctl_* box_* scan_out*}]
+pad_hold_misses func $port_hold_margin $outputs
+pad_hold_misses shift $port_hold_margin $outputs
 
 # Delay cells put in for hold drive slowly, and four pins behind them passed
 # the slew limit, so the electrical repair runs once more. Sign-off's
