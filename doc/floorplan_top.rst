@@ -178,7 +178,7 @@ Power grid
    * - M5
      - straps over the top's rows, and over each memory
      - 0.12
-     - 10.8 (5.4 over memories)
+     - 10.8 (2.16 over memories)
    * - M6
      - straps over the top's rows
      - 0.288
@@ -186,15 +186,15 @@ Power grid
    * - M7
      - straps over the whole die, lanes included
      - 0.544
-     - 21.6
+     - 10.8
    * - M8
      - mesh
-     - 1.6
-     - 25
+     - 2.0
+     - 12.5
    * - M9
      - mesh, fed from the bumps
-     - 1.6
-     - 25
+     - 2.0
+     - 12.5
 
 The M7 straps pass over the lanes and drop onto the lanes' M6 supply pins
 through a macro grid that has only that connection. Each memory gets M5
@@ -202,7 +202,15 @@ straps that pick up its M4 supply bars. The vias between M6 and M7 use a cut
 pitch of 0.34 x 0.08 um, and those between M8 and M9 one of 0.114 um,
 because the default via arrays break the via spacing rules above M6.
 
-Each rail has a bump on every second of its M9 straps (50 um apart) and
+M8 and M9 carry power only, so their straps take the kit's widest wire,
+and M7 takes its widest too. The first grid had M7 straps every 21.6 um, M8
+and M9 straps of 1.6 um every 25 um and memory M5 straps every 5.4 um. On it
+the static drop reached 3.25% on VDD and 3.18% on VSS (R09), 22.8 mV at a
+staging memory with 12 to 15 mV over the cells around it, although a bump
+lay 15 um away. The drop grew across the mesh and through the few M5 straps
+over each memory, so both were made denser.
+
+Each rail has a bump on every fourth of its M9 straps (50 um apart) and
 every 50 um along the strap. The VSS bumps sit 12.5 um east of and 25 um
 above the VDD bumps, and none lies in the notch. A bump feeds its strap at
 five points, 3 um apart, under the pad. That is 76 VDD and 69 VSS bumps. The
@@ -210,11 +218,12 @@ floorplan writes them to ``build/fdt_top/2_floorplan/bumps.toml`` as lines
 for the ``[power]`` table of the sign-off configuration::
 
     sources.VDD = [
-      ["M9", 18.500, 6.500],
+      ["M9", 12.250, 6.500],
       ...
     ]
 
-Static IR drop has not been run on this grid yet.
+Sign-off's static IR drop on this grid is 1.20% on VDD and 1.37% on VSS
+against the top's 2% (R11, layout of 9896484).
 
 Clock tree
 ----------
@@ -246,7 +255,7 @@ its own, so that every group of sinks can be padded apart from the others:
      - trunk, beside the register tap
      - the 73 core clock gates
    * - ``clock_tap_divider``
-     - clock port, ahead of the trunk root
+     - trunk, 12 um west of the register tap
      - the divider register, and the mux's ``clk`` input through its pads
    * - ``clock_tap_control``
      - bypass mux
@@ -263,11 +272,18 @@ its own, so that every group of sinks can be padded apart from the others:
   builder does not balance a clock gate against the registers beside it. On
   one tree the registers behind the gates came out about 150 ps after the
   others, so the gates have taps of their own.
-- Control clock. The divider, its inverter and the mux are moved beside the
-  clock pin, and the divider's tap hangs on the port net. Fed from the trunk
-  where they happened to be placed, the control registers ended about 130
-  ps after the core registers, and control-to-core paths missed setup. The
-  mux is given the x2 drive of its kit cell, the divider register the x3
+- Control clock. The divider, its inverter and the mux are moved beside
+  their tap, which hangs on the trunk next to the register tap, so that the
+  control and core trees share the trunk's wire and part only in cells.
+  Fed from the trunk where they happened to be placed, the control
+  registers ended about 130 ps after the core registers, and
+  control-to-core paths missed setup. Fed from the clock port ahead of the
+  trunk, with pads behind the mux to catch up at SS, they came 94 ps
+  before the core registers at FF, because the core path is mostly trunk
+  wire, which is as slow at FF as at SS, and the control path mostly cells.
+  Hold repair then padded the control-to-core paths with up to 150 ps,
+  which cost them 59 ps of setup on a trial layout. Now the two means are
+  524 and 498 ps at SS and 311 and 312 ps at FF (R11). The mux is given the x2 drive of its kit cell, the divider register the x3
   and its inverter the x4. With the smallest cells the divided clock left
   the mux about 120 ps after the bypassed one, and the difference showed as
   hold in ``shift`` on every control path. Should the control registers
@@ -283,8 +299,12 @@ its own, so that every group of sinks can be padded apart from the others:
   bypass input is padded towards the ``func`` arrival for as long as the
   mux's gating check keeps 25 ps of hold, because the divider must still
   change after ``clk`` rises at the mux. With the stronger divider cells
-  that allows no pad, so the control registers stay about 100 ps early in
-  ``shift`` (404 ps against 505 ps at SS after the tree).
+  that allows no pad, so the control registers stay about 110 ps early in
+  ``shift`` (477 ps against 587 ps at SS before the control pads, R11).
+  The ECO then gives each pin that still misses hold in ``shift`` at FF a
+  delay cell of its own, where the pin's functional setup slack covers it
+  with 50 ps to spare. A hold repair in ``shift`` would also delay wires
+  that the functional mode times against one core cycle (R10).
 - Forwarded clock. ``clk_ctl_o`` leaves the mux net and gets a buffer of its
   own in the control tree, fed one level above the control leaf nearest the
   pin. The port's edge then stays within the 84 ps window that the
@@ -334,6 +354,31 @@ a lane or memory misses hold, or when hold buffers take 10% of the cell
 area. A lane's registers are taken at its pin arrival plus its latency,
 which is an estimate until flat timing with the lane's own parasitics is
 run.
+
+Scan chains
+-----------
+
+The top's 12,900 scan registers are stitched after a first global
+placement, in four strips of equal count from west to east, as in the lane.
+Each chain starts at lane 3's ``scan_out`` pin of its number, so that it
+runs ``scan_in[j]`` through lanes 0 to 3 and then through the top's own
+registers to ``scan_out[j]``: 4 x 2,063 + 3,225 = 11,477 registers.
+
+Within a strip the registers are taken clock net by clock net (147 nets:
+``clk``, the control clock and 145 gated nets), the nets in the order of
+their centres, south in the west half and back north in the east half, and
+each net's registers in bands of eight rows, east and west in turn.
+Neighbours in the chain then share a leaf buffer, and a link crosses
+between two trees only where the chain moves on to the next net. Ordered by
+location alone, 7,679 scan inputs had hold pads in front of them (12,617
+delay cells), and the hold buffers took 12.0% of the cell area (the top of
+88d0625, R11). Now they take 3.8%.
+
+``make scan-shift BLOCK=fdt_top`` simulates the top's routed netlist with
+the lane's routed netlist in its four placements, in ``shift`` mode at 5 ns,
+and checks every chain at ``scan_out`` in the same way as the lane's test.
+``SCAN_SWAP=1`` exchanges two scan inputs of the top's netlist, which must
+fail.
 
 Checks
 ------
@@ -395,12 +440,12 @@ netlist.
 Current layout
 --------------
 
-The figures below are from the layout of run 10 (``runs/`` R09), built from
-the synthesized top of 43,705 cells (12,907 registers) with the lane
-abstract of 125.280 x 220.320 um, at the slow corner with the 5% derates.
-Paths through the memories rest on their typical-only views, so they are
-estimates. WNS and hold are the flow's own view, hold with the slow and fast
-corners loaded together.
+The figures below are from the layout of commit 09667f7 (``runs/`` R11),
+built from the synthesized top of 43,705 cells (12,907 registers) with the
+lane abstract of 125.280 x 220.320 um, at the slow corner with the 5%
+derates. Paths through the memories rest on their typical-only views, so
+they are estimates. WNS and hold are the flow's own view, hold with the
+slow and fast corners loaded together.
 
 .. list-table:: Top flow, slow corner
    :header-rows: 1
@@ -413,27 +458,27 @@ corners loaded together.
      - cell area (um2)
      - hold buffers (um2)
    * - clock tree
-     - -202.6
+     - -40.2
      - +10.0
-     - 69.0%
-     - 8,853
-     - 676
+     - 68.7%
+     - 8,253
+     - 150
    * - route
-     - +1.3
-     - +4.4
-     - 69.1%
-     - 8,948
+     - +9.3
+     - -3.7
+     - 68.7%
+     - 8,290
      -
    * - final
-     - +1.2
-     - +5.3
-     - 69.2%
-     - 9,252
-     - 1,026 (11.1%)
+     - +11.0
+     - +10.1
+     - 68.8%
+     - 8,454
+     - 320 (3.8%)
 
-Global placement ended at an overflow of 0.0991, global route had no
-overflow, and the router left three M2 end-of-line markers between two
-mirrored ``OAI31xp67`` cells of the multiply-accumulate unit.
+Global placement ended at an overflow of 0.0967, global route had no
+overflow, and the router counted no violation. Hold in ``shift`` is +10.1
+ps at the final stage.
 
 .. list-table:: Clock closure, routed, extracted parasitics
    :header-rows: 1
@@ -443,22 +488,22 @@ mirrored ``OAI31xp67`` cells of the multiply-accumulate unit.
      - SS
      - FF
    * - insertion delay, latest sink (limit 595 ps)
-     - 542.8 ps
-     - 351.1 ps
+     - 540.3 ps
+     - 350.8 ps
    * - skew over registers, memories and lanes (limit 100 ps)
-     - 52.8 ps
-     - 51.0 ps
+     - 64.0 ps
+     - 54.1 ps
    * - lanes' registers against the top registers' mean
-     - +10.2 to +22.4 ps
-     -
+     - +24.6 to +28.4 ps
+     - +27.4 to +30.4 ps
    * - memories against the top registers' mean
-     - +3.8 to +10.4 ps
-     -
+     - -15.8 to +4.4 ps
+     - -15.1 to +9.8 ps
    * - ``clk_ctl`` latest sink (limit 714 ps)
-     - 527.2 ps
-     - 298.4 ps
+     - 549.0 ps
+     - 330.3 ps
    * - hold buffers (limit under 10%)
-     - 11.1% of the cell area
+     - 3.8% of the cell area
      -
 
 Flat timing with both levels' parasitics (``make flat-timing``), setup and
@@ -471,24 +516,16 @@ hold WNS in ps:
      - SS
      - FF
    * - ``func``
-     - +1.2 / +5.4
-     - +43.9 / +1.4
+     - -8.3 / +21.0
+     - +41.8 / +9.1
    * - ``shift``
-     - +132.2 / +17.0
-     - +291.8 / -34.6
+     - +128.4 / +30.3
+     - +274.0 / +2.6
 
 What is still open:
 
-- Hold in ``shift`` on paths that start at control registers, which the
-  divider's bypass clocks about 100 ps before the core registers in that
-  mode (the shift miss of the flat timing is ``ctl_rdata`` against its 0 ps
-  hold budget). The trials of R10 show that repairing it in the ECO costs
-  the functional mode's setup.
-- Hold buffers at 11.1% of the cell area. Of the 14,869 delay cells, 11,292
-  sit on paths into scan inputs, where neighbours in a chain meet.
-- The three routing markers, which an ECO step that moves one of the two
-  cells clears (R10), not yet in the flow.
-- The scan chains of this layout end at lane 3: its ``scan_out`` pins were
-  left unconnected. The flow now continues each chain from them, and the top
-  rebuilt that way (R09) has no routing marker but has not been through the
-  sign-off yet.
+- The flat setup miss in ``func`` at SS, from ``scan_in[1]`` through lane
+  0's scan-input hold pads to the first register of that chain. The path
+  captures nothing while ``scan_en`` is 0, and the top alone, timing it by
+  the lane's Liberty, meets it. The top's part of it holds a delay cell
+  that the setup repair took for a buffer.

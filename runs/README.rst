@@ -120,3 +120,13 @@ paths or report lines, the diagnosis and the fix that followed.
      - 0 after the marker step
      - 9,429 / 9,362 um2 cells
      - ``r10_top_shift_hold_trials.rst``
+   * - R11
+     - top
+     - sign-off
+     - +11.0 (flow); sign-off setup met
+     - 0
+     - +10.1 (flow, both modes)
+     - 0.0967 (placement)
+     - 0
+     - 8,454 um2 cells, 68.8%
+     - ``r11_top_grid_scan_divider.rst``
