@@ -223,7 +223,7 @@ for the ``[power]`` table of the sign-off configuration::
     ]
 
 Sign-off's static IR drop on this grid is 1.20% on VDD and 1.37% on VSS
-against the top's 2% (R11, layout of 9896484).
+against the top's 2% (R11, layout of 09667f7).
 
 Clock tree
 ----------

@@ -168,6 +168,42 @@ pending rows of slack, electrical and IR, which no longer had anything to
 hold. IR drop was 1.20% on VDD and 1.37% on VSS (8.4 and 9.6 mV). The run
 was stopped in its DRC and gate-level steps to judge 09667f7 instead.
 
+On 09667f7, the whole run ``signoff run signoff/fdt_top.toml -j 4`` (3 h 5
+min) passed 28 checks, among them slack in both modes at SS, TT and FF
+(worst setup +9.1 ps at ``scan_in[1]`` into lane 0, worst hold +5.7 ps),
+electrical (worst slew 0.241 ns against 0.32), routing, IR drop (1.20% on
+VDD and 1.37% on VSS, at a memory clock buffer), LVS, DRC (0 violations),
+gatesim (every run from three random starts and from all ones, on both
+netlists), mutants (26 of 30 and 17 of 20) and coverage (98.3% of lines,
+96.2% of branches). It ended in ``SIGNOFF FAIL`` on two checks:
+
+::
+
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail fdt_lane: no run of its own has judged this GDS
+    FAIL  record       13 of 17 items passed, 0 s
+            fail power_mw: 47.977, recorded as 254.2 (within 5.08)
+
+Both come from the way it was run, not from the layout. The lane's whole
+sign-off was started alongside it, to judge the lane on the new bench, and
+emptied ``build/signoff/fdt_lane`` while the top's run read it. The top's
+power check then found no lane run and left the lanes' 4 x 51.43 mW out
+(its note says so), and levels found no lane report. The lane's run ended
+in ``SIGNOFF PASS fdt_lane: 28 passed``, and ``--only levels`` on the top
+afterwards passed. The other three record misses are the figures of the new
+layout against those recorded for R09 (cell area 8,454 against 9,252 um2,
+wire 625,510 against 728,903 um, hold slack +5.7 against -17.8 ps), since the
+whole run was not given ``--record``.
+
+With the lane's report in place, ``signoff run signoff/fdt_top.toml --only
+size,placement,bench,slack,power,routing,ir,levels,record --record -j 6``
+on the same layout passed every check it ran: power counted the lanes
+(253.7 mW in all), IR drop stayed at 1.20% and 1.37%, levels passed, and
+the figures went into ``runs/signoff.csv``. So every check of the sign-off
+has passed on 09667f7, but in two runs, and no single run has yet ended in
+``SIGNOFF PASS fdt_top``. The next whole run needs the lane's report left
+alone while it runs.
+
 A further trial kept the setup and electrical repairs off the delay cells
 (``HB*`` on the don't-use list except during hold repair), in a checkout of
 its own. It ended at +16.6 ps of setup and +10.2 ps of hold in the flow's

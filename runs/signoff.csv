@@ -15,16 +15,16 @@ fdt_lane,timed_endpoints,43822
 fdt_lane,wire_length_um,317748
 fdt_top,bench_cycles,88884
 fdt_top,bench_slot_use_pct,82
-fdt_top,cell_area_um2,9252.1
+fdt_top,cell_area_um2,8454.24
 fdt_top,core_area_um2,90034.6
 fdt_top,die_area_um2,210756
 fdt_top,excepted_endpoints,24
 fdt_top,exceptions,7
-fdt_top,hold_slack_ns,-0.017783
+fdt_top,hold_slack_ns,0.0057
 fdt_top,max_delays_ns,0.84175
 fdt_top,period_ns,0.84175
-fdt_top,power_mw,254.199
-fdt_top,setup_slack_ns,0.010841
+fdt_top,power_mw,253.699
+fdt_top,setup_slack_ns,0.009093
 fdt_top,synth_cells,43705
 fdt_top,timed_endpoints,68997
-fdt_top,wire_length_um,728903
+fdt_top,wire_length_um,625508

@@ -14,33 +14,31 @@ Grouped face boxes go to the ISP's exposure statistics over a 64-bit link.
 
 The lane, `fdt_lane`, is signed off: a whole run of `signoff run
 signoff/fdt_lane.toml` on the current files ended in `SIGNOFF PASS fdt_lane:
-27 passed`, with the same figures as the first pass
+28 passed`, with the same figures as the first pass
 (`runs/r07_lane_signoff_pass.rst`, `runs/signoff.csv`). Its layout rebuilds
 bit for bit from the current flow (the same `final.def`). Its memory timing,
 power and IR drop rest on the memories' typical-only views with a 10%
 derate, so those figures are estimates.
 
-The top, and so the design as a whole, is not signed off. The layout of
-`runs/r09_top_gates_on_routed_wires.rst` (commit fcb8c96, the flow as it
-stands) meets setup at every corner and mode, the insertion-delay and skew
-targets, LVS and the electrical limits, but the whole sign-off run still
-fails hold in `shift` mode on 352 scan inputs fed from control registers
-(-17.8 ps at FF), static IR drop (3.25% against 2%), gate-level simulation
-at the top, and the router's three end-of-line markers, and the hold buffers
-take 11.1% of the cell area against under 10%. The top's scan shift
-simulation has not been run.
+The top is built by the flow of commit 09667f7 (`runs/r11_top_grid_scan_divider.rst`):
+a denser M7 to M9 grid, scan chains ordered clock net by clock net, the
+divider's clock tap on the trunk, and ECO hold pads for single pins in
+`shift` and for the outputs. Its whole sign-off run passed
+28 checks, among them slack in both modes at every corner, electrical, IR
+drop (1.20% on VDD, 1.37% on VSS against 2%), routing, DRC, LVS, gate-level
+simulation, mutants and coverage. It failed levels, and left the lanes out
+of the power figure, because the lane's sign-off was run alongside it and
+emptied the lane's report while the top's run read it, and it failed record
+because it was not given `--record` for the new layout's figures. A partial
+run afterwards passed power, IR, levels and record (written with
+`--record`) on the same layout. No single run has yet ended in
+`SIGNOFF PASS fdt_top`, so the top is not signed off.
 
-Reading that layout's netlist showed lane 3's scan outputs unconnected: the
-top's stitching had cut the lanes' chains off the scan ports. The flow now
-continues each chain from lane 3's pin (commit 88d0625). On the top rebuilt
-with it, a partial sign-off (slack, electrical, clocks, constraints,
-crossings, routing) passes the clock, constraint, crossing and routing
-checks and meets setup and functional hold everywhere, but misses hold in
-`shift` by 13.4 ps on 18 endpoints and has four pins 11 ps over the slew
-limit; its clock closure gives 533.3 ps of
-insertion, 52.5 ps of skew and 12.0% of hold buffers at SS. Its whole
-sign-off has not been run. Every open item stands in `signoff/pending`
-with its figure and cause; the runs named below are recorded in `runs/`.
+Flat timing across both levels (`make flat-timing`), which `signoff` does
+not run, still misses setup by 8.3 ps in `func` at SS on one scan-input
+path into lane 0, which captures nothing while `scan_en` is 0 and which the
+top alone meets. It stands in `signoff/pending`, so the design as a whole
+is not signed off.
 
 RTL freeze: the RTL is frozen at commit 76c2214, its last change (the NoC
 response rule). The lane outline is 125.280 x 220.320 um (core 124.416 x
@@ -52,26 +50,28 @@ need a reason from a report, a review or a failing test.
 
 | target | limit | lane | top | run |
 |---|---|---|---|---|
-| setup at SS, func | 0 ps or more | +35.2 ps | met at every corner (sign-off) | R07, R09 |
-| hold at FF, func | 0 ps or more | +13.0 ps | met at every corner (sign-off) | R07, R09 |
-| hold, shift mode | 0 ps or more | met | -17.8 ps at FF, 352 scan inputs | R07, R09 |
-| setup and hold uncertainty | 25 ps and 8 ps | in the SDC, sdc check passes | in the SDC, sdc check passes | R07, R09 |
-| port budgets (noc 420, box 300, ctl 670 ps) | as given | lane links 420 ps each side | in the SDC, sdc check passes | R07, R09 |
+| setup at SS, func | 0 ps or more | +35.2 ps | met at every corner (sign-off) | R07, R11 |
+| hold at FF, func | 0 ps or more | +13.0 ps | met at every corner (sign-off) | R07, R11 |
+| hold, shift mode | 0 ps or more | met | met at every corner (sign-off) | R07, R11 |
+| flat timing, both levels, both modes | every target | | setup -8.3 ps in func at SS on one scan-input path; hold and shift met | R11 |
+| setup and hold uncertainty | 25 ps and 8 ps | in the SDC, sdc check passes | in the SDC, sdc check passes | R07, R11 |
+| port budgets (noc 420, box 300, ctl 670 ps) | as given | lane links 420 ps each side | in the SDC, sdc check passes | R07, R11 |
 | lane utilization | 54% | 54.06% | | R07 |
 | channels between lanes | 12 um or less | | 9.936 um | floorplan check, CI |
-| SLVT share of cells | 32% or less | 6.1% | 6.6% | R05, R09 clock closure |
-| skew, flat, flops and memory clock pins | 100 ps or less | 17.3 ps (lane alone) | 52.8 ps at SS, 51.0 ps at FF | R07, R09 |
-| insertion delay, core | 595 ps or less | 236 ps mean | 542.8 ps at SS | R07, R09 |
-| insertion delay, divided clock | 714 ps or less | | 527.2 ps at SS | R09 |
-| hold buffers | under 10% of cell area | 4.9% | 11.1% | R05, R09 |
-| static IR drop | 1% lane, 2% top | 0.146% (estimate) | 3.25% VDD, 3.18% VSS (sign-off) | R07, R09 |
+| SLVT share of cells | 32% or less | 6.1% | 8.9% | R05, R11 clock closure |
+| skew, flat, flops and memory clock pins | 100 ps or less | 17.3 ps (lane alone) | 64.0 ps at SS, 54.1 ps at FF | R07, R11 |
+| insertion delay, core | 595 ps or less | 236 ps mean | 540.3 ps at SS | R07, R11 |
+| insertion delay, divided clock | 714 ps or less | | 549.0 ps at SS | R11 |
+| hold buffers | under 10% of cell area | 4.9% | 3.8% | R05, R11 |
+| static IR drop | 1% lane, 2% top | 0.146% (estimate) | 1.20% VDD, 1.37% VSS (sign-off, estimate) | R07, R11 |
 | verdict latency | 12 cycles or less | 11 (lane assertion) | | every bench run |
 | slot use, workload | 80% or more | | 82% | R02, sign-off bench |
 | link hop | one register-to-register hop | lane pins registered | top pins registered | RTL |
-| DRC, LVS | clean | clean | LVS and DRC pass (DRC on 432 of 2,160 windows); 3 router markers | R07, R09 |
-| mutants caught, general and control | 85% and 70% | 86.7% and 70% | 86.7% and 85% | R07, R09 |
-| coverage, lines and branches | 90% | 98.0% and 95.4% | 98.3% and 96.2% | R07, R09 |
-| sign-off verdict | SIGNOFF PASS | PASS | not signed off: slack, ir, routing, gatesim open | R07, R09 |
+| scan shift, every chain | passes | 4 chains of 2,063 | 4 chains of 11,477 through the lanes | `make scan-shift`, R11 |
+| DRC, LVS | clean | clean | LVS and DRC pass, 0 violations | R07, R11 |
+| mutants caught, general and control | 85% and 70% | 86.7% and 70% | 86.7% and 85% | R07, R11 |
+| coverage, lines and branches | 90% | 98.0% and 95.4% | 98.3% and 96.2% | R07, R11 |
+| sign-off verdict | SIGNOFF PASS | PASS | not signed off: every check passed on 09667f7, over a whole run and a partial one; flat timing open | R07, R11 |
 
 ## Repository
 
