@@ -26,3 +26,8 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeram7_64x256 = 2.5
 macro_mw.fakeram_256x128 = 2.0
+
+# Lane outline at RTL freeze: 125.280 x 220.320 um at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 27602

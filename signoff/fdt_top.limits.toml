@@ -68,3 +68,8 @@ macro_mw.fakeram_256x64 = 1.2
 [[goal]]
 figure = "bench_slot_use_pct"
 min = 80.0
+
+# Die bounding box at RTL freeze: 536.112 x 393.120 um, notch 214.272 x 136.080 um
+[[goal]]
+figure = "die_area_um2"
+max = 210757
