@@ -28,3 +28,38 @@ write_timing_model -library_name ${design}_$corner $dir/${design}_$corner.lib
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $dir/$design.lef
 }
+
+# CLOCK LATENCY
+# The model's clock tree path is the latest register without derates, read at
+# the clock pin's slew. The top balances its own registers to the mean late
+# arrival of the lane's, so that is written here for a range of pin slews,
+# with the latest and earliest beside it.
+set sinks {}
+foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} {
+    continue
+  }
+  lappend sinks $pin
+}
+if {[llength $sinks] == 0} {
+  error "abstract: no register clock pins on clk"
+}
+set out [open $dir/${design}_$corner.latency w]
+puts $out "# written by flow/stages/abstract.tcl: clk pin slew, then mean, earliest and latest"
+puts $out "# register clock arrival in ps, late, with the constraints' derates, [llength $sinks] registers"
+foreach slew {0 10 20 30 40 60 80} {
+  set_input_transition $slew [get_ports clk]
+  set arrivals {}
+  foreach pin $sinks {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+      error "abstract: no clock arrival at [get_full_name $pin]"
+    }
+    lappend arrivals $arrival
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+  puts $out [format "%s %.2f %.2f %.2f %.2f" $corner $slew $mean \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+close $out
