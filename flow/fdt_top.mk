@@ -2,7 +2,7 @@
 # The top is placed with the lane's abstract. LANE_ABSTRACT_DIR may point at a
 # stand-in with the lane's pins and outline while the lane is not routed.
 LANE_ABSTRACT_DIR ?= build/fdt_lane/abstract
-LANE_ABSTRACT := $(LANE_ABSTRACT_DIR)/fdt_lane.lef $(foreach corner,SS TT FF,$(LANE_ABSTRACT_DIR)/fdt_lane_$(corner).lib)
+LANE_ABSTRACT := $(LANE_ABSTRACT_DIR)/fdt_lane.lef $(foreach corner,SS TT FF,$(LANE_ABSTRACT_DIR)/fdt_lane_$(corner).lib $(LANE_ABSTRACT_DIR)/fdt_lane_$(corner).latency)
 export LANE_ABSTRACT_DIR
 
 # A change of the lane's outline, pins or timing views reruns the top from

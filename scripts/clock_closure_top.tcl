@@ -23,7 +23,7 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
-set latency [lane_clock_latency_ps [dict get $lane_liberty $corner] $lane_clock_latency]
+set latency [lane_register_latency [dict get $lane_latency $corner] [lane_pin_slew $lane_instances]]
 set record $build_dir/$stage/clock_closure_$corner.rpt
 set figures [report_clock_closure $record $lane_instances $latency clk clk_ctl $divider_registers]
 set in [open $record]

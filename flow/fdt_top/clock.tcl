@@ -3,7 +3,10 @@ source [file join [file dirname [info script]] .. lib top_floorplan.tcl]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set lane_latency [lane_clock_latency_ps [dict get $lane_liberty SS] $lane_clock_latency]
+set lane_latency_table [dict get $lane_latency SS]
+set lane_latency_ss [lane_register_latency $lane_latency_table $lane_pin_slew_estimate]
+puts [format "clock: lane registers %.1f ps after the pin at %.1f ps of slew, from %s" \
+  $lane_latency_ss $lane_pin_slew_estimate $lane_latency_table]
 
 # SINKS OFF THE PORT NET
 # Lanes get the trunk, memories go on the register tree once it stands, and
@@ -371,22 +374,23 @@ puts [format "clock: clk_ctl_o from beside %s, %.1f um from the pin" [$forward_l
 # registers must then see the lane pin arrival plus the lane's own latency,
 # and whichever side is early is padded.
 set_propagated_clock [all_clocks]
+set lane_to_registers [expr {$lane_latency_ss + $clock_register_offset}]
 estimate_parasitics -placement
 set lane_target [tcl::mathfunc::max {*}[lmap name $lane_instances {clock_arrival $name/clk}]]
 
 set register_arrival [register_mean $clock_port $divided_clocks $divider_registers]
-if {$register_arrival > $lane_target + $lane_latency + $clock_balance_tolerance} {
-  set lane_target [expr {$register_arrival - $lane_latency}]
+if {$register_arrival > $lane_target + $lane_to_registers + $clock_balance_tolerance} {
+  set lane_target [expr {$register_arrival - $lane_to_registers}]
 }
 
 # Control registers that still end late take the whole core along, as far as
 # the insertion limit leaves room, because they can only be padded later.
 foreach clock $divided_clocks {
   set control_arrival [register_mean $clock {} {}]
-  if {$control_arrival > $lane_target + $lane_latency + $clock_balance_tolerance} {
-    set lane_target [expr {min($control_arrival - $clock_balance_tolerance, $clock_target_limit) - $lane_latency}]
+  if {$control_arrival > $lane_target + $lane_to_registers + $clock_balance_tolerance} {
+    set lane_target [expr {min($control_arrival - $clock_balance_tolerance, $clock_target_limit) - $lane_to_registers}]
     puts [format "clock: %s registers at %.1f ps, core target raised to %.1f ps" \
-      $clock $control_arrival [expr {$lane_target + $lane_latency}]]
+      $clock $control_arrival [expr {$lane_target + $lane_to_registers}]]
   }
 }
 foreach name $lane_instances {
@@ -394,7 +398,14 @@ foreach name $lane_instances {
   puts [format "clock: %s pin at %.1f ps after %d pad buffers" $name [clock_arrival $name/clk] $added]
 }
 
-set register_target [expr {$lane_target + $lane_latency}]
+# The registers follow the lanes as padded, at the mean register latency for
+# the slew that the pins now see.
+set lane_arrival [mean [lmap name $lane_instances {clock_arrival $name/clk}]]
+set lane_slew [lane_pin_slew $lane_instances]
+set lane_latency_ss [lane_register_latency $lane_latency_table $lane_slew]
+set register_target [expr {$lane_arrival + $lane_latency_ss + $clock_register_offset}]
+puts [format "clock: lane pins at %.1f ps and %.1f ps of slew, lane registers at %.1f ps, top registers aimed at %.1f ps" \
+  $lane_arrival $lane_slew [expr {$lane_arrival + $lane_latency_ss}] $register_target]
 set register_tap_input [$register_tap getName]/[[[buffer_pin $register_tap input] getMTerm] getName]
 pad_tap $register_tap_input $register_net 0 $register_target $clock_pad_buffer \
   $clock_balance_tolerance $clock_pad_limit clock_pad_registers

@@ -133,7 +133,17 @@ set divider_offset 4.0                 ;# um between the divider's tap and its c
 set macro_clock_offset 3.24           ;# um from a memory's pin edge to its clock buffer
 set clock_cluster_size 20
 set clock_cluster_diameter 40
-set lane_clock_latency 240            ;# ps, pin to register inside the lane, where the abstract gives none
+set lane_latency [dict create \
+  SS $lane_abstract_dir/fdt_lane_SS.latency \
+  TT $lane_abstract_dir/fdt_lane_TT.latency \
+  FF $lane_abstract_dir/fdt_lane_FF.latency]
+set lane_pin_slew_estimate 20         ;# ps at the lane clock pins, until the tree is built
+# The lane pins hang on long trunk wires, whose delay falls less from SS to FF
+# than the cells' on the registers' own path. Routed at R11 with the registers
+# aimed at the lanes, they ended 26 ps early at SS and 30 ps at FF, of which
+# about 20 ps came from the aim itself. Aiming 15 ps later at SS splits the
+# rest between the corners, about 8 ps each way.
+set clock_register_offset 15          ;# ps after the lanes' mean register arrival at SS
 set clock_balance_tolerance 10        ;# ps
 # The mean arrival that the core registers may be raised to, which leaves
 # 35 ps of the 595 ps insertion limit for the spread of the latest sinks.

@@ -160,22 +160,39 @@ proc pad_clock_pin {pin_name target cell tolerance limit} {
   return $added
 }
 
-# Insertion delay of the lane from the clock tree path of its slow view, in
-# ps, or the setup value where the view has none
-proc lane_clock_latency_ps {liberty fallback} {
-  set in [open $liberty]
-  set text [read $in]
+# Mean register latency of the lane, in ps, at a clock slew at its pin, from
+# the table that the lane's abstract stage writes beside its timing views
+proc lane_register_latency {table slew} {
+  if {![file exists $table]} {
+    error "clock: no lane latency table $table"
+  }
+  set points {}
+  set in [open $table]
+  foreach line [split [read $in] \n] {
+    if {[regexp {^\s*(#|$)} $line]} {
+      continue
+    }
+    if {[scan $line "%s %f %f %f %f" corner point mean earliest latest] != 5} {
+      close $in
+      error "clock: unreadable line in $table: $line"
+    }
+    lappend points $point $mean
+  }
   close $in
-  set unit 1000.0
-  if {[regexp {time_unit\s*:\s*"1ps"} $text]} {
-    set unit 1.0
+  if {[llength $points] < 4} {
+    error "clock: $table holds fewer than two slews"
   }
-  if {[regexp {timing_type\s*:\s*max_clock_tree_path\s*;[^\}]*?values\s*\(\s*"\s*([0-9.eE+-]+)} $text -> value]} {
-    puts "clock: lane latency [format %.1f [expr {$value * $unit}]] ps from $liberty"
-    return [expr {$value * $unit}]
+  set index 2
+  while {$index < [llength $points] - 2 && $slew > [lindex $points $index]} {
+    incr index 2
   }
-  puts "clock: $liberty gives no clock tree path, lane latency taken as $fallback ps"
-  return $fallback
+  lassign [lrange $points $index-2 $index+1] low low_mean high high_mean
+  return [expr {$low_mean + (max($slew, 0.0) - $low) * ($high_mean - $low_mean) / ($high - $low)}]
+}
+
+# Mean clock slew at the lanes' clock pins, in ps
+proc lane_pin_slew {lanes} {
+  return [mean [lmap name $lanes {get_property [get_pins $name/clk] slew_max_rise}]]
 }
 
 # Hold buffers whose fanout, through buffers, reaches one of the given pins
