@@ -76,16 +76,6 @@ proc pad_hold_misses {mode margin endpoints} {
 
 pad_hold_misses shift $hold_margin {}
 
-# PORT HOLD
-# The block's ports are timed against the mean clock arrival of all of its
-# registers. Three quarters of them sit in the lanes, which end about 28 ps
-# after the top's registers at FF, so the mean that the top sees alone is
-# about 20 ps early, and the outputs keep that much more hold margin here.
-set port_hold_margin [expr {$hold_margin + 20}]
-set outputs [get_ports -filter "direction == output" {noc_* ctl_* box_* scan_out*}]
-pad_hold_misses func $port_hold_margin $outputs
-pad_hold_misses shift $port_hold_margin $outputs
-
 # Delay cells put in for hold drive slowly, and four pins behind them passed
 # the slew limit, so the electrical repair runs once more. Sign-off's
 # extraction read 3% more slew than the router's on those pins, so a margin
