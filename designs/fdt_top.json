@@ -80,7 +80,8 @@
       "+test=ctl_reset +case=basic",
       "+test=system_reset +case=basic",
       "+test=errors +case=basic",
-      "+test=exact +case=exact"
+      "+test=exact +case=exact",
+      "+test=word_zero +case=word_zero"
     ]
   },
   "spec": "doc/specification.rst",

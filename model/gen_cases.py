@@ -200,7 +200,9 @@ class Case:
         out.append("Levels (width x height, stride):")
         for k, (width, height, stride) in enumerate(self.levels):
             out.append("  %2d  %4d x %-4d  %4d" % (k, width, height, stride))
-        out.append("Cascade: %d words, 32 stages, normalizer floor %d." % (self.words, cascade.NORM_FLOOR))
+        program = lane.cascade_program(self.engine.cascade)
+        out.append("Cascade: %d words, %d stages, normalizer floor %d."
+                   % (self.words, sum(feature.stage_end for feature in program), cascade.NORM_FLOOR))
         out.append("Script: %d entries, %d frames." % (len(self.entries) + 1, len(self.frames)))
         for notes in self.notes:
             out.append(notes)
@@ -570,7 +572,57 @@ def case_exact(words):
     return case
 
 
-CASES = (case_basic, case_track, case_window_mask, case_long_band, case_overflow, case_workload, case_exact)
+def pass_feature(stage_end, last):
+    """A feature whose two leaves both reach the stage threshold, so every window passes it."""
+    return lane.Feature([(0, 0, 24, 24, 1), (0, 0, 12, 24, -1)], 0, 1, 1, stage_end, last, 1)
+
+
+def case_word_zero(words):
+    case = Case("word_zero", "cascades whose word 0 ends a stage, so the walker may take no memory slot in the "
+                "cycle that reads it. Frames 1 and 2 put a stage of one feature, which every window passes, in "
+                "front of the trained cascade and track a face that moves one pixel up and left. KF_P_POS, "
+                "KF_P_VEL and KF_Q_POS make the first prediction of a new track saturate below -2^31, and with "
+                "KF_R = 1.0 the innovation variance comes out 0 and is raised to 1, so an error of two units in "
+                "the saturated value changes the gain by half and moves the box by about 1,000 pixels. Frame 3 "
+                "walks a cascade of one word, which ends the last stage. Every window hits in 65 bands of 512 "
+                "window rows, so the hit count of FRAME_STATS saturates at 65535.", 18)
+    case.load_cascade([lane.pack_word(pass_feature(True, False))] + words)
+    width, height = 96, 72
+    sizes = scene.level_sizes(width, height)
+    passes = sum((w - 24) // lane.N_WIN + 1 for w, _ in sizes)
+    case.configure(0x3, len(sizes), quota(passes, 16), track_cfg(2, 1, 3, 6))
+    case.write(top.KF_P_POS, 0x80000000)
+    case.write(top.KF_P_VEL, -4096 & 0xFFFFFFFF)
+    case.write(top.KF_Q_POS, 0x7FFFF000)
+    case.write(top.KF_R, 4096)
+    for n in range(2):
+        levels, _ = case.scene_levels(width, height, [scene.Face(40 - n, 24 - n, 24)])
+        case.store_pyramid(levels)
+        if n == 0:
+            case.read_back()
+        case.frame()
+    case.expect(len(case.frames[1].boxes) == 1, "frame 2 should send the box of the tracked face")
+
+    rows = 512 + 23
+    bands = 65
+    case.load_cascade([lane.pack_word(pass_feature(True, True))])
+    for address, value in DEFAULT_SETTINGS.items():
+        case.write(address, value)
+    case.write(top.PYRAMID, 1)
+    case.write(top.RASTER_QUOTA, quota(bands, bands))
+    image = scene.background(lane.BAND_WIDTH, rows, case.rng, texture=1.5, objects=4, noise=6)
+    case.store_pyramid([image])
+    result = case.frame()
+    case.expect(result.hits == bands * 2 * (rows - 23) and result.hits > 0xFFFF,
+                "frame 3 should have more than 65535 hits")
+    case.expect(not result.group_overflow, "frame 3 should fill no more than the group table")
+    case.notes.append("Frame 3: %d bands of %d rows, %d hits, FRAME_STATS hits field 0x%04x."
+                      % (len(result.bands), rows, result.hits, result.stats & 0xFFFF))
+    return case
+
+
+CASES = (case_basic, case_track, case_window_mask, case_long_band, case_overflow, case_workload, case_exact,
+         case_word_zero)
 
 
 def main():

@@ -76,6 +76,9 @@ module fdt_tb;
     cycle++;
 
   // DESIGN
+  logic         test_mode = 1'b0;
+  logic         scan_en = 1'b0;
+  logic [3:0]   scan_in = '0;
   logic [3:0]   scan_out;
   logic [31:0]  noc_araddr;
   logic [7:0]   noc_arlen;
@@ -113,9 +116,9 @@ module fdt_tb;
     .rst_n       (rst_n),
     .rst_ctl_n   (rst_ctl_n),
     .clk_ctl_o   (clk_ctl_o),
-    .test_mode   (1'b0),
-    .scan_en     (1'b0),
-    .scan_in     (4'h0),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
     .scan_out    (scan_out),
     .noc_araddr  (noc_araddr),
     .noc_arlen   (noc_arlen),
@@ -258,6 +261,20 @@ module fdt_tb;
     state ^= state << 5;
     return (limit == 0) ? 0 : state % limit;
   endfunction
+
+  // SCAN INPUTS
+  // Every run drives scan_in with new random data in each cycle and fails on
+  // any cycle with scan_en or test_mode at 1. The functional timing leaves
+  // paths from scan_in untimed, which is safe only while scan_en is 0.
+  bit [31:0] scan_random = 32'hB529_7A4D;
+
+  always @(negedge clk)
+    scan_in <= scan_in ^ 4'(1 + random_below(scan_random, 15));
+
+  always @(posedge clk)
+    if (scan_en !== 1'b0 || test_mode !== 1'b0)
+      fail($sformatf("scan_en %b, test_mode %b at cycle %0d: the functional mode's timing exception on paths from scan_in holds only while both are 0",
+                     scan_en, test_mode, cycle));
 
   // FACE-BOX SINK
   int unsigned box_ready_pct = 100;
@@ -1378,6 +1395,7 @@ module fdt_tb;
     pulse_random ^= seed * 32'h2F6B_5A3D;
     ctl_random ^= seed * 32'h3C6E_F372;
     read_random ^= seed * 32'h6C07_8965;
+    scan_random ^= seed * 32'h4F1B_BCDD;
     u_noc.random_state ^= seed * 32'h0DEC_E66D;
 
     case (test_name)
@@ -1393,7 +1411,7 @@ module fdt_tb;
         box_ready_pct = 50;
         ctl_backpressure = 1;
       end
-      "window_mask", "long_band", "overflow", "exact": begin
+      "window_mask", "long_band", "overflow", "exact", "word_zero": begin
         u_noc.latency_min = 4;
         u_noc.latency_max = 24;
         u_noc.ar_ready_pct = 80;
