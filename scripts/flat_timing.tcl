@@ -136,5 +136,5 @@ foreach {lane setup hold} $lane_slacks {
     lappend failures "$lane: no timed path through its pins"
   }
 }
-lappend failures {*}[setup_failures $out_dir]
+lappend failures {*}[setup_failures $out_dir [expr {$mode eq "func" ? $untimed_endpoints : {}}]]
 report_failures $failures

@@ -100,6 +100,7 @@ set hold_margin 10                    ;# ps
 set scan_chains 4
 set scan_order chain_order
 set scan_exclude {}
+set untimed_endpoints {}
 set scan_buffer BUFx2_ASAP7_75t_R
 set scan_enable_buffer BUFx4f_ASAP7_75t_R
 set scan_enable_fanout 24

@@ -162,6 +162,9 @@ set hold_repair_at_global_route 0
 
 # SCAN
 set scan_chains 4
+# Paths from the scan inputs are false in the functional mode, so the chains'
+# first scan inputs have no check there. Shift mode times them.
+set untimed_endpoints {u_lane*/scan_in* u_lane*/*/SI}
 # Ordered by location alone, 7,679 of the 12,900 scan inputs needed hold
 # pads against the clock skew between neighbours on different clock nets.
 set scan_order chain_order_by_clock

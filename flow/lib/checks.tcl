@@ -1,15 +1,37 @@
-# Unconstrained endpoints, missing clocks or delays, loops
-proc setup_failures {dir} {
+# Unconstrained endpoints, missing clocks or delays, loops. Endpoints that
+# the block's setup names as excepted in this mode may stand unconstrained.
+proc setup_failures {dir {excepted {}}} {
   set path $dir/check_setup.rpt
   check_setup -verbose > $path
   set failures {}
+  set section ""
+  set unconstrained {}
   set in [open $path]
   foreach line [split [read $in] \n] {
+    if {[regexp {^Warning: There are ([0-9]+) unconstrained endpoints} $line -> count]} {
+      set section unconstrained
+      set unconstrained_line $line
+      continue
+    }
+    if {$section eq "unconstrained" && [regexp {^\s+(\S+)\s*$} $line -> name]} {
+      lappend unconstrained $name
+      continue
+    }
+    set section ""
     if {[regexp -nocase {warning|error|unconstrained|no clock|loop} $line]} {
       lappend failures "constraints: $line"
     }
   }
   close $in
+  if {[info exists unconstrained_line]} {
+    set left [lmap name $unconstrained {
+      if {[llength [lmap pattern $excepted {expr {[string match $pattern $name] ? 1 : [continue]}}]]} continue
+      set name
+    }]
+    if {[llength $unconstrained] != $count || [llength $left]} {
+      lappend failures "constraints: $unconstrained_line [join $left]"
+    }
+  }
   return $failures
 }
 

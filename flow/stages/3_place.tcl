@@ -30,7 +30,7 @@ global_connect
 report_stage $build_dir/$stage/global_place
 
 # CI CHECKS
-set failures [setup_failures $build_dir/$stage/global_place]
+set failures [setup_failures $build_dir/$stage/global_place $untimed_endpoints]
 lappend failures {*}[memory_placement_failures]
 lappend failures {*}[supply_failures 0]
 report_failures $failures
