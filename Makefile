@@ -97,14 +97,16 @@ early: $(EARLY_INPUT)
 
 # The lane is signed off first, because the top reads its views and its run.
 # Every step runs, and the target fails at the end if any step failed.
+# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff:
 	status=0; \
 	$(MAKE) BLOCK=fdt_lane abstract gds || status=1; \
-	signoff run signoff/fdt_lane.toml -j $(THREADS) || status=1; \
+	signoff run signoff/fdt_lane.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) BLOCK=fdt_lane check-lane scan-shift || status=1; \
 	$(MAKE) BLOCK=fdt_top gds || status=1; \
-	signoff run signoff/fdt_top.toml -j $(THREADS) || status=1; \
-	$(MAKE) BLOCK=fdt_top clock-closure-top flat-timing || status=1; \
+	signoff run signoff/fdt_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) BLOCK=fdt_top clock-closure-top clock-closure-flat flat-timing || status=1; \
 	$(MAKE) BLOCK=fdt_top scan-shift || status=1; \
 	$(MAKE) BLOCK=fdt_top check-floorplan CHECK_STAGE=6_final || status=1; \
 	$(MAKE) sim-xcheck || status=1; \

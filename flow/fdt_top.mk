@@ -31,6 +31,20 @@ clock-closure-top:
 	  sed -n '/^sink/,$$p' build/fdt_top/$(CLOCK_STAGE)/clock_closure_$$corner.log; \
 	done; exit $${status:-0}
 
+# The same record flat, from both levels' routed netlists with each lane
+# placement under its own parasitics, against the handed-over lane latency
+# and link budgets. make clock-closure-doc copies it into doc/.
+.PHONY: clock-closure-flat clock-closure-doc
+clock-closure-flat:
+	@status=0; for corner in SS FF; do \
+	  BLOCK=fdt_top CORNER=$$corner $(LAYOUT_TOOL) $(LAYOUT_FLAGS) scripts/clock_closure_flat.tcl \
+	    > build/fdt_top/clock_closure_flat_$$corner.log 2>&1 || status=1; \
+	  sed -n '/^Clock closure/,$$p' build/fdt_top/clock_closure_flat_$$corner.log; \
+	done; exit $$status
+
+clock-closure-doc:
+	for corner in SS FF; do cp build/fdt_top/clock_closure/clock_closure_$$corner.rpt doc/clock_closure_$$corner.txt; done
+
 # Flat timing across both levels, from each level's routed netlist and
 # parasitics, one mode and corner a session
 FLAT_MODES ?= func shift

@@ -6,13 +6,25 @@ LAYOUT_TOOL ?= openroad
 LAYOUT_FLAGS ?= -exit -no_init -threads $(THREADS)
 PICTURE_TOOL ?= openroad
 
-BUILD_DIR ?= build/$(BLOCK)
-NETLIST ?= build/$(BLOCK)/1_synth/$(BLOCK).v
-SDC_FILE ?= constraints/$(BLOCK)_func.sdc
-SHIFT_SDC_FILE ?= constraints/$(BLOCK)_shift.sdc
+# The folder and inputs follow BLOCK unless given on the command line. They
+# are exported to the tools, and a make for the other level run from a
+# recipe would otherwise take this level's from its environment.
+ifneq ($(origin BUILD_DIR),command line)
+BUILD_DIR := build/$(BLOCK)
+endif
+ifneq ($(origin NETLIST),command line)
+NETLIST := build/$(BLOCK)/1_synth/$(BLOCK).v
+endif
+ifneq ($(origin SDC_FILE),command line)
+SDC_FILE := constraints/$(BLOCK)_func.sdc
+endif
+ifneq ($(origin SHIFT_SDC_FILE),command line)
+SHIFT_SDC_FILE := constraints/$(BLOCK)_shift.sdc
+endif
 
-# The top's own procedures are no input of the lane
-FLOW_LIBRARY := $(sort $(wildcard flow/lib/*.tcl))
+# The top's own procedures are no input of the lane, and the hand-off
+# procedures none of the layout.
+FLOW_LIBRARY := $(filter-out flow/lib/views.tcl,$(sort $(wildcard flow/lib/*.tcl)))
 ifneq ($(BLOCK),fdt_top)
 FLOW_LIBRARY := $(filter-out flow/lib/top_%.tcl,$(FLOW_LIBRARY))
 endif
