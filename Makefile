@@ -113,9 +113,69 @@ signoff:
 	exit $$status
 
 # Hand-off views: GDS, LEF, Liberty, netlists, SPEF and SDC of both levels
+# The layout tool writes the timing models, constraints and netlists, one
+# corner or mode a session. The top's GDS, the lane's abstract and the
+# parasitics are copied from the layouts.
+VIEWS_DIR ?= build/views
+VIEWS_WORK ?= $(VIEWS_DIR)_work
+VIEWS_CHECK_CORNERS ?= SS FF
+block_settings = BLOCK=$(1) BUILD_DIR=build/$(1) NETLIST=build/$(1)/1_synth/$(1).v \
+  SDC_FILE=constraints/$(1)_func.sdc SHIFT_SDC_FILE=constraints/$(1)_shift.sdc
+views_env = $(call block_settings,$(1)) VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK)
+
+# $(call run_view,BLOCK,LOG,SETTINGS)
+define run_view
+	@echo "views: $(2)"
+	@$(call views_env,$(1)) $(3) $(LAYOUT_TOOL) $(LAYOUT_FLAGS) flow/stages/views.tcl > $(VIEWS_WORK)/$(2).log 2>&1 || \
+	  { tail -n 20 $(VIEWS_WORK)/$(2).log; echo "views: $(2) failed, see $(VIEWS_WORK)/$(2).log"; exit 1; }
+endef
+
+.PHONY: hand-off check-views
 views:
 	$(MAKE) BLOCK=fdt_lane abstract gds
 	$(MAKE) BLOCK=fdt_top gds
+	$(MAKE) hand-off
+	$(MAKE) check-views
+
+hand-off:
+	rm -rf $(VIEWS_DIR) $(VIEWS_WORK)
+	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
+	cp build/fdt_top/6_final/final.gds $(VIEWS_DIR)/fdt_top.gds
+	cp $(LANE_ABSTRACT_DIR)/fdt_lane.lef $(foreach corner,SS TT FF,$(LANE_ABSTRACT_DIR)/fdt_lane_$(corner).lib) $(VIEWS_DIR)
+	for block in fdt_lane fdt_top; do for corner in SS TT FF; do \
+	  cp build/$$block/6_final/final_$$corner.spef $(VIEWS_DIR)/$${block}_$$corner.spef || exit 1; \
+	done; done
+	$(call run_view,fdt_lane,netlist_fdt_lane,VIEW=netlist)
+	$(call run_view,fdt_top,netlist_fdt_top,VIEW=netlist)
+	$(call run_view,fdt_top,sdc_func,VIEW=sdc MODE=func)
+	$(call run_view,fdt_top,sdc_shift,VIEW=sdc MODE=shift)
+	$(call run_view,fdt_top,model_SS,VIEW=model CORNER=SS)
+	$(call run_view,fdt_top,model_TT,VIEW=model CORNER=TT)
+	$(call run_view,fdt_top,model_FF,VIEW=model CORNER=FF)
+	$(call run_view,fdt_top,readback_func,VIEW=readback MODE=func)
+	$(call unmatched_constraints,$(VIEWS_WORK)/readback_func.log)
+	$(call run_view,fdt_top,readback_shift,VIEW=readback MODE=shift)
+	$(call unmatched_constraints,$(VIEWS_WORK)/readback_shift.log)
+	@for mode in func shift; do \
+	  written=$$(grep '^views: ' $(VIEWS_WORK)/sdc_$$mode.log); read=$$(grep '^views: ' $(VIEWS_WORK)/readback_$$mode.log); \
+	  echo "$$read"; test -n "$$read" && test "$$written" = "$$read" || \
+	    { echo "views: the written $$mode constraints time differently when read back"; exit 1; }; \
+	done
+	cd $(VIEWS_DIR) && for file in *; do \
+	  printf '%12s  %s  %s\n' $$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1) $$file; \
+	done > $(abspath $(VIEWS_WORK))/MANIFEST.txt
+	mv $(VIEWS_WORK)/MANIFEST.txt $(VIEWS_DIR)/MANIFEST.txt
+
+# The top's abstract, timing model and boundary constraints, timed at the ports
+check-views:
+	@mkdir -p $(VIEWS_WORK)
+	@status=0; for corner in $(VIEWS_CHECK_CORNERS); do \
+	  $(call views_env,fdt_top) CORNER=$$corner $(LAYOUT_TOOL) $(LAYOUT_FLAGS) scripts/check_views.tcl \
+	    > $(VIEWS_WORK)/check_$$corner.log 2>&1 || status=1; \
+	  echo "views at $$corner:"; grep -E '^(group|CHECK FAILED|checks passed|Error)|^[a-z_]+ +(input|output) ' $(VIEWS_WORK)/check_$$corner.log; \
+	  if grep -E '^\[WARNING STA-[0-9]+\].*(not found|matches no|no .* matching)' $(VIEWS_WORK)/check_$$corner.log; then \
+	    echo "the boundary constraints name objects that the abstract does not have"; status=1; fi; \
+	done; exit $$status
 
 # CONTINUOUS INTEGRATION
 # The test command: function checks of both levels with mutants and coverage,
