@@ -92,8 +92,8 @@ set_output_delay {*}$control -clock_fall -fall -max 1599.5 $clock_out -add_delay
 set_output_delay {*}$control -clock_fall -fall -min 84 $clock_out -add_delay
 
 # SCAN PORTS
-# The outputs get most of the cycle, because each chain ends in lane 3 and
-# crosses the top to the north edge.
+# The outputs get most of the cycle, because each chain ends in the top's own
+# registers, spread over the die, and crosses to the north edge.
 set_input_delay {*}$core -max 420 [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
 set_output_delay {*}$core -max 100 [get_ports scan_out*]

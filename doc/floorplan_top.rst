@@ -211,7 +211,7 @@ lay 15 um away. The drop grew across the mesh and through the few M5 straps
 over each memory, so both were made denser.
 
 Each rail has a bump on every fourth of its M9 straps (50 um apart) and
-every 50 um along the strap. The VSS bumps sit 12.5 um east of and 25 um
+every 50 um along the strap. The VSS bumps sit 6.25 um west of and 25 um
 above the VDD bumps, and none lies in the notch. A bump feeds its strap at
 five points, 3 um apart, under the pad. That is 76 VDD and 69 VSS bumps. The
 floorplan writes them to ``build/fdt_top/2_floorplan/bumps.toml`` as lines

@@ -1,59 +1,316 @@
 Integration notes
 =================
 
-These notes are for the team that places ``fdt_top`` in the SoC. The ports and
-registers are in ``doc/interface.rst``, the floorplan in ``doc/floorplan.rst``
-and ``doc/floorplan_top.rst``, and the port budgets in ``doc/constraints.rst``.
+``fdt_top`` is handed over as one hard block for the SoC. It is an L-shaped
+die of 536.112 x 393.120 um with a notch of 214.272 x 136.080 um at its
+northeast corner, where the ISP statistics block goes. Inside it are the four
+lane placements of ``fdt_lane`` along the south edge and 30 memories. It takes
+one clock, ``clk``, forwards the control clock on ``clk_ctl_o``, and is fed
+from bumps on M9. The ports and registers are in ``doc/interface.rst``, the
+floorplans in ``doc/floorplan.rst`` and ``doc/floorplan_top.rst``, and the
+port budgets in ``doc/constraints.rst``.
 
-Hand-off views
---------------
+Figures below come from the layout of R11 (commit 09667f7) for the top and of
+R05, signed off in R07, for the lane, unless a row names another run.
 
-``make views`` builds every view from a clean checkout. Nothing below is
-committed: the views are rebuilt from the RTL, the constraints and the flow.
+Outline and notch
+-----------------
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
-   * - file
-     - contents
-   * - ``build/fdt_top/6_final/final.gds``
-     - assembled GDS of the top, with the four lane placements merged in
-   * - ``build/fdt_top/6_final/final.v``
-     - routed netlist of the top (lanes as instances of ``fdt_lane``)
-   * - ``build/fdt_top/6_final/*.spef``
-     - extracted parasitics of the top, one file for each corner
-   * - ``build/fdt_lane/abstract/fdt_lane.lef``
-     - lane abstract (pins on M5 on the north edge, supplies on M6)
-   * - ``build/fdt_lane/abstract/fdt_lane_{SS,TT,FF}.lib``
-     - lane timing models, each written in a session of its own
-   * - ``build/fdt_lane/6_final/final.gds``, ``final.v``, ``*.spef``
-     - the lane's layout, netlist and parasitics, for flat timing
-   * - ``constraints/fdt_top_func.sdc``, ``constraints/fdt_top_shift.sdc``
-     - the top's constraints in the two modes
+   * - item
+     - value (um)
+   * - bounding box
+     - (0, 0) to (536.112, 393.120)
+   * - notch
+     - (321.840, 257.040) to (536.112, 393.120), 214.272 x 136.080
+   * - lane placements, R0, 125.280 x 220.320 each
+     - x = 2.592, 137.808, 273.024, 408.240, y = 2.592
+   * - signal routing
+     - M2 to M7, over the lanes on M7 only
+   * - supply mesh
+     - M8 and M9 over the whole L
+
+Nothing of ``fdt_top`` lies in the notch. The floorplan check
+(``scripts/check_floorplan_top.tcl``) fails on a row, cell, macro, supply
+shape or signal wire there, and it passed on the final DEF of R11. The bump
+grid leaves the notch out. The top's routing obstructions start 0.5 um inside
+the notch edges, and the face-box pins end 0.096 um short of them. The notch
+is therefore free on every layer for the ISP statistics block and its wires,
+and the face-box link is reached from the notch at its inner corner.
+
+The L itself is closed to the SoC. The top routes signals up to M7 and its
+supply mesh on M8 and M9 everywhere, so no SoC wire or strap may cross it.
+
+A LEF abstract describes the block as a rectangle, so the notch must be left
+open in its obstructions. The timer's abstract obstructs the whole bounding
+box on every layer from M1 to M9, so ``make views`` cuts each obstruction back
+to the rectangles that tile the die outline of the final DEF, and the notch is
+free in ``fdt_top.lef``.
+
+Pins
+----
+
+Pin centres in the top's final DEF (R11). Every signal pin is on one edge of
+the L, on a routing track.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 8 44
+
+   * - ports
+     - edge
+     - layer
+     - position (um)
+   * - ``clk``
+     - west
+     - M6
+     - y = 240.464
+   * - ``clk_ctl_o``
+     - west
+     - M4
+     - y = 254.076
+   * - ``rst_n``, ``rst_ctl_n``
+     - west
+     - M4
+     - y = 277.212 and 277.308
+   * - ``ctl_*`` (65 in, 42 out)
+     - west
+     - M4
+     - y = 277.404 to 287.580
+   * - ``noc_*`` (133 in, 42 out)
+     - west
+     - M4
+     - y = 287.676 to 316.092
+   * - ``box_data[63:0]``, ``box_valid``
+     - notch, west edge
+     - M4
+     - x = 321.552, y = 258.060 (``box_data[0]``) to 264.204
+       (``box_valid``), two tracks apart
+   * - ``box_ready``
+     - notch, south edge
+     - M5
+     - x = 322.860, y = 256.752
+   * - ``scan_in[3:0]``
+     - north
+     - M5
+     - x = 63.708 to 64.092
+   * - ``scan_en``, ``test_mode``
+     - north
+     - M5
+     - x = 198.492 and 218.364
+   * - ``scan_out[3:0]``
+     - north
+     - M5
+     - x = 311.484 to 311.772
+   * - ``VDD``, ``VSS``
+     - over the L
+     - M9
+     - straps, see below
+
+The clock pin sits at the height of the strip above the lanes, so that the
+trunk runs straight east to the four lane clock pins. The hand-placed pins
+(``clk`` and the face-box link) are 0.384 um long.
+
+The lane abstract (``fdt_lane.lef``, 125.280 x 220.320 um) has every signal
+pin on its north edge on M5, between x = 42.096 and 90.480 um from its origin.
+From west to east they are ``band_*``, ``rst_n``, ``test_mode``, ``scan_in``,
+``scan_en``, ``clk`` (x = 62.592 um), ``scan_out``, ``hit_*`` and ``csc_*``.
+``VDD`` and ``VSS`` are horizontal M6 straps across the whole width, and M1 to
+M6 are obstructed over the whole outline. The lane is placed only inside the
+top, so the SoC needs it for flat timing and for reading the top's netlist.
+
+Supplies and bumps
+------------------
+
+The top's grid (``flow/fdt_top/floorplan.tcl``, settings in
+``flow/fdt_top/setup.tcl``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 20 20
+
+   * - layer
+     - use
+     - width (um)
+     - pitch (um)
+   * - M1, M2
+     - rails on every row
+     - 0.018
+     - 0.54
+   * - M5
+     - straps over the top's rows, and over each memory
+     - 0.12
+     - 10.8 (2.16 over memories)
+   * - M6
+     - straps over the top's rows
+     - 0.288
+     - 10.8
+   * - M7
+     - straps over the whole die, dropping onto the lanes' M6 supply pins
+     - 0.544
+     - 10.8
+   * - M8
+     - horizontal mesh, power only
+     - 2.0
+     - 12.5
+   * - M9
+     - vertical mesh, power only, fed from the bumps
+     - 2.0
+     - 12.5
+
+On M8 and M9 the VDD and VSS straps alternate, 6.25 um apart, so each rail has
+a strap every 12.5 um. Each rail has a bump on every fourth of its M9 straps
+and every 50 um along it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - rail
+     - bump centres (um)
+     - count
+   * - ``VDD``
+     - x = 12.25 + 50 i, y = 12.5 + 50 j
+     - 76
+   * - ``VSS``
+     - x = 6.0 + 50 i, y = 37.5 + 50 j
+     - 69
+
+No bump lies in the notch. The sign-off feeds each bump at five points, 3 um
+apart along its strap, which ``signoff/fdt_top_power.toml`` lists. The IR-drop
+figures below hold for bumps at these points, and a sparser or shifted bump
+map needs the IR check run again.
+
+The 3% of static drop allowed on each rail is shared out as 1% in a lane and
+2% in the top. The sign-off takes the bumps as ideal sources, so any drop in
+the bumps, the package or the SoC's supply above M9 comes on top of the 3%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - value
+     - run
+   * - static drop, top, VDD and VSS (limit 2%)
+     - 1.20% and 1.37% (8.4 and 9.6 mV)
+     - R11
+   * - static drop, lane (limit 1%)
+     - 0.146%
+     - R07
+   * - power of the workload, TT, four lanes included
+     - 253.7 mW
+     - R11
+   * - of which each lane
+     - 51.43 mW
+     - R07
+
+Every figure in this table is an estimate, because it rests on the memories'
+typical-only views and on fixed memory powers (2.5 mW for each
+``fakeram7_64x256``, 2.0 mW for each ``fakeram_256x128``, 1.2 mW for each
+``fakeram_256x64``).
 
 Clocks
 ------
 
-- ``clk`` is the only clock input: 1,188 MHz (841.75 ps). The clock pin is on
-  the west edge at the height of the strip above the lanes, so the trunk runs
-  straight along the strip.
-- ``clk_ctl_o`` forwards the control clock (``clk`` divided by two). The
-  control port's master must clock the ``ctl_`` signals with it. The
-  ``ctl_`` budgets (670 ps) are taken against this clock.
-- In ``shift`` mode (``test_mode`` = 1) the divider is bypassed and
-  ``clk_ctl_o`` carries ``clk``.
+``clk`` is the only clock input: 1,188 MHz (841.75 ps) in ``func`` and 200 MHz
+in ``shift``. It feeds every register of the top and the lanes, the memories
+and the divider for the control clock. The port budgets count from the mean
+clock arrival at the registers, not from the pin, so the SoC's registers on
+the far side of ``noc_*`` and ``box_*`` must be balanced to that arrival:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - clock arrival after the edge at ``clk`` (R11)
+     - SS
+     - FF
+   * - top registers, mean
+     - 498.2 ps
+     - 311.7 ps
+   * - control registers (``clk_ctl``), mean
+     - 524.1 ps
+     - 310.6 ps
+   * - latest core sink (limit 595 ps)
+     - 540.3 ps
+     - 350.8 ps
+   * - latest ``clk_ctl`` sink (limit 714 ps)
+     - 549.0 ps
+     - 330.3 ps
+
+``clk_ctl_o`` forwards the control clock, ``clk`` divided by two (594 MHz), to
+the master of the control port. The master must clock its ``ctl_*`` signals
+with it, because the two clocks are synchronous and the port has no
+synchronizer. The constraints keep each edge at the pin within 84 ps of the
+control registers' mean arrival, which is the point that the 670 ps ``ctl_*``
+budgets count from. A rising edge of ``clk_ctl`` follows every second rising
+edge of ``clk``. The divider is cleared only by a system reset, so
+``clk_ctl_o`` keeps running through a reset of either domain alone and is held
+low during a system reset. In ``shift`` the divider is bypassed and
+``clk_ctl_o`` carries ``clk``.
+
+The top's tree is balanced to the lanes' registers through the lane's mean
+register latency, which the lane's abstract writes beside its timing models
+(``doc/constraints.rst``).
 
 Resets
 ------
 
-- Power-up and every system reset: assert ``rst_n`` and ``rst_ctl_n``
-  together, release ``rst_n`` first and ``rst_ctl_n`` at least 16 core cycles
-  later. The NoC is reset with a system reset.
-- Either reset may also be used alone; the specification gives what each
-  clears. ``STATUS.CORE_RESET`` shows the core domain in reset.
-- Both resets are asserted asynchronously and released through synchronizers,
-  so their release needs no timing at the pins beyond one core cycle.
+Both resets are active low and asserted asynchronously. Each is released
+through a two-register synchronizer in its own domain, and every register
+behind the synchronizers has a synchronous reset, so ``clk`` must run while a
+reset is asserted.
+
+Power-up and every system reset:
+
+1. With ``clk`` running, assert ``rst_n`` and ``rst_ctl_n`` together, and
+   reset the NoC with them. The divider stops within one core cycle, with
+   ``clk_ctl_o`` low.
+2. Release ``rst_n``. The core leaves reset on the second ``clk`` edge after
+   the release, and the divider starts.
+3. Release ``rst_ctl_n`` at least 16 core cycles after ``rst_n``. The
+   control registers clear on the ``clk_ctl`` edges of that interval, and the
+   control domain leaves reset on the second ``clk_ctl`` edge after the
+   release.
+4. Write the control registers before the first doorbell, and after
+   power-up also the level table, which has no reset, and the cascade
+   (``CSC_ADDR``, ``CSC_DATA0`` to ``CSC_DATA3``).
+
+No ready output is 1 at the first three edges of its clock after its reset
+input rises, and a ``rst_n`` pulse of one core cycle is a complete reset. The
+SoC may drive either reset from any source. Inside the top each reaches its
+synchronizers within one core cycle.
+
+Either reset may also be used alone:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - reset
+     - effect
+   * - ``rst_n`` alone
+     - Clears the lanes, the tracks, the frame controller, the scheduler and
+       the NoC master except its address register and its count of
+       outstanding bursts. A request already on ``noc_ar*`` completes its
+       handshake, ``noc_rready`` is 0 during the reset, and afterwards the
+       master drains and discards the beats of bursts issued before it, so
+       the NoC must keep running through it. The control registers and
+       ``clk_ctl_o`` keep running, cascade commits on ``ctl_*`` wait until
+       the reset ends, and ``STATUS.CORE_RESET`` reads 1.
+   * - ``rst_ctl_n`` alone
+     - Clears the control, status and interrupt registers and any
+       half-written cascade word, but not the level table. A running frame
+       finishes with the settings it copied, and the core ignores the
+       control registers while the control domain is in reset.
+
+No port accepts a transfer while the logic behind it is in reset: the ready
+outputs of ``ctl_*`` and ``noc_r*`` are 0, and ``box_valid`` is 0. The
+specification gives the full rules.
 
 NoC port
 --------
@@ -64,35 +321,157 @@ ARCACHE to 4'b0011, ARPROT to 3'b000 and ARQOS to 0. The master keeps at most
 eight bursts outstanding, each of 1 to 3 beats, and never crosses a 4 KB
 boundary. It needs read data in order.
 
-Test
-----
+Test mode and scan chains
+-------------------------
 
-- Four scan chains run from ``scan_in[j]`` through the top's registers and
-  chain ``j`` of lanes 0 to 3 to ``scan_out[j]``. The kit's scan register has
-  only an inverted output, so a chain inverts at every register: a pattern
-  comes out inverted when the chain length is odd.
-- Shift runs at 200 MHz with ``test_mode`` and ``scan_en`` at 1. Capture runs
-  with ``test_mode`` at 1 and ``scan_en`` at 0. Both are timed in the
-  ``shift`` mode.
-- The memories are disabled while ``test_mode`` is 1.
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
 
-Power
------
+   * - ``test_mode``
+     - ``scan_en``
+     - operation
+   * - 0
+     - 0
+     - functional
+   * - 1
+     - 1
+     - shift at up to 200 MHz on ``clk``
+   * - 1
+     - 0
+     - capture on ``clk``
 
-- VDD and VSS are fed from bump points on M9, 50 um apart or closer. M8 and M9
-  carry power only.
-- The static drop allowed is 3% of the supply on each rail: 2% in the top and
-  1% in a lane. The memory powers used are 2.5 mW for each 64x256, 2.0 mW for
-  each 256x128 and 1.2 mW for each 256x64.
+With ``test_mode`` at 1 the divider is bypassed, so the control registers and
+``clk_ctl_o`` run on ``clk``, every clock gate is open and the memories are
+disabled. Shift and capture are both timed in the ``shift`` mode at 5 ns.
+``test_mode`` must be static in each mode, and ``scan_en`` must be 0 in
+``func``.
 
-Floorplan
----------
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
 
-- The ISP statistics block takes the notch at the northeast corner (40% of the
-  width, 35% of the height). No cell, wire or strap of ``fdt_top`` lies in the
-  notch.
-- ``box_`` pins are on the notch's west and south edges near the inner
-  corner, so the link to the statistics block is short.
-- ``noc_`` and ``ctl_`` pins are on the west edge, and scan and test pins on
-  the north edge.
-- The top routes on M1 to M7 and crosses the lanes only on M7.
+   * - chains
+     - registers each
+     - order
+   * - top, ``scan_in[j]`` to ``scan_out[j]``, j = 0 to 3
+     - 11,477
+     - chain ``j`` of lanes 0, 1, 2 and 3, then 3,225 of the top's own
+       registers
+   * - lane, ``scan_in[j]`` to ``scan_out[j]``, j = 0 to 3
+     - 2,063
+     - the lane's registers, stitched by location
+
+That is 45,908 scan registers: 12,900 in the top and 8,252 in each lane. The
+six reset synchronizer registers and the divider register are not in any
+chain. Every scan register drives only its inverted output, so a bit is
+inverted once per register. A bit at ``scan_in[j]`` at rising edge k appears
+at ``scan_out[j]`` after edge k + 11,476, inverted, since 11,477 is odd.
+``make scan-shift BLOCK=fdt_top`` checks this on the routed netlists of R11
+for all four chains.
+
+The memories have no built-in self-test and no bypass. While ``test_mode`` is
+1 their chip enable is held off, so their outputs keep the last word read,
+which a pattern generator must treat as unknown.
+
+Memories and their views
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 30 30
+
+   * - macro
+     - count
+     - use
+     - size (um)
+   * - ``fakeram7_64x256``
+     - 4 a lane, 2 in the top
+     - integral image, track states
+     - 33.25 x 46.8
+   * - ``fakeram_256x128``
+     - 2 a lane
+     - cascade
+     - 16.72 x 84.0
+   * - ``fakeram_256x64``
+     - 4 in the top
+     - staging
+     - 16.72 x 42.0
+
+These are the fakeram models of the ASAP7 platform of OpenROAD-flow-scripts.
+They have a LEF and a Liberty view at one typical corner (0.7 V, 25 C) and no
+layout, so they are empty cells in the assembled GDS and must be replaced by
+real memories of the same footprint and pins. The simulation model of
+``fakeram7_64x256`` is the project's own (``sim/macros/``), because the
+platform ships no working one.
+
+The constraints derate the memories by 10% instead of 5% at every corner, so a
+218 ps read counts as 240 ps at SS. Every figure that rests on these views is
+an estimate: setup and hold through the memories, clock skew at their pins,
+power, static IR drop and the memories' area. A real memory with a slower
+read, other pin capacitances or more power needs the timing, clock and power
+checks run again.
+
+Hand-off views
+--------------
+
+``make views`` writes every view from the routed databases, under
+``build/views/``. Nothing there is committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 20 14
+
+   * - view
+     - file
+     - notes
+     - run
+   * - assembled GDS of the top, lanes merged
+     - ``build/views/fdt_top/fdt_top.gds``
+     - memory cells empty
+     - to be filled from the release run
+   * - LEF abstract, lane
+     - ``build/views/fdt_lane/fdt_lane.lef``
+     -
+     - to be filled from the release run
+   * - LEF abstract, top
+     - ``build/views/fdt_top/fdt_top.lef``
+     - notch to be left open
+     - to be filled from the release run
+   * - Liberty, lane
+     - ``build/views/fdt_lane/fdt_lane_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - one session a corner
+     - to be filled from the release run
+   * - Liberty, top
+     - ``build/views/fdt_top/fdt_top_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - one session a corner
+     - to be filled from the release run
+   * - routed netlist, lane
+     - ``build/views/fdt_lane/fdt_lane.v``, ``fdt_lane_power.v``
+     - without and with supplies
+     - to be filled from the release run
+   * - routed netlist, top
+     - ``build/views/fdt_top/fdt_top.v``, ``fdt_top_power.v``
+     - without and with supplies
+     - to be filled from the release run
+   * - SPEF, lane
+     - ``build/views/fdt_lane/fdt_lane_SS.spef``, ``_TT.spef``,
+       ``_FF.spef``
+     - one file a corner
+     - to be filled from the release run
+   * - SPEF, top
+     - ``build/views/fdt_top/fdt_top_SS.spef``, ``_TT.spef``,
+       ``_FF.spef``
+     - one file a corner
+     - to be filled from the release run
+   * - constraints of the top
+     - ``build/views/fdt_top/fdt_top_func.sdc``,
+       ``fdt_top_shift.sdc``
+     - written by the timer, with plain numbers
+     - to be filled from the release run
+
+The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
+Each Liberty model is written in a session that loads only its own corner. The
+top's constraints in ``constraints/`` call the sign-off's clock-arrival
+procedures. The written SDC has the reference register of every port budget
+resolved on the routed layout, so it reads in any timer without them.

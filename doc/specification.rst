@@ -55,6 +55,229 @@ Sizes
      - 24 at most
      - 1.25 steps; a 3840 x 2160 frame has 21 levels of 24 rows or more
 
+Cell count
+----------
+
+The frozen RTL (76c2214) synthesizes to 31,380 cells a lane at ``N_WIN`` = 2
+and 43,705 cells for the top, memories aside. The lane's layout of R05,
+signed off in R07, and the top's layout of R11 were built from netlists of
+this RTL with these counts. With four lanes the engine has 169,225 cells and
+30 memories.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - level
+     - estimate in the requirements
+     - synthesized
+     - placed and routed
+   * - ``fdt_lane``
+     - 26,000
+     - 31,380
+     - 38,591 (R07)
+   * - ``fdt_top``
+     - 16,000
+     - 43,705
+     - 56,244 (R11)
+   * - engine, four lanes
+     - about 120,000
+     - 169,225
+     - 210,608
+
+The routed counts are the cells of each level's ``final.def`` without taps,
+fillers and decaps. They add clock buffers, hold buffers and the repairs'
+buffers to the synthesized netlist, and keep its registers (8,252 and
+12,907). The lane is 21% over the estimate although ``N_WIN`` is already at
+the smallest value allowed (at three windows it synthesized to 38,795 cells,
+R01). The top is 2.7 times the estimate, and that difference is most of the
+engine's 41%.
+
+Most units are as large as their function suggests: the multiply-accumulate
+datapath (``u_mac``) is one 32 x 32 multiplier with a 66-bit sum in five
+register stages, and the column extractor (``u_extract``) is a set of wide
+multiplexers with few registers. The units that are far larger than their
+function suggests are these:
+
+- Grouping (``u_group``). The 64-entry group table is held in registers
+  (2,496 of the unit's 2,705), and every hit's key is compared with all 64
+  entries in one cycle, with a minimum, maximum and count update for each
+  entry. It is the largest unit of the top.
+- Tracker (``u_tracker``). The track states live in the two memories, but
+  the tracker keeps the 512-bit word read from them (488 registers), the 15
+  state words of the track under update (480 registers), the measurement,
+  and the live, taken and distance registers of the 64-track association.
+- Control registers (``u_ctl_regs``). The level table of 24 levels (base,
+  stride, width and height) takes 1,536 registers behind 72 clock gates, and
+  the AXI4-Lite read path selects among all of them.
+- Lane links (``g_port[0..3].u_port``). Each lane's port holds 821
+  registers: both 128-bit beats of a band row, the band and cascade data
+  registers at the lane pins, a hit queue and the band descriptors.
+- Integral builder (``u_builder``), 42% of the lane. It squares the 16
+  pixels of each beat, adds each row's line sums over four register stages
+  at the core clock and keeps the 468-bit integral row above. Its square
+  sums (``u_square_sum``) keep a line of 24 row sums (1,008 registers) and
+  the 8-deep queue of window sums (416 registers).
+- Band receiver (``u_band_rx``). Its 8-beat queue of 128-bit beats is
+  built of registers (1,024 of the unit's 1,164).
+
+.. BEGIN size table, written by scripts/size_table.py
+
+The two tables below are written by ``scripts/size_table.py`` from each
+level's synthesized netlist (``build/LEVEL/1_synth/LEVEL.v``), and their
+totals are held to the synthesis summary beside it. Run it again after a
+new synthesis. Cells are standard cells, the memories aside. Synthesis
+flattens each level, and only registers, memories and clock cells keep
+their hierarchical names. Every other cell is counted in the unit of the
+nearest such cell that its output reaches or, where that is an output port
+or a lane pin, of the nearest one that drives it (38 cells in the
+lane, 1,229 in the top). A unit's row includes the rows marked
+"of which" below it.
+
+.. list-table:: ``fdt_lane``, synthesized netlist
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - unit
+     - cells
+     - registers
+     - memories
+   * - ``u_builder``
+     - 13,112
+     - 3,554
+     -
+   * - of which ``u_builder.u_square_sum``
+     - 3,463
+     - 1,543
+     -
+   * - ``u_variance``
+     - 4,900
+     - 750
+     -
+   * - of which ``u_variance.g_root[0].u_sqrt``
+     - 943
+     - 103
+     -
+   * - of which ``u_variance.g_root[1].u_sqrt``
+     - 934
+     - 102
+     -
+   * - ``u_extract``
+     - 2,464
+     - 144
+     -
+   * - ``u_band_rx``
+     - 2,281
+     - 1,164
+     -
+   * - ``g_evaluator[0].u_evaluator``
+     - 1,853
+     - 260
+     -
+   * - ``g_evaluator[1].u_evaluator``
+     - 1,806
+     - 260
+     -
+   * - ``u_integral_mem``
+     - 1,627
+     - 936
+     - 4
+   * - ``u_sequencer``
+     - 1,409
+     - 272
+     -
+   * - ``u_walker``
+     - 1,317
+     - 501
+     -
+   * - ``u_cascade_mem``
+     - 430
+     - 254
+     - 2
+   * - ``fdt_lane`` itself
+     - 181
+     - 157
+     -
+   * - total
+     - 31,380
+     - 8,252
+     - 6
+
+.. list-table:: ``fdt_top``, synthesized netlist
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - unit
+     - cells
+     - registers
+     - memories
+   * - ``u_group``
+     - 7,688
+     - 2,705
+     -
+   * - ``u_mac``
+     - 7,156
+     - 918
+     -
+   * - ``u_tracker``
+     - 6,543
+     - 1,846
+     - 2
+   * - ``u_ctl_regs``
+     - 6,215
+     - 2,057
+     -
+   * - ``u_band_gen``
+     - 3,484
+     - 490
+     -
+   * - ``u_noc_read``
+     - 2,696
+     - 795
+     -
+   * - ``g_port[0].u_port``
+     - 1,841
+     - 821
+     -
+   * - ``g_port[1].u_port``
+     - 1,697
+     - 821
+     -
+   * - ``g_port[3].u_port``
+     - 1,685
+     - 821
+     -
+   * - ``g_port[2].u_port``
+     - 1,683
+     - 821
+     -
+   * - ``u_frame_ctl``
+     - 1,284
+     - 525
+     -
+   * - ``u_staging``
+     - 814
+     - 120
+     - 4
+   * - ``u_hit_merge``
+     - 699
+     - 92
+     -
+   * - ``u_box_send``
+     - 198
+     - 65
+     -
+   * - ``u_clock_reset``
+     - 22
+     - 10
+     -
+   * - total
+     - 43,705
+     - 12,907
+     - 6
+
+.. END size table
+
 Lane function
 -------------
 
@@ -431,6 +654,6 @@ Test
 
 Every register except those of the reset synchronizers and the clock divider
 is a scan register. Each lane has four chains, brought to its ``scan_`` pins.
-The top has four chains. Top chain ``j`` runs from ``scan_in[j]`` through the
-top's own registers, then through chain ``j`` of lanes 0 to 3 in turn, to
+The top has four chains. Top chain ``j`` runs from ``scan_in[j]`` through
+chain ``j`` of lanes 0 to 3 in turn, then through the top's own registers, to
 ``scan_out[j]``. No chain ends on a synchronizer's first stage.
