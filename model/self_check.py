@@ -143,18 +143,24 @@ def check_band(pixels, level, x0, y0, mask, program, norm_floor, label):
     check(got == direct_hits(pixels, level, x0, y0, mask, program, norm_floor), "%s: hits differ" % label)
 
 
-def check_cascade(words):
+def check_cascade(words, trained=True):
     program = lane.cascade_program(words)
     for n, word in enumerate(words[:len(program)]):
         check(lane.pack_word(lane.unpack_word(word)) == word, "cascade word %d does not round-trip" % n)
+    check(sum(feature.last for feature in program) == 1 and program[-1].last, "last flag misplaced")
+    if not trained:
+        return program
     ends = [feature for feature in program if feature.stage_end]
     check(len(ends) == 32 and len(program) <= 512, "cascade is not 32 stages in 512 words")
     check(program[1].stage_end and not program[0].stage_end
           and all(len(feature.rects) == 2 for feature in program[:2]),
           "first stage is not two two-rectangle features")
     check({len(feature.rects) for feature in ends} == {2, 3}, "stage ends do not use both word kinds")
-    check(sum(feature.last for feature in program) == 1 and program[-1].last, "last flag misplaced")
     return program
+
+
+# Cases that end on a cascade of their own instead of the trained one
+OWN_CASCADE = {"word_zero"}
 
 
 # CASE FILES
@@ -236,7 +242,10 @@ def main():
     programs = []
     for name in names:
         engine, frames = replay(os.path.join(options.cases, name), name, options.bands)
-        programs.append(check_cascade(engine.cascade))
+        if name in OWN_CASCADE:
+            check_cascade(engine.cascade, trained=False)
+        else:
+            programs.append(check_cascade(engine.cascade))
         print("%-12s %d frames replayed" % (name, frames))
     if programs:
         pixels = [[rng.randrange(256) for _ in range(lane.BAND_WIDTH)] for _ in range(40)]
