@@ -106,7 +106,7 @@ signoff:
 	$(MAKE) BLOCK=fdt_lane check-lane scan-shift || status=1; \
 	$(MAKE) BLOCK=fdt_top gds || status=1; \
 	signoff run signoff/fdt_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) BLOCK=fdt_top clock-closure-top clock-closure-flat flat-timing || status=1; \
+	$(MAKE) BLOCK=fdt_top clock-closure-top clock-closure-flat lane-links flat-timing || status=1; \
 	$(MAKE) BLOCK=fdt_top scan-shift || status=1; \
 	$(MAKE) BLOCK=fdt_top check-floorplan CHECK_STAGE=6_final || status=1; \
 	$(MAKE) sim-xcheck || status=1; \

@@ -45,6 +45,19 @@ clock-closure-flat:
 clock-closure-doc:
 	for corner in SS FF; do cp build/fdt_top/clock_closure/clock_closure_$$corner.rpt doc/clock_closure_$$corner.txt; done
 
+# Link slacks of every lane placement with the lane as its timing model and
+# as its routed netlist, which must agree within 10 ps
+.PHONY: lane-links
+lane-links:
+	@mkdir -p build/fdt_top/lane_links
+	@status=0; for corner in SS FF; do for view in model flat; do \
+	  BLOCK=fdt_top CORNER=$$corner VIEW=$$view LINKS_OUT=build/fdt_top/lane_links/$${view}_$$corner.txt \
+	    $(LAYOUT_TOOL) $(LAYOUT_FLAGS) scripts/lane_links.tcl > build/fdt_top/lane_links/$${view}_$$corner.log 2>&1 || status=1; \
+	done; \
+	python3 scripts/lane_links_compare.py --corner $$corner --model build/fdt_top/lane_links/model_$$corner.txt \
+	  --flat build/fdt_top/lane_links/flat_$$corner.txt || status=1; \
+	done; exit $$status
+
 # Flat timing across both levels, from each level's routed netlist and
 # parasitics, one mode and corner a session
 FLAT_MODES ?= func shift
