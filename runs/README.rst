@@ -130,3 +130,13 @@ paths or report lines, the diagnosis and the fix that followed.
      - 0
      - 8,454 um2 cells, 68.8%
      - ``r11_top_grid_scan_divider.rst``
+   * - R12
+     - top (trial)
+     - final, flat timing
+     - +25.9 (flow); flat +20.9
+     - 0
+     - +10.4 (flow); flat +6.5
+     - 0.0947 (placement)
+     - not run
+     - 8,502 um2 cells, 68.8%
+     - ``r12_lane_latency_balance.rst``
