@@ -40,4 +40,6 @@ rtl/top/fdt_tracker.sv
 rtl/top/fdt_top.sv
 tb/fdt_noc_slave.sv
 tb/fdt_port_checks.sv
+tb/fdt_memory_checks.sv
+tb/fdt_staging_checks.sv
 tb/fdt_tb.sv

@@ -265,14 +265,17 @@ module fdt_tb;
   // SCAN INPUTS
   // Every run drives scan_in with new random data in each cycle and fails on
   // any cycle with scan_en or test_mode at 1. The functional timing leaves
-  // paths from scan_in untimed, which is safe only while scan_en is 0.
+  // paths from scan_in untimed, which is safe only while scan_en is 0. The
+  // one exception is the announced test-mode window, which raises test_mode
+  // alone after the run's results are checked and ends with a system reset.
   bit [31:0] scan_random = 32'hB529_7A4D;
+  bit test_window = 0;
 
   always @(negedge clk)
     scan_in <= scan_in ^ 4'(1 + random_below(scan_random, 15));
 
   always @(posedge clk)
-    if (scan_en !== 1'b0 || test_mode !== 1'b0)
+    if (scan_en !== 1'b0 || (test_mode !== 1'b0 && !test_window))
       fail($sformatf("scan_en %b, test_mode %b at cycle %0d: the functional mode's timing exception on paths from scan_in holds only while both are 0",
                      scan_en, test_mode, cycle));
 
@@ -1376,6 +1379,63 @@ module fdt_tb;
     wait_extra_frame(tag + 2);
   endtask
 
+  // TEST-MODE WINDOW
+  // test_mode rises while a frame fetches, with scan_en held at 0, so that
+  // the memories are asked for while they must stay disabled. The design's own
+  // assertions are off in the window, because the memories' read data is
+  // stale there. A system reset then brings the design back to the
+  // functional mode.
+  task automatic test_mode_window();
+    int unsigned accepted;
+    int unsigned waited;
+    activity = "test-mode window";
+    write_ok(REG_DOORBELL, 32'h1);
+    accepted = u_noc.accepted;
+    waited = 0;
+    while (u_noc.accepted < accepted + 8 && waited < 50000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 50000)
+      fail("test-mode window: the frame made too few NoC requests");
+
+    @(posedge clk);
+    #(period_ns / 4.0);
+    $assertoff;
+    test_window = 1;
+    test_mode = 1'b1;
+    $display("test-mode window: test_mode 1, scan_en 0 from cycle %0d, %0d bursts into the frame",
+             cycle, u_noc.accepted - accepted);
+    core_cycles(400);
+    #(period_ns / 4.0);
+    test_mode = 1'b0;
+    $display("test-mode window: test_mode 0 at cycle %0d, system reset follows", cycle);
+    core_cycles(4);
+
+    do begin
+      @(posedge clk);
+      #(period_ns / 4.0);
+    end while (clk_ctl_o !== 1'b0);
+    rst_n = 1'b0;
+    rst_ctl_n = 1'b0;
+    clear_held_results();
+    core_cycles(20);
+    drop_box_records();
+    power_up(16);
+    test_window = 0;
+
+    activity = "checks after the test-mode window";
+    read_expect_immediate(REG_ID);
+    check_divided_clock();
+    read_expect(REG_STATUS, STATUS_BUSY | STATUS_PENDING | STATUS_CORE_RESET, 32'h0);
+    read_expect(REG_IRQ_STATUS, 32'h1F, 32'h0);
+    core_cycles(200);
+    if (box_queue.size() != 0)
+      fail($sformatf("%0d box records arrived after the test-mode window", box_queue.size()));
+    if (u_noc.outstanding != 0)
+      fail($sformatf("%0d NoC bursts outstanding after the test-mode window", u_noc.outstanding));
+  endtask
+
   // RUN
   longint unsigned start_cycle;
 
@@ -1483,6 +1543,8 @@ module fdt_tb;
     end
     $display("longest stretch without a transfer: %0d cycles", longest_stall);
     $display("FIGURE cycles %0d", cycle - start_cycle);
+    if (test_name == "window_mask")
+      test_mode_window();
     finish_run();
   end
 
