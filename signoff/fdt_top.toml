@@ -104,6 +104,13 @@ from = ["rst_n", "rst_ctl_n"]
 modes = ["shift"]
 reason = "in shift mode the resets enter through the same two-register synchronizers, which stay out of the scan chains"
 
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_lane0.scan_in"]
+modes = ["func"]
+reason = "the functional constraints make paths from the scan inputs false: scan_en is held at 0, so the chains' first registers never select them, and the testbench drives random data on them in every functional run and fails if scan_en leaves 0"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
