@@ -585,7 +585,10 @@ def case_word_zero(words):
                 "KF_R = 1.0 the innovation variance comes out 0 and is raised to 1, so an error of two units in "
                 "the saturated value changes the gain by half and moves the box by about 1,000 pixels. Frame 3 "
                 "walks a cascade of one word, which ends the last stage. Every window hits in 65 bands of 512 "
-                "window rows, so the hit count of FRAME_STATS saturates at 65535.", 18)
+                "window rows, so the hit count of FRAME_STATS saturates at 65535. Frame 4 sets KF_Q_POS to 2^31 - 1, "
+                "so the predicted P00 of the tracks opened in frame 3 saturates above 2^31 - 1. Its level 0 is 31 "
+                "pixels wide, so two of those tracks find their detection three pixels to the right, and their "
+                "boxes move there only with a gain near 1.", 18)
     case.load_cascade([lane.pack_word(pass_feature(True, False))] + words)
     width, height = 96, 72
     sizes = scene.level_sizes(width, height)
@@ -618,6 +621,19 @@ def case_word_zero(words):
     case.expect(not result.group_overflow, "frame 3 should fill no more than the group table")
     case.notes.append("Frame 3: %d bands of %d rows, %d hits, FRAME_STATS hits field 0x%04x."
                       % (len(result.bands), rows, result.hits, result.stats & 0xFFFF))
+
+    # positive saturation
+    predicted = case.engine.live_count()
+    case.write(top.KF_Q_POS, 0x7FFFFFFF)
+    case.write(top.RASTER_QUOTA, quota(1, 1))
+    image = scene.background(31, 40, case.rng, texture=1.5, objects=4, noise=6)
+    case.store_pyramid([image])
+    result = case.frame()
+    updated = [index for index, choice in enumerate(result.chosen) if choice is not None]
+    columns = [box >> 40 & 4095 for box in result.boxes if box >> 56 & 63 in updated]
+    case.expect(len(columns) >= 2 and set(columns) == {16}, "frame 4 should move two boxes to column 16")
+    case.notes.append("Frame 4: %d tracks predicted, %d updated, %d boxes."
+                      % (predicted, len(updated), len(result.boxes)))
     return case
 
 
