@@ -141,7 +141,7 @@ hand-off:
 	rm -rf $(VIEWS_DIR) $(VIEWS_WORK)
 	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
 	cp build/fdt_top/6_final/final.gds $(VIEWS_DIR)/fdt_top.gds
-	cp $(LANE_ABSTRACT_DIR)/fdt_lane.lef $(foreach corner,SS TT FF,$(LANE_ABSTRACT_DIR)/fdt_lane_$(corner).lib) $(VIEWS_DIR)
+	cp $(LANE_ABSTRACT_DIR)/fdt_lane.lef $(foreach corner,SS TT FF,$(LANE_ABSTRACT_DIR)/fdt_lane_$(corner).lib $(LANE_ABSTRACT_DIR)/fdt_lane_$(corner).latency) $(VIEWS_DIR)
 	for block in fdt_lane fdt_top; do for corner in SS TT FF; do \
 	  cp build/$$block/6_final/final_$$corner.spef $(VIEWS_DIR)/$${block}_$$corner.spef || exit 1; \
 	done; done

@@ -415,60 +415,67 @@ checks run again.
 Hand-off views
 --------------
 
-``make views`` writes every view from the routed databases, under
-``build/views/``. Nothing there is committed.
+``make views`` writes every view from the routed databases into
+``build/views/``, and ``make check-views`` times the top's abstract, model
+and boundary constraints at its ports. Nothing there is committed. The
+release run (``runs/``) built them from the layouts that it signed off.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 40 20 14
+   :widths: 28 44 28
 
    * - view
-     - file
+     - file in ``build/views/``
      - notes
-     - run
    * - assembled GDS of the top, lanes merged
-     - ``build/views/fdt_top/fdt_top.gds``
+     - ``fdt_top.gds``
      - memory cells empty
-     - to be filled from the release run
    * - LEF abstract, lane
-     - ``build/views/fdt_lane/fdt_lane.lef``
-     -
-     - to be filled from the release run
+     - ``fdt_lane.lef``
+     - copied from the lane's abstract
    * - LEF abstract, top
-     - ``build/views/fdt_top/fdt_top.lef``
-     - notch to be left open
-     - to be filled from the release run
+     - ``fdt_top.lef``
+     - obstructions cut back to the L, notch free
    * - Liberty, lane
-     - ``build/views/fdt_lane/fdt_lane_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - ``fdt_lane_SS.lib``, ``fdt_lane_TT.lib``, ``fdt_lane_FF.lib``
      - one session a corner
-     - to be filled from the release run
+   * - clock latency, lane
+     - ``fdt_lane_SS.latency``, ``fdt_lane_TT.latency``, ``fdt_lane_FF.latency``
+     - mean register latency by pin slew
    * - Liberty, top
-     - ``build/views/fdt_top/fdt_top_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - one session a corner
-     - to be filled from the release run
+     - ``fdt_top_SS.lib``, ``fdt_top_TT.lib``, ``fdt_top_FF.lib``
+     - one session a corner, lanes as their models
    * - routed netlist, lane
-     - ``build/views/fdt_lane/fdt_lane.v``, ``fdt_lane_power.v``
+     - ``fdt_lane.v``, ``fdt_lane_power.v``
      - without and with supplies
-     - to be filled from the release run
    * - routed netlist, top
-     - ``build/views/fdt_top/fdt_top.v``, ``fdt_top_power.v``
+     - ``fdt_top.v``, ``fdt_top_power.v``
      - without and with supplies
-     - to be filled from the release run
    * - SPEF, lane
-     - ``build/views/fdt_lane/fdt_lane_SS.spef``, ``_TT.spef``,
-       ``_FF.spef``
+     - ``fdt_lane_SS.spef``, ``fdt_lane_TT.spef``, ``fdt_lane_FF.spef``
      - one file a corner
-     - to be filled from the release run
    * - SPEF, top
-     - ``build/views/fdt_top/fdt_top_SS.spef``, ``_TT.spef``,
-       ``_FF.spef``
+     - ``fdt_top_SS.spef``, ``fdt_top_TT.spef``, ``fdt_top_FF.spef``
      - one file a corner
-     - to be filled from the release run
    * - constraints of the top
-     - ``build/views/fdt_top/fdt_top_func.sdc``,
-       ``fdt_top_shift.sdc``
-     - written by the timer, with plain numbers
-     - to be filled from the release run
+     - ``fdt_top_func.sdc``, ``fdt_top_shift.sdc``
+     - written by the timer, reference registers named
+   * - boundary constraints of the top
+     - ``fdt_top_SS.sdc``, ``fdt_top_TT.sdc``, ``fdt_top_FF.sdc``
+     - ports only, references as numbers
+   * - list of the views
+     - ``MANIFEST.txt``
+     - size and SHA-256 of each file
+
+The written functional constraints name internal pins: ``clk_ctl`` is
+generated on the bypass cell's output, and each budget counts from a register
+near the mean clock arrival. A timer that reads only the abstract cannot take
+them, so each model session also writes a boundary form that names ports
+only. In it each reference becomes that register's clock arrival at the
+corner, ``clk_ctl`` is moved onto the ``clk`` port with false paths between
+the two, and derates and checks on inner cells are left out. The false paths
+would hide a port-to-port path that changes domain inside the top; the top
+has none.
 
 The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
 Each Liberty model is written in a session that loads only its own corner. The
