@@ -197,10 +197,13 @@ module fdt_port_checks (
 
   int unsigned control_release_edges = 0;
 
+  // The ready outputs are judged only after a reset that the checker saw
+  // held. An edge of the forwarded clock at time zero, from a random start
+  // with rst_ctl_n still high, says nothing about a release.
   always @(posedge clk_ctl) begin
     control_edges++;
     control_release_edges = !rst_ctl_n ? 0 : control_release_edges + (control_release_edges < 8);
-    if (control_release_edges >= 1 && control_release_edges <= 3
+    if (control_powered && control_release_edges >= 1 && control_release_edges <= 3
         && (ctl_awready === 1'b1 || ctl_wready === 1'b1 || ctl_arready === 1'b1))
       fail($sformatf("ctl_ ready output is 1 at control edge %0d after rst_ctl_n rose", control_release_edges));
 
