@@ -59,10 +59,9 @@ Cell count
 ----------
 
 The frozen RTL (76c2214) synthesizes to 31,380 cells a lane at ``N_WIN`` = 2
-and 43,705 cells for the top, memories aside. The lane's layout of R05,
-signed off in R07, and the top's layout of R11 were built from netlists of
-this RTL with these counts. With four lanes the engine has 169,225 cells and
-30 memories.
+and 43,688 cells for the top, memories aside. Both levels of the signed-off
+run R13 were built from netlists of this RTL with these counts. With four
+lanes the engine has 169,208 cells and 30 memories.
 
 .. list-table::
    :header-rows: 1
@@ -75,15 +74,15 @@ this RTL with these counts. With four lanes the engine has 169,225 cells and
    * - ``fdt_lane``
      - 26,000
      - 31,380
-     - 38,591 (R07)
+     - 38,597 (R13)
    * - ``fdt_top``
      - 16,000
-     - 43,705
-     - 56,244 (R11)
+     - 43,688
+     - 56,472 (R13)
    * - engine, four lanes
      - about 120,000
-     - 169,225
-     - 210,608
+     - 169,208
+     - 210,860
 
 The routed counts are the cells of each level's ``final.def`` without taps,
 fillers and decaps. They add clock buffers, hold buffers and the repairs'
@@ -212,39 +211,39 @@ lane, 1,229 in the top). A unit's row includes the rows marked
      - registers
      - memories
    * - ``u_group``
-     - 7,688
+     - 7,691
      - 2,705
      -
    * - ``u_mac``
-     - 7,156
+     - 7,158
      - 918
      -
    * - ``u_tracker``
-     - 6,543
+     - 6,532
      - 1,846
      - 2
    * - ``u_ctl_regs``
-     - 6,215
+     - 6,214
      - 2,057
      -
    * - ``u_band_gen``
-     - 3,484
+     - 3,492
      - 490
      -
    * - ``u_noc_read``
-     - 2,696
+     - 2,668
      - 795
      -
    * - ``g_port[0].u_port``
-     - 1,841
+     - 1,836
      - 821
      -
    * - ``g_port[1].u_port``
-     - 1,697
+     - 1,696
      - 821
      -
    * - ``g_port[3].u_port``
-     - 1,685
+     - 1,684
      - 821
      -
    * - ``g_port[2].u_port``
@@ -252,15 +251,15 @@ lane, 1,229 in the top). A unit's row includes the rows marked
      - 821
      -
    * - ``u_frame_ctl``
-     - 1,284
+     - 1,299
      - 525
      -
    * - ``u_staging``
-     - 814
+     - 815
      - 120
      - 4
    * - ``u_hit_merge``
-     - 699
+     - 700
      - 92
      -
    * - ``u_box_send``
@@ -272,7 +271,7 @@ lane, 1,229 in the top). A unit's row includes the rows marked
      - 10
      -
    * - total
-     - 43,705
+     - 43,688
      - 12,907
      - 6
 

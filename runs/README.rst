@@ -140,3 +140,13 @@ paths or report lines, the diagnosis and the fix that followed.
      - not run
      - 8,502 um2 cells, 68.8%
      - ``r12_lane_latency_balance.rst``
+   * - R13
+     - both
+     - ``make signoff`` from a clean clone, then ``--release``: SIGNOFF PASS at both levels
+     - +33.7 (sign-off); flat +20.9
+     - 0
+     - +7.7 (sign-off); flat +6.5
+     - 0.0947 (placement)
+     - 0
+     - 8,502 um2 top, 5,562 um2 lane
+     - ``r13_release_signoff.rst``

@@ -8,23 +8,23 @@ fdt_lane,excepted_endpoints,0
 fdt_lane,exceptions,3
 fdt_lane,hold_slack_ns,0.012956
 fdt_lane,period_ns,0.84175
-fdt_lane,power_mw,51.4305
+fdt_lane,power_mw,51.4337
 fdt_lane,setup_slack_ns,0.035233
 fdt_lane,synth_cells,31380
 fdt_lane,timed_endpoints,43822
 fdt_lane,wire_length_um,317748
 fdt_top,bench_cycles,88884
 fdt_top,bench_slot_use_pct,82
-fdt_top,cell_area_um2,8454.24
+fdt_top,cell_area_um2,8501.89
 fdt_top,core_area_um2,90034.6
 fdt_top,die_area_um2,210756
-fdt_top,excepted_endpoints,24
-fdt_top,exceptions,7
-fdt_top,hold_slack_ns,0.0057
+fdt_top,excepted_endpoints,28
+fdt_top,exceptions,8
+fdt_top,hold_slack_ns,0.007748
 fdt_top,max_delays_ns,0.84175
 fdt_top,period_ns,0.84175
-fdt_top,power_mw,253.699
-fdt_top,setup_slack_ns,0.009093
-fdt_top,synth_cells,43705
-fdt_top,timed_endpoints,68997
-fdt_top,wire_length_um,625508
+fdt_top,power_mw,253.819
+fdt_top,setup_slack_ns,0.033682
+fdt_top,synth_cells,43688
+fdt_top,timed_endpoints,68993
+fdt_top,wire_length_um,634102
