@@ -12,66 +12,66 @@ Grouped face boxes go to the ISP's exposure statistics over a 64-bit link.
 
 ## Status
 
-The lane, `fdt_lane`, is signed off: a whole run of `signoff run
-signoff/fdt_lane.toml` on the current files ended in `SIGNOFF PASS fdt_lane:
-28 passed`, with the same figures as the first pass
-(`runs/r07_lane_signoff_pass.rst`, `runs/signoff.csv`). Its layout rebuilds
-bit for bit from the current flow (the same `final.def`). Its memory timing,
-power and IR drop rest on the memories' typical-only views with a 10%
-derate, so those figures are estimates.
+Release 1.0 is commit 83e958b. One `make signoff` run from a clean checkout
+of that commit (R13, `runs/r13_release_signoff.rst`) rebuilt both levels to
+GDS and ended in `SIGNOFF PASS fdt_lane: 28 passed` and `SIGNOFF PASS
+fdt_top: 29 passed`, and the project's scripts passed in the same run: flat
+timing at SS and FF in both modes, the flat clock-closure check, scan shift
+through every chain at both levels, the floorplan check on the routed top and
+the four-state power-up check. `signoff run signoff/NAME.toml --release` on
+that build then passed at both levels (29 and 30 checks). `signoff/pending`
+is empty. `runs/signoff.csv` holds the run's figures.
 
-The top is built by the flow of commit 09667f7 (`runs/r11_top_grid_scan_divider.rst`):
-a denser M7 to M9 grid, scan chains ordered clock net by clock net, the
-divider's clock tap on the trunk, and ECO hold pads for single pins in
-`shift` and for the outputs. Its whole sign-off run passed
-28 checks, among them slack in both modes at every corner, electrical, IR
-drop (1.20% on VDD, 1.37% on VSS against 2%), routing, DRC, LVS, gate-level
-simulation, mutants and coverage. It failed levels, and left the lanes out
-of the power figure, because the lane's sign-off was run alongside it and
-emptied the lane's report while the top's run read it, and it failed record
-because it was not given `--record` for the new layout's figures. A partial
-run afterwards passed power, IR, levels and record (written with
-`--record`) on the same layout. No single run has yet ended in
-`SIGNOFF PASS fdt_top`, so the top is not signed off.
+The memories have typical-only views, which the sign-off derates by 10%, so
+the figures for paths through the memories, power and IR drop are estimates.
 
-Flat timing across both levels (`make flat-timing`), which `signoff` does
-not run, still misses setup by 8.3 ps in `func` at SS on one scan-input
-path into lane 0, which captures nothing while `scan_en` is 0 and which the
-top alone meets. It stands in `signoff/pending`, so the design as a whole
-is not signed off.
+Open weaknesses:
 
-RTL freeze: the RTL is frozen at commit 76c2214, its last change (the NoC
-response rule). The lane outline is 125.280 x 220.320 um (core 124.416 x
-218.160 um) at 54.06% utilization, and the die 536.112 x 393.120 um with a
-notch of 214.272 x 136.080 um at the northeast corner. Later RTL changes
-need a reason from a report, a review or a failing test.
+- Five of the top's mutants survive (0, 20, 27, 95 and 98 in R13). The
+  white-box checkers of `make sim` catch 0 (the staging round-robin's second
+  turn) and 27 (the staging memory enable in test mode), but the sign-off
+  bench does not bind them. 20 (a group port's reset), 95 (a lane's cascade
+  write valid) and 98 (the frame controller's start margin) have no test
+  that reaches them.
+- The lane's guard that the first word of a row issues in full needs a band
+  with mask 0, which the top never sends. There is no lane-level bench, so
+  the guard is not exercised.
+- The routed wires put the lane clock pins 6.5 ps later than the clock
+  stage's placement estimate. The balance does not correct for it, so the
+  lanes' registers end 7.8 to 9.5 ps before the top's mean at SS.
+- The ECO stage's hold pads on the scan inputs in `shift` grew from 194 to
+  363 um2 with the new clock balance. The top's hold buffers are 3.96% of
+  its cell area.
+- The hand-off views of `doc/integration.rst` were written from a trial
+  build of the same layout inputs, not from the R13 database.
+
+The RTL is frozen at commit 76c2214. The lane outline is 125.280 x 220.320
+um at 54.06% utilization, and the die 536.112 x 393.120 um with a notch of
+214.272 x 136.080 um at the northeast corner.
 
 ## Targets and results
 
-| target | limit | lane | top | run |
+Figures are from R13 (commit 83e958b) unless the run column says otherwise.
+
+| target | limit | lane | top | flat, both levels |
 |---|---|---|---|---|
-| setup at SS, func | 0 ps or more | +35.2 ps | met at every corner (sign-off) | R07, R11 |
-| hold at FF, func | 0 ps or more | +13.0 ps | met at every corner (sign-off) | R07, R11 |
-| hold, shift mode | 0 ps or more | met | met at every corner (sign-off) | R07, R11 |
-| flat timing, both levels, both modes | every target | | setup -8.3 ps in func at SS on one scan-input path; hold and shift met | R11 |
-| setup and hold uncertainty | 25 ps and 8 ps | in the SDC, sdc check passes | in the SDC, sdc check passes | R07, R11 |
-| port budgets (noc 420, box 300, ctl 670 ps) | as given | lane links 420 ps each side | in the SDC, sdc check passes | R07, R11 |
-| lane utilization | 54% | 54.06% | | R07 |
-| channels between lanes | 12 um or less | | 9.936 um | floorplan check, CI |
-| SLVT share of cells | 32% or less | 6.1% | 8.9% | R05, R11 clock closure |
-| skew, flat, flops and memory clock pins | 100 ps or less | 17.3 ps (lane alone) | 64.0 ps at SS, 54.1 ps at FF | R07, R11 |
-| insertion delay, core | 595 ps or less | 236 ps mean | 540.3 ps at SS | R07, R11 |
-| insertion delay, divided clock | 714 ps or less | | 549.0 ps at SS | R11 |
-| hold buffers | under 10% of cell area | 4.9% | 3.8% | R05, R11 |
-| static IR drop | 1% lane, 2% top | 0.146% (estimate) | 1.20% VDD, 1.37% VSS (sign-off, estimate) | R07, R11 |
-| verdict latency | 12 cycles or less | 11 (lane assertion) | | every bench run |
-| slot use, workload | 80% or more | | 82% | R02, sign-off bench |
-| link hop | one register-to-register hop | lane pins registered | top pins registered | RTL |
-| scan shift, every chain | passes | 4 chains of 2,063 | 4 chains of 11,477 through the lanes | `make scan-shift`, R11 |
-| DRC, LVS | clean | clean | LVS and DRC pass, 0 violations | R07, R11 |
-| mutants caught, general and control | 85% and 70% | 86.7% and 70% | 86.7% and 85% | R07, R11 |
-| coverage, lines and branches | 90% | 98.0% and 95.4% | 98.3% and 96.2% | R07, R11 |
-| sign-off verdict | SIGNOFF PASS | PASS | not signed off: every check passed on 09667f7, over a whole run and a partial one; flat timing open | R07, R11 |
+| setup, every mode and corner | 0 ps or more | +35.2 ps | +33.7 ps | +20.9 ps func SS, +134.4 ps shift SS |
+| hold, every mode and corner | 0 ps or more over 8 ps | +13.0 ps | +7.7 ps (shift FF) | +6.5 ps func FF, +9.2 ps shift FF |
+| setup and hold uncertainty | 25 ps and 8 ps | in the SDC | in the SDC | in the SDC |
+| port budgets (noc 420, box 300, ctl 670 ps) | as given | links 420 ps each side | sdc check passes | lane links 53.3 ps slack or more |
+| lane utilization | 54% | 54.06% | | |
+| channels between lanes | 12 um or less | | 9.936 um | |
+| SLVT share of cells | 32% or less | 6.1% (R05) | 7.7% | |
+| skew, flops and memory clock pins | 100 ps or less | | 43.2 ps | 35.9 ps SS, 34.0 ps FF |
+| insertion delay, core | 595 ps or less | | 559.3 ps | 520.4 ps SS |
+| insertion delay, divided clock | 714 ps or less | | 575.1 ps | 545.1 ps SS |
+| hold buffers | under 10% of cell area | 4.87% | 3.96% | |
+| static IR drop | 1% lane, 2% top of 3% | 0.146% (estimate) | 1.34% (estimate) | |
+| verdict latency | 12 cycles or less | 11 (lane assertion) | | |
+| slot use, workload | 80% or more | | 82% | |
+| scan shift, every chain | passes | 4 chains of 2,063 | 4 chains of 11,477 | |
+| DRC, LVS | clean | pass | pass | |
+| sign-off verdict | SIGNOFF PASS | PASS (28, release 29) | PASS (29, release 30) | scripts pass |
 
 ## Repository
 
