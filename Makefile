@@ -4,7 +4,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BLOCKS := fdt_lane fdt_top
 
 .DELETE_ON_ERROR:
-.PHONY: all lint cases sim sim-xcheck synth equiv equiv-layout early gds signoff views test ci FORCE
+.PHONY: all lint cases sim sim-xcheck synth equiv equiv-layout early gds signoff release views test ci FORCE
 
 all: synth
 
@@ -110,6 +110,26 @@ signoff:
 	$(MAKE) BLOCK=fdt_top scan-shift || status=1; \
 	$(MAKE) BLOCK=fdt_top check-floorplan CHECK_STAGE=6_final || status=1; \
 	$(MAKE) sim-xcheck || status=1; \
+	exit $$status
+
+# RELEASE
+# One build from a committed checkout: the sign-off flow with the release bars
+# at both levels, lane first, then the hand-off views of that same build, their
+# check at the top's ports, and the record build/views/RELEASE.txt, which names
+# the commit, the run and each level's verdict. RUN names the run.
+RUN ?= unnamed
+RELEASE_DIR := build/release
+release:
+	@git diff --quiet HEAD || { echo "release: the checkout has uncommitted changes"; exit 1; }
+	rm -rf $(RELEASE_DIR)
+	mkdir -p $(RELEASE_DIR)
+	status=0; \
+	$(MAKE) signoff SIGNOFF_FLAGS=--release; echo $$? > $(RELEASE_DIR)/flow_status; \
+	$(MAKE) hand-off || status=1; \
+	$(MAKE) --no-print-directory check-views > $(RELEASE_DIR)/check_views.txt 2>&1 || status=1; \
+	cat $(RELEASE_DIR)/check_views.txt; \
+	python3 scripts/release_manifest.py --run $(RUN) --threads $(THREADS) --views $(VIEWS_DIR) \
+	  --flow-status $(RELEASE_DIR)/flow_status --check-views $(RELEASE_DIR)/check_views.txt || status=1; \
 	exit $$status
 
 # Hand-off views: GDS, LEF, Liberty, netlists, SPEF and SDC of both levels

@@ -1,0 +1,116 @@
+#!/usr/bin/env python3
+"""Write the release record of a build: commit, verdicts, checks and views."""
+
+import argparse
+import datetime
+import json
+import pathlib
+import subprocess
+import sys
+
+LEVELS = ("fdt_lane", "fdt_top")
+
+
+def git(*args):
+    result = subprocess.run(["git", *args], capture_output=True, text=True)
+    if result.returncode != 0:
+        return None
+    return result.stdout.strip()
+
+
+def level_lines(signoff_dir, name, failures):
+    report_path = signoff_dir / name / "report.json"
+    if not report_path.is_file():
+        failures.append(f"{name}: no sign-off report at {report_path}")
+        return [f"{name}: no report"]
+    report = json.loads(report_path.read_text())
+    verdict = report.get("verdict")
+    release = report.get("release")
+    checks = report.get("checks")
+    if verdict is None or release is None or checks is None:
+        failures.append(f"{name}: report.json lacks verdict, release or checks")
+        return [f"{name}: unreadable report"]
+    if not isinstance(checks, dict):
+        checks = {check.get("name", str(index)): check for index, check in enumerate(checks)}
+    states = {}
+    for check_name, check in checks.items():
+        state = check.get("status", check.get("verdict", "?")) if isinstance(check, dict) else str(check)
+        states.setdefault(str(state), []).append(check_name)
+    if verdict != "PASS":
+        failures.append(f"{name}: verdict {verdict}")
+    if not release:
+        failures.append(f"{name}: not a release run")
+    lines = [f"{name}: SIGNOFF {verdict}, release bars {'yes' if release else 'no'}, sign-off {report.get('version')}"]
+    for state in sorted(states):
+        lines.append(f"  {state}: {', '.join(sorted(states[state]))}")
+    return lines
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--views", default="build/views")
+    parser.add_argument("--signoff", default="build/signoff")
+    parser.add_argument("--run", required=True)
+    parser.add_argument("--threads", required=True)
+    parser.add_argument("--flow-status", required=True)
+    parser.add_argument("--check-views", required=True)
+    args = parser.parse_args()
+
+    views = pathlib.Path(args.views)
+    views.mkdir(parents=True, exist_ok=True)
+    failures = []
+    lines = [f"release record of run {args.run}"]
+
+    commit = git("rev-parse", "HEAD")
+    if commit is None:
+        failures.append("no git commit")
+        commit = "unknown"
+    changes = git("status", "--porcelain", "--untracked-files=no")
+    lines.append(f"commit {commit}{' with uncommitted changes' if changes else ''}")
+    if changes:
+        failures.append("the checkout has uncommitted changes")
+    lines.append(f"written {datetime.datetime.now(datetime.timezone.utc):%Y-%m-%d %H:%M} UTC, THREADS={args.threads}")
+    lines.append("")
+
+    lines.append("sign-off, release bars")
+    for name in LEVELS:
+        lines.extend(level_lines(pathlib.Path(args.signoff), name, failures))
+    lines.append("")
+
+    flow_status = pathlib.Path(args.flow_status).read_text().strip() if pathlib.Path(args.flow_status).is_file() else ""
+    if flow_status == "":
+        failures.append("no status of the sign-off flow")
+        flow_status = "unknown"
+    elif flow_status != "0":
+        failures.append(f"the sign-off flow exited {flow_status}")
+    lines.append(f"sign-off flow with the project's scripts: exit {flow_status}")
+    lines.append("")
+
+    check_path = pathlib.Path(args.check_views)
+    if not check_path.is_file() or check_path.stat().st_size == 0:
+        failures.append("no output of check-views")
+    else:
+        text = check_path.read_text()
+        if "checks passed" not in text or "CHECK FAILED" in text:
+            failures.append("check-views did not pass")
+        lines.append("views timed at the top's ports (check-views)")
+        lines.extend("  " + line for line in text.splitlines() if line.strip() and not line.startswith("make"))
+    lines.append("")
+
+    manifest = views / "MANIFEST.txt"
+    if not manifest.is_file() or manifest.stat().st_size == 0:
+        failures.append("no MANIFEST.txt of the views")
+    else:
+        lines.append("views (bytes, SHA-256, file)")
+        lines.extend("  " + line for line in manifest.read_text().splitlines())
+    lines.append("")
+
+    lines.append("result: " + ("release passes" if not failures else "release fails"))
+    lines.extend(f"  {failure}" for failure in failures)
+    (views / "RELEASE.txt").write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
