@@ -66,9 +66,12 @@ define equiv_recipe
 endef
 
 # SIMULATION
+# $(call sim_command,FILELIST,TOP,PLUSARGS): one run in the four-state simulator
+sim_command = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(SIM_SEED) --threads $(THREADS) $(3)
+
 # $(call sim_recipe,FILELIST,TOP,PLUSARGS,LOG)
 define sim_recipe
 	@mkdir -p $(dir $(4))
-	$(SIM_TOOL) sim -f $(1) --top $(2) --seed $(SIM_SEED) --threads $(THREADS) $(3) > $(4) 2>&1; \
+	$(call sim_command,$(1),$(2),$(3)) > $(4) 2>&1; \
 	  status=$$?; tail -3 $(4); exit $$status
 endef
