@@ -127,6 +127,7 @@ release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release; echo $$? > $(RELEASE_DIR)/flow_status; \
 	$(MAKE) hand-off || status=1; \
 	$(MAKE) --no-print-directory check-views > $(RELEASE_DIR)/check_views.txt 2>&1 || status=1; \
+	$(MAKE) --no-print-directory views-compare >> $(RELEASE_DIR)/check_views.txt 2>&1 || status=1; \
 	cat $(RELEASE_DIR)/check_views.txt; \
 	python3 scripts/release_manifest.py --run $(RUN) --threads $(THREADS) --views $(VIEWS_DIR) \
 	  --flow-status $(RELEASE_DIR)/flow_status --check-views $(RELEASE_DIR)/check_views.txt || status=1; \
@@ -150,7 +151,7 @@ define run_view
 	  { tail -n 20 $(VIEWS_WORK)/$(2).log; echo "views: $(2) failed, see $(VIEWS_WORK)/$(2).log"; exit 1; }
 endef
 
-.PHONY: hand-off check-views
+.PHONY: hand-off check-views views-compare
 views:
 	$(MAKE) BLOCK=fdt_lane abstract gds
 	$(MAKE) BLOCK=fdt_top gds
@@ -196,6 +197,11 @@ check-views:
 	  if grep -E '^\[WARNING STA-[0-9]+\].*(not found|matches no|no .* matching)' $(VIEWS_WORK)/check_$$corner.log; then \
 	    echo "the boundary constraints name objects that the abstract does not have"; status=1; fi; \
 	done; exit $$status
+
+# The same port slacks from the views against flat timing of the routed
+# levels (make flat-timing), at each corner of the check
+views-compare:
+	python3 scripts/views_compare.py --views-work $(VIEWS_WORK) --corners $(VIEWS_CHECK_CORNERS)
 
 # CONTINUOUS INTEGRATION
 # The test command: function checks of both levels with mutants and coverage,

@@ -68,5 +68,5 @@ flat-timing:
 	  echo "flat timing: $$mode $$corner"; \
 	  BLOCK=fdt_top MODE=$$mode CORNER=$$corner $(LAYOUT_TOOL) $(LAYOUT_FLAGS) scripts/flat_timing.tcl \
 	    > build/fdt_top/flat_$${mode}_$${corner}.log 2>&1 || status=1; \
-	  grep -E "^(whole|u_lane|CHECK FAILED|checks passed|Error)" build/fdt_top/flat_$${mode}_$${corner}.log; \
+	  grep -E "^(whole|u_lane|port |CHECK FAILED|checks passed|Error)" build/fdt_top/flat_$${mode}_$${corner}.log; \
 	done; done; exit $$status

@@ -84,6 +84,23 @@ foreach lane $lane_instances {
   puts $out [format "%-22s %10s %10s" "$lane pins" $setup $hold]
   lappend lane_slacks $lane $setup $hold
 }
+
+# Port groups, as the hand-off check times the top's views
+foreach {group pattern} {noc noc_* box box_* control ctl_* reset rst* scan_in scan_in* scan_out scan_out* forwarded_clock clk_ctl_o} {
+  foreach direction {input output} {
+    set ports [get_ports -quiet -filter "direction == $direction" $pattern]
+    if {[llength $ports] == 0} {
+      continue
+    }
+    set from_or_to [expr {$direction eq "input" ? "-from" : "-to"}]
+    set slacks {}
+    foreach side {max min} {
+      set slack [slack_ps [find_timing_paths $from_or_to $ports -path_delay $side -group_path_count 1]]
+      lappend slacks [expr {$slack eq "" ? "untimed" : $slack}]
+    }
+    puts $out [format "port %-16s %-9s %6d %10s %10s" $group $direction [llength $ports] {*}$slacks]
+  }
+}
 puts $out [format "setup TNS %s ps, hold TNS %s ps" $setup_tns $hold_tns]
 close $out
 set in [open [report_file $out_dir flat]]
