@@ -70,7 +70,7 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +case=workload",
+      "+test=workload +case=workload +perf_cycles=51082:27156 +perf_slots=338610:176464",
       "+test=basic +case=basic",
       "+test=track +case=track",
       "+test=window_mask +case=window_mask",

@@ -2,6 +2,7 @@
 """Writes every test case of tests/cases from the reference model."""
 
 import argparse
+import copy
 import os
 import random
 import sys
@@ -21,6 +22,7 @@ OP_FRAME = 3
 OP_BOX = 4
 OP_STATS = 5
 OP_END = 15
+DURING_FRAME = 1 << 32      # in a WRITE entry: made while the frame before it runs
 
 # CYCLE ESTIMATE
 LANES = 4
@@ -84,9 +86,11 @@ class Case:
         self.levels = []
         self.words = 0
         self.problems = []
+        self.chained = False
 
     # script
     def write(self, address, value):
+        self.expect(not self.chained, "a write between a frame and the frame pending behind it")
         self.engine.write(address, value)
         self.entries.append((OP_WRITE, address, 0, value & 0xFFFFFFFF))
 
@@ -154,11 +158,14 @@ class Case:
         return scene.pyramid(image, width, height, limit), image
 
     # frames
-    def frame(self, compare=True, note=""):
+    def frame(self, compare=True, note="", during=(), chain=False):
+        """One frame. The writes of during are made while it runs. With chain, the doorbell of the next frame
+        is written first among them, so that the next frame starts as soon as this one ends."""
         tracks_before = self.engine.live_count()
         result = self.engine.frame()
         self.expect(result.gate_ties == 0, "frame %d has a distance equal to a gate" % (len(self.frames) + 1))
-        self.entries.append((OP_FRAME, top.DOORBELL, 0, 0 if compare else 1))
+        flags = (0 if compare else 1) | (2 if self.chained else 0)
+        self.entries.append((OP_FRAME, top.DOORBELL, 0, flags))
         if compare:
             for record in result.boxes + [result.end_record]:
                 self.entries.append((OP_BOX, 0, 0, record))
@@ -167,6 +174,11 @@ class Case:
         self.engine.irq_status &= ~top.IRQ_FRAME_DONE
         if compare:
             self.read(top.STATUS, 0x007FFF00)
+        # the testbench makes these writes while the frame runs, and only its results are read after it
+        for address, value in during:
+            self.engine.write(address, value)
+            self.entries.append((OP_WRITE, address, 0, DURING_FRAME | value & 0xFFFFFFFF))
+        self.chained = chain
         result.cycles, result.interval, result.live_slots, result.share = estimate(result, tracks_before)
         result.note = note
         result.compare = compare
@@ -512,7 +524,9 @@ def case_exact(words):
                 "to the other. Frame 2 takes a band of 100 rows, past the 64-row integral buffer. Frame 3 has a flat "
                 "picture and a floor of 0, and its features also need a normalizer of exactly 0. Every window "
                 "hits, so PERF_SLOTS is exact. The testbench writes word 511 without its last flag, since the walk "
-                "ends after it anyway. Frames 4 to 6 run 24 levels with the last cascade.", 17)
+                "ends after it anyway. Frames 4 to 6 run 24 levels with the last cascade. Frames 7 to 10 make "
+                "writes while a frame runs, with the next doorbell pending: a cascade word reloaded, then a new "
+                "SEARCH_MARGIN.", 17)
     width = 23 + 4 * lane.N_WIN
     sizes = ((width, 26), (width, 100), (width, 100))
     case.configure(0x3, 1, quota(4, 4), track_cfg(2, 2, 15, 2))
@@ -567,6 +581,35 @@ def case_exact(words):
         case.notes.append("Frame %d: PYRAMID 24, %d bands, %d detections, %d tracks dropped, %d live."
                           % (n + 4, len(result.bands), len(result.detections), result.dropped, result.live))
 
+    # Frames 7 to 10 write while a frame runs, with the next frame's doorbell
+    # pending. In frame 7 word 1 is reloaded, and the commit waits for the
+    # core, which then starts frame 8. Level 0 is flat, so with a floor of 0
+    # no window of frame 8 reaches word 1, and frame 8 comes out the same
+    # whichever of the two the core takes first. Frame 9 needs the new word
+    # in every lane. In frame 9 SEARCH_MARGIN changes, which frame 10 must
+    # copy when it starts behind frame 9.
+    flat = [[200] * 39 for _ in range(60)]
+    textured = scene.background(39, 26, case.rng, texture=1.5, objects=4, noise=6)
+    case.load_cascade([lane.pack_word(gate_feature()), lane.pack_word(verdict_feature(False))])
+    case.write(top.PYRAMID, 2)
+    case.store_pyramid([flat, textured])
+    left = bands_to_pass_end(case.engine, 2)
+    case.write(top.RASTER_QUOTA, quota(left, left))
+    reload = [(top.RASTER_QUOTA, quota(8, 8))] + word_writes(1, verdict_feature(True))
+    seventh = case.frame(during=reload, chain=True, note="word 1 reloaded, frame 8 pending")
+    eighth = case.frame(note="started behind frame 7, flat level 0 only")
+    case.expect(seventh.hits == 0 and seventh.live == 0, "frame 7 should find nothing and drop every track")
+    case.expect(len(eighth.bands) == 8 and all(band.level == 0 for band in eighth.bands) and eighth.hits == 0,
+                "frame 8 should take the 8 flat bands of level 0")
+    ninth = case.frame(during=[(top.TRACK_CFG, track_cfg(1, 0, 1, 8))], chain=True,
+                       note="every window hits through word 1, frame 10 pending")
+    case.expect(ninth.hits == 8 * lane.N_WIN * 3 and all(band.level == 1 for band in ninth.bands),
+                "every window of the 8 bands of level 1 should hit in frame 9")
+    unchanged = copy.deepcopy(case.engine)
+    unchanged.write(top.TRACK_CFG, track_cfg(1, 0, 1, 2))
+    tenth = case.frame(note="started behind frame 9 with SEARCH_MARGIN 8")
+    case.expect(unchanged.frame().stats != tenth.stats, "frame 10 should differ with the margin of frame 9")
+
     # leave the trained cascade loaded, as the other cases do
     case.load_cascade(words)
     return case
@@ -575,6 +618,36 @@ def case_exact(words):
 def pass_feature(stage_end, last):
     """A feature whose two leaves both reach the stage threshold, so every window passes it."""
     return lane.Feature([(0, 0, 24, 24, 1), (0, 0, 12, 24, -1)], 0, 1, 1, stage_end, last, 1)
+
+
+def gate_feature():
+    """A stage of one feature that a window passes exactly when its normalizer is above 0."""
+    return lane.Feature([(0, 0, 24, 24, 1), (0, 0, 24, 24, -1)], 1, 1, 0, True, False, 1)
+
+
+def verdict_feature(passes):
+    """A last stage that every window passes, or that every window fails."""
+    leaf = 1 if passes else 0
+    return lane.Feature([(0, 0, 24, 24, 1), (0, 0, 12, 24, -1)], 0, leaf, leaf, True, True, 1)
+
+
+def word_writes(address, feature):
+    word = lane.pack_word(feature)
+    writes = [(top.CSC_ADDR, address)]
+    for part in range(4):
+        writes.append((top.CSC_DATA0 + 4 * part, word >> (32 * part) & 0xFFFFFFFF))
+    return writes
+
+
+def bands_to_pass_end(engine, pyramid):
+    """Raster bands from the cursor to the last band of the pass."""
+    probe = copy.deepcopy(engine)
+    count = 0
+    while True:
+        band = probe.raster_bands(1, pyramid)[0]
+        count += 1
+        if band.level == pyramid - 1 and band.x0 + lane.N_WIN > probe.level_geometry(band.level)[0] - 24:
+            return count
 
 
 def case_word_zero(words):

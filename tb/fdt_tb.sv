@@ -684,11 +684,17 @@ module fdt_tb;
       restart = 0;
       case (op)
         OP_WRITE: begin
-          write_ok(address, script_write_value(address, value));
-          after_write(pc, address);
+          if (!entry[32]) begin
+            write_ok(address, script_write_value(address, value));
+            after_write(pc, address);
+          end
+          else if (pc < during_first || pc > during_last) begin
+            fail($sformatf("script entry %0d: a write for a running frame, but no frame before it", pc));
+          end
           pc++;
         end
         OP_READ: begin
+          check_chain_open(pc);
           read_expect(address, mask, value);
           pc++;
         end
@@ -705,6 +711,7 @@ module fdt_tb;
           pc++;
         end
         OP_STATS: begin
+          check_chain_open(pc);
           read_expect(address, mask, value);
           pc++;
         end
@@ -733,17 +740,26 @@ module fdt_tb;
                            output bit restart);
     logic [63:0] record;
     int unsigned index;
+    bit chained;
     bit ended;
     logic [31:0] irq;
 
     restart = 0;
-    frame_start = cycle;
-    write_ok(REG_DOORBELL, 32'h1);
+    chained = pending_doorbell;
+    if (chained) begin
+      frame_start = pending_doorbell_cycle;
+      pending_doorbell = 0;
+    end
+    else begin
+      frame_start = cycle;
+      write_ok(REG_DOORBELL, 32'h1);
+    end
     frame_started(pc, restart);
     if (restart)
       return;
-    if (!(test_name == "ctl_reset" && frames_done == 0))
+    if (!chained && !(test_name == "ctl_reset" && frames_done == 0))
       check_results_held(pc);
+    writes_in_frame(pc, pc + 1 + expected.size());
 
     index = 0;
     ended = 0;
@@ -783,6 +799,60 @@ module fdt_tb;
     if (settings_disturbed)
       restore_settings();
     frames_done++;
+  endtask
+
+  // WRITES WHILE A FRAME RUNS
+  // A frame's results in the script are followed by the writes that are
+  // made while it runs, each flagged in bit 32. They are made in script
+  // order once the frame fetches, and skipped when the script reaches them.
+  // When the next frame of the script is flagged as pending, its doorbell is
+  // written first, and it then starts as soon as this one ends. A cascade
+  // commit among the writes is answered only after this frame, and the core
+  // takes it in the cycle before it starts the pending frame.
+  int unsigned during_first = 0;
+  int unsigned during_last = 0;
+  bit pending_doorbell = 0;
+  longint unsigned pending_doorbell_cycle = 0;
+  int unsigned chain_end_records = 0;
+
+  task automatic writes_in_frame(input int unsigned pc, input int unsigned after);
+    int unsigned ends;
+    int unsigned next;
+    logic [11:0] address;
+    next = after;
+    while (next < SCRIPT_WORDS && script[next][127:124] inside {OP_STATS, OP_READ})
+      next++;
+    during_first = next;
+    while (next < SCRIPT_WORDS && script[next][127:124] == OP_WRITE && script[next][32])
+      next++;
+    during_last = next - 1;
+
+    ends = end_records;
+    if (next < SCRIPT_WORDS && script[next][127:124] == OP_FRAME && script[next][1]) begin
+      activity = $sformatf("doorbell during the frame at script entry %0d", pc);
+      write_ok(REG_DOORBELL, 32'h1);
+      if (end_records != ends)
+        fail($sformatf("frame at entry %0d ended before the next doorbell, so the case is too short for this test", pc));
+      pending_doorbell = 1;
+      pending_doorbell_cycle = cycle;
+      chain_end_records = ends + 1;
+    end
+    for (int unsigned i = during_first; i <= during_last; i++) begin
+      address = script[i][123:112];
+      activity = $sformatf("write to 0x%03h during the frame at script entry %0d", address, pc);
+      if (end_records != ends)
+        fail($sformatf("frame at entry %0d ended before its write to 0x%03h, so the case is too short for this test",
+                       pc, address));
+      write_ok(address, script_write_value(address, script[i][31:0]));
+    end
+  endtask
+
+  // The results of a frame are read while the frame behind it runs. They
+  // count only while that frame has not ended.
+  task automatic check_chain_open(input int unsigned pc);
+    if (pending_doorbell && end_records > chain_end_records)
+      fail($sformatf("script entry %0d: the frame pending behind the last one has ended before its results were read",
+                     pc));
   endtask
 
   // FRAME RESULTS HELD
@@ -947,6 +1017,11 @@ module fdt_tb;
     read_ok(REG_FRAME_STATS, stats);
     read_ok(REG_PERF_CYCLES, value);
     read_ok(REG_PERF_SLOTS, slots);
+    check_chain_open(pc);
+    if (frames_done < timed_cycles.size() && frames_done < timed_slots.size()
+        && (value != timed_cycles[frames_done] || slots != timed_slots[frames_done]))
+      fail($sformatf("frame at entry %0d: PERF_CYCLES %0d and PERF_SLOTS %0d, expected %0d and %0d", pc, value, slots,
+                     timed_cycles[frames_done], timed_slots[frames_done]));
     if (64'(value) > frame_end - frame_start)
       fail($sformatf("frame at entry %0d: PERF_CYCLES %0d, but the frame took %0d cycles", pc, value,
                      frame_end - frame_start));
@@ -991,9 +1066,43 @@ module fdt_tb;
     write_ok(REG_IRQ_ENABLE, enable);
   endtask
 
+  // TIMED FRAMES
+  // With a fixed NoC latency and sinks that are always ready, the design
+  // takes the same cycles from any start, so PERF_CYCLES and PERF_SLOTS of
+  // each frame are checked exactly against the figures given for the run
+  // (+perf_cycles=A:B +perf_slots=C:D). The figures are the design's own.
+  // They catch a change in when things happen that leaves every record as
+  // it was, and must be renewed when the timing changes on purpose.
+  longint unsigned timed_cycles[$];
+  longint unsigned timed_slots[$];
+
+  function automatic void parse_figures(input string text, ref longint unsigned figures[$]);
+    longint unsigned figure;
+    bit digits;
+    figure = 0;
+    digits = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i < text.len() && text[i] >= "0" && text[i] <= "9") begin
+        figure = 10 * figure + longint'(text[i] - "0");
+        digits = 1;
+      end
+      else if (i == text.len() || text[i] == ":") begin
+        if (!digits)
+          fail($sformatf("figure list '%s' has an empty entry", text));
+        figures.push_back(figure);
+        figure = 0;
+        digits = 0;
+      end
+      else begin
+        fail($sformatf("figure list '%s' has a character other than a digit or a colon", text));
+        break;
+      end
+    end
+  endfunction
+
   // Short core resets land while the lanes evaluate, each after a different
   // number of NoC bursts. A reset of one core cycle is the shortest that the
-  // synchronizer passes on, and it leaves half-done work that must be
+  // specification makes complete, and it leaves half-done work that must be
   // cleared. They all hit the first frame, which starts from the same state
   // after every core reset, so the frame is simply repeated.
   localparam int CORE_PULSES = 40;
@@ -1494,6 +1603,15 @@ module fdt_tb;
 
     if ($value$plusargs("noc_latency=%d", u_noc.latency_min))
       u_noc.latency_max = u_noc.latency_min;
+    begin
+      string figures;
+      if ($value$plusargs("perf_cycles=%s", figures))
+        parse_figures(figures, timed_cycles);
+      if ($value$plusargs("perf_slots=%s", figures))
+        parse_figures(figures, timed_slots);
+      if (timed_cycles.size() != timed_slots.size())
+        fail("+perf_cycles and +perf_slots give different numbers of frames");
+    end
     load_case();
     power_up(test_name == "system_reset" ? 16 : 24);
     start_cycle = cycle;
@@ -1534,6 +1652,8 @@ module fdt_tb;
       fail("the reset under test was never applied");
     if (test_name == "ctl_reset" && !word_reset_done)
       fail("the control reset inside a cascade word was never applied");
+    if (timed_cycles.size() != 0 && frames_done != timed_cycles.size())
+      fail($sformatf("%0d frames ran, but %0d have timing figures", frames_done, timed_cycles.size()));
 
     if (test_name == "workload") begin
       if (perf_cycles == 0)
