@@ -408,20 +408,20 @@ derates. The slow corner decides them, since the clock is latest there:
 
    * - limit
      - value
-     - R11, SS
-     - R11, FF
+     - R14, SS
+     - R14, FF
    * - insertion, latest core sink (``clk``)
      - 595 ps
-     - 540.3 ps
-     - 350.8 ps
+     - 559.3 ps
+     - 354.3 ps
    * - insertion, latest ``clk_ctl`` sink
      - 714 ps
-     - 549.0 ps
-     - 330.3 ps
+     - 575.1 ps
+     - 346.9 ps
    * - skew, core registers, memory clock pins and lane registers
      - 100 ps
-     - 64.0 ps
-     - 54.1 ps
+     - 43.2 ps
+     - 30.1 ps
 
 Lane registers count at their pin arrival plus the latency above, so the lane
 terms of these figures rest on the timing model. The top's tree aims the mean
@@ -452,15 +452,16 @@ add, so the limits share it out:
 
 Memory power is counted at 2.5 mW for each ``fakeram7_64x256`` (both levels),
 2.0 mW for each ``fakeram_256x128`` (lane) and 1.2 mW for each
-``fakeram_256x64`` (top). The sign-off measured 0.146% in the lane (R07) and
-1.20% on VDD and 1.37% on VSS in the top (R11). Both figures rest on the
+``fakeram_256x64`` (top). The sign-off measured 0.146% in the lane and
+1.24% on VDD and 1.34% on VSS in the top (R14). Both figures rest on the
 memories' typical-only views and powers, so they are estimates.
 
 What was run
 ------------
 
 The sign-off read the four files at both levels, and synthesis the two
-``func`` files. The figures below are the sign-off's (``runs/signoff.csv``):
+``func`` files. The figures below are the sign-off's in the release run R14
+(``runs/signoff.csv``):
 
 .. list-table::
    :header-rows: 1
@@ -469,21 +470,19 @@ The sign-off read the four files at both levels, and synthesis the two
    * - run
      - checks
      - result
-   * - R07, ``fdt_lane``
+   * - R14, ``fdt_lane``
      - clocks, sdc, constrained, exceptions, slack in both modes at SS, TT
        and FF, with extracted parasitics
      - pass, 43,822 timed endpoints, 3 exceptions, setup +35.2 ps, hold
        +13.0 ps
-   * - R11, ``fdt_top``
+   * - R14, ``fdt_top``
      - the same, with the lane's timing model in its four placements
-     - pass, 68,997 timed endpoints, 7 exceptions over 24 endpoints, setup
-       +9.1 ps, hold +5.7 ps
+     - pass, 68,993 timed endpoints, 8 exceptions over 28 endpoints, setup
+       +33.7 ps, hold +7.7 ps
 
 Flat timing through both levels (``make flat-timing``), which the sign-off
-does not run, meets hold and the ``shift`` mode at SS and FF on the layout of
-R11. It misses setup by 8.3 ps in ``func`` at SS on one path, from
-``scan_in[1]`` through lane 0's scan-input hold pads to
-``u_lane0/u_band_rx.data_q[119]/SI``, against the 420 ps that ``func`` gives
-the scan inputs. That path captures nothing while ``scan_en`` is 0, and the
-top alone, timing the lane by its model, meets it. It stands in
-``signoff/pending``.
+does not run, meets setup and hold in both modes at SS and FF on the layout
+of R14. The smallest margins are +20.9 ps of setup in ``func`` at SS, on
+the forwarded clock ``clk_ctl_o`` against its edge window, and +6.5 ps of
+hold in ``func`` at FF, on the ``noc_arlen`` outputs, over the 8 ps hold
+uncertainty.

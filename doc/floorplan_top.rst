@@ -440,14 +440,17 @@ netlist.
 Current layout
 --------------
 
-The figures below are from the layout of commit 09667f7 (``runs/`` R11),
-built from the synthesized top of 43,705 cells (12,907 registers) with the
-lane abstract of 125.280 x 220.320 um, at the slow corner with the 5%
+The figures below are from the release run R14 (commit f34f929,
+``runs/r14_release_views.rst``), which rebuilt the top from its synthesized
+netlist of 43,688 cells (12,907 registers) with the lane abstract of 125.280
+x 220.320 um and signed it off. They are at the slow corner with the 5%
 derates. Paths through the memories rest on their typical-only views, so
-they are estimates. WNS and hold are the flow's own view, hold with the
-slow and fast corners loaded together.
+they are estimates. WNS and hold in the first table are the flow's own view
+at the end of each stage, hold with the slow and fast corners loaded
+together. The clock stage's WNS comes before the balance to the lanes'
+latency, which the routing stage's repair then closes.
 
-.. list-table:: Top flow, slow corner
+.. list-table:: Top flow, slow corner, R14
    :header-rows: 1
    :widths: 22 13 13 13 13 13
 
@@ -457,30 +460,37 @@ slow and fast corners loaded together.
      - util.
      - cell area (um2)
      - hold buffers (um2)
+   * - placement
+     - -42.3
+     - +38.7
+     - 68.5%
+     - 7,823
+     -
    * - clock tree
-     - -40.2
+     - -133.7
      - +10.0
      - 68.7%
-     - 8,253
-     - 150
+     - 8,344
+     - 201
    * - route
-     - +9.3
-     - -3.7
+     - +25.1
+     - +1.6
      - 68.7%
-     - 8,290
+     - 8,361
      -
-   * - final
-     - +11.0
-     - +10.1
+   * - final, after the ECO stage
+     - +25.9
+     - +10.4
      - 68.8%
-     - 8,454
-     - 320 (3.8%)
+     - 8,502
+     - 336.5 (3.96%)
 
-Global placement ended at an overflow of 0.0967, global route had no
-overflow, and the router counted no violation. Hold in ``shift`` is +10.1
-ps at the final stage.
+Global placement ended at an overflow of 0.0947. Global routing left no
+overflow (57 gcell edges over their adjusted capacity, all with free
+tracks), and the router and the antenna check counted no violation. In
+``shift`` the final stage has +138.5 ps of setup and +10.2 ps of hold.
 
-.. list-table:: Clock closure, routed, extracted parasitics
+.. list-table:: Clock closure, routed, extracted parasitics, flat, R14
    :header-rows: 1
    :widths: 40 30 30
 
@@ -488,26 +498,26 @@ ps at the final stage.
      - SS
      - FF
    * - insertion delay, latest sink (limit 595 ps)
-     - 540.3 ps
-     - 350.8 ps
+     - 520.4 ps
+     - 333.5 ps
    * - skew over registers, memories and lanes (limit 100 ps)
-     - 64.0 ps
-     - 54.1 ps
+     - 35.9 ps
+     - 34.0 ps
    * - lanes' registers against the top registers' mean
-     - +24.6 to +28.4 ps
-     - +27.4 to +30.4 ps
+     - -9.5 to -7.8 ps
+     - +11.0 to +12.3 ps
    * - memories against the top registers' mean
-     - -15.8 to +4.4 ps
-     - -15.1 to +9.8 ps
+     - +1.6 to +15.4 ps
+     - -0.8 to +5.7 ps
    * - ``clk_ctl`` latest sink (limit 714 ps)
-     - 549.0 ps
-     - 330.3 ps
+     - 545.1 ps
+     - 324.4 ps
    * - hold buffers (limit under 10%)
-     - 3.8% of the cell area
+     - 3.96% of the cell area
      -
 
 Flat timing with both levels' parasitics (``make flat-timing``), setup and
-hold WNS in ps:
+hold WNS in ps, R14:
 
 .. list-table::
    :header-rows: 1
@@ -516,16 +526,15 @@ hold WNS in ps:
      - SS
      - FF
    * - ``func``
-     - -8.3 / +21.0
-     - +41.8 / +9.1
+     - +20.9 / +16.5
+     - +42.9 / +6.5
    * - ``shift``
-     - +128.4 / +30.3
-     - +274.0 / +2.6
+     - +134.4 / +32.3
+     - +257.8 / +9.2
 
-What is still open:
-
-- The flat setup miss in ``func`` at SS, from ``scan_in[1]`` through lane
-  0's scan-input hold pads to the first register of that chain. The path
-  captures nothing while ``scan_en`` is 0, and the top alone, timing it by
-  the lane's Liberty, meets it. The top's part of it holds a delay cell
-  that the setup repair took for a buffer.
+Every figure meets its limit, and ``signoff/pending`` is empty. The margins
+that are smallest are hold in ``func`` at FF, 6.5 ps over the 8 ps
+uncertainty on the ``noc_arlen`` outputs, setup in ``func`` at SS, 20.9 ps on
+the forwarded clock ``clk_ctl_o``, and the routed lane clock pins, which
+arrive 6.5 ps later than the clock stage's estimate, so that the lanes'
+registers end 7.8 to 9.5 ps before the top's mean at SS.

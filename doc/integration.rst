@@ -10,8 +10,9 @@ from bumps on M9. The ports and registers are in ``doc/interface.rst``, the
 floorplans in ``doc/floorplan.rst`` and ``doc/floorplan_top.rst``, and the
 port budgets in ``doc/constraints.rst``.
 
-Figures below come from the layout of R11 (commit 09667f7) for the top and of
-R05, signed off in R07, for the lane, unless a row names another run.
+Figures below come from the release run R14 (``runs/r14_release_views.rst``),
+the build that was signed off at both levels and from which ``make release``
+wrote the views.
 
 Outline and notch
 -----------------
@@ -35,7 +36,7 @@ Outline and notch
 
 Nothing of ``fdt_top`` lies in the notch. The floorplan check
 (``scripts/check_floorplan_top.tcl``) fails on a row, cell, macro, supply
-shape or signal wire there, and it passed on the final DEF of R11. The bump
+shape or signal wire there, and it passed on the final DEF of R14. The bump
 grid leaves the notch out. The top's routing obstructions start 0.5 um inside
 the notch edges, and the face-box pins end 0.096 um short of them. The notch
 is therefore free on every layer for the ISP statistics block and its wires,
@@ -53,7 +54,7 @@ free in ``fdt_top.lef``.
 Pins
 ----
 
-Pin centres in the top's final DEF (R11). Every signal pin is on one edge of
+Pin centres in the top's final DEF. Every signal pin is on one edge of
 the L, on a routing track.
 
 .. list-table::
@@ -83,7 +84,7 @@ the L, on a routing track.
    * - ``noc_*`` (133 in, 42 out)
      - west
      - M4
-     - y = 287.676 to 316.092
+     - y = 287.676 to 338.940
    * - ``box_data[63:0]``, ``box_valid``
      - notch, west edge
      - M4
@@ -97,10 +98,10 @@ the L, on a routing track.
      - north
      - M5
      - x = 63.708 to 64.092
-   * - ``scan_en``, ``test_mode``
+   * - ``test_mode``, ``scan_en``
      - north
      - M5
-     - x = 198.492 and 218.364
+     - x = 208.284 and 216.636
    * - ``scan_out[3:0]``
      - north
      - M5
@@ -196,17 +197,17 @@ the bumps, the package or the SoC's supply above M9 comes on top of the 3%.
      - value
      - run
    * - static drop, top, VDD and VSS (limit 2%)
-     - 1.20% and 1.37% (8.4 and 9.6 mV)
-     - R11
+     - 1.24% and 1.34% (8.7 and 9.4 mV)
+     - R14
    * - static drop, lane (limit 1%)
      - 0.146%
-     - R07
+     - R14
    * - power of the workload, TT, four lanes included
-     - 253.7 mW
-     - R11
+     - 253.8 mW
+     - R14
    * - of which each lane
      - 51.43 mW
-     - R07
+     - R14
 
 Every figure in this table is an estimate, because it rests on the memories'
 typical-only views and on fixed memory powers (2.5 mW for each
@@ -226,21 +227,21 @@ the far side of ``noc_*`` and ``box_*`` must be balanced to that arrival:
    :header-rows: 1
    :widths: 52 24 24
 
-   * - clock arrival after the edge at ``clk`` (R11)
+   * - clock arrival after the edge at ``clk``, flat
      - SS
      - FF
    * - top registers, mean
-     - 498.2 ps
-     - 311.7 ps
+     - 503.7 ps
+     - 311.4 ps
    * - control registers (``clk_ctl``), mean
-     - 524.1 ps
-     - 310.6 ps
+     - 525.9 ps
+     - 310.7 ps
    * - latest core sink (limit 595 ps)
-     - 540.3 ps
-     - 350.8 ps
+     - 520.4 ps
+     - 333.5 ps
    * - latest ``clk_ctl`` sink (limit 714 ps)
-     - 549.0 ps
-     - 330.3 ps
+     - 545.1 ps
+     - 324.4 ps
 
 ``clk_ctl_o`` forwards the control clock, ``clk`` divided by two (594 MHz), to
 the master of the control port. The master must clock its ``ctl_*`` signals
@@ -367,7 +368,7 @@ six reset synchronizer registers and the divider register are not in any
 chain. Every scan register drives only its inverted output, so a bit is
 inverted once per register. A bit at ``scan_in[j]`` at rising edge k appears
 at ``scan_out[j]`` after edge k + 11,476, inverted, since 11,477 is odd.
-``make scan-shift BLOCK=fdt_top`` checks this on the routed netlists of R11
+``make scan-shift BLOCK=fdt_top`` checks this on the routed netlists of R14
 for all four chains.
 
 The memories have no built-in self-test and no bypass. While ``test_mode`` is
@@ -417,8 +418,14 @@ Hand-off views
 
 ``make views`` writes every view from the routed databases into
 ``build/views/``, and ``make check-views`` times the top's abstract, model
-and boundary constraints at its ports. Nothing there is committed. The
-release run (``runs/``) built them from the layouts that it signed off.
+and boundary constraints at its ports. Nothing there is committed.
+``make release`` runs the whole sign-off flow with the release bars at both
+levels and then writes the views, checks them and sets their port slacks
+beside flat timing (``make views-compare``), all on the one build. It ends
+with ``build/views/RELEASE.txt``, which names the commit, the run and each
+level's verdict and lists the views with their sizes and SHA-256 sums. The
+views handed over are those of a release run whose record says ``release
+passes``.
 
 .. list-table::
    :header-rows: 1
@@ -476,6 +483,110 @@ corner, ``clk_ctl`` is moved onto the ``clk`` port with false paths between
 the two, and derates and checks on inner cells are left out. The false paths
 would hide a port-to-port path that changes domain inside the top; the top
 has none.
+
+Views against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's abstract, timing model and boundary constraints, timed at the
+top's ports, against flat timing of both levels' routed netlists with their
+parasitics, ``func`` mode, R14. Slacks are the worst of each port group in
+ps, and the difference is the view's slack less the flat one, so a positive
+difference is optimism of the view.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 16 16 16 16
+
+   * - ports
+     - corner
+     - setup, views / flat
+     - difference
+     - hold, views / flat
+     - difference
+   * - ``noc_*`` in
+     - SS
+     - 43.5 / 47.8
+     - -4.3
+     - 48.9 / 40.6
+     - +8.3
+   * - ``noc_*`` out
+     - SS
+     - 85.2 / 90.9
+     - -5.7
+     - 31.2 / 49.2
+     - -18.0
+   * - ``box_*`` in
+     - SS
+     - 58.4 / 62.7
+     - -4.3
+     - 94.6 / 86.3
+     - +8.3
+   * - ``box_*`` out
+     - SS
+     - 223.6 / 229.7
+     - -6.1
+     - 41.1 / 59.1
+     - -18.0
+   * - ``ctl_*`` in
+     - SS
+     - 409.7 / 409.8
+     - -0.1
+     - 78.3 / 77.6
+     - +0.7
+   * - ``ctl_*`` out
+     - SS
+     - 522.2 / 562.3
+     - -40.1
+     - 122.9 / 162.4
+     - -39.5
+   * - ``noc_*`` in
+     - FF
+     - 204.5 / 194.4
+     - +10.1
+     - 20.8 / 28.8
+     - -8.0
+   * - ``noc_*`` out
+     - FF
+     - 225.9 / 242.5
+     - -16.6
+     - 8.2 / 6.5
+     - +1.7
+   * - ``box_*`` in
+     - FF
+     - 275.0 / 265.0
+     - +10.0
+     - 30.0 / 38.1
+     - -8.1
+   * - ``box_*`` out
+     - FF
+     - 364.9 / 381.6
+     - -16.7
+     - 15.0 / 13.3
+     - +1.7
+   * - ``ctl_*`` in
+     - FF
+     - 703.6 / 700.6
+     - +3.0
+     - 25.0 / 28.6
+     - -3.6
+   * - ``ctl_*`` out
+     - FF
+     - 752.3 / 778.2
+     - -25.9
+     - 58.7 / 78.1
+     - -19.4
+
+The views are at most 10.1 ps optimistic (setup of ``noc_*`` inputs at FF,
+where 194.4 ps are left) and 8.3 ps on hold (``noc_*`` and ``box_*`` inputs
+at SS, where 40.6 ps are left). At the corner that decides hold, FF, the
+worst optimism is 1.7 ps on the outputs, against 6.5 ps of flat slack on
+``noc_*``. An SoC that times the top by its model should keep 2 ps of hold
+margin on ``noc_*`` and ``box_*`` outputs at FF, or time them flat. The
+check fails if a view meets where flat timing misses. ``scan_out`` differs
+by the same amounts, the resets are checked for setup only and the scan
+inputs are not timed in ``func``. The model has no arc to ``clk_ctl_o``,
+which flat timing gives +20.9 and +16.5 ps at SS and +42.9 and +45.5 ps at
+FF.
 
 The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
 Each Liberty model is written in a session that loads only its own corner. The

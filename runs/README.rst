@@ -150,3 +150,13 @@ paths or report lines, the diagnosis and the fix that followed.
      - 0
      - 8,502 um2 top, 5,562 um2 lane
      - ``r13_release_signoff.rst``
+   * - R14
+     - both
+     - ``make release`` from a clean clone: SIGNOFF PASS with the release bars at both levels, views written and checked
+     - +33.7 (sign-off); flat +20.9
+     - 0
+     - +7.7 (sign-off); flat +6.5
+     - 0.0947 (placement)
+     - 0
+     - 8,502 um2 top, 5,562 um2 lane
+     - ``r14_release_views.rst``
