@@ -282,7 +282,8 @@ Power-up and every system reset:
    (``CSC_ADDR``, ``CSC_DATA0`` to ``CSC_DATA3``).
 
 No ready output is 1 at the first three edges of its clock after its reset
-input rises, and a ``rst_n`` pulse of one core cycle is a complete reset. The
+input rises, and a ``rst_n`` pulse of one core cycle is a complete reset if it
+spans a rising edge of ``clk``. A shorter pulse is not a reset. The
 SoC may drive either reset from any source. Inside the top each reaches its
 synchronizers within one core cycle.
 

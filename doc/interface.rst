@@ -259,6 +259,13 @@ following rule.
 The ``csc_`` link has no ``ready``. The top writes a lane only while that lane
 holds no band, and the lane takes a write in any cycle outside reset.
 
+The lane takes ``rst_n`` into a register of its own. It is in reset from the
+second rising edge at which ``rst_n`` is 0 to the first edge at which it is 1
+again, so a ``csc_`` write at that edge is dropped and writes are taken from
+the next edge on. ``band_ready`` is first 1 at the third edge after ``rst_n``
+rises. The top's rule for its own ready outputs, given below, counts from its
+own reset pins.
+
 The top's link registers sit in the top's area above each lane's pins, and the
 lane's sit at its north edge. Nothing else lies in the channel.
 
@@ -577,6 +584,10 @@ A few rules complete the map:
 - No ready output is 1 at the first three edges of its clock after its reset
   input rises, and ``clk_ctl_o`` stays low through a system reset asserted
   while it is low. A ``rst_n`` pulse of one core cycle is a complete reset.
+  A pulse must span a rising edge of ``clk``. A shorter one resets the top's
+  synchronizers but can miss the lanes' reset registers, so a hit sent in
+  that cycle can reach the next frame's grouping. Such a pulse is not a
+  reset of this design.
 
 Where requests meet
 -------------------
