@@ -4,7 +4,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BLOCKS := fdt_lane fdt_top
 
 .DELETE_ON_ERROR:
-.PHONY: all lint cases sim sim-xcheck synth equiv equiv-layout early gds signoff release views test ci FORCE
+.PHONY: all lint cases sim sim-lane sim-xcheck synth equiv equiv-layout early gds signoff release views test ci FORCE
 
 all: synth
 
@@ -43,12 +43,29 @@ lint:
 # TEST CASES
 cases:
 	python3 model/gen_cases.py --out tests/cases
+	python3 model/gen_lane_cases.py --out tests/cases
 
 # SIMULATION
 # make sim CASE=NAME [SIM_ARGS="+test=... +seed=..."]
 sim:
 	@test -n "$(CASE)" || { echo "name a case: make sim CASE=NAME"; exit 1; }
 	$(call sim_recipe,tb/fdt_tb.f,fdt_tb,+case=$(CASE) $(SIM_ARGS),build/sim/$(CASE).log)
+
+# The lane's own bench, every run of its design description, or one run:
+# make sim-lane [LANE_RUN="+test=NAME +case=lane_NAME"]
+lane_runs = $(shell python3 -c 'import json; print("\n".join(json.load(open("designs/fdt_lane.json"))["bench"]["plusargs"]))' | tr ' ' ':')
+LANE_PERIOD_NS := 0.84175
+empty :=
+space := $(empty) $(empty)
+sim-lane:
+	@mkdir -p build/sim
+	@status=0; for run in $(if $(LANE_RUN),$(subst $(space),:,$(LANE_RUN)),$(lane_runs)); do \
+	  args=$$(echo $$run | tr ':' ' '); name=$$(echo $$run | sed 's/.*+case=//'); \
+	  echo "lane bench: $$args"; \
+	  $(call sim_command,tb/lane/fdt_lane_tb.f,fdt_lane_tb,$$args +period_ns=$(LANE_PERIOD_NS)) \
+	    > build/sim/$$name.log 2>&1 || status=1; \
+	  tail -1 build/sim/$$name.log; grep -q "^BENCH PASS" build/sim/$$name.log || status=1; \
+	done; exit $$status
 
 # FOUR-STATE POWER-UP CHECK
 # No control output of the top may be unknown after the power-up order.

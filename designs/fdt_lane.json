@@ -32,51 +32,27 @@
     "sync": true
   },
   "bench": {
-    "top": "fdt_tb",
+    "top": "fdt_lane_tb",
     "files": [
-      "rtl/fdt_pkg.sv",
-      "rtl/common/fdt_clock_div.sv",
-      "rtl/common/fdt_clock_mux.sv",
-      "rtl/common/fdt_reset_sync.sv",
-      "rtl/common/fdt_sram_256x64.sv",
-      "rtl/top/fdt_band_gen.sv",
-      "rtl/top/fdt_box_send.sv",
-      "rtl/top/fdt_clock_reset.sv",
-      "rtl/top/fdt_ctl_regs.sv",
-      "rtl/top/fdt_frame_ctl.sv",
-      "rtl/top/fdt_group.sv",
-      "rtl/top/fdt_hit_merge.sv",
-      "rtl/top/fdt_lane_port.sv",
-      "rtl/top/fdt_mac.sv",
-      "rtl/top/fdt_noc_read.sv",
-      "rtl/top/fdt_scale_table.sv",
-      "rtl/top/fdt_staging.sv",
-      "rtl/top/fdt_top.sv",
-      "rtl/top/fdt_tracker.sv",
-      "tb/fdt_noc_slave.sv",
-      "tb/fdt_port_checks.sv",
-      "tb/fdt_tb.sv"
+      "tb/lane/fdt_lane_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 20,
     "timescale": "1ns/1ps",
-    "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload +case=workload",
-      "+test=basic +case=basic",
-      "+test=track +case=track",
-      "+test=window_mask +case=window_mask",
-      "+test=long_band +case=long_band",
-      "+test=overflow +case=overflow",
-      "+test=core_reset +case=basic",
-      "+test=ctl_reset +case=basic",
-      "+test=system_reset +case=basic",
-      "+test=errors +case=basic",
-      "+test=exact +case=exact",
-      "+test=word_zero +case=word_zero"
+      "+test=workload +case=lane_workload",
+      "+test=mask +case=lane_mask",
+      "+test=short +case=lane_short",
+      "+test=saturation +case=lane_saturation",
+      "+test=stall +case=lane_stall",
+      "+test=reset +case=lane_reset",
+      "+test=cascade +case=lane_cascade",
+      "+test=long +case=lane_long",
+      "+test=exact +case=lane_exact",
+      "+test=stages +case=lane_stages"
     ]
   },
   "spec": "doc/specification.rst",

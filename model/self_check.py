@@ -238,6 +238,11 @@ def main():
     check_kalman()
     rng = random.Random(4)
     names = sorted(os.listdir(options.cases)) if os.path.isdir(options.cases) else []
+    # The lane bench's cases hold band beats, not frames. CI regenerates
+    # them and compares, so they are not replayed here.
+    lane_cases = [name for name in names if name.startswith("lane_")]
+    names = [name for name in names if name not in lane_cases]
+    print("%d lane cases left to the regeneration check: %s" % (len(lane_cases), " ".join(lane_cases)))
     check(names, "no cases in %s" % options.cases)
     programs = []
     for name in names:

@@ -30,8 +30,10 @@ top_function=$!
 
 # MODEL AND CASES
 run model_self_check python3 model/self_check.py
-run cases_reproduced sh -c 'python3 model/gen_cases.py --out build/ci/cases > build/ci/cases_gen.log 2>&1 && diff -r tests/cases build/ci/cases'
+run cases_reproduced sh -c 'rm -rf build/ci/cases && python3 model/gen_cases.py --out build/ci/cases > build/ci/cases_gen.log 2>&1 \
+  && python3 model/gen_lane_cases.py --out build/ci/cases >> build/ci/cases_gen.log 2>&1 && diff -r tests/cases build/ci/cases'
 run power_up_xcheck make sim-xcheck THREADS=2
+run lane_bench_four_state make sim-lane THREADS=2
 
 # LANE FLOW TO GLOBAL PLACEMENT
 run lane_ci_place make BLOCK=fdt_lane ci-place THREADS="$THREADS"

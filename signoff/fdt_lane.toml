@@ -84,3 +84,48 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# The top's bench with the lane in place as dut.u_lane0 to u_lane3. It runs
+# the lane under the top's own link registers and scheduler, which the
+# lane's bench stands in for.
+[[extra_bench]]
+top = "fdt_tb"
+files = [
+  "rtl/fdt_pkg.sv",
+  "rtl/common/fdt_clock_div.sv",
+  "rtl/common/fdt_clock_mux.sv",
+  "rtl/common/fdt_reset_sync.sv",
+  "rtl/common/fdt_sram_256x64.sv",
+  "rtl/top/fdt_band_gen.sv",
+  "rtl/top/fdt_box_send.sv",
+  "rtl/top/fdt_clock_reset.sv",
+  "rtl/top/fdt_ctl_regs.sv",
+  "rtl/top/fdt_frame_ctl.sv",
+  "rtl/top/fdt_group.sv",
+  "rtl/top/fdt_hit_merge.sv",
+  "rtl/top/fdt_lane_port.sv",
+  "rtl/top/fdt_mac.sv",
+  "rtl/top/fdt_noc_read.sv",
+  "rtl/top/fdt_scale_table.sv",
+  "rtl/top/fdt_staging.sv",
+  "rtl/top/fdt_top.sv",
+  "rtl/top/fdt_tracker.sv",
+  "tb/fdt_noc_slave.sv",
+  "tb/fdt_port_checks.sv",
+  "tb/fdt_tb.sv",
+]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=workload +case=workload +perf_cycles=51082:27156 +perf_slots=338610:176464",
+  "+test=basic +case=basic",
+  "+test=track +case=track",
+  "+test=window_mask +case=window_mask",
+  "+test=long_band +case=long_band",
+  "+test=overflow +case=overflow",
+  "+test=core_reset +case=basic",
+  "+test=ctl_reset +case=basic",
+  "+test=system_reset +case=basic",
+  "+test=errors +case=basic",
+  "+test=exact +case=exact",
+  "+test=word_zero +case=word_zero",
+]
