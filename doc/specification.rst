@@ -379,6 +379,30 @@ and the rows that the next window row to start, or the one after it, needs
 are granted. Assertions in the
 lane check the bound and the grant rule in every simulation.
 
+The cycles that a band takes follow from these rules, which the model's lane
+timing (``LaneTiming`` in ``model/lane.py``) counts exactly and the lane's
+bench holds each band to:
+
+- A corner read, and after it a row write, is granted in the first cycle
+  that allows it: a cycle with no word in the walker's register and no word
+  being read whose stage end is unknown, or the cycle of the first rectangle
+  of a word that does not end a stage when no word is being read.
+- The walker knows whether word 0 ends a stage from its last read of word 0,
+  and forgets it at a reset and at any cascade write. The read cycle of
+  word 0 takes a grant only when that read found no stage end.
+- A corner read, or a row write that the next two window rows need, that has
+  waited 12 cycles stops the walker's fetches until it is granted.
+- The normalizer's result is ready 15 cycles after its corner read, and it
+  holds two results. The read for the window row two ahead goes in once the
+  walker takes the current one.
+- The builder takes one beat a cycle through 5 stages into one row write
+  register, stays within 60 rows of the window row and within its 8-entry
+  square-sum queue. The band receiver holds 8 beats and is ready while it
+  holds at most 4.
+
+These figures were set in the RTL and are written down here so that a
+change to them is seen. Any change must renew them and the cases.
+
 The sequencer sends the hits of a window row in window order, after the row's
 verdicts are all in, and sends the band's statistics record and then its
 band-done record after the band's last window row. The statistics count adds,
@@ -636,7 +660,10 @@ a synchronous reset, because the kit's scan registers have none.
        is 0 during the reset, and afterwards the master drains and discards
        the beats of bursts issued before it. The control registers and
        ``clk_ctl`` keep running. Cascade commits on ``ctl_`` wait until the
-       reset ends. The next frame sends the lane configuration again.
+       reset ends. The next frame sends the lane configuration again. The
+       lanes' cascade memories have no reset and keep the cascade last
+       loaded, so a band sent after the reset without a cascade load is
+       walked with that cascade.
    * - ``rst_ctl_n`` alone
      - Clears the control, status and interrupt registers and any
        half-written cascade word. The level table, which has no reset, is

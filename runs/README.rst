@@ -160,3 +160,13 @@ paths or report lines, the diagnosis and the fix that followed.
      - 0
      - 8,502 um2 top, 5,562 um2 lane
      - ``r14_release_views.rst``
+   * - R15
+     - both (R14 build)
+     - the new benches: lane sign-off with ``--record``, top function, power and IR checks
+     - +35.2 lane (sign-off)
+     - 0
+     - +13.0 lane (sign-off)
+     - unchanged
+     - 0
+     - unchanged
+     - ``r15_bench_record.rst``

@@ -1,6 +1,5 @@
 name,figure,value
-fdt_lane,bench_cycles,88884
-fdt_lane,bench_slot_use_pct,82
+fdt_lane,bench_cycles,30613
 fdt_lane,cell_area_um2,5561.5
 fdt_lane,core_area_um2,27142.6
 fdt_lane,die_area_um2,27601.7
@@ -8,7 +7,7 @@ fdt_lane,excepted_endpoints,0
 fdt_lane,exceptions,3
 fdt_lane,hold_slack_ns,0.012956
 fdt_lane,period_ns,0.84175
-fdt_lane,power_mw,51.4337
+fdt_lane,power_mw,52.0523
 fdt_lane,setup_slack_ns,0.035233
 fdt_lane,synth_cells,31380
 fdt_lane,timed_endpoints,43822
@@ -23,7 +22,7 @@ fdt_top,exceptions,8
 fdt_top,hold_slack_ns,0.007748
 fdt_top,max_delays_ns,0.84175
 fdt_top,period_ns,0.84175
-fdt_top,power_mw,253.819
+fdt_top,power_mw,256.294
 fdt_top,setup_slack_ns,0.033682
 fdt_top,synth_cells,43688
 fdt_top,timed_endpoints,68993

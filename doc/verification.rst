@@ -1,0 +1,327 @@
+Verification
+============
+
+Two self-checking benches test the design at its ports, against the
+reference model in ``model/``. The top's bench (``tb/fdt_tb.sv``) runs
+``fdt_top`` with its four lanes as an AXI4 slave, a control-port master and a
+face-box sink. The lane's bench (``tb/lane/fdt_lane_tb.sv``) runs one
+``fdt_lane`` in place of the top's link registers, because the lane is handed
+over as a block of its own. Neither reaches inside the design. The sign-off
+runs both on the RTL, on the synthesized netlist and on the routed netlist,
+and draws its mutants against them.
+
+The model writes every test input and expected result into ``tests/cases/``:
+``model/gen_cases.py`` the top's cases and ``model/gen_lane_cases.py`` the
+lane's (``lane_*``). CI regenerates both and compares them with the
+committed files.
+
+Benches at sign-off
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - level
+     - main bench
+     - other runs
+   * - ``fdt_top``
+     - the top's bench, 12 runs (``designs/fdt_top.json``)
+     -
+   * - ``fdt_lane``
+     - the lane's bench, 10 runs (``designs/fdt_lane.json``)
+     - the top's 12 runs with the lane in place, as ``[[extra_bench]]`` in
+       ``signoff/fdt_lane.toml``
+
+The sign-off counts coverage and mutants at a release on the main bench
+alone, so each level's main bench is its strongest. For the lane that is its
+own bench, which reaches what the top never sends (mask 0, short and
+skipped bands, hit-count saturation, long stalls of ``hit_ready``). The
+in-place runs still run at every sign-off of the lane, and the top's own
+sign-off simulates all four lane copies as RTL.
+
+Coverage and mutants, counted on the main bench alone as at a release, in
+the bench runs of R15 (``runs/r15_bench_record.rst``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 28 28
+
+   * - level
+     - lines
+     - branches
+     - mutants, all (bar 26 of 30)
+     - mutants, control (bar 14 of 20)
+   * - ``fdt_top``
+     - 98.75%
+     - 96.92%
+     - 28 of 30, survivors 20, 27
+     - 20 of 20
+   * - ``fdt_lane``
+     - 99.3%
+     - 97.9%
+     - 30 of 30
+     - 18 of 20, survivors 93, 94
+
+In R14, with the top's runs alone as its bench, the lane reached 97.96% of
+its lines and 95.71% of its branches, and 26 of 30 and 14 of 20 mutants. With
+both benches it now reaches 99.28% and 98.16%.
+
+Top bench
+---------
+
+The runs are those of ``designs/fdt_top.json``: a sustained two-frame
+workload, which measures slot use and gives the activity for power, and
+runs for tracking, window masks, long bands, group overflow, each reset
+alone in mid-traffic, bus errors, exact arithmetic and a cascade whose
+stage ends at word 0. AXI4 protocol assertions watch ``noc_*`` in every run.
+
+Top mutants
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - number
+     - change
+     - result
+   * - 0
+     - ``fdt_staging.sv:113``: the second read turn of staging bank 1 stays
+       on the lane just granted
+     - caught by ``workload``, through the frame timing only: PERF_CYCLES
+       51,080 against 51,082 and PERF_SLOTS 338,597 against 338,610
+   * - 20
+     - ``fdt_group.sv:98``: ``rst`` stuck at 0 in ``rst || clear`` of the
+       group port's ``lookup_valid`` and ``update_valid``
+     - survives. The registers' input is cleared at the first reset edge,
+       and a reset lasts at least three edges, so nothing the mutant leaves
+       survives a reset. The port traces of all 12 runs equal those of the
+       design.
+   * - 27
+     - ``fdt_sram_256x64.sv:14``: ``test_mode`` stuck at 0 in the enable of
+       staging memory ``u_bank1_high``
+     - survives. The memory is then also enabled in test mode. The one run
+       with ``test_mode`` at 1 (``window_mask``) shows the same port traces,
+       and the specification gives no function in test mode that a check
+       could hold it to. The four-state white-box checker of ``make sim``
+       catches it, but the sign-off bench may not reach inside.
+   * - 95
+     - ``fdt_lane.sv:53``: lane 3's cascade write fires when ``csc_valid_q``
+       is 0
+     - caught by ``exact`` frame 9: a commit that waits for a running frame
+       while a doorbell pends behind it loses its word in lane 3, and the
+       first box record is wrong
+   * - 98
+     - ``fdt_frame_ctl.sv:185``: ``start_now`` inverted as the load condition
+       of ``frame_margin``
+     - caught by ``exact`` frame 10: a frame that starts straight behind
+       another searches with the old ``SEARCH_MARGIN`` and FRAME_STATS differ
+
+The PERF figures of the workload run (``+perf_cycles``, ``+perf_slots``) are
+the design's own, measured on the RTL and held from zeros, ones and random
+starts and on both netlists. They are not the model's, whose top has no
+cycle timing, so any change of the top's timing must renew them.
+
+A ``rst_n`` pulse that starts and ends between two rising edges resets the
+top's synchronizers but can miss the lanes' reset registers, and in a probe
+a hit sent in that cycle reached the next frame's grouping. The interface
+note now requires a pulse to span a rising edge. No run tests a shorter one.
+
+Lane bench
+----------
+
+``tb/lane/fdt_lane_tb.sv`` plays the top's link registers around one lane.
+It sends bands on ``band_``, takes records from ``hit_``, loads the cascade and
+the configuration through ``csc_`` and drives ``rst_n``. Every input reaches
+the lane a quarter period after the bench changes it, so the clock tree of a
+routed netlist never races it at the capturing edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - link
+     - bench behaviour
+   * - ``band_``
+     - A beat is loaded only in a cycle in which the bench's registered copy
+       of ``band_ready`` is 1. ``band_data`` carries random data while
+       ``band_valid`` is 0.
+   * - ``hit_``
+     - A queue of 8 records, ready in the cycle after one that ended with at
+       most 4 in use. A record that arrives at a full queue fails the run.
+   * - ``csc_``
+     - One write a cycle, only while the lane holds no band, with random
+       address and data in the cycles between.
+   * - ``rst_n``
+     - Low for 4 cycles at the start, and in the ``reset`` run again in the
+       middle of a band and between bands.
+
+Checks:
+
+- Every hit and band-done record is compared, in order, with the model's.
+  Each statistics record must lie in a range: its lower end counts each
+  window's rectangles up to its last stage, and its upper end adds the 8
+  issue cycles in which a failing window still counts. It is exact where
+  every window passes.
+- Each band must take exactly the cycles that the model's lane timing gives
+  (``LaneTiming``, by the rules in the specification's "Walker and window
+  sequencer"), from the later of its header beat and the last band-done
+  record to its own band-done record. The ``stall`` run leaves this check
+  out, because the model does not hold ``hit_ready`` low.
+- In ``long`` the beats taken when the hits of window row ``k`` arrive must
+  not exceed ``2k + 72``: the rows the next two window rows need, the
+  builder's five stages and row register, the receiver's 8 beats and the two
+  link registers.
+- ``band_ready`` and ``hit_valid`` are 0 while the lane is in reset, and
+  ``band_ready`` also at the edge after it. A ``csc_`` write in the reset and
+  one at its last edge are ignored, and one in the next cycle is taken.
+- No output is unknown outside reset, and a watchdog ends a run that stops
+  moving.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - run
+     - what it reaches
+     - cycles
+   * - ``workload``
+     - All 17 bands of a 57 x 64 level with three faces at full rate on both
+       links, under the trained cascade. Gives the lane's power activity.
+     - 30,613
+   * - ``mask``
+     - Window masks 0 to 3 on one face, and a cascade whose word 0 ends a
+       stage. With mask 0 each window row issues word 0 and the band sends a
+       statistics record of 0.
+     - 8,625
+   * - ``short``
+     - Bands of 1 to 23 rows alone, in pairs and between longer bands. Each
+       is skipped once its rows are built.
+     - 5,008
+   * - ``saturation``
+     - One band of 2,075 rows at 255 under a one-word cascade: 4,104 hits,
+       the hit count saturated at 4,095 and integral entries wrapping the
+       2^18 modulus, then a band whose count starts at 0 again.
+     - 33,156
+   * - ``stall``
+     - ``hit_ready`` low for up to 600 cycles and 30% random gaps on
+       ``band_``, so both queues fill.
+     - 14,505
+   * - ``reset``
+     - A core reset in mid-band with writes in it and at its end, the
+       cascade kept through it and the bands sent again, and a second reset
+       between bands followed by bands with no cascade load.
+     - 7,328
+   * - ``cascade``
+     - Three cascade loads with detection after each, one of 32 stages over
+       all 512 words with word 511 lacking its ``last`` flag.
+     - 15,137
+   * - ``long``
+     - A band of 104 rows in which every window row walks all 32 stages and
+       every stage ends on a three-rectangle word that meets row writes and
+       corner reads.
+     - 30,047
+   * - ``exact``
+     - Weights of +3 and +2 over whole windows, thresholds of -32,768 and
+       32,767, pixels of 0 and 255, a normalizer of exactly 0 with a floor
+       of 0, and a floor of 131,071.
+     - 6,387
+   * - ``stages``
+     - One-word stages, so a row write waits until the walker holds its
+       fetches, a hold falls on the end of a window row and a fail arrives
+       after its row ended.
+     - 9,412
+
+The verdict bound of 12 cycles counts from an internal read, so it is not
+seen at the ports. The lane's assertions check it in every run, and the ports
+see the same stage-end words through the records and the band cycles.
+
+In the four-state simulator (``make sim-lane``) every run passes with the
+same band cycles. The ``stall`` run ends one cycle later there (14,506), with
+every record taken one cycle later from the first on. We have not found the
+order of events at one edge that causes this.
+
+A failing case was seen to fail: with one bit of record 4 of
+``lane_mask/expect.hex`` inverted in a copy, ``mask`` ends in ``BENCH
+FAIL``. Each caught mutant below is another failing run.
+
+Lane mutants
+~~~~~~~~~~~~
+
+Numbers are those of the sign-off's draw, which moves only when an
+expression's text changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - number
+     - change
+     - result
+   * - 4
+     - ``fdt_lane_sequencer.sv:247``: bit 1 of a case constant of
+       ``emit_phase`` inverted, in the logic of ``hit_clear``
+     - caught by ``stall``, a wrong record
+   * - 19
+     - ``fdt_lane_walker.sv:202``: ``issue && fetch_window`` stuck at 0 in
+       ``fetch_slot``
+     - caught by ``exact``, band cycles
+   * - 28
+     - ``fdt_lane_walker.sv:161``: ``request_age[0]`` stuck at 1
+     - caught by ``stages``: the walker holds its fetches after 6 waiting
+       cycles instead of 12, and band 0 takes 5,716 cycles against the
+       model's 5,710
+   * - 30
+     - ``fdt_lane_sequencer.sv:56``: bit 11 of ``entry_tag`` stuck at 0
+     - caught by ``mask``, a wrong band-done tag
+   * - 90
+     - ``fdt_lane_walker.sv:147``: the value loaded into
+       ``first_stage_end`` stuck at 1
+     - caught by ``short``: no grant in the read cycle of word 0, so band 13
+       takes 1,931 cycles against 1,919
+   * - 93
+     - ``fdt_lane_variance.sv:175``: ``fill_spare`` inverted as the load
+       condition of ``spare_row``
+     - survives, and no input can show it. ``spare_row`` then copies
+       ``row`` in every cycle but the fill, and ``row`` changes only in the
+       cycle after a corner-read grant. A grant needs an empty spare, or a
+       take in the same cycle that moves the spare to the head first, so
+       ``spare_row`` always holds the right row when it is read. A trial
+       case of 128 bands with 7 spare fills followed at once by a take
+       showed no difference at the ports.
+   * - 94
+     - ``fdt_sram_64x256.sv:14``: the enable of one integral memory
+       (``u_bottom_high``) stuck at 1
+     - survives. The memory is then also read in idle cycles, and nothing
+       takes its output except after an issue or a corner-read grant. No
+       run shows a difference at the ports. This rests on the RTL and the
+       port comparison. The memory's pins were not traced.
+   * - 100
+     - ``fdt_lane_builder.sv:440``: ``!soon_pushes`` stuck at 1 in
+       ``write_soon``
+     - caught by ``long``: 93 beats taken at window row 8 against 88
+   * - 102
+     - ``fdt_lane.sv:47``: the reset of ``csc_valid_q`` lost
+     - caught by ``reset``: the write at the last edge of the reset is
+       taken
+   * - 111
+     - ``fdt_lane_walker.sv:144``: the reset term of ``first_stage_end``
+       stuck at 0
+     - caught by ``reset``: after the second reset a band ends one cycle
+       early (101 against 102), which only the lower side of the cycle
+       check sees
+
+Lines that no bench reaches, with nothing excluded: the saturation of a
+word's 4-bit age at 15 (``fdt_lane_sequencer.sv:89``,
+``fdt_lane_walker.sv:312``, 437 and 442), because no word waits 13 cycles
+while a pixel row takes two beats; the live-slot count's saturation at
+2^30 - 1 (``fdt_lane_sequencer.sv:297``), about a billion cycles of one
+band; and the ``default`` of the record multiplexer
+(``fdt_lane_sequencer.sv:268``), whose select takes only three codes.
+
+The band cycle rules in the specification were written down from the RTL
+after it was frozen, where the specification had left them open. The model
+follows them as rules, not as the RTL's registers, but the cycle check
+proves the RTL equal to its own documented timing rather than to an
+independent plan.
