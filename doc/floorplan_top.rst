@@ -440,8 +440,8 @@ netlist.
 Current layout
 --------------
 
-The figures below are from the release run R14 (commit f34f929,
-``runs/r14_release_views.rst``), which rebuilt the top from its synthesized
+The figures below are from the release run R16 (commit 8db1206,
+``runs/r16_release.rst``), which rebuilt the top from its synthesized
 netlist of 43,688 cells (12,907 registers) with the lane abstract of 125.280
 x 220.320 um and signed it off. They are at the slow corner with the 5%
 derates. Paths through the memories rest on their typical-only views, so
@@ -450,7 +450,7 @@ at the end of each stage, hold with the slow and fast corners loaded
 together. The clock stage's WNS comes before the balance to the lanes'
 latency, which the routing stage's repair then closes.
 
-.. list-table:: Top flow, slow corner, R14
+.. list-table:: Top flow, slow corner, R16
    :header-rows: 1
    :widths: 22 13 13 13 13 13
 
@@ -490,7 +490,7 @@ overflow (57 gcell edges over their adjusted capacity, all with free
 tracks), and the router and the antenna check counted no violation. In
 ``shift`` the final stage has +138.5 ps of setup and +10.2 ps of hold.
 
-.. list-table:: Clock closure, routed, extracted parasitics, flat, R14
+.. list-table:: Clock closure, routed, extracted parasitics, flat, R16
    :header-rows: 1
    :widths: 40 30 30
 
@@ -517,7 +517,7 @@ tracks), and the router and the antenna check counted no violation. In
      -
 
 Flat timing with both levels' parasitics (``make flat-timing``), setup and
-hold WNS in ps, R14:
+hold WNS in ps, R16:
 
 .. list-table::
    :header-rows: 1

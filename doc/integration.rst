@@ -10,9 +10,10 @@ from bumps on M9. The ports and registers are in ``doc/interface.rst``, the
 floorplans in ``doc/floorplan.rst`` and ``doc/floorplan_top.rst``, and the
 port budgets in ``doc/constraints.rst``.
 
-Figures below come from the release run R14 (``runs/r14_release_views.rst``),
-the build that was signed off at both levels and from which ``make release``
-wrote the views.
+Figures below come from the release run R16 (``runs/r16_release.rst``), the
+build of release 1.0.1 that was signed off at both levels and from which
+``make release`` wrote the views. R14 built the same layout with the same
+figures.
 
 Outline and notch
 -----------------
@@ -36,7 +37,7 @@ Outline and notch
 
 Nothing of ``fdt_top`` lies in the notch. The floorplan check
 (``scripts/check_floorplan_top.tcl``) fails on a row, cell, macro, supply
-shape or signal wire there, and it passed on the final DEF of R14. The bump
+shape or signal wire there, and it passed on the final DEF of R16. The bump
 grid leaves the notch out. The top's routing obstructions start 0.5 um inside
 the notch edges, and the face-box pins end 0.096 um short of them. The notch
 is therefore free on every layer for the ISP statistics block and its wires,
@@ -197,17 +198,17 @@ the bumps, the package or the SoC's supply above M9 comes on top of the 3%.
      - value
      - run
    * - static drop, top, VDD and VSS (limit 2%)
-     - 1.24% and 1.34% (8.7 and 9.4 mV)
-     - R14
+     - 1.25% and 1.34% (8.7 and 9.4 mV)
+     - R16
    * - static drop, lane (limit 1%)
      - 0.146%
-     - R14
+     - R16
    * - power of the workload, TT, four lanes included
-     - 253.8 mW
-     - R14
+     - 256.3 mW
+     - R16
    * - of which each lane
-     - 51.43 mW
-     - R14
+     - 52.05 mW
+     - R16
 
 Every figure in this table is an estimate, because it rests on the memories'
 typical-only views and on fixed memory powers (2.5 mW for each
@@ -369,7 +370,7 @@ six reset synchronizer registers and the divider register are not in any
 chain. Every scan register drives only its inverted output, so a bit is
 inverted once per register. A bit at ``scan_in[j]`` at rising edge k appears
 at ``scan_out[j]`` after edge k + 11,476, inverted, since 11,477 is odd.
-``make scan-shift BLOCK=fdt_top`` checks this on the routed netlists of R14
+``make scan-shift BLOCK=fdt_top`` checks this on the routed netlists of R16
 for all four chains.
 
 The memories have no built-in self-test and no bypass. While ``test_mode`` is
@@ -490,7 +491,7 @@ Views against flat timing
 
 The top's abstract, timing model and boundary constraints, timed at the
 top's ports, against flat timing of both levels' routed netlists with their
-parasitics, ``func`` mode, R14. Slacks are the worst of each port group in
+parasitics, ``func`` mode, R16 (R14 gave the same). Slacks are the worst of each port group in
 ps, and the difference is the view's slack less the flat one, so a positive
 difference is optimism of the view.
 

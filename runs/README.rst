@@ -170,3 +170,13 @@ paths or report lines, the diagnosis and the fix that followed.
      - 0
      - unchanged
      - ``r15_bench_record.rst``
+   * - R16
+     - both
+     - ``make release`` from a clean clone: release 1.0.1, SIGNOFF PASS with the release bars at both levels, views checked against flat timing
+     - +33.7 (sign-off); flat +20.9
+     - 0
+     - +7.7 (sign-off); flat +6.5
+     - 0.0947 (placement)
+     - 0
+     - 8,502 um2 top, 5,562 um2 lane
+     - ``r16_release.rst``

@@ -12,38 +12,57 @@ Grouped face boxes go to the ISP's exposure statistics over a 64-bit link.
 
 ## Status
 
-Release 1.0 is commit 83e958b. One `make signoff` run from a clean checkout
-of that commit (R13, `runs/r13_release_signoff.rst`) rebuilt both levels to
-GDS and ended in `SIGNOFF PASS fdt_lane: 28 passed` and `SIGNOFF PASS
-fdt_top: 29 passed`, and the project's scripts passed in the same run: flat
-timing at SS and FF in both modes, the flat clock-closure check, scan shift
-through every chain at both levels, the floorplan check on the routed top and
-the four-state power-up check. `signoff run signoff/NAME.toml --release` on
-that build then passed at both levels (29 and 30 checks). `signoff/pending`
-is empty. `runs/signoff.csv` holds the run's figures.
+Release 1.0.1 is commit 8db1206. One `make release` from a clean
+checkout of that commit (R16, `runs/r16_release.rst`) rebuilt both levels to
+GDS, ran the sign-off with the release bars at both levels, lane first, and
+ended in `SIGNOFF PASS fdt_lane: 29 passed` and `SIGNOFF PASS
+fdt_top: 30 passed`. The release bars include the `record` check
+against `runs/signoff.csv`, and coverage and mutants counted on each level's
+main bench alone. The project's scripts passed in the same run: flat timing
+at SS and FF in both modes, the flat clock-closure check, scan shift through
+every chain at both levels, the floorplan check on the routed top and the
+four-state power-up check. The hand-off views were written from that build,
+checked at the top's ports and set beside flat timing, and
+`build/views/RELEASE.txt` names the commit, the run and both verdicts.
+`signoff/pending` is empty.
+
+Since release 1.0 (83e958b) only tests and hand-off changed, and the layout
+rebuilt with the same figures. The lane has a bench of its own at its ports,
+which is its main bench at sign-off, and checks every band's cycles against
+the model. The top's bench catches three more mutants. `make release` writes
+and checks the views from the signed-off build, and the integration notes
+give that build's figures.
 
 The memories have typical-only views, which the sign-off derates by 10%, so
 the figures for paths through the memories, power and IR drop are estimates.
 
 Open weaknesses:
 
-- Five of the top's mutants survive (0, 20, 27, 95 and 98 in R13). The
-  white-box checkers of `make sim` catch 0 (the staging round-robin's second
-  turn) and 27 (the staging memory enable in test mode), but the sign-off
-  bench does not bind them. 20 (a group port's reset), 95 (a lane's cascade
-  write valid) and 98 (the frame controller's start margin) have no test
-  that reaches them.
-- The lane's guard that the first word of a row issues in full needs a band
-  with mask 0, which the top never sends. There is no lane-level bench, so
-  the guard is not exercised.
+- Four mutants survive with a written reason and no test
+  (`doc/verification.rst`): the top's 20 (a group port's reset, which every
+  legal reset flushes) and 27 (a staging memory enabled in test mode, which
+  has no specified function), and the lane's 93 (a spare row register that
+  is never read while it differs) and 94 (an integral memory enabled while
+  idle). The reasons for 93 and 94 rest on the RTL and a port comparison,
+  not on a trace of the memory pins.
+- The top's workload run holds PERF_CYCLES and PERF_SLOTS to the design's
+  own figures, which the model does not predict, and the lane's band timing
+  rules were written into the specification from the frozen RTL. Both
+  checks catch a change of timing, but neither rests on an independent plan.
+- The lane's `stall` run has no band cycle check, and it ends one cycle
+  later in the four-state simulator than in Verilator for a reason not found.
+- The saturation of a lane word's 4-bit age and of its 30-bit live-slot count
+  is not reached by any run.
+- A `rst_n` pulse that does not span a rising clock edge can reset the top
+  without its lanes. The interface note forbids it, and no run tests it.
 - The routed wires put the lane clock pins 6.5 ps later than the clock
   stage's placement estimate. The balance does not correct for it, so the
   lanes' registers end 7.8 to 9.5 ps before the top's mean at SS.
 - The ECO stage's hold pads on the scan inputs in `shift` grew from 194 to
   363 um2 with the new clock balance. The top's hold buffers are 3.96% of
   its cell area.
-- The hand-off views of `doc/integration.rst` were written from a trial
-  build of the same layout inputs, not from the R13 database.
+- The top's timing model is up to 1.7 ps optimistic on hold at FF on the
+  `noc_*` and `box_*` outputs against flat timing (`doc/integration.rst`).
 
 The RTL is frozen at commit 76c2214. The lane outline is 125.280 x 220.320
 um at 54.06% utilization, and the die 536.112 x 393.120 um with a notch of
@@ -51,7 +70,7 @@ um at 54.06% utilization, and the die 536.112 x 393.120 um with a notch of
 
 ## Targets and results
 
-Figures are from R13 (commit 83e958b) unless the run column says otherwise.
+Figures are from R16 (commit 8db1206) unless a cell names another run.
 
 | target | limit | lane | top | flat, both levels |
 |---|---|---|---|---|
@@ -61,7 +80,7 @@ Figures are from R13 (commit 83e958b) unless the run column says otherwise.
 | port budgets (noc 420, box 300, ctl 670 ps) | as given | links 420 ps each side | sdc check passes | lane links 53.3 ps slack or more |
 | lane utilization | 54% | 54.06% | | |
 | channels between lanes | 12 um or less | | 9.936 um | |
-| SLVT share of cells | 32% or less | 6.1% (R05) | 7.7% | |
+| SLVT share of cells | 32% or less | 6.1% | 7.7% | |
 | skew, flops and memory clock pins | 100 ps or less | | 43.2 ps | 35.9 ps SS, 34.0 ps FF |
 | insertion delay, core | 595 ps or less | | 559.3 ps | 520.4 ps SS |
 | insertion delay, divided clock | 714 ps or less | | 575.1 ps | 545.1 ps SS |
@@ -71,7 +90,9 @@ Figures are from R13 (commit 83e958b) unless the run column says otherwise.
 | slot use, workload | 80% or more | | 82% | |
 | scan shift, every chain | passes | 4 chains of 2,063 | 4 chains of 11,477 | |
 | DRC, LVS | clean | pass | pass | |
-| sign-off verdict | SIGNOFF PASS | PASS (28, release 29) | PASS (29, release 30) | scripts pass |
+| sign-off verdict, release bars with `record` | SIGNOFF PASS | PASS (29 checks) | PASS (30 checks) | scripts pass |
+| coverage, lines and branches, main bench | 90% | 99.3%, 97.9% | 98.75%, 96.92% | |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 30, 18 | 28, 20 | |
 
 ## Repository
 
@@ -79,16 +100,16 @@ Figures are from R13 (commit 83e958b) unless the run column says otherwise.
 |---|---|
 | `rtl/` | SystemVerilog RTL: `lane/`, `top/`, wrappers in `common/` |
 | `sim/macros/` | behavioural models of the memory macros |
-| `tb/` | self-checking top-level testbench |
+| `tb/` | self-checking top-level testbench, and the lane's own bench in `tb/lane/` |
 | `model/` | bit-exact reference model and the test-case generator |
-| `tests/cases/` | test inputs and expected results written by `model/gen_cases.py` |
+| `tests/cases/` | test inputs and expected results written by `model/gen_cases.py` and, for `lane_*`, `model/gen_lane_cases.py` |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | Tcl flow library: stage scripts and the setup, floorplan, clock and ECO files of each block |
 | `tools/` | tool-specific scripts and make include; `tools/README.rst` names the tools |
 | `scripts/` | the project's own checks and generators |
 | `signoff/` | sign-off configurations, locked limits and the list of open items |
 | `designs/` | design descriptions read by the sign-off |
-| `doc/` | specification, interface, constraints, floorplan, integration notes and review table |
+| `doc/` | specification, interface, constraints, floorplan, integration notes, verification and review table |
 | `runs/` | table of runs and a record of each run that decided something |
 
 ## Building
@@ -102,15 +123,19 @@ The synthesis, place-and-route, simulation and equivalence tools are listed in
 |---|---|
 | `make test` | the CI suite (see below) |
 | `make cases` | regenerates `tests/cases/` from the model |
-| `make sim CASE=NAME` | one case of the bench on the RTL in the four-state simulator |
+| `make sim CASE=NAME` | one case of the top's bench on the RTL in the four-state simulator |
+| `make sim-lane` | every run of the lane's bench in the four-state simulator |
 | `make sim-xcheck` | the four-state power-up check of the control outputs |
 | `make synth BLOCK=fdt_lane` | synthesis of one level |
 | `make route BLOCK=fdt_lane` | the layout flow of one level up to routing |
 | `make views` | hand-off views: GDS, LEF, Liberty, netlists, SPEF, SDC |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off and the project's own checks |
+| `make release RUN=NAME` | `make signoff` with the release bars, then the views of that build, their checks and `build/views/RELEASE.txt` |
 
 `make test` is the test command. It runs `signoff run --only lock,design,bench`
-(with mutants) on both levels, the lane's flow through global placement, which
+(with coverage and mutants) on both levels, both benches included, the lane's
+bench in the four-state simulator, the model's self-check and the
+regeneration of every case, the lane's flow through global placement, which
 fails on an unconstrained endpoint, an unmatched constraint, an illegal macro or
 an unconnected supply, an equivalence proof of that netlist against the RTL,
 `signoff run --early` on every level, and the floorplan and scan check.
