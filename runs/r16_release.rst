@@ -136,3 +136,8 @@ What was not run
 The ``stall`` run of the lane's bench has no band cycle check. The top's
 timing model was not compared with flat timing at TT, and the views were
 not read into any timer other than the router's.
+
+Commit 8db1206 also carries ``tb/lane/fdt_lane_tb.sv.orig``, a copy of the
+lane bench from before its input-timing change that no file list or
+configuration names. It was removed in the next commit and did not take part
+in the run.
