@@ -3,8 +3,8 @@ Verification
 
 Two self-checking benches test the design at its ports, against the
 reference model in ``model/``. The top's bench (``tb/fdt_tb.sv``) runs
-``fdt_top`` with its four lanes as an AXI4 slave, a control-port master and a
-face-box sink. The lane's bench (``tb/lane/fdt_lane_tb.sv``) runs one
+``fdt_top`` with its four lanes and plays the AXI4 slave, the control-port
+master and the face-box sink. The lane's bench (``tb/lane/fdt_lane_tb.sv``) runs one
 ``fdt_lane`` in place of the top's link registers, because the lane is handed
 over as a block of its own. Neither reaches inside the design. The sign-off
 runs both on the RTL, on the synthesized netlist and on the routed netlist,
@@ -58,14 +58,13 @@ the release run R16 (``runs/r16_release.rst``), the same as in R15:
      - 28 of 30, survivors 20, 27
      - 20 of 20
    * - ``fdt_lane``
-     - 99.3%
-     - 97.9%
+     - 99.28%
+     - 97.85%
      - 30 of 30
      - 18 of 20, survivors 93, 94
 
 In R14, with the top's runs alone as its bench, the lane reached 97.96% of
-its lines and 95.71% of its branches, and 26 of 30 and 14 of 20 mutants. With
-both benches it now reaches 99.28% and 98.16%.
+its lines and 95.71% of its branches, and 26 of 30 and 14 of 20 mutants.
 
 Top bench
 ---------

@@ -91,7 +91,7 @@ Figures are from R16 (commit 8db1206) unless a cell names another run.
 | scan shift, every chain | passes | 4 chains of 2,063 | 4 chains of 11,477 | |
 | DRC, LVS | clean | pass | pass | |
 | sign-off verdict, release bars with `record` | SIGNOFF PASS | PASS (29 checks) | PASS (30 checks) | scripts pass |
-| coverage, lines and branches, main bench | 90% | 99.3%, 97.9% | 98.75%, 96.92% | |
+| coverage, lines and branches, main bench | 90% | 99.28%, 97.85% | 98.75%, 96.92% | |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 30, 18 | 28, 20 | |
 
 ## Repository
