@@ -292,10 +292,14 @@ expression's text changes.
    * - 94
      - ``fdt_sram_64x256.sv:14``: the enable of one integral memory
        (``u_bottom_high``) stuck at 1
-     - survives. The memory is then also read in idle cycles, and nothing
-       takes its output except after an issue or a corner-read grant. No
-       run shows a difference at the ports. This rests on the RTL and the
-       port comparison. The memory's pins were not traced.
+     - survives. The memory is then also read in idle cycles. We traced all
+       ten runs in Verilator with that enable forced to 1 and compared every
+       signal of the lane with the unforced trace. Only the memory's read
+       data, the row register, the extractor's bottom corners and the
+       evaluators' rectangle terms (``rect_sum``, ``rect_wide``,
+       ``addend_*``) differ. No stage sum, verdict, normalizer value, record
+       or port does, because the evaluators add a rectangle only in a cycle
+       that issues one.
    * - 100
      - ``fdt_lane_builder.sv:440``: ``!soon_pushes`` stuck at 1 in
        ``write_soon``

@@ -43,8 +43,8 @@ Open weaknesses:
   legal reset flushes) and 27 (a staging memory enabled in test mode, which
   has no specified function), and the lane's 93 (a spare row register that
   is never read while it differs) and 94 (an integral memory enabled while
-  idle). The reasons for 93 and 94 rest on the RTL and a port comparison,
-  not on a trace of the memory pins.
+  idle, whose extra reads a trace of all ten lane runs shows reaching no
+  stage sum). The reason for 93 rests on the RTL and a port comparison.
 - The top's workload run holds PERF_CYCLES and PERF_SLOTS to the design's
   own figures, which the model does not predict, and the lane's band timing
   rules were written into the specification from the frozen RTL. Both
