@@ -138,8 +138,11 @@ module fdt_lane_tb;
     return (limit == 0) ? 0 : state % limit;
   endfunction
 
+  // The generator steps in a statement of its own, because the order in
+  // which operands of one expression are read is not defined.
   function automatic logic [127:0] junk(ref bit [31:0] state);
-    return {random_below(state, 0) ^ state, state * 32'd69069, ~state, state ^ 32'h5A5A_0F0F};
+    void'(random_below(state, 0));
+    return {state, state * 32'd69069, ~state, state ^ 32'h5A5A_0F0F};
   endfunction
 
   // CASE FILES
@@ -209,7 +212,10 @@ module fdt_lane_tb;
 
   // BAND SENDER
   // The sender loads a beat only in a cycle in which its own registered copy
-  // of band_ready is 1, and beats not sent before a reset are dropped.
+  // of band_ready is 1, and beats not sent before a reset are dropped. Both
+  // link processes take their reset from rst_n_pin, which never changes at a
+  // clock edge. Verilator lets them see the script's rst_n <= 1 at the edge
+  // where the script makes it, one edge earlier than the four-state simulator.
   logic        ready_copy = 1'b0;
   int unsigned beats_queued = 0;
   int unsigned beat_next = 0;
@@ -224,7 +230,7 @@ module fdt_lane_tb;
   longint unsigned beat_gaps = 0;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_pin) begin
       ready_copy <= 1'b0;
       band_valid <= 1'b0;
       band_data <= junk(band_random);
@@ -266,6 +272,9 @@ module fdt_lane_tb;
   longint unsigned stats_model = 0;
   int unsigned stats_exact = 0;
   int unsigned records_after_ready = 0;
+  bit          lead_due = 1'b0;         // lead check for the falling edge
+  int unsigned lead_band = 0;
+  logic [11:0] lead_row = '0;
 
   function automatic void check_record(input logic [31:0] record);
     logic [31:0] flags;
@@ -277,9 +286,12 @@ module fdt_lane_tb;
     longint unsigned model;
     {flags, want, low, high} = expected[record_next];
     if (verbose)
-      $display("cycle %0d: record %0d %h, %0d beats sent", cycle, record_next, record, beat_next);
-    if (record[31:30] == 2'b01 && bands_done < bands_queued)
-      check_lead(bands_done, record[23:12]);
+      $display("cycle %0d: record %0d %h", cycle, record_next, record);
+    if (record[31:30] == 2'b01 && bands_done < bands_queued) begin
+      lead_due = 1'b1;
+      lead_band = bands_done;
+      lead_row = record[23:12];
+    end
     if (flags & FLAG_STATS) begin
       if (record[31:30] !== 2'b11 || record[29:0] < low || record[29:0] > high)
         fail($sformatf("record %0d: got %h, want a statistics record of %0d to %0d", record_next, record, low,
@@ -315,6 +327,14 @@ module fdt_lane_tb;
   // hits of window row k arrive, the band's beats sent are then bounded by
   // the lead that the case gives (header, rows written, the builder's
   // registers, the receiver's queue and the two link registers) plus 2k.
+  // The count is read at the falling edge, once the sender has loaded the
+  // beat of the same rising edge.
+  always @(negedge clk)
+    if (lead_due) begin
+      check_lead(lead_band, lead_row);
+      lead_due = 1'b0;
+    end
+
   function automatic void check_lead(input int unsigned band, input logic [11:0] row);
     int unsigned first;
     int unsigned sent;
@@ -332,7 +352,7 @@ module fdt_lane_tb;
   endfunction
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_pin) begin
       hit_ready <= 1'b0;
     end
     else begin
@@ -374,12 +394,15 @@ module fdt_lane_tb;
   endtask
 
   // CORE RESET
-  // The script's next write after the reset is driven at the edge that
-  // releases rst_n, so the lane sees it at the last edge of its own reset.
+  // Starts at a falling edge. The script's next write after the reset is
+  // driven at the edge that releases rst_n, so the lane sees it at the last
+  // edge of its own reset. The link state is cleared at the falling edge
+  // before that edge, while both link processes are still in reset.
   task automatic core_reset(input int unsigned length, input int unsigned next_record,
                             input int unsigned writes_in_reset, inout int unsigned entry);
     logic [127:0] step;
     $display("core reset at cycle %0d, beat %0d, %0d records taken", cycle, beat_next, record_next);
+    @(posedge clk);
     rst_n <= 1'b0;
     repeat (2) @(posedge clk);
     for (int n = 0; n < writes_in_reset; n++) begin
@@ -387,14 +410,16 @@ module fdt_lane_tb;
       csc_write(step[105:96], words[step[95:64]]);
       entry++;
     end
-    repeat (length) @(posedge clk);
+    repeat (length - 1) @(posedge clk);
+    @(negedge clk);
     beat_next = beats_queued;
     bands_started = bands_queued;
     hit_queue.delete();
     record_next = next_record;
     bands_done = bands_queued;
-    rst_n <= 1'b1;
     last_done_cycle = cycle;
+    @(posedge clk);
+    rst_n <= 1'b1;
     repeat (reset_write_delay) @(posedge clk);
   endtask
 
@@ -464,9 +489,13 @@ module fdt_lane_tb;
           @(posedge clk);
         end
         OP_RESET: begin
+          if (step[95:64] == 0) begin
+            fail("a core reset of no cycles");
+            finish_run();
+          end
+          @(negedge clk);
           while (beat_next < step[123:96])
             @(negedge clk);
-          @(posedge clk);
           core_reset(step[95:64], step[63:32], step[31:0], entry);
         end
         OP_LEAD: begin
