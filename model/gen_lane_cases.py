@@ -17,6 +17,7 @@ OP_BAND = 2
 OP_DRAIN = 3
 OP_RESET = 4
 OP_LEAD = 5
+OP_STALL = 6
 OP_END = 15
 
 FLAG_STATS = 1
@@ -189,8 +190,16 @@ class Case:
 
     def reset(self, after_beats, length, next_record, writes_in_reset):
         """A core reset once after_beats beats have been sent. The next writes_in_reset writes are made in it."""
+        assert length >= 1
+        assert not any(kind == "stall" for kind, _ in self.timing), "the model replays no reset under stalls"
         self.script.append((OP_RESET, after_beats, length, next_record, writes_in_reset))
         self.timing.append(("reset", after_beats))
+
+    def stall(self, gap_percent, hold_limit, gap_seed, hold_seed):
+        """Random band gaps and hit_ready holds from here on, from generators that the model replays."""
+        assert 0 <= gap_percent < 100 and hold_limit >= 0 and gap_seed and hold_seed
+        self.script.append((OP_STALL, gap_percent, hold_limit, gap_seed, hold_seed))
+        self.timing.append(("stall", (gap_percent, hold_limit, gap_seed, hold_seed)))
 
     # band cycles
     def band_cycles(self):
@@ -212,7 +221,10 @@ class Case:
                 entries.append(argument)
             elif kind == "drain":
                 model.drain()
-                model.idle(2)
+                model.idle(1)
+            elif kind == "stall":
+                model.stall(*argument)
+                model.idle(1)
             else:
                 model.run_to_beat(argument)
                 model.idle(1)
@@ -367,7 +379,8 @@ def case_saturation(trained):
 
 def case_stall(trained):
     case = Case("lane_stall", "the workload's kind of bands, with many hits, run with hit_ready held low for "
-                "long stretches and random gaps on the band link, so that both queues of the lane fill.", 25)
+                "up to 600 cycles and 30% random gaps on the band link, so that both queues of the lane fill.", 25)
+    case.stall(30, 600, 0x2545F491, 0x9E3779B9)
     program = [pass_feature(False)] + trained[:20]
     program[-1].stage_end = True
     program[-1].last = True

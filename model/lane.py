@@ -230,8 +230,17 @@ ROOT_CYCLES = 15          # corner read grant to the normalizer result
 VERDICT_CYCLES = 8        # last rectangle of a stage-end word to its verdict at the sequencer
 HOLD_AGE = 12             # cycles a wanted grant waits before the walker holds its fetches
 SOON_ROWS = WINDOW + 2    # rows from the next window row whose write is wanted at once
+HIT_DEPTH = 8             # records in the testbench's hit queue, which is ready while it holds at most 4
 
 FREE, RUN, FINISH, DONE = range(4)
+
+
+def random_below(state, limit):
+    """The testbench's xorshift generator: the next state and a draw below limit."""
+    state ^= (state << 13) & 0xFFFFFFFF
+    state ^= state >> 17
+    state ^= (state << 5) & 0xFFFFFFFF
+    return state, (state % limit if limit else 0)
 
 
 class TimedBand:
@@ -270,12 +279,19 @@ class Slot:
 
 
 class LaneTiming:
-    """Cycle model of one lane between the testbench's link ends, with hit_ready held at 1."""
+    """Cycle model of one lane between the testbench's link ends."""
 
     def __init__(self):
         self.cycle = 0
         self.beat_base = 0               # beats of the case queued before the last reset
         self.stream = []
+        # testbench stalls, off until stall()
+        self.gap_percent = 0
+        self.hold_limit = 0
+        self.gap_random = 0
+        self.hold_random = 0
+        self.draining = True
+        self.drain_left = 0
         self.reset()
 
     def reset(self):
@@ -288,7 +304,11 @@ class LaneTiming:
         self.link = None
         self.queue = []
         self.band_ready = False
-        self.hit_ready = False
+        # hit link: the lane's copy of hit_ready, the testbench's register, hit_valid and the queue
+        self.ready_q = False
+        self.bench_ready = False
+        self.hit_link = None
+        self.hit_queue = []
         # builder
         self.stages = [None] * BUILDER_STAGES
         self.pending = None               # (row, pushes)
@@ -338,6 +358,13 @@ class LaneTiming:
     def cascade_write(self):
         self.first_stage_end = True
 
+    def stall(self, gap_percent, hold_limit, gap_seed, hold_seed):
+        """Band gaps and hit_ready holds of the testbench, drawn from the next cycle on."""
+        self.gap_percent = gap_percent
+        self.hold_limit = hold_limit
+        self.gap_random = gap_seed
+        self.hold_random = hold_seed
+
     def send_band(self, band):
         self.stream.append((band, "header"))
         for _ in range(band.rows):
@@ -345,7 +372,8 @@ class LaneTiming:
 
     def busy_lane(self):
         return (self.sent < len(self.stream) or self.pin is not None or self.link is not None or self.queue
-                or any(self.stages) or self.pending is not None or any(self.entries))
+                or any(self.stages) or self.pending is not None or any(self.entries)
+                or self.hit_link is not None or self.hit_queue)
 
     def drain(self, limit=100000):
         start = self.cycle
@@ -445,7 +473,7 @@ class LaneTiming:
         released = None
         send = None
         emit = self.entries[self.emit_band]
-        if self.hit_ready and emit is not None:
+        if self.ready_q and emit is not None:
             slot = self.slots[self.emit_tag & 1]
             waiting = slot.state == DONE and slot.tag == self.emit_tag
             if self.emit_phase == 0:
@@ -453,7 +481,7 @@ class LaneTiming:
                     if emit[1]:
                         self.emit_phase = 1
                 elif waiting and slot.hits_known and slot.hits > 0:
-                    send = "hit"
+                    send = ("hit", emit[0])
                     slot.hits -= 1
                 elif waiting:
                     released = slot
@@ -461,11 +489,10 @@ class LaneTiming:
                     if slot.last_row:
                         self.emit_phase = 1
             elif self.emit_phase == 1:
-                send = "stats"
+                send = ("stats", emit[0])
                 self.emit_phase = 2
             else:
-                send = "done"
-                emit[0].done_cycle = t + 1
+                send = ("done", emit[0])
                 self.entries[self.emit_band] = None
                 self.emit_band ^= 1
                 self.emit_phase = 0
@@ -503,7 +530,27 @@ class LaneTiming:
             slot.live = [f is not None for f in band.fates[self.next_index]]
             slot.hits = 0
             slot.hits_known = False
-        self.hit_ready = True
+
+        # TESTBENCH HIT RECEIVER
+        # A band is done when the testbench takes its band-done record from the queue.
+        if self.hit_link is not None:
+            assert len(self.hit_queue) < HIT_DEPTH, "hit record overflows the testbench's queue"
+            self.hit_queue.append(self.hit_link)
+        if self.hold_limit:
+            if self.drain_left == 0:
+                self.draining = not self.draining
+                limit = self.hold_limit // 4 + 1 if self.draining else self.hold_limit
+                self.hold_random, draw = random_below(self.hold_random, limit)
+                self.drain_left = 1 + draw
+            self.drain_left -= 1
+        if self.draining and self.hit_queue:
+            kind, band = self.hit_queue.pop(0)
+            if kind == "done":
+                band.done_cycle = t
+        self.hit_link = send
+        # the lane registers hit_ready one edge after the testbench sets it
+        self.ready_q = self.bench_ready
+        self.bench_ready = len(self.hit_queue) <= HIT_DEPTH - 4
 
         # WALKER REGISTERS
         if fetch_start:
@@ -616,7 +663,11 @@ class LaneTiming:
             self.queue.append(self.link)
         band_ready = len(self.queue) <= RECEIVE_DEPTH - 4
         self.link = self.pin
-        if self.ready_copy and self.sent < len(self.stream):
+        load = self.ready_copy and self.sent < len(self.stream)
+        if load and self.gap_percent:
+            self.gap_random, draw = random_below(self.gap_random, 100)
+            load = draw >= self.gap_percent
+        if load:
             band, kind = self.stream[self.sent]
             if kind == "header":
                 band.header_cycle = t

@@ -8,6 +8,7 @@ module fdt_lane_tb;
   localparam logic [3:0] OP_DRAIN = 4'd3;
   localparam logic [3:0] OP_RESET = 4'd4;
   localparam logic [3:0] OP_LEAD = 4'd5;
+  localparam logic [3:0] OP_STALL = 4'd6;
   localparam logic [3:0] OP_END = 4'd15;
 
   localparam logic [31:0] FLAG_STATS = 32'h1;
@@ -25,10 +26,9 @@ module fdt_lane_tb;
   string case_name = "lane_workload";
   string case_root = "tests/cases";
   real period_ns = 0.84175;
-  int unsigned band_gap_pct = 0;        // cycles in which the band sender holds back
+  int unsigned band_gap_pct = 0;        // share of beats that the band sender holds back
   int unsigned hit_hold = 0;            // longest stretch with the hit queue not drained
   int unsigned reset_write_delay = 0;   // cycles from the reset's end to the first write
-  bit check_cycles = 1;
   int unsigned cycle_margin = 0;        // band cycles either side of the model's count
   bit verbose = 0;
   longint unsigned watchdog_cycles = 2000000;
@@ -126,9 +126,12 @@ module fdt_lane_tb;
 
   // RANDOM NUMBERS
   // One generator for each process, so that the sequences do not depend on
-  // the order in which the simulator runs the processes at an edge.
+  // the order in which the simulator runs the processes at an edge. The gap
+  // and hold generators are seeded from the case, because the model replays
+  // them to count the band cycles.
   bit [31:0] band_random = 32'h2545_F491;
-  bit [31:0] hit_random = 32'h9E37_79B9;
+  bit [31:0] gap_random = '0;           // seeded by the case
+  bit [31:0] hit_random = '0;           // seeded by the case
   bit [31:0] junk_random = 32'h7F4A_7C15;
 
   function automatic int unsigned random_below(ref bit [31:0] state, input int unsigned limit);
@@ -230,6 +233,7 @@ module fdt_lane_tb;
   longint unsigned beat_gaps = 0;
 
   always @(posedge clk) begin
+    bit send;
     if (!rst_n_pin) begin
       ready_copy <= 1'b0;
       band_valid <= 1'b0;
@@ -237,7 +241,10 @@ module fdt_lane_tb;
     end
     else begin
       ready_copy <= band_ready;
-      if (ready_copy && beat_next < beats_queued && random_below(band_random, 100) >= band_gap_pct) begin
+      send = ready_copy && beat_next < beats_queued;
+      if (send && band_gap_pct != 0)
+        send = random_below(gap_random, 100) >= band_gap_pct;
+      if (send) begin
         band_valid <= 1'b1;
         band_data <= beats[beat_next];
         if (bands_started < bands_queued && beat_next == band_first_beat[bands_started]) begin
@@ -261,7 +268,7 @@ module fdt_lane_tb;
   // HIT RECEIVER
   // A queue of HIT_DEPTH records with hit_ready from its fill at the end of
   // the cycle before, as the top's port has it. The queue is drained in
-  // stretches when hit_hold is set, so that hit_ready stays low for long.
+  // stretches when the case sets a hold, so that hit_ready stays low for long.
   logic [31:0] hit_queue [$];
   int unsigned record_next = 0;
   int unsigned drain_left = 0;
@@ -311,7 +318,7 @@ module fdt_lane_tb;
           start = last_done_cycle;
         cycles = cycle - start;
         model = band_model[bands_done];
-        if (check_cycles && (cycles > model + cycle_margin || cycles + cycle_margin < model))
+        if (cycles > model + cycle_margin || cycles + cycle_margin < model)
           fail($sformatf("band %0d took %0d cycles, the model %0d", bands_done, cycles, model));
         $display("band %0d: done at cycle %0d, %0d cycles, the model %0d", bands_done, cycle, cycles, model);
       end
@@ -436,18 +443,11 @@ module fdt_lane_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("case_root=%s", case_root));
-    if (test_name == "stall") begin
-      band_gap_pct = 30;
-      hit_hold = 600;
-      check_cycles = 0;
-    end
-    void'($value$plusargs("band_gaps=%d", band_gap_pct));
-    void'($value$plusargs("hit_hold=%d", hit_hold));
     void'($value$plusargs("reset_write_delay=%d", reset_write_delay));
     void'($value$plusargs("cycle_margin=%d", cycle_margin));
     verbose = $test$plusargs("verbose");
     load_case();
-    $display("test %s, case %s, band gaps %0d%%, hit hold %0d", test_name, case_name, band_gap_pct, hit_hold);
+    $display("test %s, case %s", test_name, case_name);
 
     rst_n <= 1'b0;
     repeat (4) @(posedge clk);
@@ -489,6 +489,10 @@ module fdt_lane_tb;
           @(posedge clk);
         end
         OP_RESET: begin
+          if (hit_hold != 0) begin
+            fail("a core reset in a case with hit_ready holds, which the model does not replay");
+            finish_run();
+          end
           if (step[95:64] == 0) begin
             fail("a core reset of no cycles");
             finish_run();
@@ -501,6 +505,15 @@ module fdt_lane_tb;
         OP_LEAD: begin
           lead_from[bands_queued] = step[123:96];
           lead_limit[bands_queued] = step[95:64];
+        end
+        OP_STALL: begin
+          @(negedge clk);
+          band_gap_pct = step[123:96];
+          hit_hold = step[95:64];
+          gap_random = step[63:32];
+          hit_random = step[31:0];
+          $display("band gaps %0d%%, hit_ready holds of up to %0d cycles", band_gap_pct, hit_hold);
+          @(posedge clk);
         end
         OP_END: begin
           break;
