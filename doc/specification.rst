@@ -399,9 +399,17 @@ bench holds each band to:
   register, stays within 60 rows of the window row and within its 8-entry
   square-sum queue. The band receiver holds 8 beats and is ready while it
   holds at most 4.
+- The lane registers ``hit_ready`` at every rising edge. The sequencer sends
+  a record, frees the slot of a window row whose hits are all sent, or steps
+  from one record of a band to the next only in a cycle after an edge at
+  which that register took a 1. The record is on ``hit_valid`` from the next
+  edge. While the sequencer waits, a finished window row keeps its slot and
+  a band keeps its entry. The walker then starts no window row that needs
+  that slot, and the builder takes no header for that entry.
 
-These figures were set in the RTL and are written down here so that a
-change to them is seen. Any change must renew them and the cases.
+These figures and rules were taken from the RTL after it was frozen, and the
+RTL is their reference. They are written down here so that a change to them
+is seen. Any change must renew them and the cases.
 
 The sequencer sends the hits of a window row in window order, after the row's
 verdicts are all in, and sends the band's statistics record and then its

@@ -145,10 +145,14 @@ routed netlist never races it at the capturing edge.
    * - ``band_``
      - A beat is loaded only in a cycle in which the bench's registered copy
        of ``band_ready`` is 1. ``band_data`` carries random data while
-       ``band_valid`` is 0.
+       ``band_valid`` is 0. Where the case sets gaps, each such cycle is
+       skipped with that chance (30% in ``stall``).
    * - ``hit_``
      - A queue of 8 records, ready in the cycle after one that ended with at
        most 4 in use. A record that arrives at a full queue fails the run.
+       Where the case sets holds, the queue is drained for 1 to
+       ``hold / 4 + 1`` cycles and then left for 1 to ``hold`` cycles, in
+       turn (``hold`` is 600 in ``stall``).
    * - ``csc_``
      - One write a cycle, only while the lane holds no band, with random
        address and data in the cycles between.
@@ -166,8 +170,8 @@ Checks:
 - Each band must take exactly the cycles that the model's lane timing gives
   (``LaneTiming``, by the rules in the specification's "Walker and window
   sequencer"), from the later of its header beat and the last band-done
-  record to its own band-done record. The ``stall`` run leaves this check
-  out, because the model does not hold ``hit_ready`` low.
+  record to its own band-done record. A band is done when the bench takes
+  its band-done record from its queue.
 - In ``long`` the beats taken when the hits of window row ``k`` arrive must
   not exceed ``2k + 72``: the rows the next two window rows need, the
   builder's five stages and row register, the receiver's 8 beats and the two
@@ -205,8 +209,9 @@ Checks:
      - 33,156
    * - ``stall``
      - ``hit_ready`` low for up to 600 cycles and 30% random gaps on
-       ``band_``, so both queues fill.
-     - 14,505
+       ``band_``, so both queues fill. The longest stretch of ``hit_ready``
+       at 0 is 649 cycles.
+     - 14,510
    * - ``reset``
      - A core reset in mid-band with writes in it and at its end, the
        cascade kept through it and the bands sent again, and a second reset
@@ -236,14 +241,91 @@ The verdict bound of 12 cycles counts from an internal read, so it is not
 seen at the ports. The lane's assertions check it in every run, and the ports
 see the same stage-end words through the records and the band cycles.
 
-In the four-state simulator (``make sim-lane``) every run passes with the
-same band cycles. The ``stall`` run ends one cycle later there (14,506), with
-every record taken one cycle later from the first on. We have not found the
-order of events at one edge that causes this.
+The cycles are the ``FIGURE`` lines of the sign-off's bench check in
+Verilator (``signoff run signoff/fdt_lane.toml --only bench``). The
+four-state simulator (``make sim-lane``) passes every run with the same band
+cycles and the same figures. A trace of the lane's ports and of the bench's
+link state at every falling edge is also the same in both, cycle by cycle,
+in all ten runs.
 
-A failing case was seen to fail: with one bit of record 4 of
-``lane_mask/expect.hex`` inverted in a copy, ``mask`` ends in ``BENCH
-FAIL``. Each caught mutant below is another failing run.
+The gaps and holds come from two xorshift generators of the bench's own,
+which a script entry of the case seeds. The model replays both, with the
+bench's hit queue, to count the band cycles. A case with holds may not also
+reset the lane, because the model does not replay the holds through a reset,
+and the generator and the bench both refuse one.
+
+Stall run in two simulators
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``stall`` run used to end one cycle earlier in Verilator than in the
+four-state simulator, with every record taken one cycle earlier from the
+first on. We traced both and found the first difference at the fourth rising
+edge (2.947 ns), where the script releases ``rst_n`` with a non-blocking
+assignment. The bench's band sender and hit receiver tested ``rst_n`` at the
+same edge. The four-state simulator gave them the old value 0, as the
+standard requires. Verilator gave them the new value 1, so the hit receiver
+started its hold pattern, and its generator, one edge early:
+
+.. code-block:: text
+
+   four-state  edge 4 at 2.947 ns: hit receiver reads rst_n=0
+   Verilator   edge 4 at 2.947 ns: hit receiver reads rst_n=1
+   cycle 4     hit_ready 0 / 1, hold generator state 9e3779b9 / 510c4619
+
+A small module (a process resumed by ``@(posedge clk)`` sets a flag with
+``<=``, and a clocked process reads it at the same edge) shows the same in
+Verilator 5.046, while Icarus Verilog and the four-state simulator read the
+old value. The lane had no part in it. Its outputs first differed at cycle
+481, after the earlier ``hit_ready`` pattern had let Verilator's bench take
+its first record at cycle 478. The same trace showed a second
+difference, in the random ``band_data`` sent while ``band_valid`` is 0.
+``junk()`` read its generator's state in the same expression as the call
+that steps it, and the simulators read the operands in different orders.
+
+The fix is in the bench:
+
+- Both link processes take their reset from ``rst_n_pin``, which changes a
+  quarter period after an edge and never at one.
+- A core reset clears the bench's link state at the falling edge before
+  ``rst_n`` is released, and the lead check of ``long`` reads the beats
+  sent at a falling edge.
+- ``junk()`` steps its generator in a statement of its own.
+
+With those changes alone, ``stall`` took 14,506 cycles in both simulators
+and the other nine runs kept their figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ``stall``
+     - four-state simulator
+     - Verilator
+   * - before the fix, no band cycle check
+     - 14,506
+     - 14,505
+   * - race fixed
+     - 14,506
+     - 14,506
+   * - gaps and holds from the case, band cycle check
+     - 14,510
+     - 14,510
+
+Failing inputs
+~~~~~~~~~~~~~~
+
+Each of these was seen to fail:
+
+- With one bit of record 4 of ``lane_mask/expect.hex`` inverted in a copy,
+  ``mask`` ends in ``BENCH FAIL``.
+- With band 3's cycle count in a copy of ``lane_stall/script.hex`` raised
+  from 739 to 740, ``stall`` ends in ``BENCH FAIL`` in the four-state
+  simulator: ``band 3 took 739 cycles, the model 740``.
+- With a model in which the lane saw ``hit_ready`` one edge early, the
+  regenerated ``lane_stall`` fails 5 bands in the four-state simulator
+  (band 1 took 806 cycles against that model's 1,330).
+
+Each caught mutant below is another failing run.
 
 Lane mutants
 ~~~~~~~~~~~~
