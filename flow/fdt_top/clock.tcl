@@ -442,3 +442,7 @@ set_dont_touch [get_cells {clock_trunk_* clock_branch_* clock_tap_* clock_pad_* 
 foreach inst [lsort -unique $divider_cells] {
   set_dont_touch [get_cells [$inst getName]]
 }
+
+# The spare registers are on their trees now, and are kept from repair.
+source [file join [file dirname [info script]] .. lib top_spares.tcl]
+keep_spare_registers

@@ -14,3 +14,8 @@ if {$forward_driver ne "NULL" && [string match BUF* [[[$forward_driver getInst] 
   }
   remove_buffers $forward_buffer
 }
+
+# SPARE CELLS
+# Placed once the logic has its places, and legalized with it
+source flow/lib/top_spares.tcl
+insert_spare_clusters

@@ -174,6 +174,56 @@ set scan_buffer BUFx2_ASAP7_75t_R
 set scan_enable_buffer BUFx6f_ASAP7_75t_L
 set scan_enable_fanout 16
 
+# SPARE CELLS
+# Every cluster holds the same gates, each input on the cluster's own tie
+# cell and each output open, and two spare registers on the core clock.
+# Three clusters also hold spare registers on the control clock. Counts are
+# derived in the floorplan notes.
+set spare_prefix spare_
+set spare_gates {
+  INVx4_ASAP7_75t_L   2
+  BUFx4_ASAP7_75t_L   1
+  NAND2x2_ASAP7_75t_L 2
+  NOR2x2_ASAP7_75t_L  2
+  AOI22x1_ASAP7_75t_L 1
+  OAI22x1_ASAP7_75t_L 1
+  AOI21x1_ASAP7_75t_L 1
+  OAI21x1_ASAP7_75t_L 1
+  XOR2x2_ASAP7_75t_L  1
+  AO22x2_ASAP7_75t_L  2
+  TIEHIx1_ASAP7_75t_L 1
+  TIELOx1_ASAP7_75t_L 1
+}
+set spare_flop SDFHx1_ASAP7_75t_L
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_core_flops 2
+# Control registers spread across the west block, so their spares are
+# shared out between the clusters nearest them.
+set spare_control_flops {control 6 frame 3 noc 3}
+# A cluster sits at the mean place of its units' registers after global
+# placement, of the port buffers of an interface, or right above a lane's
+# link fence.
+set spare_clusters {
+  control   {registers {u_ctl_regs.* u_clock_reset.*} control}
+  frame     {registers {u_frame_ctl.*}}
+  bands     {registers {u_band_gen.*}}
+  tracker   {registers {u_tracker.*}}
+  mac       {registers {u_mac.*}}
+  group     {registers {u_group.*}}
+  boxes     {registers {u_box_send.*}}
+  staging   {registers {u_staging.*}}
+  noc       {registers {u_noc_read.*}}
+  noc_pins  {ports {noc_*}}
+  ctl_pins  {ports {ctl_* rst_n rst_ctl_n}}
+  lane0     {fence u_lane0_links}
+  lane1     {fence u_lane1_links}
+  lane2     {fence u_lane2_links}
+  lane3     {fence u_lane3_links}
+}
+# um that the weakest spare drives within a quarter period at SS
+# (scripts/spare_reach.tcl)
+set spare_reach 129.0
+
 # SHIFT MODE
 source [file join [file dirname [info script]] .. lib top_modes.tcl]
 
