@@ -70,3 +70,33 @@ flat-timing:
 	    > build/fdt_top/flat_$${mode}_$${corner}.log 2>&1 || status=1; \
 	  grep -E "^(whole|u_lane|port |CHECK FAILED|checks passed|Error)" build/fdt_top/flat_$${mode}_$${corner}.log; \
 	done; done; exit $$status
+
+# SPARE CELLS
+# The spare cells' names begin with SPARE_PREFIX (flow/fdt_top/setup.tcl).
+SPARE_PREFIX := spare_
+
+# The reach of each spare type within a quarter period at the slow corner
+.PHONY: spare-reach check-spares
+spare-reach:
+	@mkdir -p build/fdt_top/spare_reach
+	BLOCK=fdt_top $(LAYOUT_TOOL) $(LAYOUT_FLAGS) scripts/spare_reach.tcl > build/fdt_top/spare_reach/spare_reach.log 2>&1 || \
+	  { tail -n 20 build/fdt_top/spare_reach/spare_reach.log; exit 1; }
+	@sed -n '/^spare reach:/,$$p' build/fdt_top/spare_reach/spare_reach.log
+
+# Spare cells against their plan, and their reach, on a stage's layout.
+# SPARE_DROP=CLUSTER deletes that cluster first, which must fail.
+SPARE_STAGE ?= 6_final
+check-spares:
+	@test -f build/fdt_top/$(SPARE_STAGE)/$(SPARE_STAGE).def || { echo "no layout at build/fdt_top/$(SPARE_STAGE)"; exit 1; }
+	@BLOCK=fdt_top CHECK_DEF=build/fdt_top/$(SPARE_STAGE)/$(SPARE_STAGE).def $(if $(SPARE_DROP),SPARE_DROP=$(SPARE_DROP)) \
+	  $(LAYOUT_TOOL) $(LAYOUT_FLAGS) scripts/check_spares.tcl > build/fdt_top/$(SPARE_STAGE)/spares$(if $(SPARE_DROP),_without_$(SPARE_DROP)).log 2>&1; \
+	  status=$$?; grep -vE '^(\[INFO|read |generated-by|OpenROAD|Features|This program|License|Copyright)' \
+	  build/fdt_top/$(SPARE_STAGE)/spares$(if $(SPARE_DROP),_without_$(SPARE_DROP)).log; exit $$status
+
+# The top's layout with its spare cells drawn large, for the floorplan notes
+# (make spare-picture writes doc/fdt_top_spares.png)
+.PHONY: spare-picture
+spare-picture:
+	klayout -zz -rd def_file=build/fdt_top/6_final/6_final.def \
+	  -rd lefs="$(filter-out %tech_1x_201209.lef,$(GDS_LEFS))" -rd prefix=$(SPARE_PREFIX) \
+	  -rd out=doc/fdt_top_spares.png -r flow/lib/spare_picture.py
