@@ -126,6 +126,7 @@ signoff:
 	$(MAKE) BLOCK=fdt_top clock-closure-top clock-closure-flat lane-links flat-timing || status=1; \
 	$(MAKE) BLOCK=fdt_top scan-shift || status=1; \
 	$(MAKE) BLOCK=fdt_top check-floorplan CHECK_STAGE=6_final || status=1; \
+	$(MAKE) BLOCK=fdt_top check-spares || status=1; \
 	$(MAKE) sim-xcheck || status=1; \
 	exit $$status
 

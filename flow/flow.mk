@@ -140,7 +140,8 @@ SCAN_LANE_DIR ?= build/fdt_lane
 ifeq ($(BLOCK),fdt_top)
 SCAN_BENCH := scripts/scan_shift_top.sv
 SCAN_BLOCK_FILES := $(SCAN_LANE_DIR)/6_final/final.v $(SCAN_LANE_DIR)/3_place/3_place.log
-SCAN_BLOCK_ARGS := --block-netlist $(SCAN_LANE_DIR)/6_final/final.v --block-place-log $(SCAN_LANE_DIR)/3_place/3_place.log
+SCAN_BLOCK_ARGS := --block-netlist $(SCAN_LANE_DIR)/6_final/final.v --block-place-log $(SCAN_LANE_DIR)/3_place/3_place.log \
+  --spare-prefix $(SPARE_PREFIX)
 else
 SCAN_BENCH := scripts/scan_shift.sv
 endif

@@ -44,11 +44,20 @@ def chain_lengths(place_log, chains):
     return [found[chain] for chain in range(chains)]
 
 
-def swap_scan_inputs(netlist, out_path):
+def chained_cells(text, spare_prefix):
+    """Scan registers of the chains. Spare registers are scan cells too, but
+    lie on no chain."""
+    cells = SCAN_CELL.finditer(text)
+    if not spare_prefix:
+        return list(cells)
+    return [cell for cell in cells if not cell.group(2).lstrip("\\").startswith(spare_prefix)]
+
+
+def swap_scan_inputs(netlist, out_path, spare_prefix):
     """A copy of the netlist with the scan inputs of two registers exchanged,
     to see the test fail on a broken chain."""
     text = read(netlist)
-    cells = list(SCAN_CELL.finditer(text))
+    cells = chained_cells(text, spare_prefix)
     if len(cells) < 4:
         sys.exit("scan shift: too few scan registers to break a chain")
     first = cells[len(cells) // 3]
@@ -65,9 +74,9 @@ def swap_scan_inputs(netlist, out_path):
     return out_path
 
 
-def checked_lengths(netlist, place_log, chains):
+def checked_lengths(netlist, place_log, chains, spare_prefix=None):
     lengths = chain_lengths(place_log, chains)
-    registers = len(SCAN_CELL.findall(read(netlist)))
+    registers = len(chained_cells(read(netlist), spare_prefix))
     if registers != sum(lengths):
         sys.exit("scan shift: %d scan registers in %s, chains hold %d" % (registers, netlist, sum(lengths)))
     return lengths
@@ -98,6 +107,7 @@ def main():
     parser.add_argument("--bench", required=True)
     parser.add_argument("--chains", type=int, default=4)
     parser.add_argument("--swap", action="store_true")
+    parser.add_argument("--spare-prefix", help="names of spare registers, which are on no chain")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     if bool(args.block_netlist) != bool(args.block_place_log):
@@ -106,9 +116,12 @@ def main():
     os.makedirs(args.out, exist_ok=True)
     netlist = args.netlist
     if args.swap:
-        netlist = swap_scan_inputs(netlist, os.path.join(args.out, "broken_netlist.v"))
+        netlist = swap_scan_inputs(netlist, os.path.join(args.out, "broken_netlist.v"), args.spare_prefix)
 
-    lengths = checked_lengths(netlist, args.place_log, args.chains)
+    lengths = checked_lengths(netlist, args.place_log, args.chains, args.spare_prefix)
+    if args.spare_prefix:
+        spares = len(SCAN_CELL.findall(read(netlist))) - sum(lengths)
+        print("scan shift: %d spare registers off the chains" % spares)
     netlists = [netlist]
 
     if args.block_netlist:
