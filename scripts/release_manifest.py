@@ -3,12 +3,15 @@
 
 import argparse
 import datetime
+import hashlib
 import json
 import pathlib
 import subprocess
 import sys
 
 LEVELS = ("fdt_lane", "fdt_top")
+# The routed top from which a later metal-only change starts
+START_FILES = ("build/fdt_top/6_final/final.def", "build/fdt_top/6_final/final.v")
 
 
 def git(*args):
@@ -54,6 +57,7 @@ def main():
     parser.add_argument("--threads", required=True)
     parser.add_argument("--flow-status", required=True)
     parser.add_argument("--check-views", required=True)
+    parser.add_argument("--start", nargs="+", default=list(START_FILES))
     args = parser.parse_args()
 
     views = pathlib.Path(args.views)
@@ -103,6 +107,18 @@ def main():
     else:
         lines.append("views (bytes, SHA-256, file)")
         lines.extend("  " + line for line in manifest.read_text().splitlines())
+    lines.append("")
+
+    # In sha256sum's format, so that a later build can be checked against it
+    start_lines = []
+    for path in map(pathlib.Path, args.start):
+        if not path.is_file():
+            failures.append(f"no start file {path}")
+            continue
+        start_lines.append(f"{hashlib.sha256(path.read_bytes()).hexdigest()}  {path}")
+    (views / "START.sha256").write_text("".join(line + "\n" for line in start_lines))
+    lines.append("start database of a later change (SHA-256, file; also START.sha256)")
+    lines.extend("  " + line for line in start_lines)
     lines.append("")
 
     lines.append("result: " + ("release passes" if not failures else "release fails"))
