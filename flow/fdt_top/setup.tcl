@@ -201,8 +201,8 @@ set spare_core_flops 2
 # shared out between the clusters nearest them.
 set spare_control_flops {control 6 frame 3 noc 3}
 # A cluster sits at the mean place of its units' registers after global
-# placement, of the port buffers of an interface, or right above a lane's
-# link fence.
+# placement, of the port buffers of an interface, or above a lane's link
+# fence.
 set spare_clusters {
   control   {registers {u_ctl_regs.* u_clock_reset.*} control}
   frame     {registers {u_frame_ctl.*}}
@@ -220,6 +220,10 @@ set spare_clusters {
   lane2     {fence u_lane2_links}
   lane3     {fence u_lane3_links}
 }
+# The rows right above a link fence take the buffers of the link nets,
+# which the fence keeps out. A cluster there pushed lane 3's buffers aside
+# and its cascade inputs used 430 of their 420 ps.
+set spare_fence_gap 1.08              ;# um, four rows
 # um that the weakest spare drives within a quarter period at SS
 # (scripts/spare_reach.tcl)
 set spare_reach 129.0

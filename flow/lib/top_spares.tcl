@@ -146,7 +146,7 @@ proc insert_spare_clusters {} {
       }
       fence {
         lassign [fence_top_centre $block $query] x y
-        set y [expr {$y + $row_height}]
+        set y [expr {$y + $::spare_fence_gap + 2 * $row_height}]
         set source "above $query"
       }
       default {
