@@ -380,6 +380,253 @@ and checks every chain at ``scan_out`` in the same way as the lane's test.
 ``SCAN_SWAP=1`` exchanges two scan inputs of the top's netlist, which must
 fail.
 
+Spare cells
+-----------
+
+From release 1.1 the top carries spare cells, so that a late logic change
+can be made in the metal layers alone. They are sized for two independent
+changes, each of the order of a control-register field with its write
+decode, a few registers in the core domain and a few in the control domain,
+and thirty gates of steering logic. One such change needs:
+
+.. list-table:: Cells of one late change
+   :header-rows: 1
+   :widths: 40 12 12 36
+
+   * - part
+     - registers
+     - gates
+     - types
+   * - 4-bit field with hold muxes
+     - 4 control
+     - 5
+     - 4 AO22, 1 INV
+   * - write decode of one address
+     - 
+     - 5
+     - 2 NAND2, 2 NOR2, 1 INV
+   * - read-back into the read data
+     - 
+     - 4
+     - 4 AOI/OAI
+   * - a few more registers
+     - 2 control, 4 core
+     - 
+     - 
+   * - steering logic
+     - 
+     - 30
+     - 8 INV, 6 NAND2, 6 NOR2, 4 AOI/OAI, 3 XOR2, 3 AO22
+   * - drivers for long nets, constants
+     - 
+     - 4
+     - 2 BUF, 2 tie
+   * - total
+     - 6 control, 4 core
+     - 48
+     - 
+
+The kit has no two-input multiplexer, and synthesis builds muxes from AO22
+and OAI22 cells with an inverter on the select, so AO22 serves as the spare
+mux. Every spare gate has a drive of x1 or more (INVx4, BUFx4, NAND2x2,
+NOR2x2, XOR2x2, AO22x2, AOI22x1, OAI22x1, AOI21x1, OAI21x1), in the LVT
+flavour of the top's registers. The spare registers are ``SDFHx1``, the
+scan register that holds every register of the top.
+
+Spares serve only where they stand, so the set is laid out as clusters
+that each hold every gate type. Each cluster holds 16 gates and two core
+registers, and three clusters hold the control domain's 12 registers:
+
+.. list-table:: Spare set
+   :header-rows: 1
+   :widths: 28 18 18 18
+
+   * - type
+     - per cluster
+     - in 15 clusters
+     - two changes need
+   * - INV
+     - 2
+     - 30
+     - 20
+   * - BUF
+     - 1
+     - 15
+     - 4
+   * - NAND2
+     - 2
+     - 30
+     - 16
+   * - NOR2
+     - 2
+     - 30
+     - 16
+   * - AOI22, OAI22, AOI21, OAI21
+     - 1 each
+     - 60
+     - 16
+   * - XOR2
+     - 1
+     - 15
+     - 6
+   * - AO22 (mux)
+     - 2
+     - 30
+     - 14
+   * - TIEHI, TIELO
+     - 1 each
+     - 30
+     - 4
+   * - core registers
+     - 2
+     - 30
+     - 8
+   * - control registers
+     - 6, 3 or 0
+     - 12
+     - 12
+
+That is 282 spares and one tie cell a cluster, 44.2 um2 in all, 0.49% of
+the top's 57,275 cells and 0.52% of its cell area of 8,570.8 um2 (R17).
+
+Each spare register's clock pin joins its domain's net (``clk``, or the
+control clock behind the bypass cell) before the clock tree is built, so the
+tree builder takes it as a sink and a later change never touches a tree.
+Its D, SE and SI pins are tied low and QN is open. The spare registers are
+on no scan chain, since they are created after the chains are stitched.
+While unused they add only tied inputs. A spare register that a change uses
+is not scanned unless the change also stitches it in, which metal alone can
+do: its SE pin goes to the nearest ``scan_en`` buffer and its SI pin to a
+chain register whose old successor then takes its QN. Without that, the
+register's D cone cannot be observed and its output cannot be set by the
+scan test, and those faults count as untested.
+
+The clusters are placed by query after the timing-driven global placement,
+at the mean place of one unit's registers, of an interface's port buffers,
+or above a lane's link fence (``flow/fdt_top/setup.tcl``,
+``flow/lib/top_spares.tcl``). A lane's cluster leaves the four rows right
+above the fence free, because the fence keeps the link nets' buffers out
+and they stand in those rows. With the cluster in them, lane 3's buffers
+were pushed aside and its cascade inputs arrived 430.4 ps after the lane's
+mean register clock, over the 420 ps budget (R17, first layout). Their cells are laid out in four rows around
+that place and legalized with the rest. The gates are kept from repair and
+removal from the start, and the registers once the tree has moved their
+clock pins. Each cluster's tie cell and its net are kept too.
+
+.. list-table:: Clusters, R17 placement
+   :header-rows: 1
+   :widths: 16 48 20 16
+
+   * - cluster
+     - placed by
+     - place (um)
+     - control registers
+   * - control
+     - registers of ``u_ctl_regs`` and ``u_clock_reset``
+     - 157.2, 297.4
+     - 6
+   * - frame
+     - registers of ``u_frame_ctl``
+     - 216.7, 292.2
+     - 3
+   * - bands
+     - registers of ``u_band_gen``
+     - 207.7, 323.3
+     - 
+   * - tracker
+     - registers of ``u_tracker``
+     - 260.9, 330.4
+     - 
+   * - mac
+     - registers of ``u_mac``
+     - 219.9, 363.2
+     - 
+   * - group
+     - registers of ``u_group``
+     - 151.1, 357.6
+     - 
+   * - boxes
+     - registers of ``u_box_send``
+     - 310.8, 269.4
+     - 
+   * - staging
+     - registers of ``u_staging``
+     - 221.0, 296.5
+     - 
+   * - noc
+     - registers of ``u_noc_read``
+     - 121.9, 302.6
+     - 3
+   * - noc_pins
+     - port buffers of ``noc_*``
+     - 3.4, 302.0
+     - 
+   * - ctl_pins
+     - port buffers of ``ctl_*``, ``rst_n``, ``rst_ctl_n``
+     - 29.4, 282.1
+     - 
+   * - lane0 to lane3
+     - above each lane's link fence
+     - 68.9 to 474.5, 239.7
+     - 
+
+The reach of a cluster comes from the slowest spare. ``make spare-reach``
+(``scripts/spare_reach.tcl``) lets each spare type drive an INVx1 across a
+straight wire of the flow's M3 wire model, at SS with the late derates and a
+40 ps input slew, and lengthens the wire until the load's input arrives a
+quarter of the period (210.4 ps) after the spare's input or clock:
+
+.. list-table:: Wire that a spare drives in 210.4 ps at SS
+   :header-rows: 1
+   :widths: 50 50
+
+   * - spare
+     - wire (um)
+   * - INVx4
+     - 266.7
+   * - BUFx4
+     - 249.5
+   * - NOR2x2, NAND2x2
+     - 228.8, 225.8
+   * - AO22x2, XOR2x2
+     - 209.6, 202.3
+   * - OAI21x1, AOI21x1
+     - 167.0, 166.0
+   * - AOI22x1, OAI22x1
+     - 164.1, 163.5
+   * - SDFHx1 (from its clock)
+     - 129.1
+
+So every standard cell of the top must lie within 129 um (Manhattan,
+between cell centres) of a spare of each type, and every register on the
+control clock within 129 um of a control spare register. On the routed top
+of R17 the worst distance is 115.6 um (to an INV, from the ``scan_out``
+buffer ``output7451`` on the north edge), and 103.0 um for the 2,059
+control registers.
+
+``make check-spares BLOCK=fdt_top`` (``scripts/check_spares.tcl``) reads a
+DEF of the top and fails on a planned spare that is missing, of another
+type or unplaced, a spare input off its cluster's tie, a spare output that
+drives anything, a register clock on the wrong tree, a cell with the spare
+prefix that the plan does not hold, or a distance beyond the reach. It
+prints the counts by type and domain and the worst distances. With
+``SPARE_DROP=lane3`` it deletes that cluster first and writes the broken
+DEF: on R17's routed top it then failed with 31 faults, the 19 missing
+cells and a cell 178.6 um from its nearest INV.
+
+``make spare-picture`` draws the routed top with the spares enlarged
+(``doc/fdt_top_spares.png``, generated by ``flow/lib/spare_picture.py``):
+grey cells, blue lanes and memories, red spares.
+
+.. image:: fdt_top_spares.png
+   :width: 600
+
+The lane has no spares. Its 54% utilization is a target of the
+specification, and spares would raise it. A change inside the lane
+therefore needs an all-layer ECO of the lane, and until one is made the
+lane's GDS and views stay those of release 1.0.1, the same bytes but for
+the dates in the GDS headers.
+
 Checks
 ------
 

@@ -14,16 +14,16 @@ fdt_lane,timed_endpoints,43822
 fdt_lane,wire_length_um,317748
 fdt_top,bench_cycles,88884
 fdt_top,bench_slot_use_pct,82
-fdt_top,cell_area_um2,8501.89
+fdt_top,cell_area_um2,8570.82
 fdt_top,core_area_um2,90034.6
 fdt_top,die_area_um2,210756
 fdt_top,excepted_endpoints,28
 fdt_top,exceptions,8
-fdt_top,hold_slack_ns,0.007748
+fdt_top,hold_slack_ns,0.006484
 fdt_top,max_delays_ns,0.84175
 fdt_top,period_ns,0.84175
-fdt_top,power_mw,256.294
-fdt_top,setup_slack_ns,0.033682
+fdt_top,power_mw,256.262
+fdt_top,setup_slack_ns,0.020808
 fdt_top,synth_cells,43688
 fdt_top,timed_endpoints,68993
-fdt_top,wire_length_um,634102
+fdt_top,wire_length_um,635457
