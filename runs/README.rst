@@ -180,3 +180,23 @@ paths or report lines, the diagnosis and the fix that followed.
      - 0
      - 8,502 um2 top, 5,562 um2 lane
      - ``r16_release.rst``
+   * - R17
+     - top (R16 lane)
+     - spare cells in the top, rebuilt from the floorplan three times: tie cell and net of one name, lane 3 link budget 430.4 of 420 ps, then all checks run pass and ``--record``
+     - +20.8 (sign-off); flat +13.5
+     - 0
+     - +6.5 (sign-off); flat +2.1
+     - 0.0947 (placement)
+     - 0
+     - 8,571 um2 top
+     - ``r17_spare_base.rst``
+   * - R18
+     - both
+     - ``make release`` from a clean clone: release 1.1, SIGNOFF PASS with the release bars at both levels, spare check passes, a second clean build gives the same routed top
+     - +20.8 (sign-off); flat +13.5
+     - 0
+     - +6.5 (sign-off); flat +2.1
+     - 0.0947 (placement)
+     - 0
+     - 8,571 um2 top, 5,562 um2 lane
+     - ``r18_release.rst``
