@@ -100,3 +100,9 @@ spare-picture:
 	klayout -zz -rd def_file=build/fdt_top/6_final/6_final.def \
 	  -rd lefs="$(filter-out %tech_1x_201209.lef,$(GDS_LEFS))" -rd prefix=$(SPARE_PREFIX) \
 	  -rd out=doc/fdt_top_spares.png -r flow/lib/spare_picture.py
+
+# The routed top for the README (make layout-picture writes doc/fdt_top_layout.png)
+.PHONY: layout-picture
+layout-picture:
+	BLOCK=fdt_top PICTURE_DEF=build/fdt_top/6_final/6_final.def PICTURE_FILE=$(abspath doc/fdt_top_layout.png) \
+	  QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit -no_init scripts/layout_picture.tcl
