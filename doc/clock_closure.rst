@@ -16,8 +16,8 @@ placements, in the functional mode with the constraints' derates, one corner
 a session. Arrivals are late, at the rising edge. The tables are written by
 ``scripts/clock_closure_flat.tcl`` (``make clock-closure-flat``), which also
 holds the figures to the targets, and copied here by ``make
-clock-closure-doc``. The tables below are those of the signed-off run R13
-(``runs/r13_release_signoff.rst``, commit 83e958b).
+clock-closure-doc``. The tables below are those of the release run R18
+(``runs/r18_release.rst``, commit 9d658af).
 
 Columns
 -------

@@ -408,20 +408,20 @@ derates. The slow corner decides them, since the clock is latest there:
 
    * - limit
      - value
-     - R16, SS
-     - R16, FF
+     - R18, SS
+     - R18, FF
    * - insertion, latest core sink (``clk``)
      - 595 ps
-     - 559.3 ps
+     - 562.1 ps
      - 354.3 ps
    * - insertion, latest ``clk_ctl`` sink
      - 714 ps
-     - 575.1 ps
-     - 346.9 ps
+     - 574.5 ps
+     - 346.2 ps
    * - skew, core registers, memory clock pins and lane registers
      - 100 ps
-     - 43.2 ps
-     - 30.1 ps
+     - 44.1 ps
+     - 33.7 ps
 
 Lane registers count at their pin arrival plus the latency above, so the lane
 terms of these figures rest on the timing model. The top's tree aims the mean
@@ -453,14 +453,14 @@ add, so the limits share it out:
 Memory power is counted at 2.5 mW for each ``fakeram7_64x256`` (both levels),
 2.0 mW for each ``fakeram_256x128`` (lane) and 1.2 mW for each
 ``fakeram_256x64`` (top). The sign-off measured 0.146% in the lane and
-1.25% on VDD and 1.34% on VSS in the top (R16). Both figures rest on the
+1.21% on VDD and 1.35% on VSS in the top (R18). Both figures rest on the
 memories' typical-only views and powers, so they are estimates.
 
 What was run
 ------------
 
 The sign-off read the four files at both levels, and synthesis the two
-``func`` files. The figures below are the sign-off's in the release run R16
+``func`` files. The figures below are the sign-off's in the release run R18
 (``runs/signoff.csv``):
 
 .. list-table::
@@ -470,19 +470,18 @@ The sign-off read the four files at both levels, and synthesis the two
    * - run
      - checks
      - result
-   * - R16, ``fdt_lane``
+   * - R18, ``fdt_lane``
      - clocks, sdc, constrained, exceptions, slack in both modes at SS, TT
        and FF, with extracted parasitics
      - pass, 43,822 timed endpoints, 3 exceptions, setup +35.2 ps, hold
        +13.0 ps
-   * - R16, ``fdt_top``
+   * - R18, ``fdt_top``
      - the same, with the lane's timing model in its four placements
      - pass, 68,993 timed endpoints, 8 exceptions over 28 endpoints, setup
-       +33.7 ps, hold +7.7 ps
+       +20.8 ps, hold +6.5 ps
 
 Flat timing through both levels (``make flat-timing``), which the sign-off
 does not run, meets setup and hold in both modes at SS and FF on the layout
-of R16. The smallest margins are +20.9 ps of setup in ``func`` at SS, on
-the forwarded clock ``clk_ctl_o`` against its edge window, and +6.5 ps of
-hold in ``func`` at FF, on the ``noc_arlen`` outputs, over the 8 ps hold
-uncertainty.
+of R18. The smallest margins are +13.5 ps of setup in ``func`` at SS, in
+the MAC's accumulator, and +2.1 ps of hold in ``func`` at FF, on the
+``noc_arlen`` outputs, over the 8 ps hold uncertainty.

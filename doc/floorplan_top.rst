@@ -487,7 +487,8 @@ registers, and three clusters hold the control domain's 12 registers:
      - 12
 
 That is 282 spares and one tie cell a cluster, 44.2 um2 in all, 0.49% of
-the top's 57,275 cells and 0.52% of its cell area of 8,570.8 um2 (R17).
+the top's 57,275 cells and 0.52% of its cell area of 8,570.8 um2 (R17, and
+the release run R18, which built the same routed DEF).
 
 Each spare register's clock pin joins its domain's net (``clk``, or the
 control clock behind the bypass cell) before the clock tree is built, so the
@@ -508,8 +509,9 @@ or above a lane's link fence (``flow/fdt_top/setup.tcl``,
 above the fence free, because the fence keeps the link nets' buffers out
 and they stand in those rows. With the cluster in them, lane 3's buffers
 were pushed aside and its cascade inputs arrived 430.4 ps after the lane's
-mean register clock, over the 420 ps budget (R17, first layout). Their cells are laid out in four rows around
-that place and legalized with the rest. The gates are kept from repair and
+mean register clock, over the 420 ps budget (R17, first layout). The cells
+of a cluster are laid out in four rows around its place and legalized with
+the rest. The gates are kept from repair and
 removal from the start, and the registers once the tree has moved their
 clock pins. Each cluster's tie cell and its net are kept too.
 
@@ -687,17 +689,18 @@ netlist.
 Current layout
 --------------
 
-The figures below are from the release run R16 (commit 8db1206,
-``runs/r16_release.rst``), which rebuilt the top from its synthesized
-netlist of 43,688 cells (12,907 registers) with the lane abstract of 125.280
-x 220.320 um and signed it off. They are at the slow corner with the 5%
-derates. Paths through the memories rest on their typical-only views, so
-they are estimates. WNS and hold in the first table are the flow's own view
-at the end of each stage, hold with the slow and fast corners loaded
-together. The clock stage's WNS comes before the balance to the lanes'
-latency, which the routing stage's repair then closes.
+The figures below are from the release run R18 of release 1.1 (commit
+9d658af, ``runs/r18_release.rst``), which rebuilt the top with its spare
+cells from its synthesized netlist of 43,688 cells (12,907 registers) with
+the lane abstract of 125.280 x 220.320 um and signed it off. They are at
+the slow corner with the 5% derates. Paths through the memories rest on
+their typical-only views, so they are estimates. WNS and hold in the first
+table are the flow's own view at the end of each stage, hold with the slow
+and fast corners loaded together. The clock stage's WNS comes before the
+balance to the lanes' latency, which the routing stage's repair then
+closes.
 
-.. list-table:: Top flow, slow corner, R16
+.. list-table:: Top flow, slow corner, R18
    :header-rows: 1
    :widths: 22 13 13 13 13 13
 
@@ -708,36 +711,35 @@ latency, which the routing stage's repair then closes.
      - cell area (um2)
      - hold buffers (um2)
    * - placement
-     - -42.3
-     - +38.7
+     - -44.4
+     - +38.8
      - 68.5%
-     - 7,823
+     - 7,868
      -
    * - clock tree
-     - -133.7
+     - -74.8
      - +10.0
-     - 68.7%
-     - 8,344
-     - 201
+     - 68.8%
+     - 8,369
+     - 212
    * - route
-     - +25.1
-     - +1.6
-     - 68.7%
-     - 8,361
+     - +13.5
+     - +4.4
+     - 68.8%
+     - 8,427
      -
    * - final, after the ECO stage
-     - +25.9
-     - +10.4
-     - 68.8%
-     - 8,502
-     - 336.5 (3.96%)
+     - +13.5
+     - +5.7
+     - 68.9%
+     - 8,571
+     - 350.9 (4.09%)
 
-Global placement ended at an overflow of 0.0947. Global routing left no
-overflow (57 gcell edges over their adjusted capacity, all with free
-tracks), and the router and the antenna check counted no violation. In
-``shift`` the final stage has +138.5 ps of setup and +10.2 ps of hold.
+Global placement ended at an overflow of 0.0947, and the router and the
+antenna check counted no violation. In ``shift`` the final stage has +231.3
+ps of setup and +10.1 ps of hold.
 
-.. list-table:: Clock closure, routed, extracted parasitics, flat, R16
+.. list-table:: Clock closure, routed, extracted parasitics, flat, R18
    :header-rows: 1
    :widths: 40 30 30
 
@@ -745,26 +747,26 @@ tracks), and the router and the antenna check counted no violation. In
      - SS
      - FF
    * - insertion delay, latest sink (limit 595 ps)
-     - 520.4 ps
-     - 333.5 ps
+     - 515.3 ps
+     - 335.8 ps
    * - skew over registers, memories and lanes (limit 100 ps)
-     - 35.9 ps
-     - 34.0 ps
+     - 36.7 ps
+     - 42.0 ps
    * - lanes' registers against the top registers' mean
-     - -9.5 to -7.8 ps
-     - +11.0 to +12.3 ps
+     - -1.2 to +4.4 ps
+     - +16.0 to +20.1 ps
    * - memories against the top registers' mean
-     - +1.6 to +15.4 ps
-     - -0.8 to +5.7 ps
+     - -16.4 to +12.8 ps
+     - -12.1 to +7.1 ps
    * - ``clk_ctl`` latest sink (limit 714 ps)
-     - 545.1 ps
-     - 324.4 ps
+     - 545.5 ps
+     - 326.1 ps
    * - hold buffers (limit under 10%)
-     - 3.96% of the cell area
+     - 4.09% of the cell area
      -
 
 Flat timing with both levels' parasitics (``make flat-timing``), setup and
-hold WNS in ps, R16:
+hold WNS in ps, R18:
 
 .. list-table::
    :header-rows: 1
@@ -773,15 +775,17 @@ hold WNS in ps, R16:
      - SS
      - FF
    * - ``func``
-     - +20.9 / +16.5
-     - +42.9 / +6.5
+     - +13.5 / +7.5
+     - +48.1 / +2.1
    * - ``shift``
-     - +134.4 / +32.3
-     - +257.8 / +9.2
+     - +220.0 / +31.1
+     - +264.3 / +6.2
 
 Every figure meets its limit, and ``signoff/pending`` is empty. The margins
-that are smallest are hold in ``func`` at FF, 6.5 ps over the 8 ps
-uncertainty on the ``noc_arlen`` outputs, setup in ``func`` at SS, 20.9 ps on
-the forwarded clock ``clk_ctl_o``, and the routed lane clock pins, which
-arrive 6.5 ps later than the clock stage's estimate, so that the lanes'
-registers end 7.8 to 9.5 ps before the top's mean at SS.
+that are smallest are hold in ``func`` at FF, 2.1 ps over the 8 ps
+uncertainty on the ``noc_arlen`` outputs, and setup in ``func`` at SS, 13.5
+ps in the MAC's accumulator (``u_mac.s2_negate`` to ``u_mac.s3_sum[31]``),
+whose registers' mean place holds the ``mac`` spare cluster. In R16, before
+the spares, they were 6.5 ps and 20.9 ps. The 42 spare registers moved the
+top registers' mean arrival 8.7 ps earlier at SS, so the lanes' registers
+now end within 4.4 ps of it.

@@ -10,10 +10,13 @@ from bumps on M9. The ports and registers are in ``doc/interface.rst``, the
 floorplans in ``doc/floorplan.rst`` and ``doc/floorplan_top.rst``, and the
 port budgets in ``doc/constraints.rst``.
 
-Figures below come from the release run R16 (``runs/r16_release.rst``), the
-build of release 1.0.1 that was signed off at both levels and from which
-``make release`` wrote the views. R14 built the same layout with the same
-figures.
+Figures below come from the release run R18 (``runs/r18_release.rst``), the
+build of release 1.1 that was signed off at both levels and from which
+``make release`` wrote the views. Release 1.1 adds spare cells to the top
+(``doc/floorplan_top.rst``). The ports, pins, outline and lane are those of
+release 1.0.1, and so are the lane's views, byte for byte. The top's
+netlist, parasitics, timing models, constraints and GDS changed, its
+abstract did not.
 
 Outline and notch
 -----------------
@@ -37,7 +40,7 @@ Outline and notch
 
 Nothing of ``fdt_top`` lies in the notch. The floorplan check
 (``scripts/check_floorplan_top.tcl``) fails on a row, cell, macro, supply
-shape or signal wire there, and it passed on the final DEF of R16. The bump
+shape or signal wire there, and it passed on the final DEF of R18. The bump
 grid leaves the notch out. The top's routing obstructions start 0.5 um inside
 the notch edges, and the face-box pins end 0.096 um short of them. The notch
 is therefore free on every layer for the ISP statistics block and its wires,
@@ -198,17 +201,17 @@ the bumps, the package or the SoC's supply above M9 comes on top of the 3%.
      - value
      - run
    * - static drop, top, VDD and VSS (limit 2%)
-     - 1.25% and 1.34% (8.7 and 9.4 mV)
-     - R16
+     - 1.21% and 1.35% (8.5 and 9.5 mV)
+     - R18
    * - static drop, lane (limit 1%)
      - 0.146%
-     - R16
+     - R18
    * - power of the workload, TT, four lanes included
      - 256.3 mW
-     - R16
+     - R18
    * - of which each lane
      - 52.05 mW
-     - R16
+     - R18
 
 Every figure in this table is an estimate, because it rests on the memories'
 typical-only views and on fixed memory powers (2.5 mW for each
@@ -232,17 +235,17 @@ the far side of ``noc_*`` and ``box_*`` must be balanced to that arrival:
      - SS
      - FF
    * - top registers, mean
-     - 503.7 ps
-     - 311.4 ps
+     - 495.0 ps
+     - 305.8 ps
    * - control registers (``clk_ctl``), mean
-     - 525.9 ps
-     - 310.7 ps
+     - 521.1 ps
+     - 309.3 ps
    * - latest core sink (limit 595 ps)
-     - 520.4 ps
-     - 333.5 ps
+     - 515.3 ps
+     - 335.8 ps
    * - latest ``clk_ctl`` sink (limit 714 ps)
-     - 545.1 ps
-     - 324.4 ps
+     - 545.5 ps
+     - 326.1 ps
 
 ``clk_ctl_o`` forwards the control clock, ``clk`` divided by two (594 MHz), to
 the master of the control port. The master must clock its ``ctl_*`` signals
@@ -370,7 +373,7 @@ six reset synchronizer registers and the divider register are not in any
 chain. Every scan register drives only its inverted output, so a bit is
 inverted once per register. A bit at ``scan_in[j]`` at rising edge k appears
 at ``scan_out[j]`` after edge k + 11,476, inverted, since 11,477 is odd.
-``make scan-shift BLOCK=fdt_top`` checks this on the routed netlists of R16
+``make scan-shift BLOCK=fdt_top`` checks this on the routed netlists of R18
 for all four chains.
 
 The memories have no built-in self-test and no bypass. While ``test_mode`` is
@@ -491,7 +494,7 @@ Views against flat timing
 
 The top's abstract, timing model and boundary constraints, timed at the
 top's ports, against flat timing of both levels' routed netlists with their
-parasitics, ``func`` mode, R16 (R14 gave the same). Slacks are the worst of each port group in
+parasitics, ``func`` mode, R18. Slacks are the worst of each port group in
 ps, and the difference is the view's slack less the flat one, so a positive
 difference is optimism of the view.
 
@@ -507,88 +510,87 @@ difference is optimism of the view.
      - difference
    * - ``noc_*`` in
      - SS
-     - 43.5 / 47.8
-     - -4.3
-     - 48.9 / 40.6
-     - +8.3
+     - 39.1 / 36.2
+     - +2.9
+     - 57.3 / 56.7
+     - +0.6
    * - ``noc_*`` out
      - SS
-     - 85.2 / 90.9
-     - -5.7
-     - 31.2 / 49.2
-     - -18.0
+     - 83.4 / 97.1
+     - -13.7
+     - 29.8 / 40.6
+     - -10.8
    * - ``box_*`` in
      - SS
-     - 58.4 / 62.7
-     - -4.3
-     - 94.6 / 86.3
-     - +8.3
+     - 99.3 / 96.4
+     - +2.9
+     - 73.5 / 72.8
+     - +0.7
    * - ``box_*`` out
      - SS
-     - 223.6 / 229.7
-     - -6.1
-     - 41.1 / 59.1
-     - -18.0
+     - 224.7 / 238.4
+     - -13.7
+     - 42.5 / 53.3
+     - -10.8
    * - ``ctl_*`` in
      - SS
-     - 409.7 / 409.8
-     - -0.1
-     - 78.3 / 77.6
-     - +0.7
+     - 421.7 / 421.7
+     - +0.0
+     - 85.2 / 84.3
+     - +0.9
    * - ``ctl_*`` out
      - SS
-     - 522.2 / 562.3
-     - -40.1
-     - 122.9 / 162.4
-     - -39.5
+     - 500.9 / 540.7
+     - -39.8
+     - 107.5 / 146.4
+     - -38.9
    * - ``noc_*`` in
      - FF
-     - 204.5 / 194.4
-     - +10.1
-     - 20.8 / 28.8
-     - -8.0
+     - 198.4 / 181.0
+     - +17.4
+     - 18.7 / 32.8
+     - -14.1
    * - ``noc_*`` out
      - FF
-     - 225.9 / 242.5
-     - -16.6
-     - 8.2 / 6.5
-     - +1.7
+     - 221.1 / 243.8
+     - -22.7
+     - 11.2 / 2.1
+     - +9.1
    * - ``box_*`` in
      - FF
-     - 275.0 / 265.0
-     - +10.0
-     - 30.0 / 38.1
-     - -8.1
+     - 294.9 / 277.5
+     - +17.4
+     - 26.5 / 40.6
+     - -14.1
    * - ``box_*`` out
      - FF
-     - 364.9 / 381.6
-     - -16.7
-     - 15.0 / 13.3
-     - +1.7
+     - 368.7 / 391.5
+     - -22.8
+     - 14.0 / 4.8
+     - +9.2
    * - ``ctl_*`` in
      - FF
-     - 703.6 / 700.6
-     - +3.0
-     - 25.0 / 28.6
-     - -3.6
+     - 706.7 / 705.1
+     - +1.6
+     - 29.6 / 31.1
+     - -1.5
    * - ``ctl_*`` out
      - FF
-     - 752.3 / 778.2
-     - -25.9
-     - 58.7 / 78.1
-     - -19.4
+     - 747.7 / 773.0
+     - -25.3
+     - 49.8 / 70.2
+     - -20.4
 
-The views are at most 10.1 ps optimistic (setup of ``noc_*`` inputs at FF,
-where 194.4 ps are left) and 8.3 ps on hold (``noc_*`` and ``box_*`` inputs
-at SS, where 40.6 ps are left). At the corner that decides hold, FF, the
-worst optimism is 1.7 ps on the outputs, against 6.5 ps of flat slack on
-``noc_*``. An SoC that times the top by its model should keep 2 ps of hold
-margin on ``noc_*`` and ``box_*`` outputs at FF, or time them flat. The
-check fails if a view meets where flat timing misses. ``scan_out`` differs
-by the same amounts, the resets are checked for setup only and the scan
-inputs are not timed in ``func``. The model has no arc to ``clk_ctl_o``,
-which flat timing gives +20.9 and +16.5 ps at SS and +42.9 and +45.5 ps at
-FF.
+The views are at most 17.4 ps optimistic on setup (``noc_*`` and ``box_*``
+inputs at FF, where 181.0 ps are left) and 9.2 ps on hold (``noc_*`` and
+``box_*`` outputs at FF, where flat timing leaves 2.1 and 4.8 ps). In R16,
+before the spare cells, the hold optimism at FF was 1.7 ps. An SoC that
+times the top by its model must keep 10 ps of hold margin on the ``noc_*``
+and ``box_*`` outputs at FF, or time them flat. The check fails if a view
+meets where flat timing misses. ``scan_out`` differs by about the same
+amounts, the resets are checked for setup only and the scan inputs are not
+timed in ``func``. The model has no arc to ``clk_ctl_o``, which flat timing
+gives +38.1 and +7.5 ps at SS and +48.1 and +41.3 ps at FF.
 
 The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
 Each Liberty model is written in a session that loads only its own corner. The

@@ -41,7 +41,7 @@ in-place runs still run at every sign-off of the lane, and the top's own
 sign-off simulates all four lane copies as RTL.
 
 Coverage and mutants, counted on the main bench alone as at a release, in
-the release run R16 (``runs/r16_release.rst``), the same as in R15:
+the release run R18 (``runs/r18_release.rst``), the same as in R15 and R16:
 
 .. list-table::
    :header-rows: 1
