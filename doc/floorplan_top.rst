@@ -431,7 +431,7 @@ and OAI22 cells with an inverter on the select, so AO22 serves as the spare
 mux. Every spare gate has a drive of x1 or more (INVx4, BUFx4, NAND2x2,
 NOR2x2, XOR2x2, AO22x2, AOI22x1, OAI22x1, AOI21x1, OAI21x1), in the LVT
 flavour of the top's registers. The spare registers are ``SDFHx1``, the
-scan register that holds every register of the top.
+scan register that 12,834 of the top's 12,900 registers are.
 
 Spares serve only where they stand, so the set is laid out as clusters
 that each hold every gate type. Each cluster holds 16 gates and two core
