@@ -90,7 +90,7 @@ check-spares:
 	@test -f build/fdt_top/$(SPARE_STAGE)/$(SPARE_STAGE).def || { echo "no layout at build/fdt_top/$(SPARE_STAGE)"; exit 1; }
 	@BLOCK=fdt_top CHECK_DEF=build/fdt_top/$(SPARE_STAGE)/$(SPARE_STAGE).def $(if $(SPARE_DROP),SPARE_DROP=$(SPARE_DROP)) \
 	  $(LAYOUT_TOOL) $(LAYOUT_FLAGS) scripts/check_spares.tcl > build/fdt_top/$(SPARE_STAGE)/spares$(if $(SPARE_DROP),_without_$(SPARE_DROP)).log 2>&1; \
-	  status=$$?; grep -vE '^(\[INFO|read |generated-by|OpenROAD|Features|This program|License|Copyright)' \
+	  status=$$?; grep -E '^(spares:|type |reach |[A-Za-z0-9_]+ +[0-9]|CHECK FAILED|checks passed|Error)' \
 	  build/fdt_top/$(SPARE_STAGE)/spares$(if $(SPARE_DROP),_without_$(SPARE_DROP)).log; exit $$status
 
 # The top's layout with its spare cells drawn large, for the floorplan notes
