@@ -418,10 +418,18 @@ order, and then one end record, also when it sent no box.
      - box centre, row, level-0 pixels
    * - 27:16
      - box size, level-0 pixels
-   * - 15:8
+   * - 15:12
      - 0
+   * - 11:8
+     - miss count of the track after this frame's update: 0 when a
+       detection updated or opened the track in this frame, otherwise the
+       number of frames since its last detection, saturated at 15
    * - 7:0
      - frame tag
+
+Release 1.1 and earlier send 0 in bits 11:8. The miss count lets the
+exposure statistics tell a box that a detection matched in this frame from
+one that the tracker only predicted.
 
 .. list-table:: End record
    :header-rows: 1

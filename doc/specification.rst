@@ -606,8 +606,10 @@ the gate distance is inside the gate.
    ``P11 = KF_P_VEL`` on every axis, hit count 1 and miss count 0. With no
    free index, it is dropped and ``TRACK_OVERFLOW`` is set.
 4. Each live track with at least ``CONFIRM_HITS`` hits sends a box record, in
-   index order, with each field ``(q + 2048) >> 12`` clipped to 0 to 4095.
-   The end record follows.
+   index order, with each field ``(q + 2048) >> 12`` clipped to 0 to 4095,
+   its hit count and its miss count as they stand after steps 2 and 3. A
+   track that a detection updated or opened in this frame sends miss count
+   0. The end record follows.
 
 NoC reads and staging
 ~~~~~~~~~~~~~~~~~~~~~
