@@ -75,6 +75,14 @@ runs for tracking, window masks, long bands, group overflow, each reset
 alone in mid-traffic, bus errors, exact arithmetic and a cascade whose
 stage ends at word 0. AXI4 protocol assertions watch ``noc_*`` in every run.
 
+From release 1.2 the bus-error run plays the ``misses`` case, in which one
+track goes without a detection from frame 2 until it is dropped in frame 18,
+and another misses four frames and is found again, so that their box records
+carry every miss count from 0 to 15. ``MAX_MISSES`` is 15 and then 0, and both
+tracks are dropped at the end. The sign-off allows twelve runs, so this case
+took the place of ``basic`` in the bus-error run rather than adding a
+thirteenth. ``basic`` still runs in four others.
+
 Top mutants
 ~~~~~~~~~~~
 
@@ -96,7 +104,8 @@ Top mutants
      - survives. The registers' input is cleared at the first reset edge,
        and a reset lasts at least three edges, so nothing the mutant leaves
        survives a reset. The port traces of all 12 runs equal those of the
-       design.
+       design. That trace was taken while the bus-error run still played
+       ``basic``.
    * - 27
      - ``fdt_sram_256x64.sv:14``: ``test_mode`` stuck at 0 in the enable of
        staging memory ``u_bank1_high``
@@ -116,6 +125,53 @@ Top mutants
        of ``frame_margin``
      - caught by ``exact`` frame 10: a frame that starts straight behind
        another searches with the old ``SEARCH_MARGIN`` and FRAME_STATS differ
+
+Miss-count mutants
+~~~~~~~~~~~~~~~~~~
+
+``eco/mutants/`` holds six faults of the miss count in a box record. Each
+is a patch of the release 1.2 RTL change (``eco/box_miss_count.patch``),
+and the ECO's sign-off (``signoff/fdt_top_eco.toml``) plants each in a copy
+of the project, writes the patched sources again and needs the bench to
+fail. Before that, we applied each alone to the 1.2 tracker and made all 12
+runs in Verilator. Every one failed at ``box_data``, and the table gives
+the first mismatch of the bus-error run, which plays ``misses``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 20 24
+
+   * - patch
+     - fault
+     - failing runs
+     - first mismatch in ``misses``
+   * - ``hits_for_misses``
+     - bits 11:8 carry the hit count
+     - all 12
+     - frame 1, track 0: 1 for 0
+   * - ``misses_shifted``
+     - bits 11:8 from one bit higher in the track word
+     - ``track``, ``errors``, ``word_zero``
+     - frame 2, track 0: 0 for 1
+   * - ``misses_high``
+     - the count in bits 15:12, bits 11:8 at 0
+     - ``track``, ``errors``, ``word_zero``
+     - frame 2, track 0: bits 15:12 at 1
+   * - ``misses_three_bits``
+     - bit 11 at 0
+     - ``errors``
+     - frame 9, track 0: 0 for 8
+   * - ``misses_working``
+     - the working register ``misses`` for ``capture_misses``
+     - ``track``, ``errors``, ``exact``, ``word_zero``
+     - frame 2, track 0: track 1's 0 for 1
+   * - ``misses_zero``
+     - bits 11:8 at 0, as in release 1.1
+     - ``track``, ``errors``, ``word_zero``
+     - frame 2, track 0: 0 for 1
+
+Only ``misses`` sends counts of 8 and more, so ``misses_three_bits`` is
+caught by that run alone.
 
 The PERF figures of the workload run (``+perf_cycles``, ``+perf_slots``) are
 the design's own, measured on the RTL and held from zeros, ones and random
@@ -324,6 +380,15 @@ Each of these was seen to fail:
 - With a model in which the lane saw ``hit_ready`` one edge early, the
   regenerated ``lane_stall`` fails 5 bands in the four-state simulator
   (band 1 took 806 cycles against that model's 1,330).
+- With the ``misses`` case cut to 12 frames in a copy of
+  ``model/gen_cases.py`` (five frames with the right face after the four
+  without a face), the generator reports that counts 12 to 15 were never
+  sent and that no track stays at 15 or is dropped with ``MAX_MISSES`` = 0.
+  With two frames without a face instead of four, it reports that no track
+  misses three frames or more and is found again.
+- With the release 1.1 tracker, which sends 0 in bits 15:8 of a box record,
+  the runs ``track``, ``errors`` (``misses``) and ``word_zero`` fail in
+  both simulators, on 1, 20 and 1 records.
 
 Each caught mutant below is another failing run.
 
