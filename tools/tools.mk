@@ -17,16 +17,17 @@ CLOCK_TREE_ARGS_fdt_top := -no_tree_balance
 CLOCK_TREE_ARGS = $(CLOCK_TREE_ARGS_$(BLOCK))
 
 # SYNTHESIS
-# $(call synth_recipe,BLOCK): netlist, stages for the equivalence check, reports
+# $(call synth_recipe,BLOCK[,FOLDER,FILES]): netlist, stages for the
+# equivalence check, reports. FOLDER and FILES default to the block's own.
 define synth_recipe
-	@mkdir -p build/$(1)/1_synth
-	rm -rf build/$(1)/1_synth/stages
-	BLOCK=$(1) PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_DIR=build/$(1)/1_synth THREADS=$(THREADS) \
-	SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_FILES="$($(1)_RTL)" SYNTH_SDC=constraints/$(1)_func.sdc \
+	@mkdir -p $(or $(2),build/$(1)/1_synth)
+	rm -rf $(or $(2),build/$(1)/1_synth)/stages
+	BLOCK=$(1) PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_DIR=$(or $(2),build/$(1)/1_synth) THREADS=$(THREADS) \
+	SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_FILES="$(or $(3),$($(1)_RTL))" SYNTH_SDC=constraints/$(1)_func.sdc \
 	LANE_LIBRARY=$(LANE_LIBRARY) \
-	$(SYNTH_TOOL) --run-record build/$(1)/1_synth/run.json tools/synth.tcl \
-	  > build/$(1)/1_synth/synth.log 2>&1 || { tail -40 build/$(1)/1_synth/synth.log; exit 1; }
-	@cat build/$(1)/1_synth/summary.txt
+	$(SYNTH_TOOL) --run-record $(or $(2),build/$(1)/1_synth)/run.json tools/synth.tcl \
+	  > $(or $(2),build/$(1)/1_synth)/synth.log 2>&1 || { tail -40 $(or $(2),build/$(1)/1_synth)/synth.log; exit 1; }
+	@cat $(or $(2),build/$(1)/1_synth)/summary.txt
 endef
 
 # EQUIVALENCE
