@@ -221,6 +221,66 @@ check-views:
 views-compare:
 	python3 scripts/views_compare.py --views-work $(VIEWS_WORK) --corners $(VIEWS_CHECK_CORNERS)
 
+# ECO
+# Release 1.2 is a metal-only change of the 1.1 top. The 1.1 sources stay as
+# they are and build the start database, whose sums eco/start.sha256 holds.
+# The change's RTL and tests are eco/*.patch, applied to a copy in
+# $(ECO_SRC), which the change's synthesis and sign-off read.
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_BUILD := $(ECO_DIR)/fdt_top
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := rtl tb model tests designs
+ECO_DESIGN := $(ECO_SRC)/fdt_top.json
+ECO_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN))
+.PHONY: eco eco-base eco-sources eco-synth eco-patch eco-layout
+
+# The start database, rebuilt from the 1.1 sources, must match its sums
+eco-base:
+	$(MAKE) BLOCK=fdt_lane abstract gds
+	$(MAKE) BLOCK=fdt_top gds
+	@sha256sum --check eco/start.sha256 || \
+	  { echo "eco: the rebuilt start database differs from release 1.1; nothing is changed"; exit 1; }
+
+eco-sources:
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r $(ECO_COPIED) $(ECO_SRC)
+	for patch in $(ECO_PATCHES); do patch -p1 --forward --silent -d $(ECO_SRC) < $$patch || exit 1; done
+	python3 scripts/eco_design.py --design designs/fdt_top.json --copy $(ECO_SRC) --out $(ECO_DESIGN)
+
+$(ECO_BUILD)/1_synth/inputs.stamp: eco-sources FORCE
+	$(call stamp_recipe,$@,$(ECO_RTL) constraints/fdt_top_func.sdc tools/synth.tcl $(wildcard $(LANE_LIBRARY)),$(SYNTH_EFFORT) $(SYNTH_VERSION) $(PLATFORM_DIR))
+
+$(ECO_BUILD)/1_synth/fdt_top.v: $(ECO_BUILD)/1_synth/inputs.stamp
+	$(call synth_recipe,fdt_top,$(ECO_BUILD)/1_synth,$(ECO_RTL))
+
+eco-synth: $(ECO_BUILD)/1_synth/fdt_top.v
+
+# The patch: registers of the new netlist whose next state differs from the
+# start's, each rebuilt from spare gates on nets of the start
+START_TOP := build/fdt_top/6_final
+ECO_LIBERTY = $(sort $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
+  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))))
+ECO_OPS := $(ECO_BUILD)/patch/patch.ops
+eco-patch: eco-synth
+	@mkdir -p $(ECO_BUILD)/patch
+	python3 flow/lib/eco_patch.py --new $(ECO_BUILD)/1_synth/fdt_top.v --base $(START_TOP)/final.v \
+	  --def $(START_TOP)/final.def --liberty $(ECO_LIBERTY) --spare-prefix $(SPARE_PREFIX) \
+	  --hold scan_en=0 test_mode=0 --ops $(ECO_OPS).new --report $(ECO_BUILD)/patch/patch.rpt \
+	  > $(ECO_BUILD)/patch/patch.log 2>&1 || { tail -20 $(ECO_BUILD)/patch/patch.log; exit 1; }
+	@if cmp -s $(ECO_OPS).new $(ECO_OPS); then rm -f $(ECO_OPS).new; else mv -f $(ECO_OPS).new $(ECO_OPS); fi
+	@sed -n '/^eco:/p;/^register/,$$p' $(ECO_BUILD)/patch/patch.rpt
+
+# The patched top: rerouted, extracted and streamed in its own build folder,
+# with the masks that changed against the start
+eco-layout: eco-patch
+	$(MAKE) BLOCK=fdt_top BUILD_DIR=$(ECO_BUILD) NETLIST=$(ECO_BUILD)/1_synth/fdt_top.v metal-eco \
+	  ECO_START_DB=$(START_TOP)/final.odb ECO_START_SPEF=$(START_TOP)/final_SS.spef ECO_OPS=$(ECO_OPS)
+	python3 scripts/eco_masks.py $(START_TOP)/final.def $(ECO_BUILD)/6_final/final.def | tee $(ECO_BUILD)/6_final/masks.txt
+
+eco: eco-base eco-layout
+
 # CONTINUOUS INTEGRATION
 # The test command: function checks of both levels with mutants and coverage,
 # the model's self-check, the power-up check, the lane's flow to global

@@ -94,10 +94,23 @@ KIT := $(FLOW_HOME)/platforms/asap7
 GDS_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach flavor,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
   $(KIT)/lef/fakeram7_64x256.lef $(KIT)/lef/fakeram_256x128.lef $(KIT)/lef/fakeram_256x64.lef $(GDS_EXTRA_LEFS)
 GDS_CELLS := $(foreach flavor,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds) $(GDS_EXTRA_CELLS)
-gds: final
+define stream_gds
 	klayout -zz -rd lyt=$(KIT)/KLayout/asap7.lyt -rd def_file=$(BUILD_DIR)/6_final/final.def \
 	  -rd lefs="$(GDS_LEFS)" -rd cell_gds="$(GDS_CELLS)" -rd out=$(BUILD_DIR)/6_final/final.gds \
 	  -r flow/lib/stream_gds.py
+endef
+gds: final
+	$(stream_gds)
+
+# A metal-only ECO on the routed database ECO_START_DB, from the patch
+# builder's edit list ECO_OPS. It takes the place of the ECO stage, and the
+# final stage and the GDS follow as for any layout.
+.PHONY: metal-eco
+metal-eco:
+	@test -f "$(ECO_START_DB)" && test -f "$(ECO_OPS)" || { echo "metal-eco: give ECO_START_DB and ECO_OPS"; exit 1; }
+	$(call run_stage,5_eco,$(ECO_START_DB) $(ECO_START_SPEF) $(ECO_OPS) flow/stages/5_metal_eco.tcl,ECO_START_DB=$(ECO_START_DB) ECO_START_SPEF=$(ECO_START_SPEF) ECO_OPS=$(ECO_OPS),5_metal_eco)
+	$(call run_stage,6_final,$(BUILD_DIR)/5_eco/5_eco.odb flow/stages/6_final.tcl,,6_final)
+	$(stream_gds)
 
 # One session a corner, so that each view keeps its own clock-to-output
 abstract: final
@@ -136,6 +149,7 @@ check-lane:
 # routed netlist too.
 SCAN_NETLIST ?= $(BUILD_DIR)/6_final/final.v
 SCAN_DIR ?= $(BUILD_DIR)/scan_shift$(if $(SCAN_SWAP),_broken)
+SCAN_PLACE_LOG ?= $(BUILD_DIR)/3_place/3_place.log
 SCAN_LANE_DIR ?= build/fdt_lane
 ifeq ($(BLOCK),fdt_top)
 SCAN_BENCH := scripts/scan_shift_top.sv
@@ -148,7 +162,7 @@ endif
 scan-shift:
 	@for file in $(SCAN_NETLIST) $(SCAN_BLOCK_FILES); do \
 	  test -f $$file || { echo "no file $$file"; exit 1; }; done
-	python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --place-log $(BUILD_DIR)/3_place/3_place.log \
+	python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --place-log $(SCAN_PLACE_LOG) \
 	  --models $(KIT)/verilog/stdcell --macros $(wildcard sim/macros/*.sv) --bench $(SCAN_BENCH) \
 	  $(SCAN_BLOCK_ARGS) --out $(SCAN_DIR) $(if $(SCAN_SWAP),--swap)
 	$(call sim_recipe,$(SCAN_DIR)/files.f,$(basename $(notdir $(SCAN_BENCH)))_tb,$$(cat $(SCAN_DIR)/plusargs) +nospecify,$(SCAN_DIR)/scan_shift.log)
