@@ -1,0 +1,185 @@
+include = ["signoff/fdt_top.limits.toml", "signoff/fdt_top_power.toml"]
+name = "fdt_top-eco"
+# The design description of the patched copy, which make eco-sources writes
+design = "build/eco/src/fdt_top.json"
+# The top with four lanes takes several times a block's time in each tool.
+patience = 3
+
+# Release 1.2: the metal-only ECO of the release 1.1 top (make eco). The
+# layout is the patched top; synth is the netlist synthesized from the
+# changed RTL, which the patch was built from.
+[vars]
+layout = "build/eco/fdt_top"
+
+[files]
+synth = "build/eco/fdt_top/1_synth/fdt_top.v"
+def = "$layout/6_final/final.def"
+gds = "$layout/6_final/final.gds"
+
+# Ports that the locked limits leave open in one mode, and the drivers of
+# the clock, reset and test inputs.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.420]
+output_ns = [0.0, 0.100]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "noc_*"
+modes = ["shift"]
+input_ns = [0.0, 0.420]
+output_ns = [0.0, 0.420]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "box_*"
+modes = ["shift"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "ctl_*"
+modes = ["shift"]
+input_ns = [0.0, 0.670]
+output_ns = [0.0, 0.670]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "clk"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_n"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_ctl_n"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "test_mode"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "clk_ctl_o"
+load_ff = 5
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fdt_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fdt_top_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fdt_lane"
+lef = "build/fdt_lane/abstract/fdt_lane.lef"
+gds = "build/fdt_lane/6_final/final.gds"
+lib = { slow = "build/fdt_lane/abstract/fdt_lane_SS.lib", typical = "build/fdt_lane/abstract/fdt_lane_TT.lib", fast = "build/fdt_lane/abstract/fdt_lane_FF.lib" }
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "rst_ctl_n"]
+modes = ["func"]
+reason = "both resets are asserted asynchronously and released through a two-register synchronizer in their own domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "rst_ctl_n"]
+modes = ["shift"]
+reason = "in shift mode the resets enter through the same two-register synchronizers, which stay out of the scan chains"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_lane0.scan_in"]
+modes = ["func"]
+reason = "the functional constraints make paths from the scan inputs false: scan_en is held at 0, so the chains' first registers never select them, and the testbench drives random data on them in every functional run and fails if scan_en leaves 0"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# THE START
+# The 1.1 top as make rebuilds it from the 1.1 sources, checked against
+# eco/start.sha256 before the patch. Only wiring may change; M8 and M9 carry
+# the supply grid, which no signal uses.
+[frozen]
+start = "build/fdt_top/6_final/final.def"
+keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["V7", "M8", "V8", "M9"]
+reason = "release 1.2 adds the miss count to the box record as a metal-only change: spare cells take the new logic, and only signal wiring on M1 to M7 changes"
+
+# The patch uses spare cells only
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+
+# MUTANTS OF THE CHANGE
+# Each is a fault in the ECO's RTL patch, applied to a fresh copy of the
+# sources, and must fail the bench at the box link.
+[[fault]]
+patch = "eco/mutants/hits_for_misses.patch"
+build = "make eco-sources"
+fails = "bench"
+
+[[fault]]
+patch = "eco/mutants/misses_shifted.patch"
+build = "make eco-sources"
+fails = "bench"
+
+[[fault]]
+patch = "eco/mutants/misses_high.patch"
+build = "make eco-sources"
+fails = "bench"
+
+[[fault]]
+patch = "eco/mutants/misses_three_bits.patch"
+build = "make eco-sources"
+fails = "bench"
+
+[[fault]]
+patch = "eco/mutants/misses_working.patch"
+build = "make eco-sources"
+fails = "bench"
+
+[[fault]]
+patch = "eco/mutants/misses_zero.patch"
+build = "make eco-sources"
+fails = "bench"
