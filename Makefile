@@ -113,29 +113,35 @@ early: $(EARLY_INPUT)
 	signoff run signoff/$(BLOCK).toml --early $(EARLY_INPUT) --out $(EARLY_OUT)
 
 # The lane is signed off first, because the top reads its views and its run.
-# Every step runs, and the target fails at the end if any step failed.
+# The top is release 1.2: the 1.1 top rebuilt and checked against its sums,
+# the metal-only ECO on it, and the ECO's own sign-off configuration. Every
+# step runs, and the target fails at the end if any step failed.
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
+ECO_CHECKS := BLOCK=fdt_top TOP_BUILD=$(ECO_BUILD)
 signoff:
 	status=0; \
 	$(MAKE) BLOCK=fdt_lane abstract gds || status=1; \
 	signoff run signoff/fdt_lane.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) BLOCK=fdt_lane check-lane scan-shift || status=1; \
-	$(MAKE) BLOCK=fdt_top gds || status=1; \
-	signoff run signoff/fdt_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) BLOCK=fdt_top clock-closure-top clock-closure-flat lane-links flat-timing || status=1; \
-	$(MAKE) BLOCK=fdt_top scan-shift || status=1; \
-	$(MAKE) BLOCK=fdt_top check-floorplan CHECK_STAGE=6_final || status=1; \
-	$(MAKE) BLOCK=fdt_top check-spares || status=1; \
-	$(MAKE) sim-xcheck || status=1; \
+	$(MAKE) eco || status=1; \
+	signoff run signoff/fdt_top_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) $(ECO_CHECKS) clock-closure-top CLOCK_STAGE=6_final || status=1; \
+	$(MAKE) $(ECO_CHECKS) clock-closure-flat lane-links flat-timing || status=1; \
+	$(MAKE) $(ECO_CHECKS) scan-shift BUILD_DIR=$(ECO_BUILD) SCAN_PLACE_LOG=build/fdt_top/3_place/3_place.log || status=1; \
+	$(MAKE) $(ECO_CHECKS) check-floorplan BUILD_DIR=$(ECO_BUILD) CHECK_STAGE=6_final || status=1; \
+	$(MAKE) $(ECO_CHECKS) check-spares SPARE_USED=$(ECO_OPS) || status=1; \
+	$(MAKE) eco-xcheck || status=1; \
 	exit $$status
 
 # RELEASE
 # One build from a committed checkout: the sign-off flow with the release bars
 # at both levels, lane first, then the hand-off views of that same build, their
 # check at the top's ports, and the record build/views/RELEASE.txt, which names
-# the commit, the run and each level's verdict. RUN names the run.
+# the commit, the run and each level's verdict. RUN names the run. The top's
+# views come from the ECO's build.
 RUN ?= unnamed
+release: TOP_BUILD = $(ECO_BUILD)
 RELEASE_DIR := build/release
 release:
 	@git diff --quiet HEAD || { echo "release: the checkout has uncommitted changes"; exit 1; }
@@ -143,12 +149,13 @@ release:
 	mkdir -p $(RELEASE_DIR)
 	status=0; \
 	$(MAKE) signoff SIGNOFF_FLAGS=--release; echo $$? > $(RELEASE_DIR)/flow_status; \
-	$(MAKE) hand-off || status=1; \
-	$(MAKE) --no-print-directory check-views > $(RELEASE_DIR)/check_views.txt 2>&1 || status=1; \
-	$(MAKE) --no-print-directory views-compare >> $(RELEASE_DIR)/check_views.txt 2>&1 || status=1; \
+	$(MAKE) hand-off TOP_BUILD=$(TOP_BUILD) || status=1; \
+	$(MAKE) --no-print-directory check-views TOP_BUILD=$(TOP_BUILD) > $(RELEASE_DIR)/check_views.txt 2>&1 || status=1; \
+	$(MAKE) --no-print-directory views-compare TOP_BUILD=$(TOP_BUILD) >> $(RELEASE_DIR)/check_views.txt 2>&1 || status=1; \
 	cat $(RELEASE_DIR)/check_views.txt; \
 	python3 scripts/release_manifest.py --run $(RUN) --threads $(THREADS) --views $(VIEWS_DIR) \
-	  --flow-status $(RELEASE_DIR)/flow_status --check-views $(RELEASE_DIR)/check_views.txt || status=1; \
+	  --flow-status $(RELEASE_DIR)/flow_status --check-views $(RELEASE_DIR)/check_views.txt \
+	  --start $(TOP_BUILD)/6_final/final.def $(TOP_BUILD)/6_final/final.v || status=1; \
 	exit $$status
 
 # Hand-off views: GDS, LEF, Liberty, netlists, SPEF and SDC of both levels
@@ -158,7 +165,7 @@ release:
 VIEWS_DIR ?= build/views
 VIEWS_WORK ?= $(VIEWS_DIR)_work
 VIEWS_CHECK_CORNERS ?= SS FF
-block_settings = BLOCK=$(1) BUILD_DIR=build/$(1) NETLIST=build/$(1)/1_synth/$(1).v \
+block_settings = BLOCK=$(1) BUILD_DIR=$(if $(filter fdt_top,$(1)),$(TOP_BUILD),build/$(1)) NETLIST=build/$(1)/1_synth/$(1).v \
   SDC_FILE=constraints/$(1)_func.sdc SHIFT_SDC_FILE=constraints/$(1)_shift.sdc
 views_env = $(call block_settings,$(1)) VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK)
 
@@ -179,10 +186,11 @@ views:
 hand-off:
 	rm -rf $(VIEWS_DIR) $(VIEWS_WORK)
 	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
-	cp build/fdt_top/6_final/final.gds $(VIEWS_DIR)/fdt_top.gds
+	cp $(TOP_BUILD)/6_final/final.gds $(VIEWS_DIR)/fdt_top.gds
 	cp $(LANE_ABSTRACT_DIR)/fdt_lane.lef $(foreach corner,SS TT FF,$(LANE_ABSTRACT_DIR)/fdt_lane_$(corner).lib $(LANE_ABSTRACT_DIR)/fdt_lane_$(corner).latency) $(VIEWS_DIR)
 	for block in fdt_lane fdt_top; do for corner in SS TT FF; do \
-	  cp build/$$block/6_final/final_$$corner.spef $(VIEWS_DIR)/$${block}_$$corner.spef || exit 1; \
+	  folder=$$( [ $$block = fdt_top ] && echo $(TOP_BUILD) || echo build/$$block ); \
+	  cp $$folder/6_final/final_$$corner.spef $(VIEWS_DIR)/$${block}_$$corner.spef || exit 1; \
 	done; done
 	$(call run_view,fdt_lane,netlist_fdt_lane,VIEW=netlist)
 	$(call run_view,fdt_top,netlist_fdt_top,VIEW=netlist)
@@ -219,7 +227,8 @@ check-views:
 # The same port slacks from the views against flat timing of the routed
 # levels (make flat-timing), at each corner of the check
 views-compare:
-	python3 scripts/views_compare.py --views-work $(VIEWS_WORK) --corners $(VIEWS_CHECK_CORNERS)
+	python3 scripts/views_compare.py --views-work $(VIEWS_WORK) --corners $(VIEWS_CHECK_CORNERS) \
+	  --flat $(TOP_BUILD)/flat/func
 
 # ECO
 # Release 1.2 is a metal-only change of the 1.1 top. The 1.1 sources stay as
@@ -230,10 +239,10 @@ ECO_DIR := build/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_BUILD := $(ECO_DIR)/fdt_top
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_COPIED := rtl tb model tests designs
+ECO_COPIED := rtl tb model tests designs sim
 ECO_DESIGN := $(ECO_SRC)/fdt_top.json
 ECO_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN))
-.PHONY: eco eco-base eco-sources eco-synth eco-patch eco-layout
+.PHONY: eco eco-base eco-sources eco-synth eco-patch eco-layout eco-equiv eco-xcheck
 
 # The start database, rebuilt from the 1.1 sources, must match its sums
 eco-base:
@@ -242,14 +251,20 @@ eco-base:
 	@sha256sum --check eco/start.sha256 || \
 	  { echo "eco: the rebuilt start database differs from release 1.1; nothing is changed"; exit 1; }
 
-eco-sources:
+# The copy is written again only when the sources or the patches change
+$(ECO_DIR)/src.stamp: FORCE
+	$(call stamp_recipe,$@,$(sort $(shell find $(ECO_COPIED) -type f)) $(ECO_PATCHES) scripts/eco_design.py,$(ECO_COPIED))
+
+$(ECO_DESIGN): $(ECO_DIR)/src.stamp
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r $(ECO_COPIED) $(ECO_SRC)
 	for patch in $(ECO_PATCHES); do patch -p1 --forward --silent -d $(ECO_SRC) < $$patch || exit 1; done
 	python3 scripts/eco_design.py --design designs/fdt_top.json --copy $(ECO_SRC) --out $(ECO_DESIGN)
 
-$(ECO_BUILD)/1_synth/inputs.stamp: eco-sources FORCE
+eco-sources: $(ECO_DESIGN)
+
+$(ECO_BUILD)/1_synth/inputs.stamp: $(ECO_DESIGN) FORCE
 	$(call stamp_recipe,$@,$(ECO_RTL) constraints/fdt_top_func.sdc tools/synth.tcl $(wildcard $(LANE_LIBRARY)),$(SYNTH_EFFORT) $(SYNTH_VERSION) $(PLATFORM_DIR))
 
 $(ECO_BUILD)/1_synth/fdt_top.v: $(ECO_BUILD)/1_synth/inputs.stamp
@@ -280,6 +295,16 @@ eco-layout: eco-patch
 	python3 scripts/eco_masks.py $(START_TOP)/final.def $(ECO_BUILD)/6_final/final.def | tee $(ECO_BUILD)/6_final/masks.txt
 
 eco: eco-base eco-layout
+
+# The patched RTL's synthesized netlist proved equal to it
+eco-equiv: fdt_top_RTL = $(ECO_RTL)
+eco-equiv: eco-synth
+	$(call equiv_recipe,fdt_top,$(ECO_BUILD)/1_synth/fdt_top.v,$(ECO_BUILD)/1_synth/stages,$(realpath build)/eco/fdt_top/1_synth/equiv)
+
+# The four-state power-up check on the patched RTL
+eco-xcheck: $(ECO_DESIGN)
+	cd $(ECO_SRC) && $(call sim_command,tb/fdt_xcheck.f,fdt_xcheck_tb,) > xcheck.log 2>&1; \
+	  status=$$?; tail -3 xcheck.log; test $$status -eq 0 && grep -q "XCHECK PASS" xcheck.log
 
 # CONTINUOUS INTEGRATION
 # The test command: function checks of both levels with mutants and coverage,

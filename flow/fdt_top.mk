@@ -91,11 +91,13 @@ spare-reach:
 	@sed -n '/^spare reach:/,$$p' build/fdt_top/spare_reach/spare_reach.log
 
 # Spare cells against their plan, and their reach, on a stage's layout.
-# SPARE_DROP=CLUSTER deletes that cluster first, which must fail.
+# SPARE_DROP=CLUSTER deletes that cluster first, which must fail, and
+# SPARE_USED=EDITS leaves out the spares that an ECO's edit list took.
 SPARE_STAGE ?= 6_final
 check-spares:
 	@test -f $(TOP_BUILD)/$(SPARE_STAGE)/$(SPARE_STAGE).def || { echo "no layout at $(TOP_BUILD)/$(SPARE_STAGE)"; exit 1; }
 	@BLOCK=fdt_top CHECK_DEF=$(TOP_BUILD)/$(SPARE_STAGE)/$(SPARE_STAGE).def $(if $(SPARE_DROP),SPARE_DROP=$(SPARE_DROP)) \
+	  $(if $(SPARE_USED),SPARE_USED=$(SPARE_USED)) \
 	  $(LAYOUT_TOOL) $(LAYOUT_FLAGS) scripts/check_spares.tcl > $(TOP_BUILD)/$(SPARE_STAGE)/spares$(if $(SPARE_DROP),_without_$(SPARE_DROP)).log 2>&1; \
 	  status=$$?; grep -E '^(spares:|type |reach |[A-Za-z0-9_]+ +[0-9]|CHECK FAILED|checks passed|Error)' \
 	  $(TOP_BUILD)/$(SPARE_STAGE)/spares$(if $(SPARE_DROP),_without_$(SPARE_DROP)).log; exit $$status

@@ -93,6 +93,22 @@ foreach {cluster spec} $spare_clusters {
   }
 }
 
+# SPARES TAKEN BY AN ECO
+# SPARE_USED names the edit list of a metal-only ECO. The spares that it
+# connects are held to their type and place only, and are left out of the
+# counts and the reach below, which then tell what is left.
+set used {}
+if {[flow_env SPARE_USED none] ne "none"} {
+  set in [open [flow_env SPARE_USED]]
+  foreach line [split [read $in] \n] {
+    if {[lindex $line 0] eq "connect" && [string match ${spare_prefix}* [lindex $line 1]]} {
+      dict set used [lindex $line 1] 1
+    }
+  }
+  close $in
+  puts "spares: [dict size $used] taken by the ECO of [flow_env SPARE_USED]"
+}
+
 set found [dict create]
 set spare_area 0.0
 dict for {name plan} $planned {
@@ -108,6 +124,9 @@ dict for {name plan} $planned {
   }
   if {[$inst getPlacementStatus] ni {PLACED FIRM LOCKED}} {
     fail "$name is not placed"
+  }
+  if {[dict exists $used $name]} {
+    continue
   }
   set tie_net [$block findNet ${spare_prefix}${cluster}_tie_low]
   foreach iterm [$inst getITerms] {
