@@ -278,6 +278,8 @@ START_TOP := build/fdt_top/6_final
 ECO_LIBERTY = $(sort $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
   $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))))
 ECO_OPS := $(ECO_BUILD)/patch/patch.ops
+# Outputs that the changed registers feed, timed before and after
+ECO_PORTS := box_data[8] box_data[9] box_data[10] box_data[11]
 eco-patch: eco-synth
 	@mkdir -p $(ECO_BUILD)/patch
 	python3 flow/lib/eco_patch.py --new $(ECO_BUILD)/1_synth/fdt_top.v --base $(START_TOP)/final.v \
@@ -291,7 +293,8 @@ eco-patch: eco-synth
 # with the masks that changed against the start
 eco-layout: eco-patch
 	$(MAKE) BLOCK=fdt_top BUILD_DIR=$(ECO_BUILD) NETLIST=$(ECO_BUILD)/1_synth/fdt_top.v metal-eco \
-	  ECO_START_DB=$(START_TOP)/final.odb ECO_START_SPEF=$(START_TOP)/final_SS.spef ECO_OPS=$(ECO_OPS)
+	  ECO_START_DB=$(START_TOP)/final.odb ECO_START_SPEF=$(START_TOP)/final_SS.spef ECO_OPS=$(ECO_OPS) \
+	  ECO_PORTS="$(ECO_PORTS)"
 	python3 scripts/eco_masks.py $(START_TOP)/final.def $(ECO_BUILD)/6_final/final.def | tee $(ECO_BUILD)/6_final/masks.txt
 
 eco: eco-base eco-layout

@@ -108,7 +108,7 @@ gds: final
 .PHONY: metal-eco
 metal-eco:
 	@test -f "$(ECO_START_DB)" && test -f "$(ECO_OPS)" || { echo "metal-eco: give ECO_START_DB and ECO_OPS"; exit 1; }
-	$(call run_stage,5_eco,$(ECO_START_DB) $(ECO_START_SPEF) $(ECO_OPS) flow/stages/5_metal_eco.tcl,ECO_START_DB=$(ECO_START_DB) ECO_START_SPEF=$(ECO_START_SPEF) ECO_OPS=$(ECO_OPS),5_metal_eco)
+	$(call run_stage,5_eco,$(ECO_START_DB) $(ECO_START_SPEF) $(ECO_OPS) flow/stages/5_metal_eco.tcl,ECO_START_DB=$(ECO_START_DB) ECO_START_SPEF=$(ECO_START_SPEF) ECO_OPS=$(ECO_OPS) ECO_PORTS="$(ECO_PORTS)",5_metal_eco)
 	$(call run_stage,6_final,$(BUILD_DIR)/5_eco/5_eco.odb flow/stages/6_final.tcl,,6_final)
 	$(stream_gds)
 

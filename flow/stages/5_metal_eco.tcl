@@ -18,6 +18,33 @@ foreach corner {SS FF} {
 reread_constraints
 report_stage $dir/start
 
+# The patched registers' data pins and the outputs that they feed, timed
+# before and after the change
+proc report_patched {file} {
+  set pins {}
+  set in [open [flow_env ECO_OPS]]
+  foreach line [split [read $in] \n] {
+    if {[lindex $line 0] eq "connect" && ![string match ${::spare_prefix}* [lindex $line 1]]} {
+      lappend pins [lindex $line 1]/[lindex $line 2]
+    }
+  }
+  close $in
+  set out [open $file w]
+  puts $out [format "%-44s %10s %10s" endpoint "setup ps" "hold ps"]
+  foreach port [get_ports [flow_env ECO_PORTS]] {
+    lappend pins [get_full_name $port]
+  }
+  foreach pin $pins {
+    set pattern [string map {[ \\[ ] \\]} $pin]
+    set object [expr {[string match */* $pin] ? [get_pins $pattern] : [get_ports $pattern]}]
+    set setup [lindex [find_timing_paths -to $object -path_delay max] 0]
+    set hold [lindex [find_timing_paths -to $object -path_delay min] 0]
+    puts $out [format "%-44s %10.1f %10.1f" $pin [expr {1e12 * [$setup slack]}] [expr {1e12 * [$hold slack]}]]
+  }
+  close $out
+}
+report_patched $dir/start/patched_paths.rpt
+
 # PATCH
 # The edit list comes from the patch builder: new nets, pins moved onto
 # them, and start gates left without a load, whose inputs go to the tie
@@ -140,5 +167,6 @@ detailed_route -bottom_routing_layer $min_signal_layer -top_routing_layer $max_s
 save_stage $stage
 extract_routed $dir/$stage.spef
 report_stage $dir
+report_patched $dir/patched_paths.rpt
 write_metric $dir nets_rerouted [expr {$rerouted + [llength $kept]}]
 write_metric $dir nets_with_new_branches [llength $kept]
