@@ -30,6 +30,10 @@ def main():
     bench = design["bench"]
     bench["files"] = [relocate(path, args.copy) for path in bench["files"]]
     bench["data"] = [relocate(path, args.copy) for path in bench["data"]]
+    # The bench reads its cases from tests/cases unless told otherwise
+    cases = relocate("tests/cases", args.copy)
+    if cases != "tests/cases":
+        bench["plusargs"] = ["%s +case_root=%s" % (run, cases) for run in bench["plusargs"]]
     design["model"] = relocate(design["model"], args.copy)
     with open(args.out, "w") as handle:
         json.dump(design, handle, indent=2)
