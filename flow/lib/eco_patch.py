@@ -258,7 +258,6 @@ def main():
             classes.setdefault(base.net_value(port), []).append(port)
 
     cache = {}
-
     patch_places = {}                  # patch net -> place of its driver
 
     def member(label, place):
@@ -278,7 +277,6 @@ def main():
     gate_count = 0
     for name in changed:
         target = new.register_data(name)
-        register = base.netlist.instances[name]
         old_data = base.registers[name]
         register_place = places[name][:2]
         say("")
