@@ -18,6 +18,49 @@ release 1.0.1, and so are the lane's views, byte for byte. The top's
 netlist, parasitics, timing models, constraints and GDS changed, its
 abstract did not.
 
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 changes one thing at the ports: bits 11:8 of a box record on
+``box_data`` carry the track's miss count (``doc/interface.rst``), where
+release 1.1 sends 0. Every other bit, the end record, the handshake and every
+other port behave as in release 1.1, and the port budgets are unchanged.
+The change is a metal-only ECO of the 1.1 top (``doc/eco.rst``): nine spare
+cells took the new logic and only wiring on M1 to M7 changed, so the top's
+cells, places, pins, outline, clock tree and supply grid are those of
+release 1.1, and V7 to M9 and every base layer are the same.
+
+.. list-table:: Views of release 1.2 against release 1.1
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - view
+     - changed
+     - why
+   * - assembled GDS of the top
+     - yes
+     - new wiring on M1 to M7 and V1 to V6
+   * - routed netlist, top
+     - yes
+     - nine spare cells connected, four registers' data nets moved
+   * - SPEF, top
+     - yes
+     - 21 nets rerouted
+   * - Liberty, top
+     - yes
+     - arcs into ``box_data[11:8]``'s registers change; ports and their
+       arcs to the outputs are as before
+   * - constraints of the top
+     - written anew
+     - the same constraints, written from the new netlist
+   * - LEF abstract, top
+     - no
+     - pins, outline and obstructions unchanged
+   * - every view of the lane
+     - no
+     - the lane is not touched; its abstract and timing views are held to
+       their 1.1 sums before the ECO starts
+
 Outline and notch
 -----------------
 
