@@ -118,7 +118,7 @@ early: $(EARLY_INPUT)
 # step runs, and the target fails at the end if any step failed.
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-ECO_CHECKS := BLOCK=fdt_top TOP_BUILD=$(ECO_BUILD)
+ECO_CHECKS = BLOCK=fdt_top TOP_BUILD=$(ECO_BUILD)
 signoff:
 	status=0; \
 	$(MAKE) BLOCK=fdt_lane abstract gds || status=1; \
