@@ -155,7 +155,7 @@ release:
 	cat $(RELEASE_DIR)/check_views.txt; \
 	python3 scripts/release_manifest.py --run $(RUN) --threads $(THREADS) --views $(VIEWS_DIR) \
 	  --flow-status $(RELEASE_DIR)/flow_status --check-views $(RELEASE_DIR)/check_views.txt \
-	  --start $(TOP_BUILD)/6_final/final.def $(TOP_BUILD)/6_final/final.v || status=1; \
+	  --start $(TOP_BUILD)/6_final/final.def $(TOP_BUILD)/6_final/final.v --levels fdt_lane fdt_top-eco || status=1; \
 	exit $$status
 
 # Hand-off views: GDS, LEF, Liberty, netlists, SPEF and SDC of both levels

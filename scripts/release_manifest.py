@@ -58,6 +58,7 @@ def main():
     parser.add_argument("--flow-status", required=True)
     parser.add_argument("--check-views", required=True)
     parser.add_argument("--start", nargs="+", default=list(START_FILES))
+    parser.add_argument("--levels", nargs="+", default=list(LEVELS), help="sign-off names of the levels")
     args = parser.parse_args()
 
     views = pathlib.Path(args.views)
@@ -77,7 +78,7 @@ def main():
     lines.append("")
 
     lines.append("sign-off, release bars")
-    for name in LEVELS:
+    for name in args.levels:
         lines.extend(level_lines(pathlib.Path(args.signoff), name, failures))
     lines.append("")
 
