@@ -27,3 +27,18 @@ fdt_top,setup_slack_ns,0.020808
 fdt_top,synth_cells,43688
 fdt_top,timed_endpoints,68993
 fdt_top,wire_length_um,635457
+fdt_top-eco,bench_cycles,88884
+fdt_top-eco,bench_slot_use_pct,82
+fdt_top-eco,cell_area_um2,8570.82
+fdt_top-eco,core_area_um2,90034.6
+fdt_top-eco,die_area_um2,210756
+fdt_top-eco,excepted_endpoints,28
+fdt_top-eco,exceptions,8
+fdt_top-eco,hold_slack_ns,0.006481
+fdt_top-eco,max_delays_ns,0.84175
+fdt_top-eco,period_ns,0.84175
+fdt_top-eco,power_mw,256.262
+fdt_top-eco,setup_slack_ns,0.020808
+fdt_top-eco,synth_cells,43543
+fdt_top-eco,timed_endpoints,68993
+fdt_top-eco,wire_length_um,635855
