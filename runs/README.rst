@@ -200,3 +200,13 @@ paths or report lines, the diagnosis and the fix that followed.
      - 0
      - 8,571 um2 top, 5,562 um2 lane
      - ``r18_release.rst``
+   * - R19
+     - top
+     - release 1.2 metal-only ECO on the 1.1 top, 9 spares, 21 nets rerouted; SIGNOFF PASS ``fdt_top-eco`` (31 checks, ``frozen`` holds base layers, placement, clock tree, pins and V7 to M9)
+     - +20.8 (sign-off); flat +13.5
+     - 0
+     - +6.5 (sign-off); flat +2.0
+     - -
+     - 0
+     - 8,571 um2 top
+     - ``r19_eco_box_misses.rst``
