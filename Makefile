@@ -124,7 +124,7 @@ signoff:
 	$(MAKE) BLOCK=fdt_lane abstract gds || status=1; \
 	signoff run signoff/fdt_lane.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) BLOCK=fdt_lane check-lane scan-shift || status=1; \
-	$(MAKE) eco || status=1; \
+	$(MAKE) eco-all || status=1; \
 	signoff run signoff/fdt_top_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) $(ECO_CHECKS) clock-closure-top CLOCK_STAGE=6_final || status=1; \
 	$(MAKE) $(ECO_CHECKS) clock-closure-flat lane-links flat-timing || status=1; \
@@ -242,7 +242,7 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_COPIED := rtl tb model tests designs sim
 ECO_DESIGN := $(ECO_SRC)/fdt_top.json
 ECO_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN))
-.PHONY: eco eco-base eco-sources eco-synth eco-patch eco-layout eco-equiv eco-xcheck
+.PHONY: eco-all eco-base eco-sources eco-synth eco-patch eco-layout eco-equiv eco-xcheck
 
 # The start database, rebuilt from the 1.1 sources, must match its sums
 eco-base:
@@ -297,7 +297,7 @@ eco-layout: eco-patch
 	  ECO_PORTS="$(ECO_PORTS)"
 	python3 scripts/eco_masks.py $(START_TOP)/final.def $(ECO_BUILD)/6_final/final.def | tee $(ECO_BUILD)/6_final/masks.txt
 
-eco: eco-base eco-layout
+eco-all: eco-base eco-layout
 
 # The patched RTL's synthesized netlist proved equal to it
 eco-equiv: fdt_top_RTL = $(ECO_RTL)

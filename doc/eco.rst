@@ -15,7 +15,7 @@ the patch and the sign-off of release 1.2 read that copy.
 Steps
 -----
 
-``make eco`` runs them in order.
+``make eco-all`` runs them in order.
 
 1. ``eco-base`` builds the lane and the 1.1 top from their committed
    sources and checks the routed top (``final.def``, ``final.v``) and the
@@ -66,7 +66,7 @@ with the box-record load enable, the end-record state and the capture
 register's output. All nine spares come from the ``boxes`` cluster, within
 12.2 um of the registers.
 
-.. list-table:: Spares used (``make eco``, R19)
+.. list-table:: Spares used (``make eco-all``, R19)
    :header-rows: 1
    :widths: 24 18 26 32
 

@@ -5,7 +5,7 @@ design = "build/eco/src/fdt_top.json"
 # The top with four lanes takes several times a block's time in each tool.
 patience = 3
 
-# Release 1.2: the metal-only ECO of the release 1.1 top (make eco). The
+# Release 1.2: the metal-only ECO of the release 1.1 top (make eco-all). The
 # layout is the patched top; synth is the netlist synthesized from the
 # changed RTL, which the patch was built from.
 [vars]
