@@ -8,6 +8,27 @@ routed top, whose DEF and netlist match ``eco/start.sha256``. ``make
 eco-layout`` took 3 minutes, and ``signoff run signoff/fdt_top_eco.toml -j
 4 --record`` ran from 07:24 to 08:53.
 
+The change at the ports
+-----------------------
+
+Before the RTL line was written, the patch's model, cases and design
+description ran on the 1.1 RTL (``signoff run signoff/fdt_top.toml --only
+design,bench`` in a checkout of ff4e898 with those files). Three runs failed
+on the box records, each at the first record whose miss count is not 0::
+
+   FAIL  bench        12 of 15 items passed, 35 s
+     fail run/test=track,case=track: ... frame at entry 714: record 1 is 4130580360180004, expected 4130580360180104
+     fail run/test=errors,case=misses: ... frame at entry 699: record 0 is 4010100190180002, expected 4010100190180102
+     fail run/test=word_zero,case=word_zero: ... frame at entry 722: record 0 is 402ffffff0180003, expected 402ffffff0180103
+
+With the error limit raised, the ``misses`` run showed 20 such records
+(track 0 in frames 2 to 17, track 1 in frames 3 to 6) and ``BENCH FAIL (20
+failed checks)``, and the four-state simulator failed the same three runs
+with the same lines. With the RTL line in, all 12 runs pass in both
+simulators. Every sign-off run of ``fdt_top-eco`` repeats the first half:
+its fault ``misses_zero`` puts the 1.1 line back and fails ``track`` at the
+same record.
+
 Finding the change
 ------------------
 
