@@ -32,6 +32,11 @@ Benches at sign-off
      - the lane's bench, 10 runs (``designs/fdt_lane.json``)
      - the top's 12 runs with the lane in place, as ``[[extra_bench]]`` in
        ``signoff/fdt_lane.toml``
+   * - ``fdt_top-eco`` (release 1.2)
+     - the top's bench, 12 runs, from the patched copy
+       (``build/eco/src/fdt_top.json``, written by ``make eco-sources``)
+     - the six mutants of the change, as ``[[fault]]`` in
+       ``signoff/fdt_top_eco.toml``
 
 The sign-off counts coverage and mutants at a release on the main bench
 alone, so each level's main bench is its strongest. For the lane that is its
@@ -62,6 +67,15 @@ the release run R18 (``runs/r18_release.rst``), the same as in R15 and R16:
      - 97.85%
      - 30 of 30
      - 18 of 20, survivors 93, 94
+
+For release 1.2 the top's bench runs on the patched RTL with the patched
+cases. In R19 it reached 98.84% of lines and 97.09% of branches, and caught
+28 of 30 mutants (survivors 20 and 27, as before) and 20 of 20 control
+mutants. ``equiv`` proves the ECO's routed netlist against the netlist
+synthesized from the patched RTL, and ``rtl`` against the patched RTL, with
+8 of 40,809 compare points in the MAC's multiplier resting on random cycles
+as in release 1.1. In CI the patched RTL's synthesized netlist is also
+proved equal to it (``make eco-equiv``).
 
 In R14, with the top's runs alone as its bench, the lane reached 97.96% of
 its lines and 95.71% of its branches, and 26 of 30 and 14 of 20 mutants.
