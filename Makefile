@@ -245,8 +245,11 @@ ECO_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sy
 .PHONY: eco-all eco-base eco-sources eco-synth eco-patch eco-layout eco-equiv eco-xcheck
 
 # The start database, rebuilt from the 1.1 sources, must match its sums
+# The lane's GDS is streamed only if missing: a new stream gets new dates,
+# and the lane's sign-off run must have judged the GDS that the top merges.
 eco-base:
-	$(MAKE) BLOCK=fdt_lane abstract gds
+	$(MAKE) BLOCK=fdt_lane abstract
+	test -f build/fdt_lane/6_final/final.gds || $(MAKE) BLOCK=fdt_lane gds
 	$(MAKE) BLOCK=fdt_top gds
 	@sha256sum --check eco/start.sha256 || \
 	  { echo "eco: the rebuilt start database differs from release 1.1; nothing is changed"; exit 1; }
