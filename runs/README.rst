@@ -210,3 +210,23 @@ paths or report lines, the diagnosis and the fix that followed.
      - 0
      - 8,571 um2 top
      - ``r19_eco_box_misses.rst``
+   * - R20
+     - both
+     - ``make release`` from a clean clone of 17df4f5: lane PASS, top FAIL on ``levels`` and ``record`` (the lane's GDS streamed again after its run)
+     - +20.8 (sign-off)
+     - 0
+     - +6.5 (sign-off)
+     - -
+     - 0
+     - 8,571 um2 top
+     - ``r21_release.rst``
+   * - R21
+     - both
+     - ``make release`` at c0b019f in R20's build: release 1.2, SIGNOFF PASS ``fdt_lane`` (29) and ``fdt_top-eco`` (32)
+     - +20.8 (sign-off); flat +13.5
+     - 0
+     - +6.5 (sign-off); flat +2.0
+     - -
+     - 0
+     - 8,571 um2 top, 5,562 um2 lane
+     - ``r21_release.rst``

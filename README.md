@@ -12,42 +12,68 @@ Grouped face boxes go to the ISP's exposure statistics over a 64-bit link.
 
 ## Status
 
-Release 1.1 is commit 9d658af. It adds spare cells to the top, so that a
-late logic change can be made in the metal layers alone, and keeps the RTL
-and the lane of release 1.0.1. One `make release` from a clean checkout of
-that commit (R18, `runs/r18_release.rst`) rebuilt both levels to GDS, ran
-the sign-off with the release bars at both levels, lane first, and ended in
-`SIGNOFF PASS fdt_lane: 29 passed` and `SIGNOFF PASS fdt_top: 30 passed`.
-The project's scripts passed in the same run: flat timing at SS and FF in
-both modes, the flat clock-closure check, scan shift through every chain at
-both levels, the floorplan and spare checks on the routed top and the
-four-state power-up check. The hand-off views were written from that build
-and checked, and `build/views/RELEASE.txt` names the commit, the run, both
-verdicts and the SHA-256 of the routed top's DEF and netlist, the start of
-a later metal-only change. A second build from another clean clone of the
-same commit gave the same DEF and netlist. `signoff/pending` is empty.
+Release 1.2 is commit c0b019f. It puts the track's miss count into
+bits 11:8 of the face-box record, so that the exposure statistics can tell
+a matched box from a predicted one, and builds that change as a metal-only
+ECO of the release 1.1 top (`doc/eco.rst`). One `make release` from a clean
+checkout (R20, at 17df4f5, `runs/r21_release.rst`) rebuilt the lane and
+the 1.1 top from their sources, found them equal to the 1.1 sums in
+`eco/start.sha256`, applied the ECO and ran the sign-off with the release
+bars at both levels. R20 failed the top's `levels` and `record` checks
+because the ECO streamed the lane's GDS again after the lane's run. With
+that fixed, `make release` at c0b019f in the same build folder (R21) found
+every layout stage unchanged and ended in `SIGNOFF PASS fdt_lane: 29
+passed` and `SIGNOFF PASS fdt_top-eco: 32 passed`. The project's scripts passed on the
+ECO's layout in the same run, and the hand-off views and
+`build/views/RELEASE.txt` were written from that build. `signoff/pending`
+is empty.
 
-Since release 1.0.1 (8db1206):
+Since release 1.1 (9d658af):
 
-- The top holds 282 spare cells in 15 clusters (gates of every common type,
-  42 spare registers on the core and control clocks, tie cells), 0.5% of
-  its cells and area, so that every cell lies within 129 um of a spare of
-  each type (worst 115.6 um on the routed top). The plan, its
-  check (`make check-spares`) and a picture are in `doc/floorplan_top.rst`.
-- The RTL is unchanged. The lane's layout and views are the same bytes as
-  in 1.0.1 but for the dates in the GDS headers. The lane has no spares,
-  since its 54% utilization is a target, so a change inside the lane needs
-  an all-layer ECO of the lane.
-- The lane bench's `stall` run now takes the same cycles in both
-  simulators (a race of the reset release against the bench's link
-  processes was the cause) and checks every band's cycles against the
-  model, which now replays the run's `hit_ready` holds.
+- At the ports only bits 11:8 of a box record change: the miss count after
+  the frame's update, 0 when a detection matched or opened the track. The
+  end record and every other port are as before (`doc/interface.rst`,
+  `doc/integration.rst`).
+- The 1.1 RTL and scripts are frozen and still build the 1.1 top. The RTL
+  line, the model, the new `misses` case and the cases written again are
+  `eco/box_miss_count.patch`, which make applies to a copy in
+  `build/eco/src`. With the new cases the bench fails on the 1.1 RTL at the
+  box records and passes on the patched RTL. Six mutants of the changed
+  line each fail the bench, as faults of the ECO's sign-off.
+- `make eco-all` synthesizes the patched copy, finds the four registers
+  whose next state changed (`u_tracker.box_data[11:8]`), rebuilds each from
+  spare gates near it and reroutes the touched nets on the routed 1.1
+  database. The patch took 9 of the 282 spares, all from the cluster beside
+  the box registers, and rerouted 21 nets. The sign-off's `[frozen]` check
+  finds no cell added, removed, moved or resized and no change to the base
+  layers, placement, clock tree, ports, pins, outline or the layers V7 to
+  M9. The masks M1 to M7 and V1 to V6 change.
+- Sign-off slack is unchanged (setup +20.8 ps, hold +6.5 ps). The lane is
+  untouched, and its abstract and timing views are held to their 1.1 sums
+  before the ECO starts.
 
 The memories have typical-only views, which the sign-off derates by 10%, so
 the figures for paths through the memories, power and IR drop are estimates.
 
 Open weaknesses:
 
+- The ECO remakes every signal mask from M1 to M7. The capture registers'
+  nets run 86 um to the spare cluster, and the router draws their new
+  branches on M5 to M7; an incremental route on the routed top takes no
+  layer limit per net, and a scratch route of the patch alone still redrew
+  two nets whose old wires reach M5 and M6 (`doc/eco.rst`).
+- The patched path from `box_ready` to `box_data[9]` leaves +15.7 ps of the
+  box link's 300 ps input budget in flat timing at SS, where release 1.1
+  had +96.4 ps: it runs through the old data gate, an OAI32 of the weakest
+  drive, which now drives the patch 12 um away.
+- The patch builder finds changed registers and equal nets by random
+  simulation (16,384 patterns; 1,024 missed one of the four registers). The
+  sign-off's equivalence proof covers the result, so a register that it
+  missed would fail there, not pass unnoticed. It builds changes of
+  existing registers only: a change that needs a new register, or a
+  circuit of more than three spare gates on more than four nets, stops it.
+- The bench allows 12 runs, so the `misses` case took the place of `basic`
+  in the bus-error run; `basic` still runs in four others.
 - Four mutants survive with a written reason and no test
   (`doc/verification.rst`): the top's 20 (a group port's reset, which every
   legal reset flushes) and 27 (a staging memory enabled in test mode, which
@@ -83,8 +109,10 @@ Open weaknesses:
 - The top's timing model is up to 9.2 ps optimistic on hold at FF on the
   `noc_*` and `box_*` outputs against flat timing, which leaves 2.1 and
   4.8 ps there (`doc/integration.rst`; R16: 1.7 ps).
-- No late change has been built from the spares yet, so the spare plan is
-  derived and measured, not proven in use.
+- Release 1.2 used 9 spare gates and no spare register, so the spare
+  registers and the control-domain spares are still unproven in use. The
+  box cluster now has no NOR2, AO22, INV, OAI21 or OAI22 left, and a second
+  change near the box link would take them from clusters farther away.
 
 The RTL is frozen at commit 76c2214. The lane outline is 125.280 x 220.320
 um at 54.06% utilization, and the die 536.112 x 393.120 um with a notch of
@@ -92,14 +120,14 @@ um at 54.06% utilization, and the die 536.112 x 393.120 um with a notch of
 
 ## Targets and results
 
-Figures are from R18 (commit 9d658af) unless a cell names another run.
+Figures are from R21 (commit c0b019f) unless a cell names another run.
 
 | target | limit | lane | top | flat, both levels |
 |---|---|---|---|---|
-| setup, every mode and corner | 0 ps or more | +35.2 ps | +20.8 ps | +13.5 ps func SS, +220.0 ps shift SS |
-| hold, every mode and corner | 0 ps or more over 8 ps | +13.0 ps | +6.5 ps (shift FF) | +2.1 ps func FF, +6.2 ps shift FF |
+| setup, every mode and corner | 0 ps or more | +35.2 ps | +20.8 ps | +13.5 ps func SS, +222.1 ps shift SS |
+| hold, every mode and corner | 0 ps or more over 8 ps | +13.0 ps | +6.5 ps (shift FF) | +2.0 ps func FF, +6.2 ps shift FF |
 | setup and hold uncertainty | 25 ps and 8 ps | in the SDC | in the SDC | in the SDC |
-| port budgets (noc 420, box 300, ctl 670 ps) | as given | links 420 ps each side | sdc check passes | lane links 66.9 ps slack or more |
+| port budgets (noc 420, box 300, ctl 670 ps) | as given | links 420 ps each side | sdc check passes | lane links 66.9 ps slack or more; `box_ready` +15.7 ps |
 | lane utilization | 54% | 54.06% | | |
 | channels between lanes | 12 um or less | | 9.936 um | |
 | SLVT share of cells | 32% or less | 6.1% | 7.5% | |
@@ -112,9 +140,11 @@ Figures are from R18 (commit 9d658af) unless a cell names another run.
 | slot use, workload | 80% or more | | 82% | |
 | scan shift, every chain | passes | 4 chains of 2,063 | 4 chains of 11,477 (42 spare registers off them) | |
 | DRC, LVS | clean | pass | pass | |
-| sign-off verdict, release bars with `record` | SIGNOFF PASS | PASS (29 checks) | PASS (30 checks) | scripts pass |
-| coverage, lines and branches, main bench | 90% | 99.28%, 97.85% | 98.75%, 96.92% | |
+| sign-off verdict, release bars with `record` | SIGNOFF PASS | PASS (29 checks) | PASS (32 checks, `fdt_top-eco`) | scripts pass |
+| coverage, lines and branches, main bench | 90% | 99.28%, 97.85% | 98.84%, 97.09% | |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 30, 18 | 28, 20 | |
+| metal-only ECO: cells added, removed, moved, resized | 0 | | 0, 0, 0, 0 (9 spares used, 21 nets) | |
+| ECO masks kept: base layers, V7 to M9 | unchanged | | unchanged (`frozen` passes) | |
 
 ## Repository
 
@@ -130,6 +160,7 @@ Figures are from R18 (commit 9d658af) unless a cell names another run.
 | `tools/` | tool-specific scripts and make include; `tools/README.rst` names the tools |
 | `scripts/` | the project's own checks and generators |
 | `signoff/` | sign-off configurations, locked limits and the list of open items |
+| `eco/` | release 1.2's change as a patch of the 1.1 sources, its mutants, and the 1.1 start sums |
 | `designs/` | design descriptions read by the sign-off |
 | `doc/` | specification, interface, constraints, floorplan, integration notes, verification and review table |
 | `runs/` | table of runs and a record of each run that decided something |
@@ -152,6 +183,7 @@ The synthesis, place-and-route, simulation and equivalence tools are listed in
 | `make route BLOCK=fdt_lane` | the layout flow of one level up to routing |
 | `make views` | hand-off views: GDS, LEF, Liberty, netlists, SPEF, SDC |
 | `make check-spares BLOCK=fdt_top` | the top's spare cells against their plan and reach, on the routed layout |
+| `make eco-all` | release 1.2: the 1.1 base rebuilt and checked against its sums, the patched sources, their synthesis, the patch and the metal-only ECO in `build/eco/fdt_top` |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off and the project's own checks |
 | `make release RUN=NAME` | `make signoff` with the release bars, then the views of that build, their checks and `build/views/RELEASE.txt` |
 
@@ -161,7 +193,11 @@ bench in the four-state simulator, the model's self-check and the
 regeneration of every case, the lane's flow through global placement, which
 fails on an unconstrained endpoint, an unmatched constraint, an illegal macro or
 an unconnected supply, an equivalence proof of that netlist against the RTL,
-`signoff run --early` on every level, and the floorplan and scan check.
+`signoff run --early` on every level, and the floorplan and scan check. For
+release 1.2 it also writes the patched copy of the sources and runs the same
+function checks on it with the six mutants of the change
+(`signoff/fdt_top_eco.toml`), regenerates its cases, runs its power-up
+check, and proves its synthesized netlist equal to it.
 
 Only a run of `signoff` that ends in `SIGNOFF PASS` signs a level off. Items
 not yet met are listed in `signoff/pending`.
