@@ -79,7 +79,7 @@
       "+test=core_reset +case=basic",
       "+test=ctl_reset +case=basic",
       "+test=system_reset +case=basic",
-      "+test=errors +case=basic",
+      "+test=errors +case=misses",
       "+test=exact +case=exact",
       "+test=word_zero +case=word_zero"
     ]

@@ -248,9 +248,9 @@ class Case:
                 out.append("  ... %d detections in all" % len(frame.detections))
             if frame.compare:
                 for record in frame.boxes:
-                    out.append("  box 0x%016x  track %d hits %d centre %d, %d size %d"
-                               % (record, record >> 56 & 63, record >> 52 & 15, record >> 40 & 4095,
-                                  record >> 28 & 4095, record >> 16 & 4095))
+                    out.append("  box 0x%016x  track %d hits %d misses %d centre %d, %d size %d"
+                               % (record, record >> 56 & 63, record >> 52 & 15, record >> 8 & 15,
+                                  record >> 40 & 4095, record >> 28 & 4095, record >> 16 & 4095))
                 out.append("  end 0x%016x" % frame.end_record)
         out.append("")
         out.append("Estimated core cycles for the case: %d." % total)
@@ -333,6 +333,101 @@ def case_track(words):
     case.expect(followed, "entering face not tracked")
     case.expect(case.frames[-1].live >= 2, "fewer than two tracks at the end")
     return case
+
+
+def case_misses(words):
+    case = Case("misses", "the miss count of the box records. Track 0 misses from frame 2 on, counts up to 15 and "
+                "stays there in frame 17, since MAX_MISSES = 15 never drops a track. Track 1 misses in frames 3 to "
+                "6 and is found again in frame 7, which clears its count. MAX_MISSES is then set to 0, so track 0 "
+                "is dropped in frame 18 with its count at 15, and track 1 at its first miss in frame 19. With "
+                "CONFIRM_HITS = 1 both tracks send records from the frame that opens them. The raster runs only "
+                "when no track is live or one was lost.", 19)
+    case.load_cascade(words)
+    width, height = 64, 48
+    sizes = scene.level_sizes(width, height)
+    passes = sum((w - 24) // lane.N_WIN + 1 for w, _ in sizes)
+    plan = [("both", 15), ("right", 15)] + [("none", 15)] * 4 + [("right", 15)] * 11 + [("right", 0), ("none", 0)]
+    case.configure(0x3, len(sizes), quota(passes, 0), track_cfg(1, plan[0][1], 3, 6))
+
+    # three pictures on one background
+    background = scene.background(width, height, case.rng)
+    left = scene.Face(4, 12, 24)
+    right = scene.Face(width - 28, 12, 24, tone=150)
+    pictures = {}
+    for name, faces in (("both", [left, right]), ("right", [right]), ("none", [])):
+        image = copy.deepcopy(background)
+        scene.draw_faces(image, faces, case.rng)
+        case.store_pyramid(scene.pyramid(image, width, height))
+        pictures[name] = [case.engine.registers[top.lvl_base(k)] for k in range(len(sizes))]
+
+    # frames, each with its picture and MAX_MISSES
+    notes = {"both": "both faces", "right": "right face only", "none": "no face"}
+    shown = None
+    limits = []
+    for n, (name, limit) in enumerate(plan):
+        if limits and limit != limits[-1]:
+            case.write(top.TRACK_CFG, track_cfg(1, limit, 3, 6))
+        if name != shown:
+            for k, base in enumerate(pictures[name]):
+                case.write(top.lvl_base(k), base)
+            shown = name
+        if n == 0:
+            case.read_back()
+        limits.append(limit)
+        case.frame(note="%s, MAX_MISSES %d" % (notes[name], limit))
+
+    # records by track
+    seen = {}
+    sent = []
+    for n, frame in enumerate(case.frames):
+        records = {}
+        for record in frame.boxes:
+            records[record >> 56 & 63] = (record >> 8 & 15, record >> 52 & 15)
+            seen.setdefault(record >> 8 & 15, []).append(n + 1)
+        sent.append(records)
+    missing = [value for value in range(16) if value not in seen]
+    case.expect(not missing, "miss counts never sent in a box record: %s" % missing)
+
+    def coasts_and_returns(track):
+        run = 0
+        for before, now in zip(sent, sent[1:]):
+            if track not in before or track not in now:
+                run = 0
+                continue
+            misses, hits = now[track]
+            if misses == 0 and run >= 3 and hits == before[track][1] + 1:
+                return True
+            run = run + 1 if misses == before[track][0] + 1 else 0
+        return False
+
+    def dropped_after(count, limit):
+        return any(track not in now and misses == count and frame.dropped and frame_limit == limit
+                   for before, now, frame, frame_limit in zip(sent, sent[1:], case.frames[1:], limits[1:])
+                   for track, (misses, _) in before.items())
+
+    case.expect(any(coasts_and_returns(track) for track in range(top.TRACKS)),
+                "no track misses for three frames or more and is then found again")
+    case.expect(any(now.get(track) == (15, before[track][1]) and limit == 15
+                    for before, now, limit in zip(sent, sent[1:], limits[1:])
+                    for track, (misses, _) in before.items() if misses == 15),
+                "no track stays at 15 misses with MAX_MISSES = 15")
+    case.expect(dropped_after(15, 0), "no track is dropped from 15 misses with MAX_MISSES = 0")
+    case.expect(dropped_after(0, 0), "no track is dropped at its first miss with MAX_MISSES = 0")
+    case.notes.append("Miss counts sent in box records, with the frames that sent them:")
+    for value in sorted(seen):
+        case.notes.append("  %2d  frames %s" % (value, frame_list(seen[value])))
+    return case
+
+
+def frame_list(frames):
+    """Frame numbers as ranges, such as 1-3, 5."""
+    spans = []
+    for frame in sorted(set(frames)):
+        if spans and frame == spans[-1][1] + 1:
+            spans[-1][1] = frame
+        else:
+            spans.append([frame, frame])
+    return ", ".join("%d" % low if low == high else "%d-%d" % (low, high) for low, high in spans)
 
 
 def case_window_mask(words):
@@ -710,8 +805,8 @@ def case_word_zero(words):
     return case
 
 
-CASES = (case_basic, case_track, case_window_mask, case_long_band, case_overflow, case_workload, case_exact,
-         case_word_zero)
+CASES = (case_basic, case_track, case_misses, case_window_mask, case_long_band, case_overflow, case_workload,
+         case_exact, case_word_zero)
 
 
 def main():

@@ -353,7 +353,7 @@ class Engine:
                 continue
             fields = [max(0, min(4095, (q + 2048) >> 12)) for q in track.position()]
             boxes.append(1 << 62 | index << 56 | track.hits << 52 | fields[0] << 40 | fields[1] << 28
-                         | fields[2] << 16 | self.tag)
+                         | fields[2] << 16 | track.misses << 8 | self.tag)
         end_record = 2 << 62 | len(boxes) << 8 | self.tag
 
         # status

@@ -386,11 +386,13 @@ module fdt_tracker (
   logic [31:0] capture_py;
   logic [31:0] capture_ps;
   logic [3:0]  capture_hits;
+  logic [3:0]  capture_misses;
 
   assign capture_px = capture[0 +: 32];
   assign capture_py = capture[160 +: 32];
   assign capture_ps = capture[320 +: 32];
   assign capture_hits = capture[480 +: 4];
+  assign capture_misses = capture[484 +: 4];
 
   assign peek_px = capture_px;
   assign peek_py = capture_py;
@@ -899,7 +901,7 @@ module fdt_tracker (
           if (!box_valid || box_taken) begin
             box_valid <= 1'b1;
             box_data <= {2'b01, track, capture_hits, box_field(capture_px), box_field(capture_py),
-                         box_field(capture_ps), 8'd0, frame_tag};
+                         box_field(capture_ps), 4'd0, capture_misses, frame_tag};
             box_total <= box_total + 7'd1;
             if (track == 6'd63) begin
               state <= END_SEND;
