@@ -235,6 +235,13 @@ fed from the net that drives the nearest leaf buffer of the ungated tree.
 That puts the memories at the depth of the registers. A memory clock pin
 takes 25 fF, so that buffer is a BUFx8.
 
+Since release 2.0 each memory wrapper clocks its macro through a clock gate
+opened by the memory's enable (``doc/power.rst`` gives the reason). The
+gate's clock pin leaves the net instead of the memory's, and after the tree
+the gate itself takes the place of that buffer, resized to an ICGx4 and
+placed at the same spot beside the pin. The gate's output net carries only
+the memory clock pin.
+
 - Clock wires are estimated with M5's resistance (``set_wire_rc -clock``),
   not the platform's 51 ohm/um.
 - LVT buffers BUFx4, BUFx8 and BUFx12f, a BUFx16f at the root, sink clusters

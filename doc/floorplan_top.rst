@@ -315,7 +315,11 @@ its own, so that every group of sinks can be padded apart from the others:
   net above that leaf, so the pin lands level with the registers. An
   earlier version took the nearest leaf of any tree, and hung the tracker
   memories behind a clock gate and a staging memory on the control tree,
-  which would have clocked them wrongly.
+  which would have clocked them wrongly. Since release 2.0 each memory
+  has a clock gate of its own in its wrapper, opened by its enable. That
+  gate stays off the gate taps, takes the place of the memory's buffer
+  (resized to an ICGx4, fed the same way) and is balanced as the memory's
+  clock input. Its output net carries only the memory clock pin.
 - Gates and memories, one by one. Each clock gate's registers, and each
   memory clock pin, are then brought to the registers' target. One that ends
   more than 10 ps late is fed from the net higher up its tap's tree whose

@@ -8,4 +8,4 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_max_diameter $clock_cluster_diameter -balance_levels
 
 # MEMORY CLOCK PINS ON THE REGISTER TREE
-attach_memory_clocks $memory_clocks $memory_clock_buffer [expr {$pin_side_halo + 1.0}]
+attach_memory_clocks $memory_clocks $memory_clock_buffer $memory_clock_gate [expr {$pin_side_halo + 1.0}]

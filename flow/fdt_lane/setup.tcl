@@ -92,6 +92,7 @@ set place_padding 1
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set memory_clock_buffer BUFx8_ASAP7_75t_L
+set memory_clock_gate ICGx4_ASAP7_75t_L
 set clock_cluster_size 20
 set clock_cluster_diameter 40
 set hold_margin 10                    ;# ps

@@ -24,10 +24,13 @@ puts [format "clock: %d gates and memories to move against %.1f ps" [llength $pl
 remove_fillers
 set routed_nets [net_signatures]
 global_route -start_incremental
+set memory_gate_cells [get_cells [lmap gate [memory_gates] {$gate getName}]]
 unset_dont_touch [get_cells {clock_memory_* clock_pad_*}]
+unset_dont_touch $memory_gate_cells
 apply_clock_plan $plan $clock_pad_buffer
 puts "clock: [remove_loose_pads] pads left without a load removed"
 set_dont_touch [get_cells {clock_memory_* clock_pad_*}]
+set_dont_touch $memory_gate_cells
 
 # Only the new pads move
 set untouched {}

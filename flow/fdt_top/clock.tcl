@@ -14,6 +14,16 @@ puts [format "clock: lane registers %.1f ps after the pin at %.1f ps of slew, fr
 set port_net [clock_net_of $clock_port]
 set lane_clock_pins {}
 set memory_clocks {}
+set memory_gate_cells [memory_gates]
+foreach gate $memory_gate_cells {
+  [[$gate findITerm GCLK] getNet] setSigType CLOCK
+  set iterm [$gate findITerm CLK]
+  if {[$iterm getNet] ne $port_net} {
+    error "clock: memory clock gate [$gate getName] is not on $clock_port"
+  }
+  $iterm disconnect
+  lappend memory_clocks $iterm $port_net
+}
 foreach iterm [$port_net getITerms] {
   set inst [$iterm getInst]
   if {![[$inst getMaster] isBlock]} {
@@ -236,9 +246,12 @@ foreach tap [list $core_gate_tap $control_gate_tap] {
 
 # The gates' outputs get trees of their own, or the builder leaves them
 # unbuffered with hundreds of registers on one gate.
+set memory_gate_nets [lmap gate $memory_gate_cells {[[$gate findITerm GCLK] getNet] getName}]
 set gate_cells [get_cells -filter "ref_name =~ ICG*" *]
 set gated_nets [lsort -unique [lmap pin [get_pins -of_objects $gate_cells -filter "direction == output"] {
-  get_full_name [get_nets -of_objects $pin]
+  set name [get_full_name [get_nets -of_objects $pin]]
+  if {$name in $memory_gate_nets} continue
+  set name
 }]]
 puts "clock: [llength $gated_nets] gated clock nets"
 
@@ -320,7 +333,7 @@ if {[llength $early_sinks]} {
 }
 
 # MEMORY CLOCK PINS ON THE REGISTER TREE
-attach_memory_clocks_buffered $memory_clocks $macro_clock_offset $register_net
+attach_memory_clocks_buffered $memory_clocks $macro_clock_offset $register_net $memory_clock_gate
 
 # FORWARDED CLOCK
 # clk_ctl_o must leave with the control registers' edge, not the mux's, so
@@ -439,6 +452,9 @@ balance_clock_inputs $gate_nets [memory_clock_pins $lane_master] $register_targe
 # The repairs that follow would resize or swap the hand-built trunk, taps and
 # pads and undo the balance, so these cells are kept as they are.
 set_dont_touch [get_cells {clock_trunk_* clock_branch_* clock_tap_* clock_pad_* clock_memory_* clock_forward}]
+foreach gate $memory_gate_cells {
+  set_dont_touch [get_cells [$gate getName]]
+}
 foreach inst [lsort -unique $divider_cells] {
   set_dont_touch [get_cells [$inst getName]]
 }

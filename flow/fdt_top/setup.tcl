@@ -131,6 +131,7 @@ set trunk_start 4.0                   ;# um from the west edge to the root buffe
 set trunk_repeater_distance 150.0     ;# um
 set divider_offset 4.0                 ;# um between the divider's tap and its cells, three west of the register tap
 set macro_clock_offset 3.24           ;# um from a memory's pin edge to its clock buffer
+set memory_clock_gate ICGx4_ASAP7_75t_L
 set clock_cluster_size 20
 set clock_cluster_diameter 40
 set lane_latency [dict create \

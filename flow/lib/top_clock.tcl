@@ -48,8 +48,9 @@ proc buffer_pin {inst direction} {
 # same cell as the nearest leaf buffer and fed from the net above that leaf,
 # so the pin lands level with the registers instead of loading a leaf. Only
 # leaves of the core registers' own tree qualify: a leaf behind a clock gate
-# or on the control tree would clock the memory wrongly.
-proc attach_memory_clocks_buffered {detached offset root_net} {
+# or on the control tree would clock the memory wrongly. A memory's own clock
+# gate takes the buffer's place, at a strong size.
+proc attach_memory_clocks_buffered {detached offset root_net gate_master} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set leaves {}
@@ -83,7 +84,13 @@ proc attach_memory_clocks_buffered {detached offset root_net} {
   }
   set index 0
   foreach {iterm root} $detached {
-    lassign [$iterm getAvgXY] found px py
+    set gate ""
+    set memory_pin $iterm
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      set gate [$iterm getInst]
+      set memory_pin [gated_memory $gate]
+    }
+    lassign [$memory_pin getAvgXY] found px py
     set best ""
     set best_distance 0
     foreach leaf $leaves {
@@ -95,11 +102,19 @@ proc attach_memory_clocks_buffered {detached offset root_net} {
       }
     }
     set parent [lindex [input_nets $best] 0]
-    set box [[$iterm getInst] getBBox]
+    set box [[$memory_pin getInst] getBBox]
     if {$px - [$box xMin] < [$box xMax] - $px} {
       set x [expr {double([$box xMin]) / $dbu - $offset}]
     } else {
       set x [expr {double([$box xMax]) / $dbu + $offset}]
+    }
+    if {$gate ne ""} {
+      $gate swapMaster [[ord::get_db] findMaster $gate_master]
+      $gate setLocation [expr {round($x * $dbu)}] $py
+      $gate setPlacementStatus PLACED
+      $iterm connect $parent
+      puts "clock: [[$memory_pin getInst] getName] on its own gate [$gate getName] below [$best getName]"
+      continue
     }
     set buffer [new_clock_buffer clock_memory_$index [[$best getMaster] getName] $x [expr {double($py) / $dbu}]]
     [buffer_pin $buffer input] connect $parent
@@ -629,12 +644,9 @@ proc balance_clock_inputs {tap_nets memory_pins target tolerance pad_cell pad_de
   }
   # A memory's own buffer is moved or padded, and its clock pin is measured
   foreach iterm $memory_pins {
-    set driver [[$iterm getNet] getFirstOutput]
-    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
-      error "clock: [[$iterm getInst] getName] has no clock buffer of its own"
-    }
-    dict set ::memory_of_buffer [[$driver getInst] getName] $iterm
-    lappend inputs [buffer_pin [$driver getInst] input] memory
+    set input [memory_clock_input $iterm]
+    dict set ::memory_of_buffer [[$input getInst] getName] $iterm
+    lappend inputs $input memory
   }
 
   set arrivals [sink_arrivals]
@@ -673,6 +685,18 @@ proc balance_clock_inputs {tap_nets memory_pins target tolerance pad_cell pad_de
   }
   puts [format "clock: %d gates and memories, %d fed from higher up, %d pad buffers, arrivals %.1f to %.1f ps against %.1f" \
     [expr {[llength $inputs] / 2}] $moved $padded [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread] $target]
+}
+
+# Clock input of the buffer or clock gate that a memory has to itself
+proc memory_clock_input {iterm} {
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver ne "NULL" && [is_clock_gate [$driver getInst]]} {
+    return [[$driver getInst] findITerm CLK]
+  }
+  if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+    error "clock: [[$iterm getInst] getName] has no clock buffer of its own"
+  }
+  return [buffer_pin [$driver getInst] input]
 }
 
 # Arrival that a clock input is balanced by: the mean of a gate's registers,
@@ -714,9 +738,9 @@ proc plan_clock_inputs {tap_nets memory_pins target tolerance pad_delay limit} {
     }
   }
   foreach iterm $memory_pins {
-    set driver [[$iterm getNet] getFirstOutput]
-    dict set ::memory_of_buffer [[$driver getInst] getName] $iterm
-    lappend inputs [buffer_pin [$driver getInst] input] memory
+    set input [memory_clock_input $iterm]
+    dict set ::memory_of_buffer [[$input getInst] getName] $iterm
+    lappend inputs $input memory
   }
   set arrivals [sink_arrivals]
   set plan {}
