@@ -1,9 +1,13 @@
+source flow/lib/hold.tcl
+
 # OPEN THE ROUTED DESIGN
 remove_fillers
 set routed_nets [net_signatures]
 global_route -start_incremental
 
 # LAST VIOLATIONS
+remove_hold_cells_on_setup_misses
+
 # Cells that the repair leaves alone stay locked, so only new and resized ones move
 set untouched {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -15,7 +19,14 @@ foreach inst [[ord::get_db_block] getInsts] {
 repair_design
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
-repair_shift_mode $hold_margin
+
+# SHIFT-MODE HOLD
+# Each scan input that still misses hold gets a delay cell of its own, which
+# leaves the functional loads of the same register output alone.
+enter_shift_mode
+repair_design
+reread_constraints
+pad_hold_misses shift $hold_margin {}
 set block [ord::get_db_block]
 foreach name $untouched {
   set inst [$block findInst $name]

@@ -1,3 +1,5 @@
+source flow/lib/hold.tcl
+
 # OPEN THE ROUTED DESIGN
 remove_fillers
 global_route -start_incremental
@@ -25,55 +27,6 @@ repair_timing -hold -hold_margin $hold_margin
 # A hold repair in that mode also delays wires that the functional mode times
 # against one core cycle (setup -267 ps when tried), so each missing pin gets
 # a delay cell of its own, and only where its functional setup slack pays for it.
-proc hold_misses {mode margin endpoints} {
-  if {$mode eq "shift"} {
-    enter_shift_mode
-  }
-  set misses {}
-  set to [expr {[llength $endpoints] ? [list -to $endpoints] : {}}]
-  foreach path_end [find_timing_paths -path_delay min {*}$to -group_path_count 500 \
-                      -endpoint_path_count 1 -slack_max $margin] {
-    lappend misses [$path_end pin] [expr {1e12 * [$path_end slack]}]
-  }
-  if {$mode eq "shift"} {
-    reread_constraints
-  }
-  return $misses
-}
-
-# Slacks in ps
-proc pad_hold_misses {mode margin endpoints} {
-  set setup_reserve 50
-  set delay_cell HB2xp67_ASAP7_75t_R
-  for {set round 1} {$round <= 4} {incr round} {
-    set misses [hold_misses $mode $margin $endpoints]
-    set padded 0
-    foreach {pin slack} $misses {
-      set name [get_full_name $pin]
-      set setup_slack [get_property $pin slack_max]
-      if {$setup_slack ne "" && $setup_slack < $margin - $slack + $setup_reserve} {
-        puts [format "eco: %s misses %s hold by %.1f ps, but its setup slack is %.1f ps" \
-          $name $mode $slack $setup_slack]
-        continue
-      }
-      # An output port gets its pad after the port buffer
-      if {[$pin is_top_level_port]} {
-        insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects [get_ports $name]] \
-          -buffer_name hold_pad -net_name hold_pad_net
-      } else {
-        insert_buffer -buffer_cell $delay_cell -load_pins $pin \
-          -buffer_name hold_pad -net_name hold_pad_net
-      }
-      incr padded
-    }
-    puts [format "eco: %s hold round %d, %d pins under %.0f ps, %d padded" \
-      $mode $round [expr {[llength $misses] / 2}] $margin $padded]
-    if {$padded == 0} {
-      break
-    }
-  }
-}
-
 pad_hold_misses shift $hold_margin {}
 
 # Delay cells put in for hold drive slowly, and four pins behind them passed
