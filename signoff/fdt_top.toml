@@ -116,3 +116,30 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# FAULTS
+# Each breaks the miss count of the box records and must fail the bench at
+# the box link.
+[[fault]]
+patch = "tests/faults/hits_for_misses.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/misses_shifted.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/misses_high.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/misses_three_bits.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/misses_working.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/misses_zero.patch"
+fails = "bench"

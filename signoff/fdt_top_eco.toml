@@ -5,9 +5,9 @@ design = "build/eco/src/fdt_top.json"
 # The top with four lanes takes several times a block's time in each tool.
 patience = 3
 
-# Release 1.2: the metal-only ECO of the release 1.1 top (make eco-all). The
-# layout is the patched top; synth is the netlist synthesized from the
-# changed RTL, which the patch was built from.
+# A metal-only change of the last release's top (make eco-all). The layout is
+# the patched top; synth is the netlist synthesized from the changed RTL,
+# which the patch was built from.
 [vars]
 layout = "build/eco/fdt_top"
 
@@ -122,14 +122,14 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
 # THE START
-# The 1.1 top as make rebuilds it from the 1.1 sources, checked against
-# eco/start.sha256 before the patch. Only wiring may change; M8 and M9 carry
-# the supply grid, which no signal uses.
+# The last release's routed top as make rebuilds it from that release's
+# sources, checked against eco/start.sha256 before the patch. Only wiring
+# may change; M8 and M9 carry the supply grid, which no signal uses.
 [frozen]
 start = "build/fdt_top/6_final/final.def"
 keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
-reason = "release 1.2 adds the miss count to the box record as a metal-only change: spare cells take the new logic, and only signal wiring on M1 to M7 changes"
+reason = "a late change is made in metal only: spare cells take the new logic, and only signal wiring on M1 to M7 changes"
 
 # The patch uses spare cells only
 [[goal]]
@@ -150,36 +150,3 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-
-# MUTANTS OF THE CHANGE
-# Each is a fault in the ECO's RTL patch, applied to a fresh copy of the
-# sources, and must fail the bench at the box link.
-[[fault]]
-patch = "eco/mutants/hits_for_misses.patch"
-build = "make eco-sources"
-fails = "bench"
-
-[[fault]]
-patch = "eco/mutants/misses_shifted.patch"
-build = "make eco-sources"
-fails = "bench"
-
-[[fault]]
-patch = "eco/mutants/misses_high.patch"
-build = "make eco-sources"
-fails = "bench"
-
-[[fault]]
-patch = "eco/mutants/misses_three_bits.patch"
-build = "make eco-sources"
-fails = "bench"
-
-[[fault]]
-patch = "eco/mutants/misses_working.patch"
-build = "make eco-sources"
-fails = "bench"
-
-[[fault]]
-patch = "eco/mutants/misses_zero.patch"
-build = "make eco-sources"
-fails = "bench"
