@@ -113,35 +113,32 @@ early: $(EARLY_INPUT)
 	signoff run signoff/$(BLOCK).toml --early $(EARLY_INPUT) --out $(EARLY_OUT)
 
 # The lane is signed off first, because the top reads its views and its run.
-# The top is release 1.2: the 1.1 top rebuilt and checked against its sums,
-# the metal-only ECO on it, and the ECO's own sign-off configuration. Every
-# step runs, and the target fails at the end if any step failed.
+# Every step runs, and the target fails at the end if any step failed.
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-ECO_CHECKS = BLOCK=fdt_top TOP_BUILD=$(ECO_BUILD)
 signoff:
 	status=0; \
 	$(MAKE) BLOCK=fdt_lane abstract gds || status=1; \
 	signoff run signoff/fdt_lane.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) BLOCK=fdt_lane check-lane scan-shift || status=1; \
-	$(MAKE) eco-all || status=1; \
-	signoff run signoff/fdt_top_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) $(ECO_CHECKS) clock-closure-top CLOCK_STAGE=6_final || status=1; \
-	$(MAKE) $(ECO_CHECKS) clock-closure-flat lane-links flat-timing || status=1; \
-	$(MAKE) $(ECO_CHECKS) scan-shift BUILD_DIR=$(ECO_BUILD) SCAN_PLACE_LOG=build/fdt_top/3_place/3_place.log || status=1; \
-	$(MAKE) $(ECO_CHECKS) check-floorplan BUILD_DIR=$(ECO_BUILD) CHECK_STAGE=6_final || status=1; \
-	$(MAKE) $(ECO_CHECKS) check-spares SPARE_USED=$(ECO_OPS) || status=1; \
-	$(MAKE) eco-xcheck || status=1; \
+	$(MAKE) BLOCK=fdt_top gds || status=1; \
+	signoff run signoff/fdt_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) BLOCK=fdt_top clock-closure-top CLOCK_STAGE=6_final || status=1; \
+	$(MAKE) BLOCK=fdt_top clock-closure-flat lane-links flat-timing || status=1; \
+	$(MAKE) BLOCK=fdt_top scan-shift || status=1; \
+	$(MAKE) BLOCK=fdt_top check-floorplan CHECK_STAGE=6_final || status=1; \
+	$(MAKE) BLOCK=fdt_top check-spares || status=1; \
+	$(MAKE) sim-xcheck || status=1; \
 	exit $$status
 
 # RELEASE
 # One build from a committed checkout: the sign-off flow with the release bars
 # at both levels, lane first, then the hand-off views of that same build, their
 # check at the top's ports, and the record build/views/RELEASE.txt, which names
-# the commit, the run and each level's verdict. RUN names the run. The top's
-# views come from the ECO's build.
+# the commit, the run and each level's verdict. RUN names the run. The record
+# also gives the sums of the routed top and the lane views it was placed with,
+# in the form that eco/start.sha256 takes for the next metal-only change.
 RUN ?= unnamed
-release: TOP_BUILD = $(ECO_BUILD)
 RELEASE_DIR := build/release
 release:
 	@git diff --quiet HEAD || { echo "release: the checkout has uncommitted changes"; exit 1; }
@@ -149,13 +146,12 @@ release:
 	mkdir -p $(RELEASE_DIR)
 	status=0; \
 	$(MAKE) signoff SIGNOFF_FLAGS=--release; echo $$? > $(RELEASE_DIR)/flow_status; \
-	$(MAKE) hand-off TOP_BUILD=$(TOP_BUILD) || status=1; \
-	$(MAKE) --no-print-directory check-views TOP_BUILD=$(TOP_BUILD) > $(RELEASE_DIR)/check_views.txt 2>&1 || status=1; \
-	$(MAKE) --no-print-directory views-compare TOP_BUILD=$(TOP_BUILD) >> $(RELEASE_DIR)/check_views.txt 2>&1 || status=1; \
+	$(MAKE) hand-off || status=1; \
+	$(MAKE) --no-print-directory check-views > $(RELEASE_DIR)/check_views.txt 2>&1 || status=1; \
+	$(MAKE) --no-print-directory views-compare >> $(RELEASE_DIR)/check_views.txt 2>&1 || status=1; \
 	cat $(RELEASE_DIR)/check_views.txt; \
 	python3 scripts/release_manifest.py --run $(RUN) --threads $(THREADS) --views $(VIEWS_DIR) \
-	  --flow-status $(RELEASE_DIR)/flow_status --check-views $(RELEASE_DIR)/check_views.txt \
-	  --start $(TOP_BUILD)/6_final/final.def $(TOP_BUILD)/6_final/final.v --levels fdt_lane fdt_top-eco || status=1; \
+	  --flow-status $(RELEASE_DIR)/flow_status --check-views $(RELEASE_DIR)/check_views.txt || status=1; \
 	exit $$status
 
 # Hand-off views: GDS, LEF, Liberty, netlists, SPEF and SDC of both levels
@@ -231,10 +227,11 @@ views-compare:
 	  --flat $(TOP_BUILD)/flat/func
 
 # ECO
-# Release 1.2 is a metal-only change of the 1.1 top. The 1.1 sources stay as
-# they are and build the start database, whose sums eco/start.sha256 holds.
-# The change's RTL and tests are eco/*.patch, applied to a copy in
-# $(ECO_SRC), which the change's synthesis and sign-off read.
+# A late change is made in metal only, on the last release's routed top. The
+# sources stay as that release left them and rebuild the start database,
+# whose sums eco/start.sha256 holds. The change's RTL and tests are
+# eco/*.patch, applied to a copy in $(ECO_SRC), which the change's synthesis
+# and sign-off read. Without a patch the copy equals the sources.
 ECO_DIR := build/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_BUILD := $(ECO_DIR)/fdt_top
@@ -244,7 +241,7 @@ ECO_DESIGN := $(ECO_SRC)/fdt_top.json
 ECO_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN))
 .PHONY: eco-all eco-base eco-sources eco-synth eco-patch eco-layout eco-equiv eco-xcheck
 
-# The start database, rebuilt from the 1.1 sources, must match its sums
+# The start database, rebuilt and held to its sums
 # The lane's GDS is streamed only if missing: a new stream gets new dates,
 # and the lane's sign-off run must have judged the GDS that the top merges.
 eco-base:
@@ -252,7 +249,7 @@ eco-base:
 	test -f build/fdt_lane/6_final/final.gds || $(MAKE) BLOCK=fdt_lane gds
 	$(MAKE) BLOCK=fdt_top gds
 	@sha256sum --check eco/start.sha256 || \
-	  { echo "eco: the rebuilt start database differs from release 1.1; nothing is changed"; exit 1; }
+	  { echo "eco: the rebuilt start database differs from the last release; nothing is changed"; exit 1; }
 
 # The copy is written again only when the sources or the patches change
 $(ECO_DIR)/src.stamp: FORCE
@@ -313,10 +310,11 @@ eco-xcheck: $(ECO_DESIGN)
 	  status=$$?; tail -3 xcheck.log; test $$status -eq 0 && grep -q "XCHECK PASS" xcheck.log
 
 # CONTINUOUS INTEGRATION
-# The test command: function checks of both levels with mutants and coverage,
-# the model's self-check, the power-up check, the lane's flow to global
-# placement with its early sign-off, floorplan check and equivalence proof,
-# and the top's synthesis with its early sign-off and equivalence proof.
+# The test command: function checks of both levels with mutants and coverage
+# and the top's faults, the model's self-check, the power-up check, the copy
+# of the ECO stage, the lane's flow to global placement with its early
+# sign-off, floorplan check and equivalence proof, and the top's synthesis
+# with its early sign-off and equivalence proof.
 test:
 	scripts/run_ci.sh
 

@@ -10,8 +10,12 @@ import subprocess
 import sys
 
 LEVELS = ("fdt_lane", "fdt_top")
-# The routed top from which a later metal-only change starts
-START_FILES = ("build/fdt_top/6_final/final.def", "build/fdt_top/6_final/final.v")
+# The routed top from which a later metal-only change starts, and the lane
+# views that it was placed with
+START_FILES = ("build/fdt_top/6_final/final.def", "build/fdt_top/6_final/final.v",
+               "build/fdt_lane/abstract/fdt_lane.lef",
+               *(f"build/fdt_lane/abstract/fdt_lane_{corner}.{kind}" for corner in ("SS", "TT", "FF")
+                 for kind in ("lib", "latency")))
 
 
 def git(*args):
