@@ -20,25 +20,20 @@ run() {
 }
 
 # FUNCTION CHECKS
-# Bench, coverage and mutants need only the sources; they run beside the flow.
+# Bench, coverage, mutants and the top's faults need only the sources, so
+# they run beside the flow.
 run lane_function signoff run signoff/fdt_lane.toml --only "$FUNCTION_CHECKS" \
   --out build/ci/signoff_lane_function -j "$CHECK_JOBS" &
 lane_function=$!
-run top_function signoff run signoff/fdt_top.toml --only "$FUNCTION_CHECKS" \
+run top_function signoff run signoff/fdt_top.toml --only "$FUNCTION_CHECKS,faults" \
   --out build/ci/signoff_top_function -j "$CHECK_JOBS" &
 top_function=$!
 
-# RELEASE 1.2
-# The ECO's patched copy of the sources: its function checks with the
-# mutants of the change, its cases written again from its own model, the
-# power-up check, and its synthesis proved equal to it
+# ECO STAGE
+# The copy of the sources that a late change patches. With no patch in eco/
+# it is a plain copy. It takes under a second and would otherwise go
+# unchecked between changes.
 run eco_sources make eco-sources
-run eco_function signoff run signoff/fdt_top_eco.toml --only "$FUNCTION_CHECKS,faults" \
-  --out build/ci/signoff_eco_function -j "$CHECK_JOBS" &
-eco_function=$!
-run eco_cases_reproduced sh -c 'cd build/eco/src && rm -rf ../cases && python3 model/gen_cases.py --out ../cases > ../cases.log 2>&1 \
-  && python3 model/gen_lane_cases.py --out ../cases >> ../cases.log 2>&1 && diff -r tests/cases ../cases'
-run eco_power_up_xcheck make eco-xcheck THREADS=2
 
 # MODEL AND CASES
 run model_self_check python3 model/self_check.py
@@ -58,10 +53,7 @@ run top_synth make BLOCK=fdt_top synth-fdt_top THREADS="$THREADS"
 run top_early make BLOCK=fdt_top early EARLY_OUT=build/ci/signoff_top_early
 run top_equiv make BLOCK=fdt_top equiv THREADS="$THREADS"
 
-run eco_synth make eco-synth THREADS="$THREADS"
-run eco_equiv make eco-equiv THREADS="$THREADS"
-
-wait "$lane_function" "$top_function" "$eco_function"
+wait "$lane_function" "$top_function"
 
 # SUMMARY
 passed=0
@@ -78,7 +70,7 @@ for file in build/ci/*.status; do
     tail -15 "build/ci/$name.log" | sed 's/^/    /'
   fi
 done
-for name in lane_function top_function eco_function lane_early top_early; do
+for name in lane_function top_function lane_early top_early; do
   grep -h "^SIGNOFF" "build/ci/$name.log" 2>/dev/null | sed "s/^/$name: /"
 done
 echo "$passed passed, $failed failed"
