@@ -1,23 +1,32 @@
-Release 1.2: metal-only ECO
-===========================
+Metal-only ECO
+==============
 
-Release 1.2 puts the track's miss count into bits 11:8 of the box record
-(``doc/interface.rst``, face-box link). It is built as a metal-only change of
-the release 1.1 top: the same cells in the same places, with spare cells
-taking the new logic and only signal wiring changed. The lanes do not change.
+A late change to a released top is built as a metal-only change of that
+release's routed database: the same cells in the same places, with spare
+cells taking the new logic and only signal wiring changed. The lanes do not
+change.
 
-The 1.1 sources stay as they are and still build the 1.1 top. The change is
-``eco/box_miss_count.patch``, which holds the RTL line, the reference model,
-the new ``misses`` case and the cases written again from the model. Make
-applies it to a copy of the sources in ``build/eco/src``, and the synthesis,
-the patch and the sign-off of release 1.2 read that copy.
+The sources stay as the release left them and rebuild the start database,
+whose sums ``eco/start.sha256`` holds. The change's RTL and test changes are
+patches in ``eco/``, which make applies to a copy of the sources in
+``build/eco/src``. The change's synthesis, its patch and its sign-off
+(``signoff/fdt_top_eco.toml``, with the same limits as the top and its own
+``[frozen]`` table and goals) read that copy.
+
+No change is open now. ``eco/`` holds no patch, so ``make eco-sources``
+writes a plain copy of the sources, and CI runs it to keep the copy and its
+design description working. ``eco/start.sha256`` still holds the sums of
+the release 1.1 start. The next change replaces them with those of the
+release it starts from (``START.sha256`` in the views of its ``make
+release``), and adds its patch, its faults, its ``[frozen]`` reason and the
+outputs that its registers feed (``ECO_PORTS`` in the Makefile).
 
 Steps
 -----
 
 ``make eco-all`` runs them in order.
 
-1. ``eco-base`` builds the lane and the 1.1 top from their committed
+1. ``eco-base`` builds the lane and the released top from their committed
    sources and checks the routed top (``final.def``, ``final.v``) and the
    lane's abstract and timing views against ``eco/start.sha256``. A mismatch
    stops the ECO before anything is changed.
@@ -26,10 +35,10 @@ Steps
    writes the design description of the copy, which names the copy's file
    wherever the patch changed one and points the bench at the copy's cases.
 3. ``eco-synth`` synthesizes the copy with the same script and settings as
-   the 1.1 top, into ``build/eco/fdt_top/1_synth``. This netlist is
+   the released top, into ``build/eco/fdt_top/1_synth``. This netlist is
    ``files.synth`` of the ECO's sign-off.
 4. ``eco-patch`` (``flow/lib/eco_patch.py``) simulates the new netlist and
-   the routed 1.1 netlist on 16,384 random patterns, with every register,
+   the routed start netlist on 16,384 random patterns, with every register,
    macro output and input port a free variable named by instance or port
    and ``scan_en`` and ``test_mode`` held at 0. A register whose data input
    differs between the two is changed. For each one it searches the nets of
@@ -42,7 +51,7 @@ Steps
    and a report of the spares used, their places and distances, and what is
    left of each type. The patch is checked against the new netlist on the
    same patterns before it is written.
-5. ``eco-layout`` runs ``flow/stages/5_metal_eco.tcl`` on the routed 1.1
+5. ``eco-layout`` runs ``flow/stages/5_metal_eco.tcl`` on the routed start
    database in its own build folder (``build/eco/fdt_top``). It applies the
    edits, keeps the wire of every net that only gained pins, destroys the
    wire of every net that lost or moved a pin, and routes incrementally.
@@ -51,11 +60,25 @@ Steps
    against the start.
 
 A gate that the patch leaves without a load is tied to the nearest cluster's
-tie net and counts as a spare from then on. No gate of this change was left
-so, because every old data input still feeds the patch.
+tie net and counts as a spare from then on.
+
+Release 1.2
+-----------
+
+Release 1.2 put the track's miss count into bits 11:8 of the box record
+(``doc/interface.rst``, face-box link). It was built at c0b019f as a
+metal-only change of the release 1.1 top, from the 1.1 sources and
+``eco/box_miss_count.patch``, which held the RTL line, the reference model,
+the new ``misses`` case and the cases written again from the model.
+Release 1.2 is built by ``make release`` in a checkout of c0b019f. Main
+has since taken the change into its own sources and dropped the patch, so
+what follows is the record of that release.
+
+No gate of the change was left without a load, because every old data
+input still feeds the patch.
 
 The patch
----------
+~~~~~~~~~
 
 The random simulation finds the four registers ``u_tracker.box_data[11:8]``
 and no other. In the 1.1 netlist each of them holds, takes bit 0 to 3 of
@@ -99,7 +122,7 @@ measures the reach of what is left: every cell of the top still lies within
 115.6 um of a spare of each type, against a reach of 129 um.
 
 Masks
------
+~~~~~
 
 The patch changes 21 nets: 9 new ones, 5 that are drawn anew (the four old
 data nets, which lost the register, and the boxes cluster's tie net, which
@@ -152,7 +175,7 @@ only M7 and V6 and cost a DEF round trip of the whole top, so it was not
 adopted.
 
 Timing
-------
+~~~~~~
 
 The ECO stage times the patched registers' data pins and the box outputs
 that they feed before and after the change, at SS and FF with the extracted

@@ -27,16 +27,12 @@ Benches at sign-off
      - other runs
    * - ``fdt_top``
      - the top's bench, 12 runs (``designs/fdt_top.json``)
-     -
+     - the six faults of the miss count, as ``[[fault]]`` in
+       ``signoff/fdt_top.toml``
    * - ``fdt_lane``
      - the lane's bench, 10 runs (``designs/fdt_lane.json``)
      - the top's 12 runs with the lane in place, as ``[[extra_bench]]`` in
        ``signoff/fdt_lane.toml``
-   * - ``fdt_top-eco`` (release 1.2)
-     - the top's bench, 12 runs, from the patched copy
-       (``build/eco/src/fdt_top.json``, written by ``make eco-sources``)
-     - the six mutants of the change, as ``[[fault]]`` in
-       ``signoff/fdt_top_eco.toml``
 
 The sign-off counts coverage and mutants at a release on the main bench
 alone, so each level's main bench is its strongest. For the lane that is its
@@ -68,14 +64,14 @@ the release run R18 (``runs/r18_release.rst``), the same as in R15 and R16:
      - 30 of 30
      - 18 of 20, survivors 93, 94
 
-For release 1.2 the top's bench runs on the patched RTL with the patched
-cases. In R19 it reached 98.84% of lines and 97.09% of branches, and caught
-28 of 30 mutants (survivors 20 and 27, as before) and 20 of 20 control
-mutants. ``equiv`` proves the ECO's routed netlist against the netlist
-synthesized from the patched RTL, and ``rtl`` against the patched RTL, with
-8 of 40,809 compare points in the MAC's multiplier resting on random cycles
-as in release 1.1. In CI the patched RTL's synthesized netlist is also
-proved equal to it (``make eco-equiv``).
+Release 1.2 ran the top's bench on the patched copy of the sources, with
+the patched cases. In R19 it reached 98.84% of lines and 97.09% of
+branches, and caught 28 of 30 mutants (survivors 20 and 27, as before) and
+20 of 20 control mutants. ``equiv`` proved the ECO's routed netlist against
+the netlist synthesized from the patched RTL, and ``rtl`` against the
+patched RTL, with 8 of 40,809 compare points in the MAC's multiplier
+resting on random cycles as in release 1.1. Main now holds the change in
+its sources, so the top's own sign-off covers it.
 
 In R14, with the top's runs alone as its bench, the lane reached 97.96% of
 its lines and 95.71% of its branches, and 26 of 30 and 14 of 20 mutants.
@@ -140,16 +136,18 @@ Top mutants
      - caught by ``exact`` frame 10: a frame that starts straight behind
        another searches with the old ``SEARCH_MARGIN`` and FRAME_STATS differ
 
-Miss-count mutants
-~~~~~~~~~~~~~~~~~~
+Miss-count faults
+~~~~~~~~~~~~~~~~~
 
-``eco/mutants/`` holds six faults of the miss count in a box record. Each
-is a patch of the release 1.2 RTL change (``eco/box_miss_count.patch``),
-and the ECO's sign-off (``signoff/fdt_top_eco.toml``) plants each in a copy
-of the project, writes the patched sources again and needs the bench to
-fail. Before that, we applied each alone to the 1.2 tracker and made all 12
-runs in Verilator. Every one failed at ``box_data``, and the table gives
-the first mismatch of the bus-error run, which plays ``misses``.
+``tests/faults/`` holds six faults of the miss count in a box record, each
+a patch of ``rtl/top/fdt_tracker.sv``. The top's sign-off
+(``signoff/fdt_top.toml``) plants each in a copy of the project and needs
+the bench to fail, and CI runs them with the top's function checks. Up to
+release 1.2 they were patches of ``eco/box_miss_count.patch`` and ran in
+the ECO's sign-off. When they were written, we applied each alone to the
+1.2 tracker and made all 12 runs in Verilator. Every one failed at
+``box_data``, and the table gives the first mismatch of the bus-error run,
+which plays ``misses``.
 
 .. list-table::
    :header-rows: 1
@@ -186,6 +184,12 @@ the first mismatch of the bus-error run, which plays ``misses``.
 
 Only ``misses`` sends counts of 8 and more, so ``misses_three_bits`` is
 caught by that run alone.
+
+On main, with the change in the sources, ``signoff run signoff/fdt_top.toml
+--only lock,design,bench,faults`` passed all four checks, and each fault
+failed the bench. The sign-off names one failing run for each:
+``workload`` for ``hits_for_misses``, ``errors`` (``misses``) for
+``misses_three_bits`` and ``track`` for the other four.
 
 The PERF figures of the workload run (``+perf_cycles``, ``+perf_slots``) are
 the design's own, measured on the RTL and held from zeros, ones and random

@@ -28,7 +28,16 @@ ECO's layout in the same run, and the hand-off views and
 `build/views/RELEASE.txt` were written from that build. `signoff/pending`
 is empty.
 
-Since release 1.1 (9d658af):
+Release 1.2 builds from its own commit, with `make release` in a checkout
+of c0b019f. Main holds its function in the sources: the tracker's RTL, the
+model, the `misses` case and the regenerated cases were changed as the patch
+had them, and the patch is gone, so main synthesizes and lays out the 1.2
+function directly. The six faults of the miss count are faults of the top's
+own sign-off (`tests/faults/`), and the ECO stage stays for the next late
+change (`doc/eco.rst`). The figures below are those of release 1.2. No
+sign-off run of main since then is recorded.
+
+Release 1.2 against release 1.1 (9d658af), as built at c0b019f:
 
 - At the ports only bits 11:8 of a box record change: the miss count after
   the frame's update, 0 when a detection matched or opened the track. The
@@ -155,12 +164,13 @@ Figures are from R21 (commit c0b019f) unless a cell names another run.
 | `tb/` | self-checking top-level testbench, and the lane's own bench in `tb/lane/` |
 | `model/` | bit-exact reference model and the test-case generator |
 | `tests/cases/` | test inputs and expected results written by `model/gen_cases.py` and, for `lane_*`, `model/gen_lane_cases.py` |
+| `tests/faults/` | deliberate faults of the RTL that the top's sign-off plants and its bench must catch |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | Tcl flow library: stage scripts and the setup, floorplan, clock and ECO files of each block |
 | `tools/` | tool-specific scripts and make include; `tools/README.rst` names the tools |
 | `scripts/` | the project's own checks and generators |
 | `signoff/` | sign-off configurations, locked limits and the list of open items |
-| `eco/` | release 1.2's change as a patch of the 1.1 sources, its mutants, and the 1.1 start sums |
+| `eco/` | the sums of the start database for the next metal-only change, and that change's patches when there is one |
 | `designs/` | design descriptions read by the sign-off |
 | `doc/` | specification, interface, constraints, floorplan, integration notes, verification and review table |
 | `runs/` | table of runs and a record of each run that decided something |
@@ -183,7 +193,7 @@ The synthesis, place-and-route, simulation and equivalence tools are listed in
 | `make route BLOCK=fdt_lane` | the layout flow of one level up to routing |
 | `make views` | hand-off views: GDS, LEF, Liberty, netlists, SPEF, SDC |
 | `make check-spares BLOCK=fdt_top` | the top's spare cells against their plan and reach, on the routed layout |
-| `make eco-all` | release 1.2: the 1.1 base rebuilt and checked against its sums, the patched sources, their synthesis, the patch and the metal-only ECO in `build/eco/fdt_top` |
+| `make eco-all` | a metal-only change: the last release's top rebuilt and checked against its sums, the patched sources, their synthesis, the patch and the rerouted top in `build/eco/fdt_top` |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off and the project's own checks |
 | `make release RUN=NAME` | `make signoff` with the release bars, then the views of that build, their checks and `build/views/RELEASE.txt` |
 
@@ -193,11 +203,10 @@ bench in the four-state simulator, the model's self-check and the
 regeneration of every case, the lane's flow through global placement, which
 fails on an unconstrained endpoint, an unmatched constraint, an illegal macro or
 an unconnected supply, an equivalence proof of that netlist against the RTL,
-`signoff run --early` on every level, and the floorplan and scan check. For
-release 1.2 it also writes the patched copy of the sources and runs the same
-function checks on it with the six mutants of the change
-(`signoff/fdt_top_eco.toml`), regenerates its cases, runs its power-up
-check, and proves its synthesized netlist equal to it.
+`signoff run --early` on every level, and the floorplan and scan check. The
+top's function checks also plant the six faults in `tests/faults/`, each of
+which must fail the bench, and `make eco-sources` writes the ECO stage's
+copy of the sources.
 
 Only a run of `signoff` that ends in `SIGNOFF PASS` signs a level off. Items
 not yet met are listed in `signoff/pending`.
