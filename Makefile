@@ -161,7 +161,9 @@ release:
 # Hand-off views: GDS, LEF, Liberty, netlists, SPEF and SDC of both levels
 # The layout tool writes the timing models, constraints and netlists, one
 # corner or mode a session. The top's GDS, the lane's abstract and the
-# parasitics are copied from the layouts.
+# parasitics are copied from the layouts. The model's port budgets count
+# from reference latencies that a flat session of both levels gives at each
+# corner.
 VIEWS_DIR ?= build/views
 VIEWS_WORK ?= $(VIEWS_DIR)_work
 VIEWS_CHECK_CORNERS ?= SS FF
@@ -196,6 +198,9 @@ hand-off:
 	$(call run_view,fdt_top,netlist_fdt_top,VIEW=netlist)
 	$(call run_view,fdt_top,sdc_func,VIEW=sdc MODE=func)
 	$(call run_view,fdt_top,sdc_shift,VIEW=sdc MODE=shift)
+	$(call run_view,fdt_top,reference_SS,VIEW=reference CORNER=SS)
+	$(call run_view,fdt_top,reference_TT,VIEW=reference CORNER=TT)
+	$(call run_view,fdt_top,reference_FF,VIEW=reference CORNER=FF)
 	$(call run_view,fdt_top,model_SS,VIEW=model CORNER=SS)
 	$(call run_view,fdt_top,model_TT,VIEW=model CORNER=TT)
 	$(call run_view,fdt_top,model_FF,VIEW=model CORNER=FF)
@@ -225,10 +230,14 @@ check-views:
 	done; exit $$status
 
 # The same port slacks from the views against flat timing of the routed
-# levels (make flat-timing), at each corner of the check
+# levels (make flat-timing), at each corner of the check. Where less than
+# VIEWS_NEAR_PS is left flat, a view may be at most VIEWS_TOLERANCE_PS more
+# optimistic.
+VIEWS_TOLERANCE_PS ?= 2
+VIEWS_NEAR_PS ?= 20
 views-compare:
 	python3 scripts/views_compare.py --views-work $(VIEWS_WORK) --corners $(VIEWS_CHECK_CORNERS) \
-	  --flat $(TOP_BUILD)/flat/func
+	  --flat $(TOP_BUILD)/flat/func --tolerance-ps $(VIEWS_TOLERANCE_PS) --near-ps $(VIEWS_NEAR_PS)
 
 # ECO
 # Release 1.2 is a metal-only change of the 1.1 top. The 1.1 sources stay as

@@ -37,6 +37,8 @@ def main():
     parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
     parser.add_argument("--tolerance-ps", type=float, default=None,
                         help="largest amount by which a view may be more optimistic than flat timing")
+    parser.add_argument("--near-ps", type=float, default=None,
+                        help="apply the tolerance only where flat slack is under this")
     args = parser.parse_args()
 
     failures = []
@@ -72,8 +74,11 @@ def main():
                 both_numbers = difference(model, measured) != "-"
                 if both_numbers and float(model) >= 0 > float(measured):
                     failures.append(f"{corner}: {key[0]} {key[1]} {side} meets in the views and misses flat by {measured} ps")
-                elif both_numbers and args.tolerance_ps is not None and float(model) - float(measured) > args.tolerance_ps:
-                    failures.append(f"{corner}: {key[0]} {key[1]} {side} is {float(model) - float(measured):.1f} ps more optimistic in the views")
+                elif (both_numbers and args.tolerance_ps is not None
+                      and float(model) - float(measured) > args.tolerance_ps
+                      and (args.near_ps is None or float(measured) < args.near_ps)):
+                    failures.append(f"{corner}: {key[0]} {key[1]} {side} is {float(model) - float(measured):.1f} ps "
+                                    f"more optimistic in the views, where {measured} ps are left flat")
                 if both_numbers:
                     optimism = max(optimism, float(model) - float(measured))
                 elif not both_numbers and model != measured and "n/a" not in (model, measured) and "no arc" not in (model,):

@@ -44,16 +44,92 @@ proc reference_latency {pin clock edge side} {
   return [expr {$arrival - $edge_time}]
 }
 
+# A port budget counted from a register, as a dict, or empty for any other
+# command. The written constraints give one port a command.
+proc port_budget {command} {
+  if {![regexp {^(set_input_delay|set_output_delay) (\S+) (.*) -reference_pin \[get_pins \{([^\}]*)\}\] (.*)$} \
+        $command -> verb delay options pin ports]} {
+    return {}
+  }
+  if {![regexp {\-clock \[get_clocks \{([^\}]*)\}\]} $options -> clock]} {
+    error "views: no clock in: $command"
+  }
+  if {![regexp {^\[get_ports \{([^\}]*)\}\]$} $ports -> port]} {
+    error "views: a port budget names more than one port: $command"
+  }
+  set edge [expr {[string match *-clock_fall* $options] ? "fall" : "rise"}]
+  set sides [lmap side {max min} {expr {[string match "* -$side *" " $options "] ? $side : [continue]}}]
+  if {![llength $sides]} {
+    set sides {max min}
+  }
+  return [dict create verb $verb delay $delay options $options pin $pin ports $ports \
+    clock $clock edge $edge sides $sides port $port]
+}
+
+# REFERENCE LATENCIES
+# For every budget and side, the clock latency that the boundary budget adds,
+# in ps: the reference register's arrival, early or late as the timer takes
+# it, less the pessimism that the timer removes on the clock path shared by
+# the reference and the port's worst path. The register is the one that the
+# constraints pick in this session.
+proc write_reference_latencies {handoff out_file} {
+  set references {}
+  set lines {}
+  foreach command [sdc_commands $handoff] {
+    set budget [port_budget $command]
+    if {![dict size $budget]} {
+      continue
+    }
+    dict with budget {}
+    if {![dict exists $references $clock]} {
+      set picked [at_mean_arrival $clock]
+      set index [lsearch -exact $picked -reference_pin]
+      if {$index < 0} {
+        error "views: the constraints pick no reference register for $clock"
+      }
+      set reference [get_full_name [lindex $picked [expr {$index + 1}]]]
+      dict set references $clock $reference
+      puts [format "views: %s counts from %s, %.1f to %.1f ps, the written constraints from %s" $clock $reference \
+        [reference_latency $reference $clock rise min] [reference_latency $reference $clock rise max] $pin]
+    }
+    set reference [dict get $references $clock]
+    foreach side $sides {
+      set from_or_to [expr {$verb eq "set_input_delay" ? "-from" : "-to"}]
+      set paths [find_timing_paths $from_or_to [get_ports $port] -path_delay $side]
+      set credit [expr {[llength $paths] ? 1e12 * [[lindex $paths 0] check_crpr] : 0.0}]
+      # An output's required time follows the capturing clock, which is early for setup
+      if {$verb eq "set_output_delay"} {
+        set arrival [reference_latency $reference $clock $edge [expr {$side eq "max" ? "min" : "max"}]]
+        set latency [expr {-($arrival + $credit)}]
+      } else {
+        set latency [expr {[reference_latency $reference $clock $edge $side] - $credit}]
+      }
+      lappend lines [list $verb $side $edge $port [format %.4f $latency] $reference [format %.4f $credit]]
+    }
+  }
+  if {![llength $lines]} {
+    error "views: $handoff holds no port budget"
+  }
+  set out [open $out_file w]
+  puts $out [join $lines \n]
+  close $out
+}
+
 # BOUNDARY CONSTRAINTS
 # The timing model knows only its ports, so the written constraints are
 # brought to them for one corner. A budget counted from a reference register
-# gets that register's clock arrival added, early or late as the timer takes
-# it. A clock generated inside the block is moved onto the port that its
-# source clock enters by, and its ports are then timed against it alone.
-# Derates and checks that name inner cells have nothing to apply to. The
-# model's setup and hold values already hold the global derates but its
-# clock-to-output arcs do not, so those derates stay.
-proc write_boundary_sdc {handoff out_file} {
+# gets the reference latency of its side added. A clock generated inside the
+# block is moved onto the port that its source clock enters by, and its ports
+# are then timed against it alone. Derates and checks that name inner cells
+# have nothing to apply to. The model's setup and hold values already hold
+# the global derates but its clock-to-output arcs do not, so those derates
+# stay.
+proc write_boundary_sdc {handoff latencies_file out_file} {
+  set latencies {}
+  foreach line [split [string trim [read_text $latencies_file]] \n] {
+    lassign $line verb side edge port latency
+    dict set latencies [list $verb $side $edge $port] $latency
+  }
   set moved {}
   set port_clocks {}
   set inner_clocks {}
@@ -87,25 +163,16 @@ proc write_boundary_sdc {handoff out_file} {
       lappend body "create_generated_clock -name $name $options"
       continue
     }
-    if {[regexp {^(set_input_delay|set_output_delay) (\S+) (.*) -reference_pin \[get_pins \{([^\}]*)\}\] (.*)$} \
-          $command -> verb delay options pin ports]} {
-      if {![regexp {\-clock \[get_clocks \{([^\}]*)\}\]} $options -> clock]} {
-        error "views: no clock in: $command"
-      }
-      set edge [expr {[string match *-clock_fall* $options] ? "fall" : "rise"}]
-      set sides [lmap side {max min} {expr {[string match "* -$side *" " $options "] ? $side : [continue]}}]
-      if {![llength $sides]} {
-        set sides {max min}
-      }
+    set budget [port_budget $command]
+    if {[dict size $budget]} {
+      dict with budget {}
       foreach side $sides {
-        # An output's required time follows the capturing clock, which is early for setup
-        if {$verb eq "set_output_delay"} {
-          set latency [expr {-[reference_latency $pin $clock $edge [expr {$side eq "max" ? "min" : "max"}]]}]
-        } else {
-          set latency [reference_latency $pin $clock $edge $side]
+        set key [list $verb $side $edge $port]
+        if {![dict exists $latencies $key]} {
+          error "views: $latencies_file has no latency for $key"
         }
         set side_options [expr {[llength $sides] == 1 ? $options : "-$side $options"}]
-        lappend body [format "%s %.4f %s %s" $verb [expr {$delay + $latency}] $side_options $ports]
+        lappend body [format "%s %.4f %s %s" $verb [expr {$delay + [dict get $latencies $key]}] $side_options $ports]
       }
       continue
     }

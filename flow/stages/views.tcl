@@ -15,6 +15,36 @@ switch $view {
     write_verilog -include_pwr_gnd $out_dir/${design}_power.v
   }
 
+  reference {
+    # REFERENCE LATENCIES
+    # Flat timing picks each budget's reference register among the registers
+    # of both levels at its own corner, and credits the clock path that the
+    # reference shares with the port's register. The top alone sees neither
+    # the lanes' registers nor that common path, so the boundary constraints
+    # of the model take both from a flat session of the same corner.
+    set corner [flow_env CORNER]
+    set lane_dir [flow_env FLAT_LANE_DIR build/fdt_lane/6_final]
+    # Both levels' memories, as flat timing reads them
+    set macro_masters {fakeram7_64x256 fakeram_256x128 fakeram_256x64}
+    foreach lib [liberty_files $corner] {
+      read_liberty $lib
+    }
+    read_verilog $lane_dir/final.v
+    read_verilog $final_dir/final.v
+    link_design $design
+    read_spef $final_dir/final_$corner.spef
+    foreach lane $lane_instances {
+      read_spef -path $lane $lane_dir/final_$corner.spef
+    }
+    set ::clock_tree_built 1
+    read_sdc $sdc_file
+    set_propagated_clock [all_clocks]
+    # The lane's cascade memories, derated as in flat timing
+    set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
+    set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+    write_reference_latencies $out_dir/${design}_func.sdc $work_dir/${design}_reference_$corner.txt
+  }
+
   model {
     # TIMING MODEL
     # One corner a session, from constraints without set_driving_cell, which
@@ -36,12 +66,12 @@ switch $view {
     }
 
     # BOUNDARY CONSTRAINTS
-    # The reference registers are those of the written functional
-    # constraints, at this corner's clock arrival. The port drivers come back
-    # first, because the budgets count from the clock edge ahead of the
-    # clock port's driver.
+    # The budgets count from the reference latencies of the flat session at
+    # this corner. The port drivers come back first, because the budgets
+    # count from the clock edge ahead of the clock port's driver.
     read_sdc $drivers_sdc
-    write_boundary_sdc $out_dir/${design}_func.sdc $out_dir/${design}_$corner.sdc
+    write_boundary_sdc $out_dir/${design}_func.sdc $work_dir/${design}_reference_$corner.txt \
+      $out_dir/${design}_$corner.sdc
   }
 
   sdc {
