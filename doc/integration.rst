@@ -526,20 +526,29 @@ The written functional constraints name internal pins: ``clk_ctl`` is
 generated on the bypass cell's output, and each budget counts from a register
 near the mean clock arrival. A timer that reads only the abstract cannot take
 them, so each model session also writes a boundary form that names ports
-only. In it each reference becomes that register's clock arrival at the
-corner, ``clk_ctl`` is moved onto the ``clk`` port with false paths between
-the two, and derates and checks on inner cells are left out. The false paths
-would hide a port-to-port path that changes domain inside the top; the top
-has none.
+only. In it each reference becomes a clock latency, ``clk_ctl`` is moved
+onto the ``clk`` port with false paths between the two, and derates and
+checks on inner cells are left out. The false paths would hide a
+port-to-port path that changes domain inside the top; the top has none.
+
+The latency is taken from a flat session of both levels at the same corner
+(``VIEW=reference``, ``build/views_work/fdt_top_reference_CORNER.txt``).
+There the constraints pick the register nearest the mean arrival of the
+registers of both levels, as flat timing does, and each budget gets that
+register's early or late arrival less the clock pessimism that the timer
+removes on the path shared by the reference and the port's worst path. The
+session of the top alone cannot give either figure, because it has no lane
+registers and the model has no common clock path.
 
 Views against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The top's abstract, timing model and boundary constraints, timed at the
 top's ports, against flat timing of both levels' routed netlists with their
-parasitics, ``func`` mode, R18. Slacks are the worst of each port group in
-ps, and the difference is the view's slack less the flat one, so a positive
-difference is optimism of the view.
+parasitics, ``func`` mode, on the release 1.2 layout, views rebuilt by
+``make hand-off``. Slacks are the worst of each port group in ps, and the
+difference is the view's slack less the flat one, so a positive difference
+is optimism of the view.
 
 .. list-table::
    :header-rows: 1
@@ -553,28 +562,28 @@ difference is optimism of the view.
      - difference
    * - ``noc_*`` in
      - SS
-     - 39.1 / 36.2
-     - +2.9
-     - 57.3 / 56.7
-     - +0.6
+     - 37.1 / 37.1
+     - +0.0
+     - 57.5 / 57.5
+     - +0.0
    * - ``noc_*`` out
      - SS
-     - 83.4 / 97.1
-     - -13.7
-     - 29.8 / 40.6
-     - -10.8
+     - 97.4 / 98.0
+     - -0.6
+     - 41.5 / 41.5
+     - +0.0
    * - ``box_*`` in
      - SS
-     - 99.3 / 96.4
-     - +2.9
-     - 73.5 / 72.8
-     - +0.7
+     - 15.7 / 15.7
+     - +0.0
+     - 73.9 / 73.9
+     - +0.0
    * - ``box_*`` out
      - SS
-     - 224.7 / 238.4
-     - -13.7
-     - 42.5 / 53.3
-     - -10.8
+     - 238.5 / 239.2
+     - -0.7
+     - 54.3 / 54.3
+     - +0.0
    * - ``ctl_*`` in
      - SS
      - 421.7 / 421.7
@@ -583,57 +592,68 @@ difference is optimism of the view.
      - +0.9
    * - ``ctl_*`` out
      - SS
-     - 500.9 / 540.7
-     - -39.8
-     - 107.5 / 146.4
-     - -38.9
+     - 539.8 / 540.7
+     - -0.9
+     - 146.4 / 146.4
+     - +0.0
    * - ``noc_*`` in
      - FF
-     - 198.4 / 181.0
-     - +17.4
-     - 18.7 / 32.8
-     - -14.1
+     - 181.0 / 180.9
+     - +0.1
+     - 32.6 / 32.7
+     - -0.1
    * - ``noc_*`` out
      - FF
-     - 221.1 / 243.8
-     - -22.7
-     - 11.2 / 2.1
-     - +9.1
+     - 243.3 / 243.7
+     - -0.4
+     - 2.1 / 2.0
+     - +0.1
    * - ``box_*`` in
      - FF
-     - 294.9 / 277.5
-     - +17.4
-     - 26.5 / 40.6
-     - -14.1
+     - 240.3 / 240.2
+     - +0.1
+     - 40.4 / 40.5
+     - -0.1
    * - ``box_*`` out
      - FF
-     - 368.7 / 391.5
-     - -22.8
-     - 14.0 / 4.8
-     - +9.2
+     - 390.8 / 391.3
+     - -0.5
+     - 4.8 / 4.8
+     - +0.0
    * - ``ctl_*`` in
      - FF
-     - 706.7 / 705.1
-     - +1.6
-     - 29.6 / 31.1
-     - -1.5
+     - 705.2 / 705.1
+     - +0.1
+     - 32.2 / 31.1
+     - +1.1
    * - ``ctl_*`` out
      - FF
-     - 747.7 / 773.0
-     - -25.3
-     - 49.8 / 70.2
-     - -20.4
+     - 772.4 / 773.0
+     - -0.6
+     - 70.3 / 70.2
+     - +0.1
 
-The views are at most 17.4 ps optimistic on setup (``noc_*`` and ``box_*``
-inputs at FF, where 181.0 ps are left) and 9.2 ps on hold (``noc_*`` and
-``box_*`` outputs at FF, where flat timing leaves 2.1 and 4.8 ps). In R16,
-before the spare cells, the hold optimism at FF was 1.7 ps. An SoC that
-times the top by its model must keep 10 ps of hold margin on the ``noc_*``
-and ``box_*`` outputs at FF, or time them flat. The check fails if a view
-meets where flat timing misses. ``scan_out`` differs by about the same
-amounts, the resets are checked for setup only and the scan inputs are not
-timed in ``func``. The model has no arc to ``clk_ctl_o``, which flat timing
-gives +38.1 and +7.5 ps at SS and +48.1 and +41.3 ps at FF.
+The views are at most 1.1 ps optimistic (hold of the ``ctl_*`` inputs at
+FF, where 31.1 ps are left) and at most 0.1 ps on the ``noc_*`` and
+``box_*`` outputs at FF, where flat timing leaves 2.0 and 4.8 ps.
+``make views-compare`` fails if a view meets where flat timing misses, or is
+more than 2 ps optimistic where less than 20 ps are left flat. ``scan_out``
+is within 0.8 ps, the resets are checked for setup only and the scan inputs
+are not timed in ``func``. The model has no arc to ``clk_ctl_o``, which flat
+timing gives +38.1 and +7.5 ps at SS and +48.1 and +41.3 ps at FF. The TT
+model is not compared, since flat timing runs at SS and FF only.
+
+Before the reference latencies came from the flat session, each budget
+counted from the written reference register (a top register picked at SS)
+at its arrival at the corner. On the same layout the views were then 6.5
+and 6.4 ps optimistic on hold of the ``noc_*`` and ``box_*`` outputs at FF
+and 14.8 ps on setup of the inputs at FF. That reference arrives 304.6 ps
+late at FF against 319.3 ps for the flat one
+(``u_lane3/u_builder.b1_row[8]``), and flat timing credits 8.3 ps of
+common clock path that the model cannot. The spare registers moved the
+top's registers earlier against the lanes' (``doc/floorplan_top.rst``),
+which widened that gap. R16, from before the spares, shows the same
+pattern with 1.7 ps.
 
 The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
 Each Liberty model is written in a session that loads only its own corner. The

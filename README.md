@@ -106,9 +106,12 @@ Open weaknesses:
 - The ECO stage's hold pads on the scan inputs in `shift` grew from 194 to
   363 um2 with the new clock balance (R16). The top's hold buffers are
   4.09% of its cell area (R18).
-- The top's timing model is up to 9.2 ps optimistic on hold at FF on the
-  `noc_*` and `box_*` outputs against flat timing, which leaves 2.1 and
-  4.8 ps there (`doc/integration.rst`; R16: 1.7 ps).
+- The release 1.2 hand-off views count the top's port budgets from a top
+  register picked at SS, and are up to 6.5 ps optimistic on hold at FF on
+  the `noc_*` and `box_*` outputs against flat timing, which leaves 2.0
+  and 4.8 ps there. Rebuilt by `make hand-off` on the same layout, with
+  reference latencies from a flat session, they are within 1.1 ps
+  (`doc/integration.rst`). The TT model is not compared.
 - Release 1.2 used 9 spare gates and no spare register, so the spare
   registers and the control-domain spares are still unproven in use. The
   box cluster now has no NOR2, AO22, INV, OAI21 or OAI22 left, and a second
