@@ -73,6 +73,53 @@ sim-xcheck:
 	$(call sim_recipe,tb/fdt_xcheck.f,fdt_xcheck_tb,,build/sim/xcheck.log)
 	@grep -q "XCHECK PASS" build/sim/xcheck.log
 
+# ENABLE DUTY
+# The top's power workload at RTL with a counter bound into every clock gate,
+# against the expected duties in tests/power/enable_duty.csv. A gate held open
+# changes power only, which the bench can't see.
+# make check-duty | check-duty-write | check-duty-mutants
+.PHONY: check-duty check-duty-write check-duty-mutants
+DUTY_DIR := build/duty
+DUTY_TABLE := tests/power/enable_duty.csv
+DUTY_RUN = $(shell python3 -c 'import json; print(next(run for run in json.load(open("designs/fdt_top.json"))["bench"]["plusargs"] if "+test=workload" in run.split()))')
+DUTY_MUTANTS := $(wildcard tests/power_mutants/*.patch)
+
+# $(call duty_run,RTL_FOLDER,FOLDER): the run's log is FOLDER/workload.log.
+# The check reads the bench verdict from the log, so the status is not used here.
+define duty_run
+	@mkdir -p $(2)
+	sed 's#^rtl/#$(1)/#' tb/fdt_tb.f > $(2)/files.f
+	echo sim/power/fdt_enable_duty.sv >> $(2)/files.f
+	$(call sim_command,$(2)/files.f,fdt_tb,$(DUTY_RUN)) > $(2)/workload.log 2>&1 || true
+endef
+
+check-duty:
+	$(call duty_run,rtl,$(DUTY_DIR)/rtl)
+	python3 scripts/check_enable_duty.py $(DUTY_DIR)/rtl/workload.log --expected $(DUTY_TABLE)
+
+check-duty-write:
+	@mkdir -p $(dir $(DUTY_TABLE))
+	$(call duty_run,rtl,$(DUTY_DIR)/rtl)
+	python3 scripts/check_enable_duty.py $(DUTY_DIR)/rtl/workload.log --expected $(DUTY_TABLE) \
+	  --write --doc-table doc/power/rtl_enable_duty.csv
+
+# Each mutant is applied to a copy of rtl/ and must make the check fail
+check-duty-mutants:
+	@test -n "$(DUTY_MUTANTS)" || { echo "no mutants in tests/power_mutants"; exit 1; }
+	@status=0; for mutant in $(DUTY_MUTANTS); do \
+	  name=$$(basename $$mutant .patch); folder=$(DUTY_DIR)/mutants/$$name; \
+	  rm -rf $$folder; mkdir -p $$folder; cp -r rtl $$folder/rtl; \
+	  patch -s -p1 -d $$folder < $$mutant || { echo "$$name: patch does not apply"; status=1; continue; }; \
+	  sed "s#^rtl/#$$folder/rtl/#" tb/fdt_tb.f > $$folder/files.f; \
+	  echo sim/power/fdt_enable_duty.sv >> $$folder/files.f; \
+	  $(call sim_command,$$folder/files.f,fdt_tb,$(DUTY_RUN)) > $$folder/workload.log 2>&1; \
+	  python3 scripts/check_enable_duty.py $$folder/workload.log --expected $(DUTY_TABLE) > $$folder/check.log 2>&1; \
+	  result=$$?; \
+	  if [ $$result -eq 0 ]; then echo "$$name: SURVIVED"; status=1; \
+	  else echo "$$name: killed, $$(grep -q '^BENCH PASS' $$folder/workload.log && echo bench passed || echo bench failed)," \
+	    "$$(grep -c 'FAIL\|ERROR' $$folder/check.log) findings, first: $$(grep -m1 'FAIL\|ERROR' $$folder/check.log)"; fi; \
+	done; exit $$status
+
 # SYNTHESIS
 define synth_rules
 build/$(1)/1_synth/inputs.stamp: FORCE
