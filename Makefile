@@ -73,6 +73,18 @@ sim-xcheck:
 	$(call sim_recipe,tb/fdt_xcheck.f,fdt_xcheck_tb,,build/sim/xcheck.log)
 	@grep -q "XCHECK PASS" build/sim/xcheck.log
 
+# POWER TABLES
+# Tables of doc/power.rst from one sign-off run's outputs and the routed
+# netlists it judged. R21's were made in its release checkout with
+# POWER_TOP_NETLIST=build/eco/fdt_top/6_final/final.v RUN=R21.
+.PHONY: power-tables
+POWER_SIGNOFF ?= build/signoff
+POWER_LANE_NETLIST ?= build/fdt_lane/6_final/final.v
+POWER_TOP_NETLIST ?= build/fdt_top/6_final/final.v
+power-tables:
+	python3 scripts/power_tables.py $(POWER_SIGNOFF) --lane-netlist $(POWER_LANE_NETLIST) \
+	  --top-netlist $(POWER_TOP_NETLIST) --run $(RUN) --out doc/power
+
 # ENABLE DUTY
 # The top's power workload at RTL with a counter bound into every clock gate,
 # against the expected duties in tests/power/enable_duty.csv. A gate held open

@@ -1,0 +1,232 @@
+Where the power goes
+====================
+
+The sign-off's power figure ``power_mw`` of a level is the power of its routed
+netlist, with the activity of the bench's workload simulated on that netlist,
+plus the fixed memory figures of the limits (2.5 mW per 64x256, 2.0 mW per
+256x128 and 1.2 mW per 256x64 macro). The top's figure also adds four times
+the lane's own ``power_mw``, which comes from the lane's own bench. In R21's
+sign-off power check (release 1.2) the lane gave 52.05 mW, the top's own
+logic and memories 48.05 mW, and the engine 256.26 mW.
+
+Every table below is from R21's sign-off power check, unless its title says
+otherwise. The tables are CSV files in ``doc/power/``, written by
+
+.. code-block:: sh
+
+make power-tables RUN=R21 POWER_TOP_NETLIST=build/eco/fdt_top/6_final/final.v
+
+in R21's release checkout, which runs ``scripts/power_tables.py`` on the
+sign-off outputs in ``build/signoff/`` and on the two routed netlists. The
+script finds the top's configuration as ``fdt_top`` or, failing that,
+``fdt_top-eco``, so it can be rerun on a later run without change. It stops
+on a missing report, pin or memory rather than leave a row out.
+
+The main findings are these:
+
+* Each SRAM macro model charges 1.345 pJ on every edge of its ``clk`` pin,
+  enabled or not. That is 3.19 mW per macro, 19.17 mW in each lane and 19.17
+  mW in the top, or 95.8 mW of the engine's 256.26 mW.
+* The rest of a lane is registers (11.57 mW) and their clock tree (4.18 mW).
+  Combinational logic takes 2.01 mW.
+* Several memories are enabled in few cycles: the lane's cascade upper bank
+  never, the tracker memories in 0.03% of cycles and the staging banks in 37%.
+
+Lane
+----
+
+.. csv-table:: Lane power by group, R21
+   :file: power/lane_groups.csv
+   :header-rows: 1
+
+The groups are built from the per-instance report: clock network cells are
+those reached from the ``clk`` port through buffers, inverters and clock
+gates, and registers are the sequential cells at the ends of that network.
+Their sums reproduce the report's ``clock_power_mw``, ``sequential_power_mw``
+and ``combinational_power_mw`` to the last digit shown. The analysed macro
+power is almost all internal power at the clock pins.
+
+.. csv-table:: Lane power by unit, R21
+   :file: power/lane_units.csv
+   :header-rows: 1
+
+Synthesis names most logic cells without their hierarchy. Such a cell is
+counted in the unit of the nearest named cell that it feeds, and a cell that
+feeds only ports is listed apart. The clock network is a row of its own. The
+last column is the part of a unit's power that its macros draw at their clock
+pins (energy per edge from the macro's Liberty times the pin's toggle rate).
+
+The lane has one clock. All 8,252 registers, the six macros and 540 clock
+network cells are on ``clk``.
+
+.. csv-table:: Lane clock network, R21
+   :file: power/lane_domains.csv
+   :header-rows: 1
+
+.. csv-table:: Lane clock gates, R21 (registers behind each gate, enable duty of the ENA pin)
+   :file: power/lane_gates.csv
+   :header-rows: 1
+
+.. csv-table:: Lane memories, R21 (duty of ``ce_in`` against what the RTL needs)
+   :file: power/lane_memories.csv
+   :header-rows: 1
+
+The integral memories are busy because the walker issues a rectangle in
+almost every cycle of a band. The cascade's upper bank holds words 256 to 511,
+and the workload's cascade is short enough to fit the lower bank, so the
+upper bank is never read.
+
+.. csv-table:: Lane buses, R21 (average toggles per clock cycle per bit)
+   :file: power/lane_buses.csv
+   :header-rows: 1
+
+The integral and cascade word registers are counted as they stand in R21's
+netlist (468 and 125 bits a word). Note that the lane's own bench drives
+``band_data`` at 0.50 toggles per cycle, while the top's link registers toggle
+at 0.06 in the top's workload, so the lane's input activity in its own run is
+higher than in the engine.
+
+Top
+---
+
+.. csv-table:: Top power by group, R21 (the top's own cells, lanes as their run)
+   :file: power/top_groups.csv
+   :header-rows: 1
+
+.. csv-table:: Top power by unit, R21
+   :file: power/top_units.csv
+   :header-rows: 1
+
+The staging banks and the tracker memories account for most of the top's own
+power, and nearly all of it is clock-pin power of macros that are seldom
+enabled.
+
+The top has two clocks. ``clk_ctl`` is the output of the clock mux
+``u_clock_reset.u_clock_mux.u_clock_ao``, and everything found below it is
+counted on ``clk_ctl``. The trace from the ``clk`` port stops at that mux.
+
+.. csv-table:: Top power by clock, R21
+   :file: power/top_domains.csv
+   :header-rows: 1
+
+.. csv-table:: Top clock gates, R21 (registers behind each gate, enable duty of the ENA pin)
+   :file: power/top_gates.csv
+   :header-rows: 1
+
+The control-register gates (``u_ctl_regs``) are on ``clk_ctl``. Their duty is
+the share of time with ENA high, as the power check counts it.
+
+.. csv-table:: Top memories, R21 (duty of ``ce_in`` against what the RTL needs)
+   :file: power/top_memories.csv
+   :header-rows: 1
+
+.. csv-table:: Top buses, R21 (average toggles per core clock cycle per bit)
+   :file: power/top_buses.csv
+   :header-rows: 1
+
+The MAC operand registers (``s0_a``, ``s0_b``, ``s0_c``) hardly move, because
+the tracker updates few tracks in the workload.
+
+Expected savings of the memory clock gates
+------------------------------------------
+
+Every SRAM wrapper now clocks its macro through a clock gate that its enable
+opens (``rtl/common/fdt_sram_*.sv``). A gated macro draws its clock-pin power
+only in enabled cycles, so we expect each memory to save its clock-pin power
+times the share of cycles in which it is not enabled, 3.19 mW x (1 - enable
+duty). These are written down before the change is measured.
+
+.. csv-table:: Expected saving per lane memory, from R21's lane run
+   :file: power/lane_savings.csv
+   :header-rows: 1
+
+.. csv-table:: Expected saving per top memory, from R21's top run
+   :file: power/top_savings.csv
+   :header-rows: 1
+
+.. csv-table:: Expected savings of the engine, against R21
+   :file: power/savings_summary.csv
+   :header-rows: 1
+
+We expect 35.3 mW, a 13.8% cut of the engine's workload power, which meets
+the release's aim of at least 10%. The estimate leaves these out:
+
+* the new gates' own power. R21's gates draw 0.4 uW to 2 uW each, and the
+  engine gains 30 (six per lane, six in the top);
+* any change in the clock tree that the new gates bring;
+* the data, enable and leakage power of the macros, which the gates don't
+  change, and the limits' fixed memory figures, which stay as they are.
+
+The lane part uses the duties of the lane's own bench, because the top's
+``power_mw`` adds the lane's own run. In the top's workload the lanes are
+idle more often (integral memories enabled in 83% to 86% of cycles, cascade
+lower bank in 37% to 38%), so a lane inside the engine would save more than
+its own run shows.
+
+Enable duty check
+-----------------
+
+A clock gate held open changes power and nothing else, so the bench can't
+fail on it. ``make check-duty`` runs the top's power workload (the run named
+``workload`` in ``designs/fdt_top.json``, with no time window, as the sign-off
+takes it) at RTL with the module ``sim/power/fdt_enable_duty.sv`` bound into
+every ``fdt_clock_gate``. The module counts the cycles of the gate's own clock
+and those with the enable high, and prints them at the end of the run.
+``scripts/check_enable_duty.py`` then compares every gate's duty with
+``tests/power/enable_duty.csv``. It fails on a gate missing from either side,
+on a run whose bench did not pass and on a line it can't read.
+
+The expected table is generated from the current sources by ``make
+check-duty-write``, which also writes the copy shown below. With the same
+sources and seed the run is exactly repeatable. We allow 0.005 absolute
+(about 440 of the run's 88,921 core cycles) so that a small change of
+schedule elsewhere does not force a new table. A relative allowance is not
+used: 2% of a duty near 0.98 would hide an enable held high. With 0.005, a
+gate held open is seen wherever its expected duty is below 0.995, which holds
+for all 187 gates (the highest is 0.857). The check prints a note for any gate
+above that.
+
+.. csv-table:: Enable duty of every clock gate on the top's workload at RTL (new RTL with the memory gates)
+   :file: power/rtl_enable_duty.csv
+   :header-rows: 1
+
+The 145 gates that R21's netlist already had show the same duty at RTL as on
+R21's netlist to the fifth decimal.
+
+``make check-duty-mutants`` applies each patch in ``tests/power_mutants/`` to
+a copy of ``rtl/`` in ``build/duty/mutants/`` and fails unless the check then
+fails. Every mutant passes the bench.
+
+.. list-table:: Mutants of the enable duty check (top's workload at RTL)
+   :header-rows: 1
+
+   * - mutant
+     - gates that failed the check
+     - bench
+   * - ``sram_64x256_gate_open``
+     - 18 (16 integral memories, 2 tracker memories)
+     - passed
+   * - ``sram_256x128_gate_open``
+     - 8 (both cascade banks of four lanes)
+     - passed
+   * - ``sram_256x64_gate_open``
+     - 4 (staging banks)
+     - passed
+   * - ``cascade_word_gate_open``
+     - 4 (word gate of each lane)
+     - passed
+   * - ``tracker_capture_gate_open``
+     - 1 (``u_tracker.u_capture_gate``)
+     - passed
+
+``make check-duty`` takes about 10 s and ``make check-duty-mutants`` about
+35 s with ``THREADS=4``. Neither runs in CI.
+
+Not covered
+-----------
+
+* The check runs the top's workload only. The lane's own bench, whose
+  activity gives the lane's ``power_mw``, is not checked.
+* The check sees the enable of each ``fdt_clock_gate``. A gate bypassed in
+  the netlist, or a macro clock that does not come through a gate, is not
+  seen, and the savings above are not measured until the next sign-off run.
