@@ -14,7 +14,7 @@ otherwise. The tables are CSV files in ``doc/power/``, written by
 
 .. code-block:: sh
 
-make power-tables RUN=R21 POWER_TOP_NETLIST=build/eco/fdt_top/6_final/final.v
+   make power-tables RUN=R21 POWER_TOP_NETLIST=build/eco/fdt_top/6_final/final.v
 
 in R21's release checkout, which runs ``scripts/power_tables.py`` on the
 sign-off outputs in ``build/signoff/`` and on the two routed netlists. The
@@ -45,6 +45,10 @@ gates, and registers are the sequential cells at the ends of that network.
 Their sums reproduce the report's ``clock_power_mw``, ``sequential_power_mw``
 and ``combinational_power_mw`` to the last digit shown. The analysed macro
 power is almost all internal power at the clock pins.
+
+.. csv-table:: Lane figures of the sign-off report, R21
+   :file: power/lane_report.csv
+   :header-rows: 1
 
 .. csv-table:: Lane power by unit, R21
    :file: power/lane_units.csv
@@ -91,6 +95,10 @@ Top
 
 .. csv-table:: Top power by group, R21 (the top's own cells, lanes as their run)
    :file: power/top_groups.csv
+   :header-rows: 1
+
+.. csv-table:: Top figures of the sign-off report, R21
+   :file: power/top_report.csv
    :header-rows: 1
 
 .. csv-table:: Top power by unit, R21
