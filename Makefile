@@ -86,50 +86,67 @@ power-tables:
 	  --top-netlist $(POWER_TOP_NETLIST) --run $(RUN) --out doc/power
 
 # ENABLE DUTY
-# The top's power workload at RTL with a counter bound into every clock gate,
-# against the expected duties in tests/power/enable_duty.csv. A gate held open
-# changes power only, which the bench can't see.
+# The power workloads of the top and of the lane's own bench at RTL, with a
+# counter bound into every clock gate, against the expected duties in
+# tests/power/. A gate held open changes power only, which the benches can't see.
 # make check-duty | check-duty-write | check-duty-mutants
 .PHONY: check-duty check-duty-write check-duty-mutants
 DUTY_DIR := build/duty
-DUTY_TABLE := tests/power/enable_duty.csv
-DUTY_RUN = $(shell python3 -c 'import json; print(next(run for run in json.load(open("designs/fdt_top.json"))["bench"]["plusargs"] if "+test=workload" in run.split()))')
+DUTY_LEVELS := top lane
+DUTY_TABLE_top := tests/power/enable_duty.csv
+DUTY_TABLE_lane := tests/power/lane_enable_duty.csv
+DUTY_DOC_top := doc/power/rtl_enable_duty.csv
+DUTY_DOC_lane := doc/power/rtl_lane_enable_duty.csv
+DUTY_BENCH_top := tb/fdt_tb.f
+DUTY_BENCH_lane := tb/lane/fdt_lane_tb.f
+DUTY_TB_top := fdt_tb
+DUTY_TB_lane := fdt_lane_tb
+workload_run = $(shell python3 -c 'import json; print(next(run for run in json.load(open("designs/$(1).json"))["bench"]["plusargs"] if "+test=workload" in run.split()))')
+DUTY_RUN_top = $(call workload_run,fdt_top)
+DUTY_RUN_lane = $(call workload_run,fdt_lane) +period_ns=$(LANE_PERIOD_NS)
 DUTY_MUTANTS := $(wildcard tests/power_mutants/*.patch)
 
-# $(call duty_run,RTL_FOLDER,FOLDER): the run's log is FOLDER/workload.log.
+# $(call duty_run,LEVEL,RTL_FOLDER,FOLDER): the run's log is FOLDER/LEVEL.log.
 # The check reads the bench verdict from the log, so the status is not used here.
-define duty_run
-	@mkdir -p $(2)
-	sed 's#^rtl/#$(1)/#' tb/fdt_tb.f > $(2)/files.f
-	echo sim/power/fdt_enable_duty.sv >> $(2)/files.f
-	$(call sim_command,$(2)/files.f,fdt_tb,$(DUTY_RUN)) > $(2)/workload.log 2>&1 || true
-endef
+duty_run = sed "s\#^rtl/\#$(2)/\#" $(DUTY_BENCH_$(1)) > $(3)/$(1)_files.f; \
+  echo sim/power/fdt_enable_duty.sv >> $(3)/$(1)_files.f; \
+  $(call sim_command,$(3)/$(1)_files.f,$(DUTY_TB_$(1)),$(DUTY_RUN_$(1))) > $(3)/$(1).log 2>&1 || true
 
 check-duty:
-	$(call duty_run,rtl,$(DUTY_DIR)/rtl)
-	python3 scripts/check_enable_duty.py $(DUTY_DIR)/rtl/workload.log --expected $(DUTY_TABLE)
+	@mkdir -p $(DUTY_DIR)/rtl
+	@status=0; for level in $(DUTY_LEVELS); do \
+	  case $$level in top) $(call duty_run,top,rtl,$(DUTY_DIR)/rtl);; lane) $(call duty_run,lane,rtl,$(DUTY_DIR)/rtl);; esac; \
+	  echo "$$level:"; \
+	  python3 scripts/check_enable_duty.py $(DUTY_DIR)/rtl/$$level.log \
+	    --expected $$(case $$level in top) echo $(DUTY_TABLE_top);; lane) echo $(DUTY_TABLE_lane);; esac) || status=1; \
+	done; exit $$status
 
 check-duty-write:
-	@mkdir -p $(dir $(DUTY_TABLE))
-	$(call duty_run,rtl,$(DUTY_DIR)/rtl)
-	python3 scripts/check_enable_duty.py $(DUTY_DIR)/rtl/workload.log --expected $(DUTY_TABLE) \
-	  --write --doc-table doc/power/rtl_enable_duty.csv
+	@mkdir -p $(DUTY_DIR)/rtl $(dir $(DUTY_TABLE_top))
+	$(call duty_run,top,rtl,$(DUTY_DIR)/rtl)
+	$(call duty_run,lane,rtl,$(DUTY_DIR)/rtl)
+	python3 scripts/check_enable_duty.py $(DUTY_DIR)/rtl/top.log --write --level top \
+	  --expected $(DUTY_TABLE_top) --doc-table $(DUTY_DOC_top)
+	python3 scripts/check_enable_duty.py $(DUTY_DIR)/rtl/lane.log --write --level lane \
+	  --expected $(DUTY_TABLE_lane) --doc-table $(DUTY_DOC_lane)
 
-# Each mutant is applied to a copy of rtl/ and must make the check fail
+# Each mutant is applied to a copy of rtl/ and must make the check fail at
+# one level at least
 check-duty-mutants:
 	@test -n "$(DUTY_MUTANTS)" || { echo "no mutants in tests/power_mutants"; exit 1; }
 	@status=0; for mutant in $(DUTY_MUTANTS); do \
 	  name=$$(basename $$mutant .patch); folder=$(DUTY_DIR)/mutants/$$name; \
 	  rm -rf $$folder; mkdir -p $$folder; cp -r rtl $$folder/rtl; \
 	  patch -s -p1 -d $$folder < $$mutant || { echo "$$name: patch does not apply"; status=1; continue; }; \
-	  sed "s#^rtl/#$$folder/rtl/#" tb/fdt_tb.f > $$folder/files.f; \
-	  echo sim/power/fdt_enable_duty.sv >> $$folder/files.f; \
-	  $(call sim_command,$$folder/files.f,fdt_tb,$(DUTY_RUN)) > $$folder/workload.log 2>&1; \
-	  python3 scripts/check_enable_duty.py $$folder/workload.log --expected $(DUTY_TABLE) > $$folder/check.log 2>&1; \
-	  result=$$?; \
-	  if [ $$result -eq 0 ]; then echo "$$name: SURVIVED"; status=1; \
-	  else echo "$$name: killed, $$(grep -q '^BENCH PASS' $$folder/workload.log && echo bench passed || echo bench failed)," \
-	    "$$(grep -c 'FAIL\|ERROR' $$folder/check.log) findings, first: $$(grep -m1 'FAIL\|ERROR' $$folder/check.log)"; fi; \
+	  $(call duty_run,top,$$folder/rtl,$$folder); \
+	  $(call duty_run,lane,$$folder/rtl,$$folder); \
+	  killed=""; \
+	  for level in $(DUTY_LEVELS); do \
+	    python3 scripts/check_enable_duty.py $$folder/$$level.log > $$folder/$$level.check 2>&1 \
+	      --expected $$(case $$level in top) echo $(DUTY_TABLE_top);; lane) echo $(DUTY_TABLE_lane);; esac) \
+	      || killed="$$killed $$level ($$(grep -q '^BENCH PASS' $$folder/$$level.log && echo bench passed || echo bench failed), $$(grep -c 'FAIL\|ERROR' $$folder/$$level.check) gates)"; \
+	  done; \
+	  if [ -z "$$killed" ]; then echo "$$name: SURVIVED"; status=1; else echo "$$name: killed by$$killed"; fi; \
 	done; exit $$status
 
 # SYNTHESIS

@@ -174,67 +174,77 @@ its own run shows.
 Enable duty check
 -----------------
 
-A clock gate held open changes power and nothing else, so the bench can't
-fail on it. ``make check-duty`` runs the top's power workload (the run named
-``workload`` in ``designs/fdt_top.json``, with no time window, as the sign-off
-takes it) at RTL with the module ``sim/power/fdt_enable_duty.sv`` bound into
-every ``fdt_clock_gate``. The module counts the cycles of the gate's own clock
-and those with the enable high, and prints them at the end of the run.
-``scripts/check_enable_duty.py`` then compares every gate's duty with
-``tests/power/enable_duty.csv``. It fails on a gate missing from either side,
-on a run whose bench did not pass and on a line it can't read.
+A clock gate held open changes power and nothing else, so the benches can't
+fail on it. ``make check-duty`` runs the power workloads at RTL (the run named
+``workload`` in ``designs/fdt_top.json`` and in ``designs/fdt_lane.json``,
+with no time window, as the sign-off takes them) with the module
+``sim/power/fdt_enable_duty.sv`` bound into every ``fdt_clock_gate``. The
+module counts the cycles of the gate's own clock and those with the enable
+high, and prints them at the end of the run. ``scripts/check_enable_duty.py``
+then compares every gate's duty with ``tests/power/enable_duty.csv`` (top)
+and ``tests/power/lane_enable_duty.csv`` (the lane's own bench). It fails on a
+gate missing from either side, on a run whose bench did not pass and on a line
+it can't read.
 
-The expected table is generated from the current sources by ``make
-check-duty-write``, which also writes the copy shown below. With the same
-sources and seed the run is exactly repeatable. We allow 0.005 absolute
-(about 440 of the run's 88,921 core cycles) so that a small change of
-schedule elsewhere does not force a new table. A relative allowance is not
-used: 2% of a duty near 0.98 would hide an enable held high. With 0.005, a
-gate held open is seen wherever its expected duty is below 0.995, which holds
-for all 187 gates (the highest is 0.857). The check prints a note for any gate
-above that.
+The expected tables are generated from the current sources by ``make
+check-duty-write``, which also writes the copies shown below. With the same
+sources and seed the runs are exactly repeatable. We allow 0.005 absolute
+(about 440 of the top run's 88,921 core cycles) so that a small change of
+schedule elsewhere does not force new tables. A relative allowance is not
+used, because 2% of the integral memories' 0.981 in the lane's own bench would
+hide an enable held high there. With 0.005, a gate held open is seen wherever
+its expected duty is below 0.995, which holds for all 187 gates of the top
+run (the highest is 0.857) and all 9 of the lane run (the highest is 0.981).
+The check prints a note for any gate above that.
 
 .. csv-table:: Enable duty of every clock gate on the top's workload at RTL (new RTL with the memory gates)
    :file: power/rtl_enable_duty.csv
    :header-rows: 1
 
-The 145 gates that R21's netlist already had show the same duty at RTL as on
-R21's netlist to the fifth decimal.
+.. csv-table:: Enable duty of every clock gate on the lane's own workload at RTL (new RTL with the memory gates)
+   :file: power/rtl_lane_enable_duty.csv
+   :header-rows: 1
+
+The gates that R21's netlists already had (145 in the top, 3 in the lane)
+show the same duty at RTL as in R21's sign-off power check, to within 0.00001.
+The new memory gates in both runs have the duties of the memories' enables
+in R21, so the expected savings above hold for the RTL as it now stands.
 
 ``make check-duty-mutants`` applies each patch in ``tests/power_mutants/`` to
-a copy of ``rtl/`` in ``build/duty/mutants/`` and fails unless the check then
-fails. Every mutant passes the bench.
+a copy of ``rtl/`` in ``build/duty/mutants/``, runs both workloads, and fails
+unless the check fails at one level at least. Every mutant passes both
+benches.
 
-.. list-table:: Mutants of the enable duty check (top's workload at RTL)
+.. list-table:: Mutants of the enable duty check (gates that failed the check)
    :header-rows: 1
 
    * - mutant
-     - gates that failed the check
-     - bench
+     - top's workload
+     - lane's workload
    * - ``sram_64x256_gate_open``
      - 18 (16 integral memories, 2 tracker memories)
-     - passed
+     - 4 (integral memories)
    * - ``sram_256x128_gate_open``
      - 8 (both cascade banks of four lanes)
-     - passed
+     - 2 (both cascade banks)
    * - ``sram_256x64_gate_open``
      - 4 (staging banks)
-     - passed
+     - none (the lane has no 256x64 memory)
    * - ``cascade_word_gate_open``
      - 4 (word gate of each lane)
-     - passed
+     - 1
    * - ``tracker_capture_gate_open``
      - 1 (``u_tracker.u_capture_gate``)
-     - passed
+     - none (top only)
 
-``make check-duty`` takes about 10 s and ``make check-duty-mutants`` about
-35 s with ``THREADS=4``. Neither runs in CI.
+``make check-duty`` takes about 8 s and ``make check-duty-mutants`` about
+40 s with ``THREADS=4``. Neither runs in CI.
 
 Not covered
 -----------
 
-* The check runs the top's workload only. The lane's own bench, whose
-  activity gives the lane's ``power_mw``, is not checked.
-* The check sees the enable of each ``fdt_clock_gate``. A gate bypassed in
-  the netlist, or a macro clock that does not come through a gate, is not
-  seen, and the savings above are not measured until the next sign-off run.
+* The check sees the enable of each ``fdt_clock_gate`` at RTL. A gate
+  bypassed in the netlist, or a macro clock that does not come through a gate,
+  is not seen.
+* The savings above are expected figures. They are not measured until the
+  next sign-off run.
