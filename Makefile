@@ -73,6 +73,82 @@ sim-xcheck:
 	$(call sim_recipe,tb/fdt_xcheck.f,fdt_xcheck_tb,,build/sim/xcheck.log)
 	@grep -q "XCHECK PASS" build/sim/xcheck.log
 
+# POWER TABLES
+# Tables of doc/power.rst from one sign-off run's outputs and the routed
+# netlists it judged. R21's were made in its release checkout with
+# POWER_TOP_NETLIST=build/eco/fdt_top/6_final/final.v RUN=R21.
+.PHONY: power-tables
+POWER_SIGNOFF ?= build/signoff
+POWER_LANE_NETLIST ?= build/fdt_lane/6_final/final.v
+POWER_TOP_NETLIST ?= build/fdt_top/6_final/final.v
+power-tables:
+	python3 scripts/power_tables.py $(POWER_SIGNOFF) --lane-netlist $(POWER_LANE_NETLIST) \
+	  --top-netlist $(POWER_TOP_NETLIST) --run $(RUN) --out doc/power
+
+# ENABLE DUTY
+# The power workloads of the top and of the lane's own bench at RTL, with a
+# counter bound into every clock gate, against the expected duties in
+# tests/power/. A gate held open changes power only, which the benches can't see.
+# make check-duty | check-duty-write | check-duty-mutants
+.PHONY: check-duty check-duty-write check-duty-mutants
+DUTY_DIR := build/duty
+DUTY_LEVELS := top lane
+DUTY_TABLE_top := tests/power/enable_duty.csv
+DUTY_TABLE_lane := tests/power/lane_enable_duty.csv
+DUTY_DOC_top := doc/power/rtl_enable_duty.csv
+DUTY_DOC_lane := doc/power/rtl_lane_enable_duty.csv
+DUTY_BENCH_top := tb/fdt_tb.f
+DUTY_BENCH_lane := tb/lane/fdt_lane_tb.f
+DUTY_TB_top := fdt_tb
+DUTY_TB_lane := fdt_lane_tb
+workload_run = $(shell python3 -c 'import json; print(next(run for run in json.load(open("designs/$(1).json"))["bench"]["plusargs"] if "+test=workload" in run.split()))')
+DUTY_RUN_top = $(call workload_run,fdt_top)
+DUTY_RUN_lane = $(call workload_run,fdt_lane) +period_ns=$(LANE_PERIOD_NS)
+DUTY_MUTANTS := $(wildcard tests/power_mutants/*.patch)
+
+# $(call duty_run,LEVEL,RTL_FOLDER,FOLDER): the run's log is FOLDER/LEVEL.log.
+# The check reads the bench verdict from the log, so the status is not used here.
+duty_run = sed "s\#^rtl/\#$(2)/\#" $(DUTY_BENCH_$(1)) > $(3)/$(1)_files.f; \
+  echo sim/power/fdt_enable_duty.sv >> $(3)/$(1)_files.f; \
+  $(call sim_command,$(3)/$(1)_files.f,$(DUTY_TB_$(1)),$(DUTY_RUN_$(1))) > $(3)/$(1).log 2>&1 || true
+
+check-duty:
+	@mkdir -p $(DUTY_DIR)/rtl
+	@status=0; for level in $(DUTY_LEVELS); do \
+	  case $$level in top) $(call duty_run,top,rtl,$(DUTY_DIR)/rtl);; lane) $(call duty_run,lane,rtl,$(DUTY_DIR)/rtl);; esac; \
+	  echo "$$level:"; \
+	  python3 scripts/check_enable_duty.py $(DUTY_DIR)/rtl/$$level.log \
+	    --expected $$(case $$level in top) echo $(DUTY_TABLE_top);; lane) echo $(DUTY_TABLE_lane);; esac) || status=1; \
+	done; exit $$status
+
+check-duty-write:
+	@mkdir -p $(DUTY_DIR)/rtl $(dir $(DUTY_TABLE_top))
+	$(call duty_run,top,rtl,$(DUTY_DIR)/rtl)
+	$(call duty_run,lane,rtl,$(DUTY_DIR)/rtl)
+	python3 scripts/check_enable_duty.py $(DUTY_DIR)/rtl/top.log --write --level top \
+	  --expected $(DUTY_TABLE_top) --doc-table $(DUTY_DOC_top)
+	python3 scripts/check_enable_duty.py $(DUTY_DIR)/rtl/lane.log --write --level lane \
+	  --expected $(DUTY_TABLE_lane) --doc-table $(DUTY_DOC_lane)
+
+# Each mutant is applied to a copy of rtl/ and must make the check fail at
+# one level at least
+check-duty-mutants:
+	@test -n "$(DUTY_MUTANTS)" || { echo "no mutants in tests/power_mutants"; exit 1; }
+	@status=0; for mutant in $(DUTY_MUTANTS); do \
+	  name=$$(basename $$mutant .patch); folder=$(DUTY_DIR)/mutants/$$name; \
+	  rm -rf $$folder; mkdir -p $$folder; cp -r rtl $$folder/rtl; \
+	  patch -s -p1 -d $$folder < $$mutant || { echo "$$name: patch does not apply"; status=1; continue; }; \
+	  $(call duty_run,top,$$folder/rtl,$$folder); \
+	  $(call duty_run,lane,$$folder/rtl,$$folder); \
+	  killed=""; \
+	  for level in $(DUTY_LEVELS); do \
+	    python3 scripts/check_enable_duty.py $$folder/$$level.log > $$folder/$$level.check 2>&1 \
+	      --expected $$(case $$level in top) echo $(DUTY_TABLE_top);; lane) echo $(DUTY_TABLE_lane);; esac) \
+	      || killed="$$killed $$level ($$(grep -q '^BENCH PASS' $$folder/$$level.log && echo bench passed || echo bench failed), $$(grep -c 'FAIL\|ERROR' $$folder/$$level.check) gates)"; \
+	  done; \
+	  if [ -z "$$killed" ]; then echo "$$name: SURVIVED"; status=1; else echo "$$name: killed by$$killed"; fi; \
+	done; exit $$status
+
 # SYNTHESIS
 define synth_rules
 build/$(1)/1_synth/inputs.stamp: FORCE
