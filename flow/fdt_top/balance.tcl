@@ -17,7 +17,7 @@ foreach tap {clock_tap_gates clock_tap_control_gates} {
 }
 set target [tap_mean [$block findNet clock_registers] 0]
 set plan [plan_clock_inputs $gate_nets [memory_clock_pins $lane_master] $target \
-  $clock_balance_tolerance $clock_pad_delay $clock_pad_limit]
+  $clock_balance_tolerance $clock_pad_delay $clock_pad_limit $clock_feed_limit]
 puts [format "clock: %d gates and memories to move against %.1f ps" [llength $plan] $target]
 
 # CHANGES

@@ -152,6 +152,7 @@ set clock_target_limit 560            ;# ps
 set clock_gating_margin 25           ;# ps of hold kept at the bypass mux
 set divider_registers {*u_clock_div*} ;# clock sources, out of the chains and of the core skew
 set clock_pad_limit 40
+set clock_feed_limit 12               ;# clock inputs moved onto one net after routing
 set clock_pad_delay 25                ;# ps of one pad buffer at the slow corner
 set hold_buffer BUFx2_ASAP7_75t_R
 set hold_margin 10                    ;# ps

@@ -727,7 +727,10 @@ proc memory_clock_pins {lane_master} {
 
 # The same balance on a routed design, in two steps: the moves are chosen on
 # the extracted parasitics first, and made once the router follows changes.
-proc plan_clock_inputs {tap_nets memory_pins target tolerance pad_delay limit} {
+# The latest inputs move first, and each net higher up takes at most
+# feed_limit of them: 38 control gates moved onto the control gate tap's own
+# wire once slowed its edge so much that their registers ended 200 ps late.
+proc plan_clock_inputs {tap_nets memory_pins target tolerance pad_delay limit feed_limit} {
   set ::memory_of_buffer [dict create]
   set inputs {}
   foreach net $tap_nets {
@@ -743,12 +746,17 @@ proc plan_clock_inputs {tap_nets memory_pins target tolerance pad_delay limit} {
     lappend inputs $input memory
   }
   set arrivals [sink_arrivals]
-  set plan {}
+  set ordered {}
   foreach {iterm kind} $inputs {
     set arrival [sink_group_arrival $iterm $kind $arrivals]
-    if {$arrival eq ""} {
-      continue
+    if {$arrival ne ""} {
+      lappend ordered [list $iterm $arrival]
     }
+  }
+  set plan {}
+  set fed [dict create]
+  foreach entry [lsort -real -decreasing -index 1 $ordered] {
+    lassign $entry iterm arrival
     if {$arrival > $target + $tolerance} {
       set late [expr {$arrival - $target}]
       set here [pin_arrival $iterm]
@@ -756,6 +764,10 @@ proc plan_clock_inputs {tap_nets memory_pins target tolerance pad_delay limit} {
       set best_error $late
       foreach point [feed_points $iterm] {
         lassign $point net feed_arrival
+        set name [$net getName]
+        if {[dict exists $fed $name] && [dict get $fed $name] >= $feed_limit} {
+          continue
+        }
         set error [expr {abs($here - $feed_arrival - $late)}]
         if {$error < $best_error} {
           set best $net
@@ -763,6 +775,7 @@ proc plan_clock_inputs {tap_nets memory_pins target tolerance pad_delay limit} {
         }
       }
       if {$best ne ""} {
+        dict incr fed [$best getName]
         lappend plan [list $iterm feed $best $arrival]
       }
     } elseif {$arrival < $target - $tolerance} {
