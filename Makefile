@@ -205,6 +205,7 @@ signoff:
 	$(MAKE) BLOCK=fdt_top check-floorplan CHECK_STAGE=6_final || status=1; \
 	$(MAKE) BLOCK=fdt_top check-spares || status=1; \
 	$(MAKE) sim-xcheck || status=1; \
+	$(MAKE) check-duty || status=1; \
 	exit $$status
 
 # RELEASE
