@@ -727,9 +727,11 @@ proc memory_clock_pins {lane_master} {
 
 # The same balance on a routed design, in two steps: the moves are chosen on
 # the extracted parasitics first, and made once the router follows changes.
-# The latest inputs move first, and each net higher up takes at most
-# feed_limit of them: 38 control gates moved onto the control gate tap's own
-# wire once slowed its edge so much that their registers ended 200 ps late.
+# The latest inputs move first, each net higher up takes at most feed_limit
+# of them, and a tap's own wire takes none: 38 control gates moved onto the
+# control gate tap's wire once slowed the edge of its tree so much that their
+# registers ended 200 ps late, and 12 there still cost 27 ps of hold at
+# clk_ctl_o.
 proc plan_clock_inputs {tap_nets memory_pins target tolerance pad_delay limit feed_limit} {
   set ::memory_of_buffer [dict create]
   set inputs {}
@@ -766,6 +768,9 @@ proc plan_clock_inputs {tap_nets memory_pins target tolerance pad_delay limit fe
         lassign $point net feed_arrival
         set name [$net getName]
         if {[dict exists $fed $name] && [dict get $fed $name] >= $feed_limit} {
+          continue
+        }
+        if {[string match clock_tap* [[[$net getFirstOutput] getInst] getName]]} {
           continue
         }
         set error [expr {abs($here - $feed_arrival - $late)}]
