@@ -29,6 +29,22 @@ repair_timing -hold -hold_margin $hold_margin
 # a delay cell of its own, and only where its functional setup slack pays for it.
 pad_hold_misses shift $hold_margin {}
 
+# OUTPUT HOLD
+# Here the output budgets count from the mean of the top's own registers. In
+# flat timing they count from the mean of both levels, which the lanes'
+# registers pull later at FF. The box outputs had 29.9 ps of hold here and
+# -0.5 ps flat, the noc outputs 31.7 and -1.8 ps. So the outputs keep a
+# margin that covers that difference, in both modes. The forwarded clock has
+# its own window and is left out.
+set data_outputs {}
+foreach port [all_outputs] {
+  if {[get_full_name $port] ne "clk_ctl_o"} {
+    lappend data_outputs $port
+  }
+}
+pad_hold_misses func $output_hold_margin $data_outputs
+pad_hold_misses shift $output_hold_margin $data_outputs
+
 # Delay cells put in for hold drive slowly, and four pins behind them passed
 # the slew limit, so the electrical repair runs once more. Sign-off's
 # extraction read 3% more slew than the router's on those pins, so a margin

@@ -156,6 +156,7 @@ set clock_feed_limit 12               ;# clock inputs moved onto one net after r
 set clock_pad_delay 25                ;# ps of one pad buffer at the slow corner
 set hold_buffer BUFx2_ASAP7_75t_R
 set hold_margin 10                    ;# ps
+set output_hold_margin 40             ;# ps at output ports, against the flat reference
 # Global-route estimates put the clock trunk about 120 ps late, so hold
 # repair there padded the control-to-core paths by up to 800 ps that routed
 # wires then did not need. Hold is repaired after the tree and on the
