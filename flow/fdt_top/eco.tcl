@@ -65,3 +65,67 @@ filler_placement $fill_cells
 global_connect
 detailed_route -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
   -output_drc $build_dir/5_eco/drc.rpt -droute_end_iter 64 -verbose 0
+
+# LEFTOVER VIOLATIONS
+# The ECO with the output hold pads left two M2 end-of-line misses between
+# a register's pin and a passing wire, which three more routes with those
+# nets first did not clear, and mirroring the registers shut in their
+# neighbours' pins. Each cell at a marker is moved two sites along its row
+# and legalized, and its nets and those at the markers are routed anew.
+proc violation_sources {report kind} {
+  set names {}
+  if {![file exists $report]} {
+    return $names
+  }
+  set in [open $report]
+  foreach line [split [read $in] \n] {
+    foreach {-> name} [regexp -all -inline "$kind:(\\S+)" $line] {
+      lappend names $name
+    }
+  }
+  close $in
+  return [lsort -unique $names]
+}
+
+set report $build_dir/5_eco/drc.rpt
+set marked [violation_sources $report inst]
+if {[llength $marked]} {
+  set block [ord::get_db_block]
+  remove_fillers
+  set routed_nets [net_signatures]
+  global_route -start_incremental
+  set step [expr {2 * [[lindex [$block getRows] 0] getSpacing]}]
+  set untouched {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend untouched $inst
+    }
+  }
+  foreach name $marked {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco: no instance $name at a routing violation"
+    }
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$x + $step}] $y
+    puts "eco: $name moved by two sites"
+  }
+  detailed_placement
+  foreach inst $untouched {
+    $inst setPlacementStatus PLACED
+  }
+  foreach name [violation_sources $report net] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  destroy_changed_wires $routed_nets
+  global_route -end_incremental
+  filler_placement $fill_cells
+  global_connect
+  detailed_route -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
+    -output_drc $report -droute_end_iter 64 -verbose 0
+}
