@@ -171,6 +171,75 @@ idle more often (integral memories enabled in 83% to 86% of cycles, cascade
 lower bank in 37% to 38%), so a lane inside the engine would save more than
 its own run shows.
 
+Measured savings
+----------------
+
+R22 is the first sign-off power check of the gated memories, on the same
+workloads and windows as R21. The lane figure is the lane's own run, and the
+engine figure the top's ``power_mw``, which adds four lanes.
+
+.. list-table:: Sign-off power by group, mW, R21 against R22
+   :header-rows: 1
+
+   * - group
+     - lane R21
+     - lane R22
+     - top's own R21
+     - top's own R22
+   * - ``power_mw``
+     - 52.05
+     - 46.90
+     - 48.05
+     - 33.75
+   * - internal
+     - 31.54
+     - 26.38
+     - 32.35
+     - 18.03
+   * - switching
+     - 5.70
+     - 5.70
+     - 5.04
+     - 5.03
+   * - leakage
+     - 0.81
+     - 0.81
+     - 0.86
+     - 0.88
+   * - clock network
+     - 4.18
+     - 4.31
+     - 5.70
+     - 5.80
+   * - registers
+     - 11.57
+     - 11.56
+     - 11.00
+     - 10.99
+   * - combinational
+     - 2.01
+     - 1.96
+     - 1.34
+     - 1.35
+   * - memories, analysed (internal at the clock pins)
+     - 19.17
+     - 13.97
+     - 19.17
+     - 4.80
+   * - workload energy, nJ
+     - 1,349.0
+     - 1,215.4
+     -
+     -
+
+The engine went from 256.26 to 221.33 mW (-34.93 mW, -13.6%) and its
+workload energy from 19,186.7 to 16,571.1 nJ (-13.6%), against the 35.3 mW
+expected above. A lane saved 5.16 mW (5.22 expected) and the top's own part
+14.30 mW (14.41 expected). The new gates and the clock-stage changes around
+them cost 0.13 mW of clock network in a lane and 0.10 mW in the top. The
+groups add up to ``power_mw`` with the limits' fixed memory figures (14.0 mW
+a lane, 9.8 mW in the top), which do not change.
+
 Enable duty check
 -----------------
 
@@ -246,5 +315,5 @@ Not covered
 * The check sees the enable of each ``fdt_clock_gate`` at RTL. A gate
   bypassed in the netlist, or a macro clock that does not come through a gate,
   is not seen.
-* The savings above are expected figures. They are not measured until the
-  next sign-off run.
+* The measured savings rest on the memories' typical-only Liberty, as the
+  power figures of every run do.

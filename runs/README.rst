@@ -230,3 +230,23 @@ paths or report lines, the diagnosis and the fix that followed.
      - 0
      - 8,571 um2 top, 5,562 um2 lane
      - ``r21_release.rst``
+   * - R22
+     - lane
+     - gated memories, ECO stage without shared shift-mode hold cells; SIGNOFF PASS ``fdt_lane`` (28 checks), 46.90 mW
+     - +15.8 (sign-off)
+     - 0
+     - +12.6 (sign-off)
+     - -
+     - 0
+     - 5,550 um2
+     - ``r22_memory_clock_gates.rst``
+   * - R22
+     - top
+     - gated memories, five layouts: balance and output hold fixed, then the last route violations; fourth layout FAIL on ``routing`` only, 221.33 mW
+     - +19.3 (sign-off); flat +9.3
+     - 0
+     - +8.0 (sign-off); flat +7.7
+     - -
+     - 5, then 0
+     - 8,675 um2
+     - ``r22_memory_clock_gates.rst``

@@ -12,69 +12,57 @@ Grouped face boxes go to the ISP's exposure statistics over a 64-bit link.
 
 ## Status
 
-Release 1.2 is commit c0b019f. It puts the track's miss count into
-bits 11:8 of the face-box record, so that the exposure statistics can tell
-a matched box from a predicted one, and builds that change as a metal-only
-ECO of the release 1.1 top (`doc/eco.rst`). One `make release` from a clean
-checkout (R20, at 17df4f5, `runs/r21_release.rst`) rebuilt the lane and
-the 1.1 top from their sources, found them equal to the 1.1 sums in
-`eco/start.sha256`, applied the ECO and ran the sign-off with the release
-bars at both levels. R20 failed the top's `levels` and `record` checks
-because the ECO streamed the lane's GDS again after the lane's run. With
-that fixed, `make release` at c0b019f in the same build folder (R21) found
-every layout stage unchanged and ended in `SIGNOFF PASS fdt_lane: 29
-passed` and `SIGNOFF PASS fdt_top-eco: 32 passed`. The project's scripts passed on the
-ECO's layout in the same run, and the hand-off views and
-`build/views/RELEASE.txt` were written from that build. `signoff/pending`
-is empty.
+Release 2.0 cuts the engine's workload power by 13.6%, from 256.26 mW in
+release 1.2 (R21) to 221.33 mW (R22), and its workload energy from 19,187 to
+16,571 nJ, with the same function at the ports. Each memory wrapper now
+clocks its macro through a clock gate opened by the memory's enable, because
+the macro models charge their clock-pin power on every edge whether the
+macro is enabled or not (`doc/power.rst`). Every mask changes. The bench is
+the one of release 1.2, `tests/cases` are 1.2's, and `bench_cycles` (lane
+30,613, top 88,884) and slot use (82%) are as in R21.
 
-Release 1.2 builds from its own commit, with `make release` in a checkout
-of c0b019f. Main holds its function in the sources: the tracker's RTL, the
-model, the `misses` case and the regenerated cases were changed as the patch
-had them, and the patch is gone, so main synthesizes and lays out the 1.2
-function directly. The six faults of the miss count are faults of the top's
-own sign-off (`tests/faults/`), and the ECO stage stays for the next late
-change (`doc/eco.rst`). The figures below are those of release 1.2. No
-sign-off run of main since then is recorded.
+| power, mW (sign-off, workload) | R21 (1.2) | R22 (2.0) |
+|---|---|---|
+| engine, the top's `power_mw` | 256.26 | 221.33 |
+| one lane, its own bench | 52.05 | 46.90 |
+| top's own cells and memories | 48.05 | 33.75 |
+| memory internal power, four lanes and top (Liberty) | 95.8 | 60.7 |
 
-Release 1.2 against release 1.1 (9d658af), as built at c0b019f:
+Release 2.0 against release 1.2:
 
-- At the ports only bits 11:8 of a box record change: the miss count after
-  the frame's update, 0 when a detection matched or opened the track. The
-  end record and every other port are as before (`doc/interface.rst`,
-  `doc/integration.rst`).
-- The 1.1 RTL and scripts are frozen and still build the 1.1 top. The RTL
-  line, the model, the new `misses` case and the cases written again are
-  `eco/box_miss_count.patch`, which make applies to a copy in
-  `build/eco/src`. With the new cases the bench fails on the 1.1 RTL at the
-  box records and passes on the patched RTL. Six mutants of the changed
-  line each fail the bench, as faults of the ECO's sign-off.
-- `make eco-all` synthesizes the patched copy, finds the four registers
-  whose next state changed (`u_tracker.box_data[11:8]`), rebuilds each from
-  spare gates near it and reroutes the touched nets on the routed 1.1
-  database. The patch took 9 of the 282 spares, all from the cluster beside
-  the box registers, and rerouted 21 nets. The sign-off's `[frozen]` check
-  finds no cell added, removed, moved or resized and no change to the base
-  layers, placement, clock tree, ports, pins, outline or the layers V7 to
-  M9. The masks M1 to M7 and V1 to V6 change.
-- Sign-off slack is unchanged (setup +20.8 ps, hold +6.5 ps). The lane is
-  untouched, and its abstract and timing views are held to their 1.1 sums
-  before the ECO starts.
+- RTL: one clock gate in each of the three memory wrappers (329910b); the
+  1.2 change is folded into the sources (6910b74). No pipeline, memory
+  organization or interface changed. The RTL is frozen again at 329910b.
+- Clock stage: a memory's own gate takes the place of its clock buffer at
+  both levels, resized to an ICGx4 beside the memory's pin.
+- Flow fixes found on the way (R22): the lane's ECO stage removes hold cells
+  from setup misses and pads scan inputs one by one; the top's balance after
+  routing moves at most 12 clock inputs onto a net and none onto a tap's own
+  wire; the top's ECO stage keeps 40 ps of hold at the data outputs, which
+  flat timing counts from a later reference, and moves a cell at a leftover
+  routing violation by two sites.
+- Hand-off views: the top's boundary constraints take their reference
+  latencies from a flat session, and the views are within 1.5 ps of flat
+  timing at every port (`doc/integration.rst`).
+- `make check-duty` holds every clock gate's enable duty on the workload to
+  `tests/power/`, and five power mutants (gates held open) fail it.
+
+Release 1.2 builds from its own commit, c0b019f, with `make release` in a
+checkout of it. Its ECO patch is folded into the sources, its six faults
+are faults of the top's own sign-off (`tests/faults/`), and the ECO stage
+stays for the next late change, starting from the last release's routed top
+(`doc/eco.rst`).
 
 The memories have typical-only views, which the sign-off derates by 10%, so
 the figures for paths through the memories, power and IR drop are estimates.
 
 Open weaknesses:
 
-- The ECO remakes every signal mask from M1 to M7. The capture registers'
-  nets run 86 um to the spare cluster, and the router draws their new
-  branches on M5 to M7; an incremental route on the routed top takes no
-  layer limit per net, and a scratch route of the patch alone still redrew
-  two nets whose old wires reach M5 and M6 (`doc/eco.rst`).
-- The patched path from `box_ready` to `box_data[9]` leaves +15.7 ps of the
-  box link's 300 ps input budget in flat timing at SS, where release 1.1
-  had +96.4 ps: it runs through the old data gate, an OAI32 of the weakest
-  drive, which now drives the patch 12 um away.
+- Release 1.2's metal-only ECO remade every signal mask from M1 to M7, and
+  left its patched path from `box_ready` to `box_data[9]` at +15.7 ps of
+  the 300 ps budget. Release 2.0 synthesizes that logic afresh (box input
+  +81.1 ps flat at SS), but a later metal-only change meets the same router
+  limits (`doc/eco.rst`).
 - The patch builder finds changed registers and equal nets by random
   simulation (16,384 patterns; 1,024 missed one of the four registers). The
   sign-off's equivalence proof covers the result, so a register that it
@@ -105,58 +93,70 @@ Open weaknesses:
   is not reached by any run.
 - A `rst_n` pulse that does not span a rising clock edge can reset the top
   without its lanes. The interface note forbids it, and no run tests it.
-- The routed wires put the lane clock pins 6.5 ps later than the clock
-  stage's placement estimate (R16), and the balance does not correct for
-  it. With the spare registers the top's mean moved 8.7 ps earlier, so the
-  lanes' registers now end -1.2 to +4.4 ps from it at SS (R18).
-- The spare cells cut the smallest margins: flat hold in `func` at FF is
-  +2.1 ps on the `noc_arlen` outputs (R16: +6.5), and flat setup at SS
-  +13.5 ps in the MAC's accumulator (R16: +20.9 on `clk_ctl_o`).
-- The ECO stage's hold pads on the scan inputs in `shift` grew from 194 to
-  363 um2 with the new clock balance (R16). The top's hold buffers are
-  4.09% of its cell area (R18).
+- The routed wires put the lane clock pins later than the clock stage's
+  placement estimate (R16), and the balance does not correct for it.
+- Flat timing counts the top's output budgets from the mean of both levels'
+  registers, which the lanes pull about 32 ps later at FF than the top's own
+  mean. The top's ECO stage pads the data outputs to 40 ps of hold on its
+  own timing (74 pins in R22), so flat hold at FF is +7.7 ps in `func` and
+  +9.6 ps in `shift`, on the `box` outputs.
+- The smallest margins of R22: sign-off setup +15.8 ps in the lane (R21:
+  +35.2) and +19.3 ps in the top, flat setup +9.3 ps at SS in `func`, top
+  insertion delay 551.3 ps of 595 ps at SS (R21: 515.3 flat).
+- The top's hold buffers are 4.28% of its cell area and the lane's 5.10%
+  (R22). The lane's ECO stage removes hold cells from setup misses and pads
+  scan inputs one by one, which the flow had not needed before R22.
+- The top's ECO stage route left two M2 end-of-line violations at register
+  pins in R22. A scripted step moves each cell at a marker by two sites and
+  routes its nets again; three further routes with those nets first had not
+  cleared them.
+- The power figures rest on the memories' typical-only Liberty, whose clock
+  pin energy is the same enabled or not. The lane's own bench, whose run
+  gives the lane's `power_mw`, toggles `band_data` at 0.50 per cycle against
+  0.06 in the engine's workload, so the lane figure likely overstates the
+  lane inside the engine. The enable duty check runs at RTL only.
 - The release 1.2 hand-off views count the top's port budgets from a top
   register picked at SS, and are up to 6.5 ps optimistic on hold at FF on
   the `noc_*` and `box_*` outputs against flat timing, which leaves 2.0
   and 4.8 ps there. Rebuilt by `make hand-off` on the same layout, with
   reference latencies from a flat session, they are within 1.1 ps
   (`doc/integration.rst`). The TT model is not compared.
-- Release 1.2 used 9 spare gates and no spare register, so the spare
-  registers and the control-domain spares are still unproven in use. The
-  box cluster now has no NOR2, AO22, INV, OAI21 or OAI22 left, and a second
-  change near the box link would take them from clusters farther away.
+- The spare registers and the control-domain spares are unproven in use.
+  Release 2.0 places all 282 spares afresh; the worst distance from a cell
+  to the nearest spare of each type is 129.0 um (R22, R21: 115.6 um).
 
-The RTL is frozen at commit 76c2214. The lane outline is 125.280 x 220.320
-um at 54.06% utilization, and the die 536.112 x 393.120 um with a notch of
+The RTL is frozen again at commit 329910b, for release 2.0 (before it at
+76c2214). The lane outline is 125.280 x 220.320 um at 54.02% utilization, and the die 536.112 x 393.120 um with a notch of
 214.272 x 136.080 um at the northeast corner.
 
 ## Targets and results
 
-Figures are from R21 (commit c0b019f) unless a cell names another run.
+Figures are from R22, the working build of release 2.0, unless a cell names
+another run.
 
 | target | limit | lane | top | flat, both levels |
 |---|---|---|---|---|
-| setup, every mode and corner | 0 ps or more | +35.2 ps | +20.8 ps | +13.5 ps func SS, +222.1 ps shift SS |
-| hold, every mode and corner | 0 ps or more over 8 ps | +13.0 ps | +6.5 ps (shift FF) | +2.0 ps func FF, +6.2 ps shift FF |
+| setup, every mode and corner | 0 ps or more | +15.8 ps | +19.3 ps | +9.3 ps func SS, +232.7 ps shift SS |
+| hold, every mode and corner | 0 ps or more over 8 ps | +12.6 ps | +8.0 ps (shift FF) | +7.7 ps func FF, +9.6 ps shift FF |
 | setup and hold uncertainty | 25 ps and 8 ps | in the SDC | in the SDC | in the SDC |
-| port budgets (noc 420, box 300, ctl 670 ps) | as given | links 420 ps each side | sdc check passes | lane links 66.9 ps slack or more; `box_ready` +15.7 ps |
-| lane utilization | 54% | 54.06% | | |
+| port budgets (noc 420, box 300, ctl 670 ps) | as given | links 420 ps each side | sdc check passes | lane links 118.1 ps slack or more; box input +81.1 ps |
+| lane utilization | 54% | 54.02% | | |
 | channels between lanes | 12 um or less | | 9.936 um | |
-| SLVT share of cells | 32% or less | 6.1% | 7.5% | |
-| skew, flops and memory clock pins | 100 ps or less | | 44.1 ps | 36.7 ps SS, 42.0 ps FF |
-| insertion delay, core | 595 ps or less | | 562.1 ps | 515.3 ps SS |
-| insertion delay, divided clock | 714 ps or less | | 574.5 ps | 545.5 ps SS |
-| hold buffers | under 10% of cell area | 4.87% | 4.09% | |
-| static IR drop | 1% lane, 2% top of 3% | 0.146% (estimate) | 1.35% (estimate) | |
+| SLVT share of cells | 32% or less | 4.3% | 9.1% | |
+| skew, flops and memory clock pins | 100 ps or less | | | 72.0 ps SS, 58.4 ps FF |
+| insertion delay, core | 595 ps or less | | | 551.3 ps SS |
+| insertion delay, divided clock | 714 ps or less | | | 553.9 ps SS |
+| hold buffers | under 10% of cell area | 5.10% | 4.28% | |
+| static IR drop | 1% lane, 2% top of 3% | 0.164% (estimate) | 1.22% (estimate) | |
 | verdict latency | 12 cycles or less | 11 (lane assertion) | | |
 | slot use, workload | 80% or more | | 82% | |
+| workload power, `power_mw` | 230.6 mW or less (10% below R21) | 46.90 mW | 221.33 mW (engine) | |
 | scan shift, every chain | passes | 4 chains of 2,063 | 4 chains of 11,477 (42 spare registers off them) | |
 | DRC, LVS | clean | pass | pass | |
-| sign-off verdict, release bars with `record` | SIGNOFF PASS | PASS (29 checks) | PASS (32 checks, `fdt_top-eco`) | scripts pass |
-| coverage, lines and branches, main bench | 90% | 99.28%, 97.85% | 98.84%, 97.09% | |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 30, 18 | 28, 20 | |
-| metal-only ECO: cells added, removed, moved, resized | 0 | | 0, 0, 0, 0 (9 spares used, 21 nets) | |
-| ECO masks kept: base layers, V7 to M9 | unchanged | | unchanged (`frozen` passes) | |
+| sign-off verdict | SIGNOFF PASS | PASS (28 checks) | the release run gives it | scripts pass |
+| coverage, lines and branches, main bench | 90% | 99.28%, 98.16% | 98.84%, 97.09% | |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 29, 19 | 29, 20 | |
+| power mutants caught by `make check-duty` | all | 5 of 5 | | |
 
 ## Repository
 
@@ -195,6 +195,8 @@ The synthesis, place-and-route, simulation and equivalence tools are listed in
 | `make synth BLOCK=fdt_lane` | synthesis of one level |
 | `make route BLOCK=fdt_lane` | the layout flow of one level up to routing |
 | `make views` | hand-off views: GDS, LEF, Liberty, netlists, SPEF, SDC |
+| `make check-duty` | every clock gate's enable duty on the power workloads at RTL against `tests/power/`; `check-duty-mutants` plants the five power mutants |
+| `make power-tables RUN=NAME` | the tables of `doc/power.rst` from a sign-off run's power check |
 | `make check-spares BLOCK=fdt_top` | the top's spare cells against their plan and reach, on the routed layout |
 | `make eco-all` | a metal-only change: the last release's top rebuilt and checked against its sums, the patched sources, their synthesis, the patch and the rerouted top in `build/eco/fdt_top` |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off and the project's own checks |
@@ -208,8 +210,9 @@ fails on an unconstrained endpoint, an unmatched constraint, an illegal macro or
 an unconnected supply, an equivalence proof of that netlist against the RTL,
 `signoff run --early` on every level, and the floorplan and scan check. The
 top's function checks also plant the six faults in `tests/faults/`, each of
-which must fail the bench, and `make eco-sources` writes the ECO stage's
-copy of the sources.
+which must fail the bench, `make eco-sources` writes the ECO stage's
+copy of the sources, and `make check-duty` and `check-duty-mutants` run the
+enable duty check and its five power mutants.
 
 Only a run of `signoff` that ends in `SIGNOFF PASS` signs a level off. Items
 not yet met are listed in `signoff/pending`.
