@@ -15,10 +15,9 @@ patches in ``eco/``, which make applies to a copy of the sources in
 
 No change is open now. ``eco/`` holds no patch, so ``make eco-sources``
 writes a plain copy of the sources, and CI runs it to keep the copy and its
-design description working. ``eco/start.sha256`` still holds the sums of
-the release 1.1 start. The next change replaces them with those of the
-release it starts from (``START.sha256`` in the views of its ``make
-release``), and adds its patch, its faults, its ``[frozen]`` reason and the
+design description working. ``eco/start.sha256`` holds the sums of the
+release 2.0 start, copied from ``START.sha256`` in the views of its release
+run (R23). The next change adds its patch, its faults, its ``[frozen]`` reason and the
 outputs that its registers feed (``ECO_PORTS`` in the Makefile).
 
 Steps

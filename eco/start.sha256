@@ -1,9 +1,9 @@
-190d158bf677fae8bb07e9153bb187387578feecd97b60f8af459ea5024f3f8f  build/fdt_top/6_final/final.def
-c9ec2f167727b17ecd514df6f26bbdebf295204990f78cf886429dfc76a592ba  build/fdt_top/6_final/final.v
-dc48690abed7df62a78c2206ba824597c532553af21899c2d682962c804fa2ed  build/fdt_lane/abstract/fdt_lane.lef
-aed20ec17f372db03574780ff872faa8a92387aba5ed0bf0710d03da1faf010e  build/fdt_lane/abstract/fdt_lane_SS.lib
-ce5ea28614edc2f276bd67cdf6f5dafb6dd5fae14bcc437260af956c5e99fc68  build/fdt_lane/abstract/fdt_lane_TT.lib
-37fd41b8ffa5303768c66dbd927c79dce7c8fdc89e278b18cbd8865ac6002e70  build/fdt_lane/abstract/fdt_lane_FF.lib
-5beb039c38db8d6a6d498f78068a27942834267da2fde418911085a5bd62f7aa  build/fdt_lane/abstract/fdt_lane_SS.latency
-a199d5b7ca799fda7ce6227cbddbacf96fb578fe05f12fe697e80a23ae516133  build/fdt_lane/abstract/fdt_lane_TT.latency
-e8a76da6f941b5ce0345ecf82edaf15b5ee9972952a9cf5fd8212bbb2150bcbc  build/fdt_lane/abstract/fdt_lane_FF.latency
+295319f35694053a521d90b950465889542f5069e67aa9740c26152619d1c7d5  build/fdt_top/6_final/final.def
+89b492740fa53a076b33ec3c56a77a21c26229fc2b8aa1bb0b0bbee954104787  build/fdt_top/6_final/final.v
+2adb443a96eb99b2de78e7f6731d1e799482aa1ea0145643adc8d1a0988c45c5  build/fdt_lane/abstract/fdt_lane.lef
+b0bc391d084949c00fcb9f9555d296bdacadef12a33196c0d1ff445635f037b3  build/fdt_lane/abstract/fdt_lane_SS.lib
+eb490ad752f8c32c7ba179e5eed2b00e009311e2429c41e36e0cf7a732cc7cb1  build/fdt_lane/abstract/fdt_lane_SS.latency
+c2ea25ca79d06ea79280dbcda17ffab8593c95fcafca808a4c1f33e8d7be76db  build/fdt_lane/abstract/fdt_lane_TT.lib
+373fa6e41479bb63507306edb65b12fc69fafd27865520252af17d3558576fd4  build/fdt_lane/abstract/fdt_lane_TT.latency
+8f4fc8d030d7888e71456a55d696a25df2aae1b03bf5d5a901f29a3d154a0124  build/fdt_lane/abstract/fdt_lane_FF.lib
+2a198180d8fcd5d4cfefc3c76488bac51d6d00b8bc5197811d2e144176def594  build/fdt_lane/abstract/fdt_lane_FF.latency

@@ -250,3 +250,13 @@ paths or report lines, the diagnosis and the fix that followed.
      - 5, then 0
      - 8,675 um2
      - ``r22_memory_clock_gates.rst``
+   * - R23
+     - both
+     - ``make release`` from a clean clone of 302229d, empty build: release 2.0, SIGNOFF PASS ``fdt_lane`` (29) and ``fdt_top`` (31), 221.33 mW
+     - +19.3 (sign-off); flat +9.3
+     - 0
+     - +8.0 (sign-off); flat +6.5
+     - -
+     - 0
+     - 8,675 um2 top, 5,550 um2 lane
+     - ``r23_release.rst``

@@ -12,9 +12,16 @@ Grouped face boxes go to the ISP's exposure statistics over a 64-bit link.
 
 ## Status
 
+Release 2.0 is commit 302229d. One `make release RUN=R23 THREADS=8` on a
+clean clone of it, with an empty build folder, ended in `SIGNOFF PASS
+fdt_lane: 29 passed` and `SIGNOFF PASS fdt_top: 31 passed` with the release
+bars, every project script passed, and the views and
+`build/views/RELEASE.txt` came from that build (`runs/r23_release.rst`).
+Its routed layouts are byte for byte those of the working build R22.
+
 Release 2.0 cuts the engine's workload power by 13.6%, from 256.26 mW in
-release 1.2 (R21) to 221.33 mW (R22), and its workload energy from 19,187 to
-16,571 nJ, with the same function at the ports. Each memory wrapper now
+release 1.2 (R21) to 221.33 mW (R22, R23), and its workload energy from
+19,187 to 16,571 nJ, with the same function at the ports. Each memory wrapper now
 clocks its macro through a clock gate opened by the memory's enable, because
 the macro models charge their clock-pin power on every edge whether the
 macro is enabled or not (`doc/power.rst`). Every mask changes. The bench is
@@ -131,12 +138,12 @@ The RTL is frozen again at commit 329910b, for release 2.0 (before it at
 
 ## Targets and results
 
-Figures are from R22, the working build of release 2.0, unless a cell names
-another run.
+Figures are from R22, the working build of release 2.0, which the release
+run R23 repeated with the same layouts, unless a cell names another run.
 
 | target | limit | lane | top | flat, both levels |
 |---|---|---|---|---|
-| setup, every mode and corner | 0 ps or more | +15.8 ps | +19.3 ps | +9.3 ps func SS, +232.7 ps shift SS |
+| setup, every mode and corner | 0 ps or more | +15.8 ps | +19.3 ps | +9.3 ps func SS, +232.3 ps shift SS |
 | hold, every mode and corner | 0 ps or more over 8 ps | +12.6 ps | +8.0 ps (shift FF) | +7.7 ps func FF, +9.6 ps shift FF |
 | setup and hold uncertainty | 25 ps and 8 ps | in the SDC | in the SDC | in the SDC |
 | port budgets (noc 420, box 300, ctl 670 ps) | as given | links 420 ps each side | sdc check passes | lane links 118.1 ps slack or more; box input +81.1 ps |
@@ -153,7 +160,7 @@ another run.
 | workload power, `power_mw` | 230.6 mW or less (10% below R21) | 46.90 mW | 221.33 mW (engine) | |
 | scan shift, every chain | passes | 4 chains of 2,063 | 4 chains of 11,477 (42 spare registers off them) | |
 | DRC, LVS | clean | pass | pass | |
-| sign-off verdict | SIGNOFF PASS | PASS (28 checks) | the release run gives it | scripts pass |
+| sign-off verdict, release bars with `record` (R23) | SIGNOFF PASS | PASS (29 checks) | PASS (31 checks) | scripts pass |
 | coverage, lines and branches, main bench | 90% | 99.28%, 98.16% | 98.84%, 97.09% | |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 29, 19 | 29, 20 | |
 | power mutants caught by `make check-duty` | all | 5 of 5 | | |
