@@ -45,15 +45,15 @@ set core [at_mean_arrival clk]
 set control [at_mean_arrival clk_ctl]
 
 # RESETS
-# Both resets are asserted asynchronously and released through a two-register
-# synchronizer in their own domain. They reach the synchronizers within one
-# core cycle.
+# A reset pin may change at any moment and reaches nothing but the first
+# register of its synchronizers, where a sample taken during a change is
+# resolved by the second register. The bound only keeps each pin's wire to
+# those registers within one core cycle, so the delay is taken without clock
+# latency from an input delay of 0 against clk, which runs in every mode.
 set_max_delay 841.75 -ignore_clock_latency -from [get_ports {rst_n rst_ctl_n}]
-# The release is resolved by the synchronizers, so no hold check applies.
+set_input_delay {*}$core 0 [get_ports {rst_n rst_ctl_n}]
+# A change of the pin has no hold relation to any edge.
 set_false_path -hold -from [get_ports {rst_n rst_ctl_n}]
-# The launch point of each bound: a reset takes its own domain's clock.
-set_input_delay {*}$core 0 [get_ports rst_n]
-set_input_delay {*}$control 0 [get_ports rst_ctl_n]
 
 # NOC PORT
 set noc_in [get_ports -filter "direction == input" noc_*]

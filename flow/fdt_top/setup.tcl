@@ -172,7 +172,10 @@ set untimed_endpoints {u_lane*/scan_in* u_lane*/*/SI}
 # pads against the clock skew between neighbours on different clock nets.
 set scan_order chain_order_by_clock
 set scan_band_height 2.16             ;# um, eight rows
-set scan_exclude $divider_registers
+# The reset synchronizers sample pins that change at any moment, so no scan
+# path may pass through them.
+set synchronizer_registers {*u_clock_reset.u_*_sync.*}
+set scan_exclude [concat $divider_registers $synchronizer_registers]
 set scan_buffer BUFx2_ASAP7_75t_R
 set scan_enable_buffer BUFx6f_ASAP7_75t_L
 set scan_enable_fanout 16

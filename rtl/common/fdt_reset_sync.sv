@@ -1,4 +1,4 @@
-// Two-register reset synchronizer that asserts at once and releases on the second clock edge.
+// Two-register reset synchronizer that asserts and releases on edges of its clock.
 module fdt_reset_sync (
   input  logic clk,
   input  logic rst_in_n,
@@ -8,15 +8,11 @@ module fdt_reset_sync (
   logic stage1_n;
   logic stage2_n;
 
-  // These are the only asynchronous-reset registers of the design.
-  always_ff @(posedge clk or negedge rst_in_n) begin
-    if (!rst_in_n) begin
-      stage1_n <= 1'b0;
-      stage2_n <= 1'b0;
-    end else begin
-      stage1_n <= 1'b1;
-      stage2_n <= stage1_n;
-    end
+  // The first register samples the pin at any moment and may go metastable,
+  // so only the second one's output is used.
+  always_ff @(posedge clk) begin
+    stage1_n <= rst_in_n;
+    stage2_n <= stage1_n;
   end
 
   assign rst_out_n = stage2_n;

@@ -1,4 +1,4 @@
-// Clock and reset unit with the control clock divider, its test bypass and one reset synchronizer per domain.
+// Clock and reset unit with the control clock divider, its test bypass and the reset synchronizers.
 module fdt_clock_reset (
   input  logic clk,
   input  logic rst_n,
@@ -7,31 +7,38 @@ module fdt_clock_reset (
   output logic clk_ctl,
   output logic core_rst,
   output logic ctl_rst,
+  output logic ctl_seen,
   output logic sys_rst,
   output logic core_reset_status
 );
 
   logic core_rst_n;
   logic ctl_rst_n;
-  logic system_n;
+  logic ctl_seen_n;
   logic sys_rst_n;
   logic clk_div;
 
-  // SYSTEM RESET
-  // Both resets asserted together form a system reset, and only it stops the divider.
-  assign system_n = rst_n | rst_ctl_n;
-
-  fdt_reset_sync u_sys_sync (
-    .clk       (clk),
-    .rst_in_n  (system_n),
-    .rst_out_n (sys_rst_n)
-  );
-
+  // CORE SIDE
+  // Every reset changes only at an edge of the clock of the registers that
+  // take it. The core sees the control reset through a synchronizer of its
+  // own on clk, which asserts before the control registers start to clear
+  // and runs while the divider is stopped.
   fdt_reset_sync u_core_sync (
     .clk       (clk),
     .rst_in_n  (rst_n),
     .rst_out_n (core_rst_n)
   );
+
+  fdt_reset_sync u_ctl_core_sync (
+    .clk       (clk),
+    .rst_in_n  (rst_ctl_n),
+    .rst_out_n (ctl_seen_n)
+  );
+
+  // SYSTEM RESET
+  // Both resets seen at one edge form a system reset, and only it stops the
+  // divider.
+  assign sys_rst_n = core_rst_n | ctl_seen_n;
 
   // CONTROL CLOCK
   fdt_clock_div u_clock_div (
@@ -47,6 +54,7 @@ module fdt_clock_reset (
     .clk_out   (clk_ctl)
   );
 
+  // CONTROL SIDE
   fdt_reset_sync u_ctl_sync (
     .clk       (clk_ctl),
     .rst_in_n  (rst_ctl_n),
@@ -55,6 +63,7 @@ module fdt_clock_reset (
 
   assign core_rst = !core_rst_n;
   assign ctl_rst = !ctl_rst_n;
+  assign ctl_seen = !ctl_seen_n;
   assign sys_rst = !sys_rst_n;
 
   // CORE RESET STATUS

@@ -1,7 +1,8 @@
 // Frame controller that starts frames, copies their settings, runs their phases and hands bands to the lanes.
 module fdt_frame_ctl (
   input  logic         clk,
-  input  logic         rst,
+  input  logic         rst,                  // core reset
+  input  logic         sys_rst,              // both domains in reset
 
   // control domain, read through timed paths
   input  logic         ctl_in_reset,
@@ -46,6 +47,7 @@ module fdt_frame_ctl (
   output logic         start_predict,
   output logic         start_close,
   input  logic         tracker_idle,
+  input  logic         end_moved,
   input  logic [6:0]   live_count,
   input  logic         track_lost,
   input  logic [6:0]   detections,
@@ -243,15 +245,37 @@ module fdt_frame_ctl (
     end
   end
 
-  // EVENTS
-  // A pulse is held for two core cycles so that one clk_ctl edge sees it.
-  logic [3:0] event_now;
-  logic [3:0] event_last;
+  // FRAME END
+  // An end record that moved is owed a FRAME_DONE until the frame's figures
+  // are written. A core reset that comes first clears those figures, and the
+  // event is then raised by the reset itself. A record that moves at the
+  // reset's first edge counts too, since the port took it.
+  logic done_owed;
+  logic done_in_reset;
 
-  assign event_now = {track_overflow, group_overflow, bus_error, frame_finished};
+  assign done_in_reset = rst && (done_owed || end_moved);
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      done_owed <= 1'b0;
+    end else if (end_moved) begin
+      done_owed <= 1'b1;
+    end else if (state == FINISH) begin
+      done_owed <= 1'b0;
+    end
+  end
+
+  // EVENTS
+  // A pulse is held for two core cycles so that one clk_ctl edge sees it.
+  // Only a system reset, which clears IRQ_STATUS too, clears these registers,
+  // so an event raised before or at a core reset still reaches IRQ_STATUS.
+  logic [3:0] event_now;
+  logic [3:0] event_last;
+
+  assign event_now = {track_overflow, group_overflow, bus_error, frame_finished || done_in_reset};
+
+  always_ff @(posedge clk) begin
+    if (sys_rst) begin
       event_last <= '0;
       event_frame_done <= 1'b0;
       event_bus_error <= 1'b0;

@@ -50,6 +50,7 @@ module fdt_top (
   logic clk_ctl;
   logic core_rst;
   logic ctl_rst;
+  logic ctl_seen;
   logic sys_rst;
   logic core_reset_status;
 
@@ -61,6 +62,7 @@ module fdt_top (
     .clk_ctl           (clk_ctl),
     .core_rst          (core_rst),
     .ctl_rst           (ctl_rst),
+    .ctl_seen          (ctl_seen),
     .sys_rst           (sys_rst),
     .core_reset_status (core_reset_status)
   );
@@ -176,6 +178,7 @@ module fdt_top (
   logic         start_predict;
   logic         start_close;
   logic         tracker_idle;
+  logic         end_moved;
   logic         track_lost;
   logic [6:0]   detections;
   logic         start_bands;
@@ -198,7 +201,8 @@ module fdt_top (
   fdt_frame_ctl u_frame_ctl (
     .clk                  (clk),
     .rst                  (core_rst),
-    .ctl_in_reset         (ctl_rst),
+    .sys_rst              (sys_rst),
+    .ctl_in_reset         (ctl_seen),
     .start_pending        (start_pending),
     .start_ack            (start_ack),
     .commit_req           (commit_req),
@@ -234,6 +238,7 @@ module fdt_top (
     .start_predict        (start_predict),
     .start_close          (start_close),
     .tracker_idle         (tracker_idle),
+    .end_moved            (end_moved),
     .live_count           (live_count),
     .track_lost           (track_lost),
     .detections           (detections),
@@ -383,6 +388,7 @@ module fdt_top (
     .record_data  (record_data),
     .record_taken (record_taken),
     .idle         (box_idle),
+    .end_moved    (end_moved),
     .box_data     (box_data),
     .box_valid    (box_valid),
     .box_ready    (box_ready)
