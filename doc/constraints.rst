@@ -175,20 +175,8 @@ Maximum and minimum delays in ps, against the reference above:
      -
      - 4,750 / 250
    * - resets
-     - ``rst_n``
+     - ``rst_n``, ``rst_ctl_n``
      - both
-     - ``clk``
-     - 0, and 841.75 to the synchronizers
-     -
-   * -
-     - ``rst_ctl_n``
-     - ``func``
-     - ``clk_ctl``
-     - 0, and 841.75 to the synchronizers
-     -
-   * -
-     -
-     - ``shift``
      - ``clk``
      - 0, and 841.75 to the synchronizers
      -
@@ -214,11 +202,17 @@ drives ``scan_out`` in every mode. Each chain runs from ``scan_in`` through
 lanes 0 to 3 and ends in the top's own registers, so the 100 ps budget leaves
 most of the cycle to the path from that register to the north edge.
 
-The resets are asynchronous. Each has an input delay of 0 against its own
-domain's clock (``clk`` in ``shift``), which gives the bound its launch point,
-and a maximum delay of one core cycle (841.75 ps, without clock latency) to
-the synchronizers, with no hold check. The lane's ``rst_n`` comes from a
-register in the top and is a link input (see below).
+A reset pin may change at any moment. It reaches only the first registers of
+its synchronizers: ``rst_n`` the core's, ``rst_ctl_n`` the core's view of the
+control reset on ``clk`` and the control registers' own on ``clk_ctl``. Every
+register behind them takes the reset at a clock edge, so no path from a
+reset pin goes further. A sample that the first register takes during a
+change is resolved by the second, so the paths to the first registers have
+no hold check. Their setup is a bound on the wire alone, a maximum delay of
+one core cycle (841.75 ps) without clock latency from an input delay of 0
+against ``clk``, which keeps each pin within one core cycle of its
+synchronizers in both modes. The lane's ``rst_n`` comes from a register in
+the top and is a link input (see below).
 
 Forwarded clock and bypass cell
 -------------------------------

@@ -28,11 +28,11 @@ on ``clk_ctl_o``.
    * - ``rst_n``
      - in
      - 1
-     - core-domain reset, active low, asserted asynchronously
+     - core-domain reset, active low, may change at any time
    * - ``rst_ctl_n``
      - in
      - 1
-     - control-domain reset, active low, asserted asynchronously
+     - control-domain reset, active low, may change at any time
    * - ``clk_ctl_o``
      - out
      - 1
@@ -585,16 +585,35 @@ A few rules complete the map:
   change when a frame's end record has moved, and hold until the next frame
   ends. They read 0 after a core reset. ``PERF_CYCLES`` is 0 for a frame with
   no band, and ``PERF_SLOTS`` saturates at 2^32 - 1.
-- ``BUS_ERROR`` is set only by beats that are used. Beats drained after a core
-  reset never set it.
+- ``FRAME_DONE`` is set once a frame's end record has moved on ``box_*``,
+  also when a core reset follows at once, and never ahead of the frame's
+  ``FRAME_STATS``, ``PERF_*`` and ``STATUS`` tag. A core reset that acts
+  before those have changed clears them, so they then read 0.
+- ``BUS_ERROR`` is set only by beats that are used. A beat taken at or before
+  the first ``clk`` edge at which ``rst_n`` is 0 is used, although the reset
+  follows. One taken later, and the beats drained after a core reset, never
+  set it.
 - ``ENABLE`` is checked when the doorbell is written. A pending doorbell is
   dropped by a reset of either domain.
-- No ready output is 1 at the first three edges of its clock after its reset
-  input rises, and ``clk_ctl_o`` stays low through a system reset asserted
-  while it is low. A ``rst_n`` pulse of one core cycle is a complete reset.
-  A pulse must span a rising edge of ``clk``. A shorter one resets the top's
-  synchronizers but can miss the lanes' reset registers, so a hit sent in
-  that cycle can reach the next frame's grouping. Such a pulse is not a
+- Each reset pin is sampled by two registers on a clock of its own side, so
+  the top acts on it two edges late, when it falls and when it rises. The
+  registers behind ``rst_n`` are in reset from the third rising edge of
+  ``clk`` at which ``rst_n`` is 0 to the second edge at which it is 1 again.
+  The control registers behind ``rst_ctl_n`` are in reset likewise, counted
+  in ``clk_ctl`` edges. Transfers at the first two edges at which a reset pin
+  is 0 are taken as without a reset. At the third the reset acts, and an
+  input transfer that a ready output still allows there is dropped. The
+  domain's ready outputs and ``box_valid`` are 0 from the fourth edge at
+  which its pin is 0 to the third edge at which it is 1 again.
+- The core sees ``rst_ctl_n`` through registers on ``clk``. It ignores the
+  control registers from the third ``clk`` edge at which ``rst_ctl_n`` is 0,
+  before any of them clears, to the second ``clk`` edge at which it is 1.
+- Both reset pins 0 at one rising edge of ``clk`` make a system reset, which
+  acts two edges later. ``clk_ctl_o`` is low from then on, and its
+  first rising edge after the reset is the third ``clk`` edge at which
+  ``rst_n`` is 1.
+- A reset pulse must span a rising edge of its domain's clock (``clk_ctl``
+  for ``rst_ctl_n``), and is then a complete reset. A shorter one is not a
   reset of this design.
 
 Where requests meet
