@@ -342,33 +342,33 @@ register latency, which the lane's abstract writes beside its timing models
 Resets
 ------
 
-Both resets are active low and asserted asynchronously. Each is released
-through a two-register synchronizer in its own domain, and every register
-behind the synchronizers has a synchronous reset, so ``clk`` must run while a
-reset is asserted.
+Both resets are active low and may change at any time. Each is sampled by a
+two-register synchronizer and acts two clock edges after its pin, when it
+falls and when it rises. Every register behind the synchronizers has a
+synchronous reset, so ``clk`` must run while a reset is asserted.
 
 Power-up and every system reset:
 
 1. With ``clk`` running, assert ``rst_n`` and ``rst_ctl_n`` together, and
-   reset the NoC with them. The divider stops within one core cycle, with
-   ``clk_ctl_o`` low.
-2. Release ``rst_n``. The core leaves reset on the second ``clk`` edge after
-   the release, and the divider starts.
+   reset the NoC with them. The divider stops at the third ``clk`` edge at
+   which both are 0, with ``clk_ctl_o`` low.
+2. Release ``rst_n``. The core leaves reset at the third ``clk`` edge after
+   the release, and the divider starts there.
 3. Release ``rst_ctl_n`` at least 16 core cycles after ``rst_n``. The
-   control registers clear on the ``clk_ctl`` edges of that interval, and the
-   control domain leaves reset on the second ``clk_ctl`` edge after the
-   release.
+   control registers clear on the ``clk_ctl`` edges of that interval, and
+   leave reset at the third ``clk_ctl`` edge after the release.
 4. Write the control registers before the first doorbell, and after
    power-up also the level table, which has no reset, and the cascade
    (``CSC_ADDR``, ``CSC_DATA0`` to ``CSC_DATA3``).
 
-No ready output is 1 at the first three edges of its clock after its reset
-input rises, and a ``rst_n`` pulse of one core cycle is a complete reset if it
-spans a rising edge of ``clk``. A shorter pulse is not a reset. The
-SoC may drive either reset from any source. Inside the top each reaches its
-synchronizers within one core cycle.
+A reset pulse must span a rising edge of its domain's clock (``clk_ctl`` for
+``rst_ctl_n``), and is then a complete reset. A shorter one is not a reset of
+this design. The interface note gives the edges at which each reset acts and
+the transfers taken around them. The SoC may drive either reset from any
+source. Inside the top each reaches its synchronizers within one core cycle.
 
-Either reset may also be used alone:
+Either reset may also be used alone. Their low periods must not overlap
+unless the NoC is reset with them:
 
 .. list-table::
    :header-rows: 1
@@ -386,10 +386,15 @@ Either reset may also be used alone:
        ``clk_ctl_o`` keep running, cascade commits on ``ctl_*`` wait until
        the reset ends, and ``STATUS.CORE_RESET`` reads 1.
    * - ``rst_ctl_n`` alone
-     - Clears the control, status and interrupt registers and any
-       half-written cascade word, but not the level table. A running frame
-       finishes with the settings it copied, and the core ignores the
-       control registers while the control domain is in reset.
+     - Clears ``IRQ_STATUS``, the ``CSC_DATA`` words, a pending doorbell
+       and every RW register except the level table. ``STATUS``,
+       ``FRAME_STATS``, ``PERF_CYCLES`` and ``PERF_SLOTS`` come from the core
+       and keep their values, ``PENDING`` aside. A running frame finishes
+       with the settings it copied, and the core ignores the control
+       registers while it sees the control domain in reset. A commit that
+       waits for the core is dropped: the word is not written and the write
+       gets no response. One that the core takes before it sees the reset is
+       written whole.
 
 No port accepts a transfer while the logic behind it is in reset: the ready
 outputs of ``ctl_*`` and ``noc_r*`` are 0, and ``box_valid`` is 0. The

@@ -340,7 +340,8 @@ Cascade word
 
 The cascade is a list of up to 512 feature words at lane addresses 0 to 511.
 The walker starts every window row at address 0 and stops after the word that
-has both ``stage_end`` and ``last`` set.
+has both ``stage_end`` and ``last`` set. Word 511 always ends a stage and the
+walk, whatever its flags, and its stage threshold is compared.
 
 .. list-table::
    :header-rows: 1
@@ -454,7 +455,8 @@ address, on ``clk_ctl``. It takes one write and one read at a time. A write
 whose ``ctl_wstrb`` is not 4'b1111, a write to a read-only register and any
 access to an address not listed gets SLVERR and changes nothing. Reads of
 unlisted addresses return 0 with SLVERR. The write address and write data may
-come in either order or together.
+come in either order or together. Bits outside a register's listed fields
+read 0, and writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -575,10 +577,13 @@ whose enable is 1 is set, one ``clk_ctl`` cycle after the bit changes.
 A few rules complete the map:
 
 - An address whose bits 1:0 are not 0 gets SLVERR. ``DOORBELL`` and
-  ``CSC_DATA0`` to ``CSC_DATA3`` read as 0 with OKAY. Read data comes one
-  ``clk_ctl`` cycle after the read address is taken.
-- A control reset clears every register except the level table, including
-  ``KF_R`` and the ``CSC_DATA`` words. Software writes the registers again
+  ``CSC_DATA0`` to ``CSC_DATA3`` read as 0 with OKAY. ``ctl_rvalid`` rises
+  at the ``clk_ctl`` edge after the one that takes the read address, with the
+  value that the register holds between those two edges.
+- A control reset clears ``IRQ_STATUS``, the ``CSC_DATA`` words, a pending
+  doorbell and every RW register except the level table. ``STATUS``,
+  ``FRAME_STATS``, ``PERF_CYCLES`` and ``PERF_SLOTS`` come from the core and
+  keep their values, ``PENDING`` aside. Software writes the registers again
   after it.
 - ``PYRAMID`` above 24 acts as 24, and 0 gives no band.
 - ``FRAME_STATS``, ``PERF_CYCLES``, ``PERF_SLOTS`` and the tag in ``STATUS``
@@ -594,7 +599,8 @@ A few rules complete the map:
   follows. One taken later, and the beats drained after a core reset, never
   set it.
 - ``ENABLE`` is checked when the doorbell is written. A pending doorbell is
-  dropped by a reset of either domain.
+  dropped by a reset of either domain, unless the core has taken it before
+  it sees that reset.
 - Each reset pin is sampled by two registers on a clock of its own side, so
   the top acts on it two edges late, when it falls and when it rises. The
   registers behind ``rst_n`` are in reset from the third rising edge of
@@ -634,6 +640,9 @@ Where requests meet
    * - A commit to ``CSC_DATA3`` while a frame runs or the core is in reset
      - The write response waits until the core is idle and out of reset,
        then the word is written to every lane. Reads are served meanwhile.
+   * - A commit and a pending doorbell both wait for a running frame
+     - The word is written when the frame ends, before the pending frame
+       starts, so that frame walks the new word.
    * - An ``IRQ_STATUS`` clear in the cycle that the same bit is set again
      - The bit stays set.
    * - A read and a write of the same register at one edge

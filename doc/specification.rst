@@ -415,9 +415,11 @@ The sequencer sends the hits of a window row in window order, after the row's
 verdicts are all in, and sends the band's statistics record and then its
 band-done record after the band's last window row. The statistics count adds,
 in each cycle in which a rectangle issues, the number of the row's windows that
-the sequencer still holds live. A window that fails stops counting when its
-verdict arrives, 8 clock cycles after the last rectangle of its failing stage,
-so it counts in the issue cycles among those 8.
+the sequencer still holds live. A failing window counts in every issue cycle
+among the 8 clock cycles after the last rectangle of its failing stage, the
+eighth included. Once every window of a row has failed, the walker still
+issues in the 8 cycles after the last failing rectangle and drops the
+remaining words from the ninth.
 
 A few cases are settled as follows:
 
@@ -554,8 +556,11 @@ Its cursor walks the bands ``x0 = 0, N_WIN, 2 N_WIN, ...`` (while
 ``RASTER_QUOTA[15:0]`` raster bands, or ``RASTER_QUOTA[31:16]`` when it starts
 with no live track or the previous frame lost one (dropped a track in its
 bookkeeping). The cursor keeps its place from frame to frame and is cleared by
-a core reset. It is checked when next used, so a cursor at a level at or above
-``PYRAMID`` restarts at level 0, column 0. A quota larger than one pass scans
+a core reset. The cursor holds the level and column of the next raster band
+and is checked against the frame's ``PYRAMID`` and level table when it is
+next used: a column past ``W - 24`` of its level moves it to column 0 of the
+next level, and a level at or above ``PYRAMID`` to level 0, column 0. A quota
+larger than one pass scans
 bands again within the frame. The frame tag counts modulo 256.
 
 Every hit is counted, in its group and in ``FRAME_STATS``, also where raster
@@ -648,9 +653,27 @@ registers are timed for hold with the bypass in place.
 Resets
 ------
 
-Both resets are asserted asynchronously and released through a two-register
-synchronizer in their own domain. Behind the synchronizers every register has
-a synchronous reset, because the kit's scan registers have none.
+Both reset pins may change at any time. Each is sampled by a two-register
+synchronizer, and every register behind the synchronizers has a synchronous
+reset, because the kit's scan registers have none. A synchronizer asserts and
+releases its reset at edges of its clock, two edges after the pin, so every
+register that takes a reset sees it change at the same edge. This holds for
+the registers that a reset does not clear as well, such as the copied frame
+settings, the cascade write to the lanes and the NoC master's address and
+burst count, which load on conditions that include a reset.
+
+- ``rst_n`` has one synchronizer on ``clk``. The lanes take the core reset
+  from a register of the top, one edge later.
+- ``rst_ctl_n`` has one on ``clk_ctl`` for the control registers, and one on
+  ``clk`` through which the core sees the control reset. The second asserts
+  on a ``clk`` edge before any control register clears, and runs while the
+  divider is stopped. The core ignores the control registers while it sees
+  the control reset.
+- The system reset is both synchronized resets at once, so it never clears
+  the NoC master's count while the core runs.
+
+The edges at which each reset acts and ends at the ports are given in the
+interface note.
 
 .. list-table::
    :header-rows: 1
@@ -660,9 +683,10 @@ a synchronous reset, because the kit's scan registers have none.
      - effect
    * - system (both asserted)
      - Everything, as at power-up, including the clock divider, the NoC
-       master's address register and its count of outstanding bursts. The NoC
-       is reset with it. Released ``rst_n`` first and ``rst_ctl_n`` at least
-       16 core cycles later.
+       master's address register and its count of outstanding bursts. Both
+       resets low at one rising edge of ``clk`` is a system reset, and the
+       NoC must be reset with it. Released ``rst_n`` first and ``rst_ctl_n``
+       at least 16 core cycles later.
    * - ``rst_n`` alone
      - Clears the lanes, the tracks, the scheduler, the frame controller and
        the NoC master except its address register and outstanding count. An
@@ -673,13 +697,20 @@ a synchronous reset, because the kit's scan registers have none.
        reset ends. The next frame sends the lane configuration again. The
        lanes' cascade memories have no reset and keep the cascade last
        loaded, so a band sent after the reset without a cascade load is
-       walked with that cascade.
+       walked with that cascade. An interrupt event raised before the reset
+       acts still reaches ``IRQ_STATUS``, and an end record that has moved
+       still sets ``FRAME_DONE``.
    * - ``rst_ctl_n`` alone
-     - Clears the control, status and interrupt registers and any
-       half-written cascade word. The level table, which has no reset, is
-       kept. A running frame finishes with the settings that it copied. The
-       core ignores the control registers while it sees the control domain in
-       reset.
+     - Clears ``IRQ_STATUS``, the ``CSC_DATA`` words, a pending doorbell and
+       every RW register except the level table. ``STATUS``,
+       ``FRAME_STATS``, ``PERF_CYCLES`` and ``PERF_SLOTS`` come from the core
+       and keep their values, ``PENDING`` aside. The level table, which has
+       no reset, is kept. A running frame finishes with the settings that it
+       copied. A commit that waits for the core is dropped: the word is not
+       written and the write gets no response. A doorbell or a commit that
+       the core takes at the first two ``clk`` edges at which ``rst_ctl_n``
+       is 0, before it sees the reset, starts its frame or writes its word
+       whole, and whether that write then gets its response is free.
 
 No port accepts a transfer while the logic behind it is in reset: the ready
 outputs of ``ctl_``, ``noc_r`` and the lane links are 0 then, and
