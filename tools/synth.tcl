@@ -34,12 +34,11 @@ foreach macro $macros {
 
 # CELLS NOT TO USE
 # Every flop must have a scan twin (DFFHQN to SDFH), so the Q-output and
-# falling-edge flops and the latches are barred. Asynchronous set and reset
-# flops stay allowed for the synchronizers and the divider, checked below.
+# falling-edge flops, the latches and the asynchronous set and reset flops
+# are barred. The design has no asynchronous register, checked below.
 set_dont_use {
-    *DFFHQx4* *DFFLQ* *DHL* *DLL*
+    *DFFHQx4* *DFFLQ* *DHL* *DLL* *DFFASRHQN*
     DFFHQN*_ASAP7_75t_R DFFHQN*_ASAP7_75t_SL
-    DFFASRHQN*_ASAP7_75t_R DFFASRHQN*_ASAP7_75t_SL
 }
 
 # DESIGN
@@ -124,10 +123,8 @@ puts $summary "async_registers [llength $async]"
 foreach name [lsort $async] { puts $summary "  $name" }
 close $summary
 
-# Only the reset synchronizers and the clock divider may hold asynchronous
-# registers, because no scan flop of the kit has a set or clear.
-foreach name $async {
-    if {$block ne "fdt_top" || ![regexp {sync|div} $name]} {
-        error "asynchronous register outside the synchronizers and divider: $name"
-    }
+# No register may be asynchronous, because no scan flop of the kit has a set
+# or clear and every reset acts at a clock edge.
+if {[llength $async] > 0} {
+    error "asynchronous registers: [lsort $async]"
 }
