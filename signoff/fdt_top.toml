@@ -96,7 +96,7 @@ lib = { slow = "build/fdt_lane/abstract/fdt_lane_SS.lib", typical = "build/fdt_l
 scheme = "reset"
 from = ["rst_n", "rst_ctl_n"]
 modes = ["func"]
-reason = "both resets are asserted asynchronously and released through a two-register synchronizer in their own domain"
+reason = "each reset pin may change at any time and reaches only the first registers of two-register synchronizers that assert and release at clock edges: rst_n one on clk, rst_ctl_n one on clk for the core and one on clk_ctl for the control registers"
 
 [[crossing]]
 scheme = "reset"
