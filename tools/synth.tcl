@@ -34,11 +34,12 @@ foreach macro $macros {
 
 # CELLS NOT TO USE
 # Every flop must have a scan twin (DFFHQN to SDFH), so the Q-output and
-# falling-edge flops, the latches and the asynchronous set and reset flops
-# are barred. The design has no asynchronous register, checked below.
+# falling-edge flops and the latches are barred. The design has no
+# asynchronous register, checked below.
 set_dont_use {
-    *DFFHQx4* *DFFLQ* *DHL* *DLL* *DFFASRHQN*
+    *DFFHQx4* *DFFLQ* *DHL* *DLL*
     DFFHQN*_ASAP7_75t_R DFFHQN*_ASAP7_75t_SL
+    DFFASRHQN*_ASAP7_75t_R DFFASRHQN*_ASAP7_75t_SL
 }
 
 # DESIGN
