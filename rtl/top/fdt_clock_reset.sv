@@ -63,7 +63,11 @@ module fdt_clock_reset (
 
   assign core_rst = !core_rst_n;
   assign ctl_rst = !ctl_rst_n;
-  assign ctl_seen = !ctl_seen_n;
+
+  // The core's view holds until the control registers' own reset has ended
+  // as well, so a pulse that the control side sees late still covers the
+  // edge at which those registers clear.
+  assign ctl_seen = !ctl_seen_n || !ctl_rst_n;
   assign sys_rst = !sys_rst_n;
 
   // CORE RESET STATUS
