@@ -355,8 +355,9 @@ Power-up and every system reset:
 2. Release ``rst_n``. The core leaves reset at the third ``clk`` edge after
    the release, and the divider starts there.
 3. Release ``rst_ctl_n`` at least 16 core cycles after ``rst_n``. The
-   control registers clear on the ``clk_ctl`` edges of that interval, and
-   leave reset at the third ``clk_ctl`` edge after the release.
+   control registers clear from the third ``clk_ctl`` edge after the divider
+   starts, so the ``ctl_*`` outputs are known from then, and leave reset at
+   the third ``clk_ctl`` edge after the release.
 4. Write the control registers before the first doorbell, and after
    power-up also the level table, which has no reset, and the cascade
    (``CSC_ADDR``, ``CSC_DATA0`` to ``CSC_DATA3``).
@@ -366,9 +367,15 @@ A reset pulse must span a rising edge of its domain's clock (``clk_ctl`` for
 this design. The interface note gives the edges at which each reset acts and
 the transfers taken around them. The SoC may drive either reset from any
 source. Inside the top each reaches its synchronizers within one core cycle.
+The control port's master must be reset with ``rst_ctl_n``, or be idle,
+because a request whose response it has not taken when the control reset
+acts is lost.
 
-Either reset may also be used alone. Their low periods must not overlap
-unless the NoC is reset with them:
+Either reset may also be used alone. A system reset holds both low together
+for at least two core cycles, and the NoC is reset with it. Otherwise the low
+periods of the two must lie more than one core cycle apart, because both
+pins 0 at one ``clk`` edge make a system reset, which clears the NoC master's
+count of outstanding bursts:
 
 .. list-table::
    :header-rows: 1
@@ -378,13 +385,15 @@ unless the NoC is reset with them:
      - effect
    * - ``rst_n`` alone
      - Clears the lanes, the tracks, the frame controller, the scheduler and
-       the NoC master except its address register and its count of
+       the NoC master except its address channel and its count of
        outstanding bursts. A request already on ``noc_ar*`` completes its
        handshake, ``noc_rready`` is 0 during the reset, and afterwards the
        master drains and discards the beats of bursts issued before it, so
        the NoC must keep running through it. The control registers and
        ``clk_ctl_o`` keep running, cascade commits on ``ctl_*`` wait until
-       the reset ends, and ``STATUS.CORE_RESET`` reads 1.
+       the reset ends, and ``STATUS.CORE_RESET`` reads 1. Interrupt events
+       raised before the reset acts, ``FRAME_DONE`` of an end record that
+       has moved among them, still reach ``IRQ_STATUS``.
    * - ``rst_ctl_n`` alone
      - Clears ``IRQ_STATUS``, the ``CSC_DATA`` words, a pending doorbell
        and every RW register except the level table. ``STATUS``,

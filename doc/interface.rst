@@ -579,7 +579,7 @@ A few rules complete the map:
 - An address whose bits 1:0 are not 0 gets SLVERR. ``DOORBELL`` and
   ``CSC_DATA0`` to ``CSC_DATA3`` read as 0 with OKAY. ``ctl_rvalid`` rises
   at the ``clk_ctl`` edge after the one that takes the read address, with the
-  value that the register holds between those two edges.
+  value that the register holds just before that later edge.
 - A control reset clears ``IRQ_STATUS``, the ``CSC_DATA`` words, a pending
   doorbell and every RW register except the level table. ``STATUS``,
   ``FRAME_STATS``, ``PERF_CYCLES`` and ``PERF_SLOTS`` come from the core and
@@ -603,24 +603,35 @@ A few rules complete the map:
   it sees that reset.
 - Each reset pin is sampled by two registers on a clock of its own side, so
   the top acts on it two edges late, when it falls and when it rises. The
-  registers behind ``rst_n`` are in reset from the third rising edge of
-  ``clk`` at which ``rst_n`` is 0 to the second edge at which it is 1 again.
-  The control registers behind ``rst_ctl_n`` are in reset likewise, counted
-  in ``clk_ctl`` edges. Transfers at the first two edges at which a reset pin
-  is 0 are taken as without a reset. At the third the reset acts, and an
-  input transfer that a ready output still allows there is dropped. The
-  domain's ready outputs and ``box_valid`` are 0 from the fourth edge at
-  which its pin is 0 to the third edge at which it is 1 again.
-- The core sees ``rst_ctl_n`` through registers on ``clk``. It ignores the
-  control registers from the third ``clk`` edge at which ``rst_ctl_n`` is 0,
-  before any of them clears, to the second ``clk`` edge at which it is 1.
+  registers behind ``rst_n`` are in reset at every rising edge of ``clk``
+  that comes two edges after one at which ``rst_n`` is 0. The control
+  registers behind ``rst_ctl_n`` are in reset likewise, counted in
+  ``clk_ctl`` edges. ``STATUS.CORE_RESET`` is 1 from the first edge at which
+  the core is in reset to the second edge after its last one.
+- The domain's ready outputs and ``box_valid`` are 0 at every edge that comes
+  three edges after one at which its pin is 0. At the edges before the reset
+  acts the logic runs as without it, and a transfer at the edge at which the
+  reset acts is still taken at the port. A NoC beat taken there is counted
+  and drained, and a box record taken there has moved, so an end record then
+  sets ``FRAME_DONE``. A control port request whose response has not been
+  taken by the edge at which the control reset acts is lost, and so is the
+  response.
+- The core sees ``rst_ctl_n`` through registers on ``clk`` and through the
+  control registers' own reset. It ignores the control registers at every
+  ``clk`` edge that comes two edges after one at which ``rst_ctl_n`` is 0,
+  which is before any of them clears, and at every edge until the
+  ``clk_ctl`` edge at which their reset ends. The level table has no reset
+  and a running frame reads it throughout.
 - Both reset pins 0 at one rising edge of ``clk`` make a system reset, which
-  acts two edges later. ``clk_ctl_o`` is low from then on, and its
-  first rising edge after the reset is the third ``clk`` edge at which
-  ``rst_n`` is 1.
+  acts two edges later. ``clk_ctl_o`` is low from that edge, and its first
+  rising edge after the reset is the third ``clk`` edge at which ``rst_n`` is
+  1. The ``ctl_*`` outputs are known from the third rising edge of
+  ``clk_ctl_o`` after it.
 - A reset pulse must span a rising edge of its domain's clock (``clk_ctl``
   for ``rst_ctl_n``), and is then a complete reset. A shorter one is not a
   reset of this design.
+- An interrupt event that reaches the control registers while they are in
+  reset is lost. A frame that ends then does not set ``FRAME_DONE``.
 
 Where requests meet
 -------------------
@@ -640,6 +651,8 @@ Where requests meet
    * - A commit to ``CSC_DATA3`` while a frame runs or the core is in reset
      - The write response waits until the core is idle and out of reset,
        then the word is written to every lane. Reads are served meanwhile.
+       A commit that the core takes at an edge before a core reset acts is
+       written and gets its response.
    * - A commit and a pending doorbell both wait for a running frame
      - The word is written when the frame ends, before the pending frame
        starts, so that frame walks the new word.

@@ -683,23 +683,26 @@ interface note.
      - effect
    * - system (both asserted)
      - Everything, as at power-up, including the clock divider, the NoC
-       master's address register and its count of outstanding bursts. Both
+       master's address channel and its count of outstanding bursts. Both
        resets low at one rising edge of ``clk`` is a system reset, and the
-       NoC must be reset with it. Released ``rst_n`` first and ``rst_ctl_n``
-       at least 16 core cycles later.
+       NoC must be reset with it. The integration notes give the low times
+       that make one or keep two resets apart. Released ``rst_n`` first and
+       ``rst_ctl_n`` at least 16 core cycles later.
    * - ``rst_n`` alone
      - Clears the lanes, the tracks, the scheduler, the frame controller and
-       the NoC master except its address register and outstanding count. An
-       address already on ``noc_ar*`` completes its handshake, ``noc_rready``
+       the NoC master except its address channel (``noc_arvalid``,
+       ``noc_araddr``, ``noc_arlen``) and outstanding count. An address
+       already on ``noc_ar*`` completes its handshake, ``noc_rready``
        is 0 during the reset, and afterwards the master drains and discards
        the beats of bursts issued before it. The control registers and
        ``clk_ctl`` keep running. Cascade commits on ``ctl_`` wait until the
        reset ends. The next frame sends the lane configuration again. The
        lanes' cascade memories have no reset and keep the cascade last
        loaded, so a band sent after the reset without a cascade load is
-       walked with that cascade. An interrupt event raised before the reset
-       acts still reaches ``IRQ_STATUS``, and an end record that has moved
-       still sets ``FRAME_DONE``.
+       walked with that cascade. The registers that carry interrupt events
+       to the control side are cleared only by a system reset, so an event
+       raised before the reset acts still reaches ``IRQ_STATUS``, and an end
+       record that has moved still sets ``FRAME_DONE``.
    * - ``rst_ctl_n`` alone
      - Clears ``IRQ_STATUS``, the ``CSC_DATA`` words, a pending doorbell and
        every RW register except the level table. ``STATUS``,
