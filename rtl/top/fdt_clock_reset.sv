@@ -12,6 +12,7 @@ module fdt_clock_reset (
   output logic core_reset_status
 );
 
+  logic core_sync_n;
   logic core_rst_n;
   logic ctl_rst_n;
   logic ctl_seen_n;
@@ -26,8 +27,21 @@ module fdt_clock_reset (
   fdt_reset_sync u_core_sync (
     .clk       (clk),
     .rst_in_n  (rst_n),
-    .rst_out_n (core_rst_n)
+    .rst_out_n (core_sync_n)
   );
+
+  // The lanes take the core reset two edges after the top's units, so the
+  // top holds it two edges longer. Hits that a lane sends before its own
+  // reset then land while the top is still in reset, however short the pulse.
+  logic core_hold1;
+  logic core_hold2;
+
+  always_ff @(posedge clk) begin
+    core_hold1 <= !core_sync_n;
+    core_hold2 <= core_hold1;
+  end
+
+  assign core_rst_n = core_sync_n && !core_hold1 && !core_hold2;
 
   fdt_reset_sync u_ctl_core_sync (
     .clk       (clk),
@@ -37,8 +51,9 @@ module fdt_clock_reset (
 
   // SYSTEM RESET
   // Both resets seen at one edge form a system reset, and only it stops the
-  // divider.
-  assign sys_rst_n = core_rst_n | ctl_seen_n;
+  // divider. It takes the core reset before the lengthening, so two pins that
+  // were never 0 at one edge make none.
+  assign sys_rst_n = core_sync_n | ctl_seen_n;
 
   // CONTROL CLOCK
   fdt_clock_div u_clock_div (
