@@ -343,17 +343,18 @@ Resets
 ------
 
 Both resets are active low and may change at any time. Each is sampled by a
-two-register synchronizer and acts two clock edges after its pin, when it
-falls and when it rises. Every register behind the synchronizers has a
-synchronous reset, so ``clk`` must run while a reset is asserted.
+two-register synchronizer and acts two clock edges after its pin, and the
+core reset lasts two edges longer than the pin is low. Every register behind
+the synchronizers has a synchronous reset, so ``clk`` must run while a reset
+is asserted.
 
 Power-up and every system reset:
 
 1. With ``clk`` running, assert ``rst_n`` and ``rst_ctl_n`` together, and
    reset the NoC with them. The divider stops at the third ``clk`` edge at
    which both are 0, with ``clk_ctl_o`` low.
-2. Release ``rst_n``. The core leaves reset at the third ``clk`` edge after
-   the release, and the divider starts there.
+2. Release ``rst_n``. The divider starts at the third ``clk`` edge after the
+   release, and the core leaves reset at the fifth.
 3. Release ``rst_ctl_n`` at least 16 core cycles after ``rst_n``. The
    control registers clear from the third ``clk_ctl`` edge after the divider
    starts, so the ``ctl_*`` outputs are known from then, and leave reset at

@@ -602,16 +602,17 @@ A few rules complete the map:
   dropped by a reset of either domain, unless the core has taken it before
   it sees that reset.
 - Each reset pin is sampled by two registers on a clock of its own side, so
-  the top acts on it two edges late, when it falls and when it rises. The
-  registers behind ``rst_n`` are in reset at every rising edge of ``clk``
-  that comes two edges after one at which ``rst_n`` is 0. The control
-  registers behind ``rst_ctl_n`` are in reset likewise, counted in
-  ``clk_ctl`` edges. ``STATUS.CORE_RESET`` is 1 from the first edge at which
-  the core is in reset to the second edge after its last one.
+  the top acts on it two edges late. The registers behind ``rst_n`` are in
+  reset at every rising edge of ``clk`` that comes two, three or four edges
+  after one at which ``rst_n`` is 0, so a core reset lasts two edges longer
+  than the pin is seen low. The control registers behind ``rst_ctl_n`` are in
+  reset at every rising edge of ``clk_ctl`` that comes two edges after one at
+  which ``rst_ctl_n`` is 0. ``STATUS.CORE_RESET`` is 1 from the first edge at
+  which the core is in reset to the second edge after its last one.
 - The domain's ready outputs and ``box_valid`` are 0 at every edge that comes
-  three edges after one at which its pin is 0. At the edges before the reset
-  acts the logic runs as without it, and a transfer at the edge at which the
-  reset acts is still taken at the port. A NoC beat taken there is counted
+  one edge after one at which that domain is in reset. At the edges before
+  the reset acts the logic runs as without it, and a transfer at the edge at
+  which the reset acts is still taken at the port. A NoC beat taken there is counted
   and drained, and a box record taken there has moved, so an end record then
   sets ``FRAME_DONE``. A control port request whose response has not been
   taken by the edge at which the control reset acts is lost, and so is the

@@ -663,7 +663,11 @@ settings, the cascade write to the lanes and the NoC master's address and
 burst count, which load on conditions that include a reset.
 
 - ``rst_n`` has one synchronizer on ``clk``. The lanes take the core reset
-  from a register of the top, one edge later.
+  through a register of the top and one of their own, two edges after the
+  top's units. The top therefore holds the core reset two edges longer than
+  its synchronizer, so that every core reset lasts at least three edges and
+  the hits that a lane sends before its own reset land while the top is
+  still in reset.
 - ``rst_ctl_n`` has one on ``clk_ctl`` for the control registers, and one on
   ``clk`` through which the core sees the control reset. The second asserts
   on a ``clk`` edge before any control register clears, and runs while the
