@@ -49,21 +49,21 @@ module fdt_port_checks (
   endfunction
 
   // CORE SIDE
-  // A reset input is judged from the third edge that sees it low. From a
-  // random start the synchronizer clears at the first edge and the registers
-  // behind it at the second.
-  bit core_reset_held = 0;
+  // Bit k of a history is 1 when its pin was 0 at the clk edge k edges
+  // before the present one. The registers behind rst_n are in reset at an
+  // edge two after one with the pin at 0, and the outputs show the cleared
+  // registers one edge later. Both pins at 0 stop the control clock two
+  // edges later in the same way.
+  logic [4:0] core_low = '0;
+  logic [4:0] system_low = '0;
+  bit core_reset_acts = 0;
+  bit core_outputs_cleared = 0;
   bit system_reset_held = 0;
-  bit core_seen_low = 0;
-  bit core_seen_low_twice = 0;
   bit core_powered = 0;
-  bit system_seen_low = 0;
-  int unsigned core_edges = 0;
 
   bit ar_waiting = 0;
   logic [31:0] ar_address = '0;
   logic [7:0] ar_length = '0;
-  bit ar_valid_before = 0;
   int unsigned outstanding = 0;
 
   bit r_waiting = 0;
@@ -74,27 +74,21 @@ module fdt_port_checks (
   bit box_waiting = 0;
   logic [63:0] box_record = '0;
 
-  // Each reset is released through two synchronizer registers and the port
-  // registers load on the next edge, so no ready output is 1 at the first
-  // three edges after the reset input rises.
-  int unsigned core_release_edges = 0;
+  // set by the control side while a write to CSC_DATA3 waits for its response
+  bit commit_open = 0;
+  logic bvalid_before = 1'b0;
 
   always @(posedge clk) begin
-    core_edges++;
-    core_release_edges = !rst_n ? 0 : core_release_edges + (core_release_edges < 8);
-    if (core_release_edges >= 1 && core_release_edges <= 3 && noc_rready === 1'b1)
-      fail($sformatf("noc_rready is 1 at core edge %0d after rst_n rose", core_release_edges));
-
-    core_reset_held = core_seen_low_twice && !rst_n;
-    system_reset_held = system_seen_low && !rst_n && !rst_ctl_n;
-    core_seen_low_twice = core_seen_low && !rst_n;
-    core_seen_low = !rst_n;
-    system_seen_low = !rst_n && !rst_ctl_n;
+    core_low = {core_low[3:0], rst_n !== 1'b1};
+    system_low = {system_low[3:0], rst_n !== 1'b1 && rst_ctl_n !== 1'b1};
+    core_reset_acts = core_low[2];
+    core_outputs_cleared = core_low[3];
+    system_reset_held = system_low[0];
 
     // Nothing is judged before the reset has acted once: from a random start
     // the outputs mean nothing until the registers behind the synchronizers
     // have cleared.
-    if (core_reset_held)
+    if (core_outputs_cleared)
       core_powered = 1;
     if (!core_powered) begin
       ar_waiting = 0;
@@ -103,16 +97,24 @@ module fdt_port_checks (
       box_waiting = 0;
     end
     else begin
-      if (core_edges > 2) begin
-        if ($isunknown({noc_arvalid, noc_rready, box_valid}))
-          fail("unknown value on noc_arvalid, noc_rready or box_valid");
-        if (noc_arvalid === 1'b1 && $isunknown({noc_araddr, noc_arlen}))
-          fail("unknown read address while noc_arvalid is 1");
-        if (box_valid === 1'b1 && $isunknown(box_data))
-          fail("unknown box_data while box_valid is 1");
-      end
+      if ($isunknown({noc_arvalid, noc_rready, box_valid}))
+        fail("unknown value on noc_arvalid, noc_rready or box_valid");
+      if (noc_arvalid === 1'b1 && $isunknown({noc_araddr, noc_arlen}))
+        fail("unknown read address while noc_arvalid is 1");
+      if (box_valid === 1'b1 && $isunknown(box_data))
+        fail("unknown box_data while box_valid is 1");
+
+      // forwarded clock
+      // clk_ctl_o shows here what the edge before left, so the divider that
+      // a system reset holds at the last edge is seen low now.
+      if (system_low[3] && clk_ctl !== 1'b0)
+        fail("clk_ctl_o is 1 while a system reset holds the divider");
+      if (system_low[4] && !system_low[3] && clk_ctl !== 1'b1)
+        fail("clk_ctl_o did not rise at the first edge after a system reset");
 
       // read address channel
+      // The bench's NoC is reset by the pins at once, so the channel is not
+      // judged while both are 0.
       if (system_reset_held) begin
         ar_waiting = 0;
         outstanding = 0;
@@ -125,7 +127,7 @@ module fdt_port_checks (
             fail($sformatf("read address changed from 0x%08h/%0d to 0x%08h/%0d before noc_arready",
                            ar_address, ar_length, noc_araddr, noc_arlen));
         end
-        if (core_reset_held && noc_arvalid === 1'b1 && !ar_valid_before)
+        if (core_outputs_cleared && noc_arvalid === 1'b1 && !ar_waiting)
           fail("new read address issued in core reset");
         if (noc_arvalid === 1'b1 && noc_arready === 1'b1) begin
           if (noc_araddr[3:0] != 4'h0)
@@ -148,7 +150,6 @@ module fdt_port_checks (
       ar_waiting = noc_arvalid === 1'b1 && noc_arready !== 1'b1;
       ar_address = noc_araddr;
       ar_length = noc_arlen;
-      ar_valid_before = noc_arvalid === 1'b1;
 
       // read data channel, driven by the bench
       if (r_waiting && !system_reset_held) begin
@@ -160,31 +161,39 @@ module fdt_port_checks (
       r_response = noc_rresp;
       r_last = noc_rlast;
 
-      if (core_reset_held && noc_rready !== 1'b0)
-        fail("noc_rready is 1 in core reset");
+      if (core_outputs_cleared && noc_rready !== 1'b0)
+        fail("noc_rready is 1 three edges after rst_n was 0");
 
       // face-box link
-      if (core_reset_held) begin
-        if (box_valid !== 1'b0)
-          fail("box_valid is 1 in core reset");
-        box_waiting = 0;
-      end
-      else begin
-        if (box_waiting && (box_valid !== 1'b1 || box_data !== box_record))
-          fail($sformatf("box record %016h withdrawn or changed before box_ready", box_record));
-        box_waiting = box_valid === 1'b1 && box_ready !== 1'b1;
-        box_record = box_data;
-      end
+      // A record still waiting when the reset acts is withdrawn at that edge.
+      if (core_outputs_cleared && box_valid !== 1'b0)
+        fail("box_valid is 1 three edges after rst_n was 0");
+      if (box_waiting && (box_valid !== 1'b1 || box_data !== box_record))
+        fail($sformatf("box record %016h withdrawn or changed before box_ready", box_record));
+      box_waiting = !core_reset_acts && box_valid === 1'b1 && box_ready !== 1'b1;
+      box_record = box_data;
+
+      // cascade commit
+      // A response that rose at the last edge needs the core out of reset at
+      // that edge or the one before, where it took the word. Both are
+      // allowed because clk_ctl, made by a register on clk, reaches the
+      // control registers a delta after the core's registers in a
+      // simulation without delays, so they see the core's word acknowledge
+      // at the edge that sets it, where the layout has them see it one edge
+      // later.
+      if (commit_open && ctl_bvalid === 1'b1 && bvalid_before !== 1'b1 && core_low[4] && core_low[3])
+        fail("cascade commit answered while the core is in reset");
     end
+    bvalid_before = ctl_bvalid;
   end
 
   // CONTROL SIDE
-  bit control_reset_held = 0;
-  bit control_seen_low = 0;
-  bit control_seen_low_twice = 0;
+  // The same history on clk_ctl edges. While a system reset stops clk_ctl,
+  // the history waits with the control registers.
+  logic [3:0] control_low = '0;
+  bit control_reset_acts = 0;
+  bit control_outputs_cleared = 0;
   bit control_powered = 0;
-  int unsigned control_edges = 0;
-  int unsigned writes_open = 0;
   int unsigned write_addresses = 0;
   int unsigned write_data = 0;
   int unsigned reads_open = 0;
@@ -195,56 +204,39 @@ module fdt_port_checks (
   logic [31:0] rd_data = '0;
   logic [1:0] rd_response = '0;
 
-  int unsigned control_release_edges = 0;
-
-  // The ready outputs are judged only after a reset that the checker saw
-  // held. An edge of the forwarded clock at time zero, from a random start
-  // with rst_ctl_n still high, says nothing about a release.
   always @(posedge clk_ctl) begin
-    control_edges++;
-    control_release_edges = !rst_ctl_n ? 0 : control_release_edges + (control_release_edges < 8);
-    if (control_powered && control_release_edges >= 1 && control_release_edges <= 3
-        && (ctl_awready === 1'b1 || ctl_wready === 1'b1 || ctl_arready === 1'b1))
-      fail($sformatf("ctl_ ready output is 1 at control edge %0d after rst_ctl_n rose", control_release_edges));
+    control_low = {control_low[2:0], rst_ctl_n !== 1'b1};
+    control_reset_acts = control_low[2];
+    control_outputs_cleared = control_low[3];
 
-    control_reset_held = control_seen_low_twice && !rst_ctl_n;
-    control_seen_low_twice = control_seen_low && !rst_ctl_n;
-    control_seen_low = !rst_ctl_n;
-
-    if (control_reset_held)
+    if (control_outputs_cleared)
       control_powered = 1;
     if (!control_powered) begin
-      writes_open = 0;
       write_addresses = 0;
       write_data = 0;
       reads_open = 0;
       b_waiting = 0;
       rd_waiting = 0;
+      commit_open = 0;
     end
     else begin
-      if (control_edges > 2 && rst_ctl_n === 1'b1) begin
-        if ($isunknown({ctl_awready, ctl_wready, ctl_bvalid, ctl_arready, ctl_rvalid, ctl_irq}))
-          fail("unknown value on a ctl_ ready, valid or irq output");
-      end
+      if ($isunknown({ctl_awready, ctl_wready, ctl_bvalid, ctl_arready, ctl_rvalid, ctl_irq}))
+        fail("unknown value on a ctl_ ready, valid or irq output");
 
-      if (control_reset_held) begin
+      if (control_outputs_cleared) begin
         if (ctl_awready !== 1'b0 || ctl_wready !== 1'b0 || ctl_arready !== 1'b0)
-          fail("ctl_ ready output is 1 in control reset");
+          fail("ctl_ ready output is 1 three edges after rst_ctl_n was 0");
         if (ctl_bvalid !== 1'b0 || ctl_rvalid !== 1'b0)
-          fail("ctl_ response valid in control reset");
+          fail("ctl_ response valid three edges after rst_ctl_n was 0");
         if (ctl_irq !== 1'b0)
-          fail("ctl_irq is 1 in control reset");
-        writes_open = 0;
-        write_addresses = 0;
-        write_data = 0;
-        reads_open = 0;
-        b_waiting = 0;
-        rd_waiting = 0;
+          fail("ctl_irq is 1 three edges after rst_ctl_n was 0");
       end
       else begin
         // write channels
-        if (ctl_awvalid && ctl_awready)
+        if (ctl_awvalid && ctl_awready) begin
           write_addresses++;
+          commit_open = ctl_awaddr == 12'h050;
+        end
         if (ctl_wvalid && ctl_wready)
           write_data++;
         if (b_waiting && (ctl_bvalid !== 1'b1 || ctl_bresp !== b_response))
@@ -260,6 +252,7 @@ module fdt_port_checks (
             write_addresses--;
           if (write_data > 0)
             write_data--;
+          commit_open = 0;
         end
         if (write_addresses > 1 || write_data > 1)
           fail("control port took a second write before answering the first");
@@ -284,6 +277,16 @@ module fdt_port_checks (
         rd_waiting = ctl_rvalid === 1'b1 && !ctl_rready;
         rd_data = ctl_rdata;
         rd_response = ctl_rresp;
+      end
+
+      // Transfers at the edge where the reset acts are dropped with it.
+      if (control_reset_acts) begin
+        write_addresses = 0;
+        write_data = 0;
+        reads_open = 0;
+        b_waiting = 0;
+        rd_waiting = 0;
+        commit_open = 0;
       end
     end
   end

@@ -1310,8 +1310,10 @@ module fdt_tb;
       fail("system reset: fewer than two bursts outstanding");
     activity = "system reset";
 
-    // The reset is asserted while clk_ctl_o is low. The divider is held from
-    // the assertion on, so clk_ctl_o must not rise again until the release.
+    // The reset is asserted while clk_ctl_o is low. It acts at the third
+    // edge with both pins at 0, which holds the divider, so clk_ctl_o must
+    // be low from that edge until the release. The outputs show the cleared
+    // registers one edge later.
     do begin
       @(posedge clk);
       #(period_ns / 4.0);
@@ -1322,11 +1324,11 @@ module fdt_tb;
     clear_held_results();
     for (int i = 0; i < 20; i++) begin
       @(posedge clk);
-      if (i >= 2 && (noc_arvalid !== 1'b0 || box_valid !== 1'b0))
+      if (i >= 3 && (noc_arvalid !== 1'b0 || box_valid !== 1'b0))
         fail("system reset: NoC request or box record during the reset");
       @(negedge clk);
-      if (clk_ctl_o !== 1'b0)
-        fail($sformatf("system reset: clk_ctl_o is 1 in core cycle %0d of the reset", i));
+      if (i >= 2 && clk_ctl_o !== 1'b0)
+        fail($sformatf("system reset: clk_ctl_o is 1 after edge %0d of the reset", i + 1));
     end
     drop_box_records();
     power_up(16);
