@@ -30,6 +30,7 @@ module fdt_noc_slave (
   int unsigned error_every = 0;   // every Nth beat returns an error, 0 for none
   bit hold_ar = 0;                // arready held at 0
   bit hold_r = 0;                 // no new beat offered
+  bit error_next = 0;             // the next beat offered returns SLVERR
   bit [31:0] random_state = 32'h1234_5678;
 
   // COUNTS
@@ -38,6 +39,7 @@ module fdt_noc_slave (
   int unsigned beats_sent = 0;
   int unsigned error_beats = 0;
   int unsigned failures = 0;
+  bit beat_due = 0;               // a beat can be offered at the next edge
 
   logic [127:0] dram [0:WORDS-1];
   burst_t bursts[$];
@@ -137,6 +139,10 @@ module fdt_noc_slave (
           if (error_every != 0 && beats_offered % error_every == 0) begin
             rresp <= error_kind == 0 ? 2'b10 : error_kind == 1 ? 2'b11 : 2'b01;
           end
+          if (error_next) begin
+            rresp <= 2'b10;
+            error_next = 0;
+          end
           rvalid <= 1'b1;
         end
         else begin
@@ -145,6 +151,7 @@ module fdt_noc_slave (
         end
       end
     end
+    beat_due = !reset && bursts.size() > 0 && bursts[0].due <= cycle + 1;
   end
 
 endmodule

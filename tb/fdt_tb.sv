@@ -282,6 +282,7 @@ module fdt_tb;
   // FACE-BOX SINK
   int unsigned box_ready_pct = 100;
   bit box_hold = 0;
+  bit box_release = 0;            // box_ready at the next edge, whatever else is set
   logic [63:0] box_queue[$];
   int unsigned box_records = 0;   // records that moved
   int unsigned box_taken = 0;     // records taken from the queue or dropped
@@ -298,7 +299,20 @@ module fdt_tb;
         end_records++;
       end
     end
-    box_ready <= !box_hold && random_below(box_random, 100) < box_ready_pct;
+    box_ready <= box_release || (!box_hold && random_below(box_random, 100) < box_ready_pct);
+  end
+
+  // PORT EVENTS
+  // Times of the last end record that moved and the last error beat taken,
+  // in or out of reset, for the reset cases that place them at an edge.
+  realtime end_move_time = -1.0;
+  realtime error_beat_time = -1.0;
+
+  always @(posedge clk) begin
+    if (box_valid === 1'b1 && box_ready && box_data[63:62] == BOX_KIND_END)
+      end_move_time = $realtime;
+    if (noc_rvalid === 1'b1 && noc_rready === 1'b1 && noc_rresp !== OKAY)
+      error_beat_time = $realtime;
   end
 
   task automatic next_box_record(output logic [63:0] record);
@@ -319,6 +333,8 @@ module fdt_tb;
   // keeps the handshakes free of races in every simulator.
   bit ctl_backpressure = 0;
   bit write_busy = 0;
+  bit write_abandon = 0;          // a control reset took the write away
+  bit write_answered = 0;         // the last write got its response
   bit read_busy = 0;
   bit write_in_commit = 0;
   int unsigned commits_in_core_reset = 0;
@@ -378,7 +394,7 @@ module fdt_tb;
           commit_answer_cycle = cycle;
       end
       ctl_drive_point();
-      if (response_taken)
+      if (response_taken || write_abandon)
         break;
       if (address_taken) begin
         address_done = 1;
@@ -400,7 +416,10 @@ module fdt_tb;
       end
       ctl_bready = !ctl_backpressure || random_below(ctl_random, 2) == 0;
     end
+    ctl_awvalid = 1'b0;
+    ctl_wvalid = 1'b0;
     ctl_bready = 1'b0;
+    write_answered = response_taken;
     write_in_commit = 0;
     write_busy = 0;
   endtask
@@ -562,6 +581,7 @@ module fdt_tb;
   // CASE
   logic [127:0] script [0:SCRIPT_WORDS-1];
   int unsigned frame_ops = 0;
+  int unsigned first_frame_pc = 0;
   int unsigned last_frame_pc = 0;
   int unsigned csc_words = 0;
 
@@ -586,6 +606,8 @@ module fdt_tb;
         OP_END:
           ended = 1;
         OP_FRAME: begin
+          if (frame_ops == 0)
+            first_frame_pc = i;
           frame_ops++;
           last_frame_pc = i;
         end
@@ -1547,6 +1569,672 @@ module fdt_tb;
       fail($sformatf("%0d NoC bursts outstanding after the test-mode window", u_noc.outstanding));
   endtask
 
+  // RESETS AT CLOCK EDGES
+  // A reset pin acts two clk edges after it changes, so each case below
+  // places a pin change an eighth of a period before a chosen edge and
+  // checks what the interface note gives for that edge. The pulse tasks
+  // start just after a clk edge.
+  localparam logic [11:0] REG_CSC_DATA0 = 12'h044;
+  localparam int EDGE_CASE_CYCLES = 50000;
+
+  task automatic core_pulse_before_edge(input int unsigned edges);
+    #(period_ns * 7.0 / 8.0);
+    rst_n = 1'b0;
+    clear_held_results();
+    repeat (edges)
+      @(posedge clk);
+    #(period_ns * 7.0 / 8.0);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic control_pulse_before_edge(input int unsigned edges);
+    #(period_ns * 7.0 / 8.0);
+    rst_ctl_n = 1'b0;
+    repeat (edges)
+      @(posedge clk_ctl_o);
+    #(period_ns * 7.0 / 8.0);
+    rst_ctl_n = 1'b1;
+  endtask
+
+  function automatic string clock_phase(input int phase, input string edge_name);
+    string text;
+    if (phase == 0)
+      text = {"clk_ctl rising at ", edge_name};
+    else
+      text = {"clk_ctl not rising at ", edge_name};
+    return text;
+  endfunction
+
+  function automatic string edge_offset(input int offset);
+    if (offset == 0)
+      return "";
+    return offset > 0 ? $sformatf(" + %0d", offset) : $sformatf(" - %0d", -offset);
+  endfunction
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] expected,
+                                 input string what);
+    logic [31:0] value;
+    read_ok(address, value);
+    if ((value & mask) !== (expected & mask))
+      fail($sformatf("%s: register 0x%03h reads %08h under mask %08h, expected %08h", what, address, value, mask,
+                     expected & mask));
+  endtask
+
+  // IRQ_STATUS, and ctl_irq with every interrupt enabled
+  task automatic expect_interrupts(input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    read_ok(REG_IRQ_STATUS, value);
+    if ((value & 32'h1F) !== expected)
+      fail($sformatf("%s: IRQ_STATUS reads %02h, expected %02h", what, value & 32'h1F, expected));
+    ctl_sample_point();
+    if (ctl_irq !== (expected != 0))
+      fail($sformatf("%s: ctl_irq is %b with IRQ_STATUS %02h and every interrupt enabled", what, ctl_irq, expected));
+  endtask
+
+  task automatic wait_frame_done(input string what);
+    logic [31:0] irq;
+    irq = '0;
+    for (int unsigned tries = 0; (irq & IRQ_FRAME_DONE) == 0; tries++) begin
+      read_ok(REG_IRQ_STATUS, irq);
+      if (tries > 1000) begin
+        fail($sformatf("%s: FRAME_DONE not set after the end record", what));
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_bursts_drained(input string what);
+    int unsigned waited;
+    waited = 0;
+    while ((u_noc.outstanding != 0 || u_checks.outstanding != 0) && waited < EDGE_CASE_CYCLES) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= EDGE_CASE_CYCLES)
+      fail($sformatf("%s: %0d bursts never answered", what, u_noc.outstanding));
+  endtask
+
+  // Lets the records before a frame's end record through one at a time and
+  // leaves the end record waiting at the port. box_hold must be set.
+  task automatic hold_end_record(input string what);
+    int unsigned waited;
+    waited = 0;
+    forever begin
+      @(negedge clk);
+      if (box_valid === 1'b1 && box_data[63:62] == BOX_KIND_END)
+        break;
+      if (box_valid === 1'b1) begin
+        box_release = 1;
+        @(posedge clk);
+        #(period_ns / 4.0);
+        box_release = 0;
+        @(posedge clk);
+      end
+      waited++;
+      if (waited > EDGE_CASE_CYCLES) begin
+        fail($sformatf("%s: no end record", what));
+        break;
+      end
+    end
+  endtask
+
+  task automatic collect_frame(input string what, output logic [7:0] tag);
+    logic [63:0] record;
+    int unsigned boxes;
+    boxes = 0;
+    forever begin
+      next_box_record(record);
+      if (record[63:62] == BOX_KIND_END)
+        break;
+      if (record[63:62] != BOX_KIND_BOX)
+        fail($sformatf("%s: record %016h of unknown kind", what, record));
+      boxes++;
+    end
+    tag = record[7:0];
+    if (32'(record[14:8]) != boxes)
+      fail($sformatf("%s: end record %016h counts %0d boxes, %0d were sent", what, record, record[14:8], boxes));
+  endtask
+
+  // One feature whose leaves are both 0 in a last stage of threshold 1, so
+  // no window passes
+  function automatic logic [127:0] rejecting_word();
+    logic [127:0] word;
+    word = '0;
+    word[21:0] = 22'h10_8400;       // x 0, y 0, w 1, h 1, weight +1
+    word[43:22] = 22'h00_8400;      // the same, weight -1
+    word[67] = 1'b1;                // stage_end
+    word[68] = 1'b1;                // last
+    word[127:112] = 16'd1;
+    return word;
+  endfunction
+
+  task automatic write_word_but_commit(input logic [127:0] word);
+    write_ok(REG_CSC_ADDR, 32'h0);
+    write_ok(REG_CSC_DATA0, word[31:0]);
+    write_ok(REG_CSC_DATA1, word[63:32]);
+    write_ok(REG_CSC_DATA2, word[95:64]);
+  endtask
+
+  // The settings and level table of the script's first frame, without the
+  // cascade, which the lanes keep
+  task automatic replay_settings();
+    logic [11:0] address;
+    for (int unsigned i = 0; i < first_frame_pc; i++) begin
+      address = script[i][123:112];
+      if (script[i][127:124] == OP_WRITE
+          && !(address inside {REG_CSC_ADDR, REG_CSC_DATA0, REG_CSC_DATA1, REG_CSC_DATA2, REG_CSC_DATA3}))
+        write_ok(address, script[i][31:0]);
+    end
+  endtask
+
+  // The script's writes up to its first commit, which load cascade word 0
+  task automatic replay_first_word();
+    for (int unsigned i = 0; i < first_frame_pc; i++)
+      if (script[i][127:124] == OP_WRITE) begin
+        write_ok(script[i][123:112], script[i][31:0]);
+        if (script[i][123:112] == REG_CSC_DATA3)
+          break;
+      end
+  endtask
+
+  // The script's first frame run again after a core reset starts from the
+  // same tracks, tag and raster cursor, so it must give the script's
+  // records and results. The caller rings the doorbell.
+  task automatic check_first_frame(input string what);
+    logic [63:0] record;
+    int unsigned pc;
+    bit ended;
+
+    activity = $sformatf("waiting for the records of the first frame %s", what);
+    pc = first_frame_pc + 1;
+    ended = 0;
+    while (!ended) begin
+      next_box_record(record);
+      ended = record[63:62] == BOX_KIND_END;
+      if (script[pc][127:124] != OP_BOX) begin
+        fail($sformatf("first frame %s: extra record %016h", what, record));
+      end
+      else begin
+        if (record !== script[pc][63:0])
+          fail($sformatf("first frame %s: record %0d is %016h, expected %016h", what, pc - first_frame_pc - 1, record,
+                         script[pc][63:0]));
+        pc++;
+      end
+    end
+    if (script[pc][127:124] == OP_BOX)
+      fail($sformatf("first frame %s: end record before all the expected records", what));
+    while (script[pc][127:124] == OP_BOX)
+      pc++;
+    wait_frame_done($sformatf("first frame %s", what));
+    for (; script[pc][127:124] inside {OP_STATS, OP_READ}; pc++)
+      expect_register(script[pc][123:112], script[pc][95:64], script[pc][31:0], $sformatf("first frame %s", what));
+    write_ok(REG_IRQ_STATUS, IRQ_FRAME_DONE);
+    $display("first frame %s: records and results as in the script", what);
+  endtask
+
+  // Holds noc_arready at 0 until an address waits, and opens it for edge h,
+  // where the master takes the handshake and may issue its next burst. The
+  // reset pin falls an eighth of a period before h. Returns just after h.
+  task automatic reset_at_burst(input bit control, output bit issued);
+    int unsigned accepted;
+    int unsigned waited;
+    int unsigned ready_pct;
+    string pin;
+
+    pin = "rst_n";
+    if (control)
+      pin = "rst_ctl_n";
+
+    accepted = u_noc.accepted;
+    waited = 0;
+    while (u_noc.accepted < accepted + 4 && waited < EDGE_CASE_CYCLES) begin
+      @(posedge clk);
+      waited++;
+    end
+    u_noc.hold_ar = 1;
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+    end while (!(noc_arvalid === 1'b1 && noc_arready === 1'b0) && waited < EDGE_CASE_CYCLES);
+    if (waited >= EDGE_CASE_CYCLES)
+      fail("no read address waits for noc_arready");
+
+    @(posedge clk);
+    #(period_ns / 4.0);
+    ready_pct = u_noc.ar_ready_pct;
+    u_noc.ar_ready_pct = 100;
+    u_noc.hold_ar = 0;
+    @(posedge clk);
+    #(period_ns / 4.0);
+    u_noc.ar_ready_pct = ready_pct;
+    accepted = u_noc.accepted;
+    #(period_ns * 5.0 / 8.0);
+    if (control) begin
+      rst_ctl_n = 1'b0;
+    end
+    else begin
+      rst_n = 1'b0;
+      clear_held_results();
+    end
+    @(posedge clk);
+    @(negedge clk);
+    if (u_noc.accepted != accepted + 1)
+      fail("the waiting read address was not taken at the reset's first edge");
+    issued = noc_arvalid === 1'b1;
+    if (issued)
+      $display("%s falls before cycle %0d as a read address is taken with %0d bursts outstanding, and the master issues the next burst at that edge",
+               pin, cycle, u_noc.outstanding);
+    else
+      fail("the master issued no burst at the reset's first edge, so the case does not test one");
+    #(period_ns / 4.0);
+  endtask
+
+  // CORE RESET AT CLOCK EDGES
+  task automatic core_reset_edge_tests();
+    commit_in_core_reset();
+    first_frame_rejected();
+    replay_first_word();
+    doorbell_in_core_reset();
+    burst_in_core_reset();
+    bus_error_tests();
+    frame_done_tests();
+  endtask
+
+  // A commit that waits for a held frame when rst_n falls waits on through
+  // the reset and is answered once the core is out of it. The word is then
+  // in every lane, which the next frame shows.
+  task automatic commit_in_core_reset();
+    logic [127:0] word;
+    logic [1:0] response;
+    realtime moved;
+    string what;
+
+    what = "core reset with a cascade commit waiting";
+    activity = what;
+    write_ok(REG_PYRAMID, 32'h0);
+    write_ok(REG_IRQ_STATUS, 32'h1F);
+    write_ok(REG_IRQ_ENABLE, 32'h1F);
+    box_hold = 1;
+    write_ok(REG_DOORBELL, 32'h1);
+    hold_end_record(what);
+    moved = end_move_time;
+    word = rejecting_word();
+    write_word_but_commit(word);
+    fork
+      ctl_write(REG_CSC_DATA3, word[127:96], 4'hF, response);
+      begin
+        while (!u_checks.commit_open)
+          @(posedge clk_ctl_o);
+        ctl_cycles(6);
+        @(posedge clk);
+        $display("%s: rst_n falls before cycle %0d", what, cycle + 1);
+        core_pulse_before_edge(4);
+      end
+    join
+    if (response !== OKAY)
+      fail($sformatf("%s: response %0d, expected OKAY", what, response));
+    if (end_move_time != moved)
+      fail($sformatf("%s: the held end record moved", what));
+    box_hold = 0;
+    drop_box_records();
+    wait_status(STATUS_CORE_RESET, 32'h0, "the core to leave reset");
+    expect_register(REG_CSC_ADDR, 32'h1FF, 32'h1, what);
+    expect_register(REG_STATUS, STATUS_BUSY | STATUS_PENDING | 32'hFF00, 32'h0, what);
+    expect_interrupts(32'h0, what);
+  endtask
+
+  task automatic first_frame_rejected();
+    logic [31:0] expected;
+    logic [31:0] stats;
+    logic [7:0] tag;
+    int unsigned pc;
+    string what;
+
+    what = "first frame with the committed word";
+    activity = what;
+    expected = '0;
+    for (pc = first_frame_pc + 1; script[pc][127:124] inside {OP_BOX, OP_STATS, OP_READ}; pc++)
+      if (script[pc][127:124] == OP_STATS && script[pc][123:112] == REG_FRAME_STATS)
+        expected = script[pc][31:0];
+    if (expected[15:0] == 0)
+      fail($sformatf("%s: the case's first frame has no hit, so the word cannot be seen", what));
+    replay_settings();
+    write_ok(REG_IRQ_STATUS, 32'h1F);
+    write_ok(REG_DOORBELL, 32'h1);
+    collect_frame(what, tag);
+    if (tag !== 8'd1)
+      fail($sformatf("%s: frame tag %0d, expected 1 after a core reset", what, tag));
+    wait_frame_done(what);
+    read_ok(REG_FRAME_STATS, stats);
+    if (stats[22:0] != 0 || stats[31:24] != expected[31:24])
+      fail($sformatf("%s: FRAME_STATS %08h, expected %0d bands and no hit in every lane", what, stats, expected[31:24]));
+    write_ok(REG_IRQ_STATUS, 32'h1F);
+    $display("%s: %0d bands and no hit, against %0d hits with the script's word", what, stats[31:24], expected[15:0]);
+  endtask
+
+  // The doorbell's register write and the core's first look at it fall on
+  // consecutive edges, and rst_n falls just before the second. The core
+  // takes the doorbell there and the reset then clears the frame, so no
+  // frame runs and nothing stays pending.
+  task automatic doorbell_in_core_reset();
+    int unsigned accepted;
+    realtime moved;
+    string what;
+
+    what = "core reset as a doorbell is taken";
+    activity = what;
+    write_ok(REG_IRQ_STATUS, 32'h1F);
+    accepted = u_noc.accepted;
+    moved = end_move_time;
+    fork
+      write_ok(REG_DOORBELL, 32'h1);
+      begin
+        @(posedge ctl_bvalid);
+        $display("%s: rst_n falls before cycle %0d", what, cycle + 1);
+        core_pulse_before_edge(4);
+      end
+    join
+    wait_status(STATUS_CORE_RESET, 32'h0, "the core to leave reset");
+    core_cycles(200);
+    expect_register(REG_STATUS, STATUS_BUSY | STATUS_PENDING | 32'hFF00, 32'h0, what);
+    expect_interrupts(32'h0, what);
+    if (u_noc.accepted != accepted)
+      fail($sformatf("%s: %0d read bursts after the reset", what, u_noc.accepted - accepted));
+    if (end_move_time != moved || box_queue.size() != 0)
+      fail($sformatf("%s: a box record after the reset", what));
+  endtask
+
+  // A burst issued at the reset's first edge is owed its beats like every
+  // burst before it. They are drained and dropped, and the script's first
+  // frame then runs as it did in the script.
+  task automatic burst_in_core_reset();
+    bit issued;
+    string what;
+
+    what = "core reset as a burst is issued";
+    activity = what;
+    write_ok(REG_IRQ_STATUS, 32'h1F);
+    write_ok(REG_DOORBELL, 32'h1);
+    reset_at_burst(0, issued);
+    repeat (3)
+      @(posedge clk);
+    #(period_ns * 7.0 / 8.0);
+    rst_n = 1'b1;
+    drop_box_records();
+    wait_status(STATUS_CORE_RESET, 32'h0, "the core to leave reset");
+    wait_bursts_drained(what);
+    core_cycles(50);
+    expect_register(REG_STATUS, STATUS_BUSY | STATUS_PENDING | 32'hFF00, 32'h0, what);
+    expect_interrupts(32'h0, what);
+    if (box_queue.size() != 0)
+      fail($sformatf("%s: a box record after the reset", what));
+    write_ok(REG_DOORBELL, 32'h1);
+    check_first_frame("after a core reset at a burst");
+  endtask
+
+  // BUS ERROR AROUND A CORE RESET
+  // The slave answers with one SLVERR beat, taken at edge X and used at
+  // X + 1, and rst_n is 0 at two edges from X + offset on. The beat counts
+  // for an offset of 0 or more. X falls on a rising edge of clk_ctl in
+  // phase 0 and between two in phase 1.
+  task automatic bus_error_tests();
+    write_ok(REG_IRQ_ENABLE, 32'h1F);
+    for (int phase = 0; phase < 2; phase++)
+      for (int offset = -1; offset <= 3; offset++)
+        bus_error_case(offset, phase);
+  endtask
+
+  task automatic bus_error_case(input int offset, input int phase);
+    int waited;
+    int beat_edge;
+    int last_edge;
+    int unsigned valid_pct;
+    realtime beat_time;
+    string what;
+
+    what = $sformatf("error beat taken at edge X, rst_n first 0 at X%s, reset acting at X%s, %s",
+                     edge_offset(offset), edge_offset(offset + 2), clock_phase(phase, "X"));
+    activity = what;
+    write_ok(REG_IRQ_STATUS, 32'h1F);
+    u_noc.hold_r = 1;
+    write_ok(REG_DOORBELL, 32'h1);
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+    end while (!(u_noc.beat_due && noc_rvalid === 1'b0) && waited < EDGE_CASE_CYCLES);
+    if (waited >= EDGE_CASE_CYCLES)
+      fail($sformatf("%s: no read burst to answer", what));
+
+    @(posedge clk_ctl_o);
+    beat_edge = 4 + phase;
+    last_edge = beat_edge + offset + 1;
+    valid_pct = u_noc.r_valid_pct;
+    beat_time = 0.0;
+    for (int k = 1; k <= last_edge; k++) begin
+      @(posedge clk);
+      if (k == beat_edge)
+        beat_time = $realtime;
+      #(period_ns / 4.0);
+      if (k == beat_edge - 2) begin
+        u_noc.r_valid_pct = 100;
+        u_noc.error_next = 1;
+        u_noc.hold_r = 0;
+      end
+      if (k == beat_edge - 1)
+        u_noc.r_valid_pct = valid_pct;
+      #(period_ns * 5.0 / 8.0);
+      if (k == beat_edge + offset - 1) begin
+        rst_n = 1'b0;
+        clear_held_results();
+      end
+      if (k == last_edge)
+        rst_n = 1'b1;
+    end
+    if (error_beat_time != beat_time)
+      fail($sformatf("%s: the error beat was not taken at X", what));
+
+    core_cycles(24);
+    expect_interrupts(offset >= 0 ? IRQ_BUS_ERROR : 32'h0, what);
+    $display("BUS_ERROR %0d: %s", offset >= 0, what);
+    wait_bursts_drained(what);
+    write_ok(REG_IRQ_STATUS, 32'h1F);
+    error_beats_cleared = u_noc.error_beats;
+    drop_box_records();
+  endtask
+
+  // FRAME_DONE AROUND A CORE RESET
+  // A frame without a band sends only its end record, which the bench moves
+  // at edge M. rst_n is 0 at the two edges M + delay + 1 and M + delay + 2,
+  // so the reset acts from M + delay + 3. The record moves and FRAME_DONE
+  // is set unless the reset acts before M. Every result register reads 0
+  // after the reset. M falls on a rising edge of clk_ctl in phase 0.
+  task automatic frame_done_tests();
+    write_ok(REG_PYRAMID, 32'h0);
+    write_ok(REG_IRQ_ENABLE, 32'h1F);
+    for (int phase = 0; phase < 2; phase++)
+      for (int delay = -4; delay <= 8; delay++)
+        frame_done_case(delay, phase);
+  endtask
+
+  task automatic frame_done_case(input int delay, input int phase);
+    int move_edge;
+    int last_edge;
+    bit moves;
+    realtime move_time;
+    realtime moved_before;
+    string what;
+
+    moves = delay >= -3;
+    what = $sformatf("end record at edge M, rst_n first 0 at M%s, reset acting at M%s, %s",
+                     edge_offset(delay + 1), edge_offset(delay + 3), clock_phase(phase, "M"));
+    activity = what;
+    write_ok(REG_IRQ_STATUS, 32'h1F);
+    expect_register(REG_IRQ_STATUS, 32'h1F, 32'h0, what);
+    box_hold = 1;
+    write_ok(REG_DOORBELL, 32'h1);
+    hold_end_record(what);
+    moved_before = end_move_time;
+
+    @(posedge clk_ctl_o);
+    move_edge = 6 + phase;
+    last_edge = delay + 2 > 0 ? move_edge + delay + 2 : move_edge;
+    move_time = 0.0;
+    for (int k = 1; k <= last_edge; k++) begin
+      @(posedge clk);
+      if (k == move_edge)
+        move_time = $realtime;
+      #(period_ns / 4.0);
+      if (k == move_edge - 2)
+        box_release = 1;
+      if (k == move_edge - 1)
+        box_release = 0;
+      #(period_ns * 5.0 / 8.0);
+      if (k == move_edge + delay) begin
+        rst_n = 1'b0;
+        clear_held_results();
+      end
+      if (k == move_edge + delay + 2)
+        rst_n = 1'b1;
+    end
+    if (moves && end_move_time != move_time)
+      fail($sformatf("%s: the end record did not move at M", what));
+    if (!moves && end_move_time != moved_before)
+      fail($sformatf("%s: the end record moved after the reset cleared box_valid", what));
+
+    core_cycles(24);
+    expect_interrupts(moves ? IRQ_FRAME_DONE : 32'h0, what);
+    $display("FRAME_DONE %0d: %s", moves, what);
+    expect_register(REG_FRAME_STATS, 32'hFFFF_FFFF, 32'h0, what);
+    expect_register(REG_PERF_CYCLES, 32'hFFFF_FFFF, 32'h0, what);
+    expect_register(REG_PERF_SLOTS, 32'hFFFF_FFFF, 32'h0, what);
+    expect_register(REG_STATUS, STATUS_BUSY | STATUS_PENDING | STATUS_CORE_RESET | 32'hFF00, 32'h0, what);
+    box_hold = 0;
+    drop_box_records();
+    write_ok(REG_IRQ_STATUS, 32'h1F);
+  endtask
+
+  // CONTROL RESET AT CLOCK EDGES
+  // Every write is answered here without delay, so that no response still
+  // waits for ctl_bready when a control reset clears it.
+  task automatic control_reset_edge_tests();
+    bit backpressure;
+    backpressure = ctl_backpressure;
+    ctl_backpressure = 0;
+    doorbell_in_control_reset();
+    commit_in_control_reset();
+    burst_in_control_reset();
+    ctl_backpressure = backpressure;
+  endtask
+
+  // The core takes the doorbell at the first edge with rst_ctl_n at 0 and
+  // ignores the control registers only from the third, so the frame starts
+  // and finishes with the settings that it copied.
+  task automatic doorbell_in_control_reset();
+    logic [31:0] status;
+    logic [1:0] response;
+    logic [7:0] tag;
+    logic [7:0] ended_tag;
+    string what;
+
+    what = "control reset as a doorbell is taken";
+    activity = what;
+    write_ok(REG_PYRAMID, 32'h0);
+    write_ok(REG_IRQ_STATUS, 32'h1F);
+    read_ok(REG_STATUS, status);
+    tag = status[15:8] + 8'd1;
+    box_hold = 1;
+    fork
+      write_ok(REG_DOORBELL, 32'h1);
+      begin
+        @(posedge ctl_bvalid);
+        $display("%s: rst_ctl_n falls before cycle %0d", what, cycle + 1);
+        control_pulse_before_edge(8);
+      end
+    join
+    ctl_read(REG_STATUS, status, response, 1);
+    if (response !== OKAY || (status & (STATUS_BUSY | STATUS_PENDING)) !== STATUS_BUSY)
+      fail($sformatf("%s: STATUS reads %08h with response %0d, expected BUSY without PENDING", what, status, response));
+    expect_register(REG_CTRL, 32'hFFFF_FFFF, 32'h0, what);
+    expect_register(REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h0, what);
+    if ((status & STATUS_BUSY) != 0) begin
+      box_hold = 0;
+      collect_frame(what, ended_tag);
+      if (ended_tag !== tag)
+        fail($sformatf("%s: frame tag %0d, expected %0d", what, ended_tag, tag));
+      wait_frame_done(what);
+      expect_register(REG_STATUS, STATUS_BUSY | STATUS_PENDING | 32'hFF00, {16'h0, tag, 8'h0}, what);
+    end
+    box_hold = 0;
+  endtask
+
+  // A commit that waits for a held frame is cleared with the control
+  // registers, and its write is never answered. The core must not write the
+  // word afterwards, which the first frame below shows.
+  task automatic commit_in_control_reset();
+    logic [127:0] word;
+    logic [1:0] response;
+    logic [7:0] tag;
+    string what;
+
+    what = "control reset with a cascade commit waiting";
+    activity = what;
+    write_ok(REG_CTRL, 32'h1);
+    write_ok(REG_PYRAMID, 32'h0);
+    box_hold = 1;
+    write_ok(REG_DOORBELL, 32'h1);
+    hold_end_record(what);
+    word = rejecting_word();
+    write_word_but_commit(word);
+    fork
+      ctl_write(REG_CSC_DATA3, word[127:96], 4'hF, response);
+      begin
+        while (!u_checks.commit_open)
+          @(posedge clk_ctl_o);
+        ctl_cycles(6);
+        @(posedge clk);
+        $display("%s: rst_ctl_n falls before cycle %0d", what, cycle + 1);
+        control_pulse_before_edge(8);
+        write_abandon = 1;
+        while (write_busy)
+          @(posedge clk_ctl_o);
+        write_abandon = 0;
+      end
+    join
+    if (write_answered)
+      fail($sformatf("%s: the cleared commit was answered", what));
+    expect_register(REG_CSC_ADDR, 32'h1FF, 32'h0, what);
+    box_hold = 0;
+    collect_frame(what, tag);
+    wait_frame_done(what);
+    expect_register(REG_STATUS, STATUS_BUSY | STATUS_PENDING, 32'h0, what);
+  endtask
+
+  // A core reset first, so that the frame starts as the script's first
+  // frame did. The control reset then falls as the master issues a burst,
+  // and the frame must finish with the script's records and results, which
+  // also shows that the cleared commit left cascade word 0 alone.
+  task automatic burst_in_control_reset();
+    bit issued;
+
+    activity = "core reset before the first frame again";
+    @(posedge clk);
+    core_pulse_before_edge(4);
+    drop_box_records();
+    wait_status(STATUS_CORE_RESET, 32'h0, "the core to leave reset");
+    replay_settings();
+    write_ok(REG_IRQ_STATUS, 32'h1F);
+    write_ok(REG_DOORBELL, 32'h1);
+    activity = "control reset as a burst is issued";
+    reset_at_burst(1, issued);
+    repeat (8)
+      @(posedge clk_ctl_o);
+    #(period_ns * 7.0 / 8.0);
+    rst_ctl_n = 1'b1;
+    check_first_frame("with a control reset at a burst");
+  endtask
+
   // RUN
   longint unsigned start_cycle;
 
@@ -1636,6 +2324,10 @@ module fdt_tb;
       doorbell_tests();
     if (test_name == "errors")
       pending_behind_held_frame();
+    if (test_name == "core_reset")
+      core_reset_edge_tests();
+    if (test_name == "ctl_reset")
+      control_reset_edge_tests();
 
     activity = "closing checks";
     core_cycles(200);
