@@ -149,6 +149,39 @@ check-duty-mutants:
 	  if [ -z "$$killed" ]; then echo "$$name: SURVIVED"; status=1; else echo "$$name: killed by$$killed"; fi; \
 	done; exit $$status
 
+# RESET EDGES
+# The reset runs of the top's bench with a watch bound into every unit that
+# takes a reset into registers which that reset does not clear, or takes the
+# other domain's reset. A watch fails a change of its input away from a
+# rising edge of clk, a race that a simulation without delays cannot show at
+# the ports. Each watch prints its count of changes, and one that saw none
+# fails too, as does a run without BENCH PASS.
+# make check-reset-edges [RESET_EDGES_RTL=FOLDER]
+.PHONY: check-reset-edges
+RESET_EDGES_DIR ?= build/reset_edges
+RESET_EDGES_RTL ?= rtl
+RESET_EDGES_TESTS := core_reset ctl_reset system_reset window_mask
+reset_edges_runs = $(shell python3 -c 'import json, sys; print("\n".join(run for run in json.load(open("designs/fdt_top.json"))["bench"]["plusargs"] if run.split()[0] in ["+test=" + name for name in sys.argv[1:]]))' $(RESET_EDGES_TESTS) | tr ' ' ':')
+
+check-reset-edges:
+	@mkdir -p $(RESET_EDGES_DIR)
+	@sed "s#^rtl/#$(RESET_EDGES_RTL)/#" tb/fdt_tb.f > $(RESET_EDGES_DIR)/files.f
+	@echo sim/reset/fdt_reset_edges.sv >> $(RESET_EDGES_DIR)/files.f
+	@test -n "$(strip $(reset_edges_runs))" || { echo "no reset run in designs/fdt_top.json"; exit 1; }
+	@status=0; for run in $(reset_edges_runs); do \
+	  args=$$(echo $$run | tr ':' ' '); name=$$(echo $$run | sed 's/^+test=\([a-z_]*\).*/\1/'); \
+	  log=$(RESET_EDGES_DIR)/$$name.log; \
+	  $(call sim_command,$(RESET_EDGES_DIR)/files.f,fdt_tb,$$args) > $$log 2>&1; run_status=$$?; \
+	  watches=$$(grep -c '^RESET EDGES ' $$log); \
+	  off_edge=$$(awk '/^RESET EDGES / { n += $$5 } END { print n + 0 }' $$log); \
+	  unchanged=$$(awk '/^RESET EDGES / && $$4 == 0 { n++ } END { print n + 0 }' $$log); \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
+	  echo "$$name: $${verdict:-no bench verdict}, $$watches watches, $$off_edge changes off an edge, $$unchanged watches without a change"; \
+	  grep '^RESET EDGES .* 0 0$$' $$log | sed 's/^RESET EDGES /  no change: /'; \
+	  if [ $$run_status -ne 0 ] || [ "$$verdict" != "BENCH PASS" ] || [ $$watches -eq 0 ] \
+	     || [ $$off_edge -ne 0 ] || [ $$unchanged -ne 0 ]; then status=1; fi; \
+	done; exit $$status
+
 # SYNTHESIS
 define synth_rules
 build/$(1)/1_synth/inputs.stamp: FORCE
@@ -206,6 +239,7 @@ signoff:
 	$(MAKE) BLOCK=fdt_top check-spares || status=1; \
 	$(MAKE) sim-xcheck || status=1; \
 	$(MAKE) check-duty || status=1; \
+	$(MAKE) check-reset-edges || status=1; \
 	exit $$status
 
 # RELEASE

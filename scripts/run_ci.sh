@@ -41,6 +41,7 @@ run cases_reproduced sh -c 'rm -rf build/ci/cases && python3 model/gen_cases.py 
   && python3 model/gen_lane_cases.py --out build/ci/cases >> build/ci/cases_gen.log 2>&1 && diff -r tests/cases build/ci/cases'
 run power_up_xcheck make sim-xcheck THREADS=2
 run enable_duty make check-duty THREADS=2
+run reset_edges make check-reset-edges THREADS=2
 run enable_duty_mutants make check-duty-mutants THREADS=2
 run lane_bench_four_state make sim-lane THREADS=2
 
