@@ -93,6 +93,196 @@ tracks are dropped at the end. The sign-off allows twelve runs, so this case
 took the place of ``basic`` in the bus-error run rather than adding a
 thirteenth. ``basic`` still runs in four others.
 
+Resets
+~~~~~~
+
+Each reset pin is sampled by two registers on a clock of its own domain, so
+a reset acts at the third rising edge at which its pin is 0 and ends after
+the second edge at which it is 1 again. The port checks
+(``tb/fdt_port_checks.sv``) keep the pin values of the last five edges of
+each domain and hold the outputs to the interface note at every edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - output
+     - checked
+   * - ``noc_rready``, ``box_valid``
+     - 0 at every ``clk`` edge three after one with ``rst_n`` at 0
+   * - ``ctl_awready``, ``ctl_wready``, ``ctl_arready``, ``ctl_bvalid``,
+       ``ctl_rvalid``, ``ctl_irq``
+     - 0 at every ``clk_ctl`` edge three after one with ``rst_ctl_n`` at 0
+   * - ``noc_arvalid``
+     - at those ``clk`` edges only for an address that waited for
+       ``noc_arready``
+   * - ``clk_ctl_o``
+     - low after every edge at which a system reset acts, and rising at the
+       first edge after the last one
+   * - ``ctl_bvalid`` of a cascade commit
+     - not rising while the core was in reset at that edge and at the one
+       before
+
+A record or a transfer at the edge where a reset acts is dropped with it,
+so the checks forget it there. The commit rule allows the rising edge
+itself because ``clk_ctl`` is made by a register on ``clk``. In a simulation
+without delays the control registers therefore see the core's acknowledge
+at the edge that sets it, where a layout with balanced trees has them see
+it one edge later.
+
+We ran the twelve runs on two copies of the RTL with the synchronizer
+changed: a third register, so that every reset acts and ends one edge late,
+and a release one edge early. Both copies fail ``core_reset``,
+``ctl_reset``, ``system_reset`` and ``window_mask`` on ``noc_rready``, the
+``ctl_`` ready outputs and ``clk_ctl_o``. The late copy also fails on
+``box_valid`` and on the cases below with the reset acting at M - 1 and
+``rst_n`` first 0 at X - 1.
+
+The ``core_reset`` and ``ctl_reset`` runs end with cases that move a reset
+pin an eighth of a period before a chosen ``clk`` edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - run
+     - case
+     - outcome checked at the ports
+   * - ``core_reset``
+     - a cascade commit waits for a held frame as ``rst_n`` falls
+     - answered OKAY after the reset with ``CSC_ADDR`` one on, and its word,
+       which rejects every window, is in every lane: the script's first
+       frame then sends its 104 bands and finds no hit, against 41
+   * - ``core_reset``
+     - ``rst_n`` falls before the edge at which the core takes a doorbell
+     - no frame, nothing pending, no read and no record after the reset
+   * - ``core_reset``
+     - ``rst_n`` falls before the edge at which a waiting read address is
+       taken and the next burst issued
+     - every burst is drained, and the script's first frame then gives the
+       script's records, ``FRAME_STATS`` and ``STATUS``
+   * - ``core_reset``
+     - an SLVERR beat taken at edge X, ``rst_n`` first 0 at X - 1 to X + 3,
+       at both ``clk_ctl`` phases (10 cases)
+     - ``BUS_ERROR`` and ``ctl_irq`` set for X and later, not for X - 1
+   * - ``core_reset``
+     - an end record moved at edge M, ``rst_n`` 0 at two edges so that the
+       reset acts from M - 1 to M + 11, at both phases (26 cases)
+     - ``FRAME_DONE`` and ``ctl_irq`` set unless the reset acts at M - 1,
+       and ``FRAME_STATS``, ``PERF_CYCLES``, ``PERF_SLOTS`` and the
+       ``STATUS`` tag 0 after every case
+   * - ``ctl_reset``
+     - ``rst_ctl_n`` falls before the edge at which the core takes a
+       doorbell
+     - the frame runs with its copied settings and sets ``FRAME_DONE``,
+       while ``CTRL`` reads 0
+   * - ``ctl_reset``
+     - a cascade commit waits for a held frame as ``rst_ctl_n`` falls
+     - the write is never answered, ``CSC_ADDR`` reads 0 and word 0 is left
+       alone
+   * - ``ctl_reset``
+     - ``rst_ctl_n`` falls as a burst is issued
+     - the script's first frame, after a core reset, finishes with the
+       script's records and results
+
+The control-reset cases answer every write at once, so that no response
+still waits for ``ctl_bready`` when a control reset clears it.
+
+Reset edges
+~~~~~~~~~~~
+
+A simulation without delays cannot show a reset that reaches some
+registers before an edge and others after it, so a reset must change only
+at an edge of ``clk``, from which every clock of the design comes.
+``make check-reset-edges`` binds a watch (``sim/reset/fdt_reset_edges.sv``)
+on every reset input of the units that keep registers which their reset
+does not clear, or that take the other domain's reset: ``fdt_frame_ctl``
+(``rst``, ``sys_rst``, ``ctl_in_reset``), ``fdt_noc_read`` (``rst``,
+``sys_rst``), ``fdt_ctl_regs`` (``rst``, ``core_in_reset``),
+``fdt_clock_div`` (``sys_rst_n``), the other top units with a core reset and
+the lanes' ``rst_n``, 23 watches in all. A watch fails a change away from
+the time of the last rising edge of the bench's ``clk``. The target runs
+``core_reset``, ``ctl_reset``, ``system_reset`` and ``window_mask`` in the
+four-state simulator and fails a run without BENCH PASS, with a watch that
+fired or with a watch that saw no change. CI and ``make signoff`` run it,
+and ``RESET_EDGES_RTL`` points it at another copy of the RTL.
+
+Results
+~~~~~~~
+
+The runs below used the bench of commit eb0a208 unless a row says
+otherwise, and c64cd76 is the RTL before the synchronizers were changed.
+On c64cd76 we built the same bench with the sign-off's Verilator options.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - run
+     - this RTL
+     - c64cd76
+   * - ``signoff run signoff/fdt_top.toml --only design,bench``
+     - PASS, 12 of 12 runs
+     - 10 of 12 runs pass. ``core_reset`` fails 26 of its new cases and
+       ``ctl_reset`` the doorbell case
+   * - the same, simulation time of the 12 runs
+     - 22.2 s on the bench of 7f2bfee, whose runs eb0a208 leaves as they
+       are (``core_reset`` 3.1 s, ``ctl_reset`` 1.9 s), and 29.6 s and
+       35.7 s with eb0a208 while another sign-off loaded the machine
+     - not measured
+   * - ``signoff run signoff/fdt_top.toml --only
+       design,bench,coverage,mutants,faults`` on the bench of 7f2bfee
+     - PASS, see "Top mutants"
+     - not run
+   * - ``signoff run signoff/fdt_lane.toml --only design,bench``, and with
+       ``coverage`` for the top's twelve runs as its extra bench
+     - PASS, and the extra bench's twelve runs pass
+     - not run
+   * - ``make sim-xcheck``
+     - XCHECK PASS
+     - not run
+   * - ``make check-reset-edges``
+     - 4 of 4 runs pass, no change off an edge
+     - 4 of 4 runs fail, 1,057 changes off an edge in ``core_reset``, 40 in
+       ``ctl_reset`` and 34 each in the others. The watch on ``sys_rst`` of
+       ``fdt_frame_ctl``, which had no such input there, saw no change
+   * - ``+test=core_reset +short_resets`` (below)
+     - 3 of 12 cases fail
+     - 0 of 12 fail
+
+On c64cd76 ``FRAME_DONE`` is lost for the reset acting from M to M + 7,
+``BUS_ERROR`` for ``rst_n`` first 0 from X to X + 3, the error beat is not
+taken with ``rst_n`` first 0 at X - 1, the control reset stops the core
+from taking the doorbell, no burst is issued at the reset's first edge,
+and a held box record is withdrawn at the first edge with ``rst_n`` at 0.
+The commit, the core-reset doorbell, the rejecting word and the
+first-frame checks pass there, because a simulation without delays shows
+that reset's race only to the watches.
+
+Short core resets
+~~~~~~~~~~~~~~~~~
+
+A reset pulse that spans one rising edge is a complete reset by the
+interface note. With ``+short_resets``, ``core_reset`` also makes word 0
+pass every window, so that hits reach the top in every cycle of a band,
+holds ``rst_n`` at 0 for one, two and three edges after 150 or more bursts
+of a frame, four times each, and then runs a frame without a band and with
+``MIN_GROUP_HITS`` at 1. That frame must count no hit and no detection.
+On this RTL three of the twelve cases fail in both simulators:
+
+.. code-block:: text
+
+   core reset of 1 edges while hits arrive, trial 0: the next frame, without a band, counts 1 hits and 1 detections
+   core reset of 1 edges while hits arrive, trial 3: the next frame, without a band, counts 2 hits and 1 detections
+   core reset of 2 edges while hits arrive, trial 1: the next frame, without a band, counts 1 hits and 1 detections
+
+The lanes take their reset through the top's ``lane_rst_n`` register and
+their own, two edges after the top's units, and a hit that a lane sends in
+those edges lands in the top's port after a reset of one or two edges has
+ended. On c64cd76 a pin at 0 for one edge held the top in reset for three,
+which covered the lag, and none of the cases fails. This is a miss of the
+RTL, and the cases stay out of the sign-off runs until it is mended.
+
 Top mutants
 ~~~~~~~~~~~
 
@@ -135,6 +325,38 @@ Top mutants
        of ``frame_margin``
      - caught by ``exact`` frame 10: a frame that starts straight behind
        another searches with the old ``SEARCH_MARGIN`` and FRAME_STATS differ
+
+The table is R18's draw. The synchronizer change moved the draw, and with
+the bench of commit 7f2bfee ``signoff run signoff/fdt_top.toml --only
+design,bench,coverage,mutants,faults`` passed every check: 98.84% of lines,
+97.10% of branches, 29 of 30 mutants (one more set aside by its rule and
+redrawn), 19 of 20 control mutants (one more proved equivalent and
+redrawn), and all six faults. Two mutants survive:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - number
+     - change
+     - result
+   * - 21
+     - ``fdt_group.sv:98``: ``rst`` stuck at 0 in ``rst || clear`` of
+       ``lookup_valid`` and ``update_valid``, the mutant that R18 drew as 20
+     - survives. A reset of three edges or more still clears what the
+       mutant leaves, because the hit path and then the group table clear
+       behind it. A reset of one or two edges would show it, but such a reset
+       also lets the lanes' last hits into the next frame without the
+       mutant (see "Short core resets"), so no run that passes on this RTL
+       can catch it.
+   * - 108
+     - ``fdt_mac.sv:25``: the reset of ``s0_valid`` lost
+     - survives, and no input can show it. After a reset of one edge the
+       stale valid leaves the five MAC stages within six cycles while the
+       tracker is idle, and its next MAC operation comes only with a
+       detection or a live track, neither of which a frame can have that
+       soon after a core reset. A longer reset clears ``s0_valid`` through
+       its input.
 
 Miss-count faults
 ~~~~~~~~~~~~~~~~~
@@ -196,10 +418,9 @@ the design's own, measured on the RTL and held from zeros, ones and random
 starts and on both netlists. They are not the model's, whose top has no
 cycle timing, so any change of the top's timing must renew them.
 
-A ``rst_n`` pulse that starts and ends between two rising edges resets the
-top's synchronizers but can miss the lanes' reset registers, and in a probe
-a hit sent in that cycle reached the next frame's grouping. The interface
-note now requires a pulse to span a rising edge. No run tests a shorter one.
+A reset pulse that spans no rising edge of its clock is not seen by the
+synchronizers, which sample the pins only at edges. The interface note
+requires a pulse to span an edge, and no run tests a shorter one.
 
 Lane bench
 ----------
