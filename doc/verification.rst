@@ -210,7 +210,7 @@ and ``RESET_EDGES_RTL`` points it at another copy of the RTL.
 Results
 ~~~~~~~
 
-The runs below used the bench of commit eb0a208 unless a row says
+The runs below used the bench of commit 6cae267 unless a row says
 otherwise, and c64cd76 is the RTL before the synchronizers were changed.
 On c64cd76 we built the same bench with the sign-off's Verilator options.
 
@@ -226,9 +226,9 @@ On c64cd76 we built the same bench with the sign-off's Verilator options.
      - 10 of 12 runs pass. ``core_reset`` fails 26 of its new cases and
        ``ctl_reset`` the doorbell case
    * - the same, simulation time of the 12 runs
-     - 22.2 s on the bench of 7f2bfee, whose runs eb0a208 leaves as they
-       are (``core_reset`` 3.1 s, ``ctl_reset`` 1.9 s), and 29.6 s and
-       35.7 s with eb0a208 while another sign-off loaded the machine
+     - 22.2 s on the bench of 7f2bfee (``core_reset`` 3.1 s, ``ctl_reset``
+       1.9 s), and 28.0 s with 6cae267 while another sign-off kept 11 of
+       the 15 cores busy
      - not measured
    * - ``signoff run signoff/fdt_top.toml --only
        design,bench,coverage,mutants,faults`` on the bench of 7f2bfee
@@ -249,6 +249,9 @@ On c64cd76 we built the same bench with the sign-off's Verilator options.
    * - ``+test=core_reset +short_resets`` (below)
      - 3 of 12 cases fail
      - 0 of 12 fail
+   * - ``+test=core_reset +late_commits`` (below)
+     - 1 of 10 cases fails
+     - 1 of 10 fails
 
 On c64cd76 ``FRAME_DONE`` is lost for the reset acting from M to M + 7,
 ``BUS_ERROR`` for ``rst_n`` first 0 from X to X + 3, the error beat is not
@@ -282,6 +285,36 @@ those edges lands in the top's port after a reset of one or two edges has
 ended. On c64cd76 a pin at 0 for one edge held the top in reset for three,
 which covered the lag, and none of the cases fails. This is a miss of the
 RTL, and the cases stay out of the sign-off runs until it is mended.
+
+Commits taken as a core reset starts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``+late_commits``, ``core_reset`` also holds a commit behind a frame
+whose end record the bench moves at edge M, and ``rst_n`` is first 0 from
+M + 1 to M + 5, at both ``clk_ctl`` phases. The core takes the commit when
+it goes idle, and one case puts that at the second edge with ``rst_n`` at
+0. A commit that is answered must be in every lane, so the script's first
+frame must then find no hit. One case fails in both simulators:
+
+.. code-block:: text
+
+   commit waiting for a frame whose end record moves at M, rst_n first 0 at M + 3, clk_ctl rising at M: the commit was answered, but the next frame finds 41 hits, so a lane lacks the word
+
+That edge is a rising edge of ``clk_ctl``, so the control side answers the
+commit there, while the lane ports clear the word's write at the next edge,
+where the reset acts. The interface note takes a transfer at the first two
+edges as without a reset, so the word should reach every lane. At the
+other phase the control side sees the acknowledge only at the next edge,
+after the reset has cleared it, and takes the commit again after the reset
+in simulation. A layout, whose control registers see the core's registers
+one edge later, would answer it there too and lose the word. On c64cd76
+the same fault shows with ``rst_n`` first 0 at M + 5, so it is older than
+the synchronizer change. The cases stay out of the sign-off runs.
+
+The control master of the bench used to fail any commit answered while
+``rst_n`` was 0. A commit that the core takes at the first two edges may be
+answered then, so that check is gone, and the port checks hold the rule
+above instead.
 
 Top mutants
 ~~~~~~~~~~~
