@@ -129,17 +129,22 @@ module fdt_frame_ctl (
   assign core_busy = (state != IDLE);
 
   // SEQUENCE
+  // A word taken at the edge before a core reset acts is dropped by the lane
+  // ports, which clear at the next edge, so the control side sees no
+  // acknowledge while the reset holds and asks again after it.
+  logic commit_held;
   logic commit_now;
   logic start_now;
 
-  assign commit_now = (state == IDLE) && !ctl_in_reset && commit_req && !commit_done;
+  assign commit_done = commit_held && !rst;
+  assign commit_now = (state == IDLE) && !ctl_in_reset && commit_req && !commit_held;
   assign start_now = (state == IDLE) && !ctl_in_reset && !commit_now && start_pending && !start_ack;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= IDLE;
       start_ack <= 1'b0;
-      commit_done <= 1'b0;
+      commit_held <= 1'b0;
       frame_tag <= '0;
       last_tag <= '0;
       lane_write_valid <= 1'b0;
@@ -166,7 +171,7 @@ module fdt_frame_ctl (
         start_ack <= 1'b0;
       end
       if (!commit_req || ctl_in_reset) begin
-        commit_done <= 1'b0;
+        commit_held <= 1'b0;
       end
       bands_out <= bands_out + 18'(lane_assign != 4'd0) - 18'(band_done);
       if (lane_assign != 4'd0) begin
@@ -183,7 +188,7 @@ module fdt_frame_ctl (
             lane_write_valid <= 1'b1;
             lane_write_addr <= {1'b0, csc_addr};
             lane_write_data <= csc_word;
-            commit_done <= 1'b1;
+            commit_held <= 1'b1;
           end else if (start_now) begin
             start_ack <= 1'b1;
             frame_tag <= frame_tag + 8'd1;
