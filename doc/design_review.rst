@@ -232,3 +232,104 @@ requirements and the specification.
      - Urgency counts from the next window row to start.
      - RTL change in the builder; ``workload`` cycles 89,058 before and
        88,884 after, all runs passing.
+
+Review of the reset change
+--------------------------
+
+Two faults were found in release 2.0's RTL: a core reset within five cycles
+of a frame's end record dropped ``FRAME_DONE`` (and one after an error beat
+dropped ``BUS_ERROR``), and the reset synchronizers, which the pins cleared at
+once, let a reset's assertion reach registers that it does not clear at
+different edges. The change that mends them (synchronizers that assert at
+clock edges, event registers cleared only by a system reset) was read by a
+reader who had no part in it, against the requirements and the reset
+sections of the specification, the interface note and the integration notes.
+The bench rows are the ``+test=`` runs, and ``check-reset-edges`` is the
+bound check of ``make check-reset-edges``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 34 30 24
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - 22
+     - high
+     - A reset pin falling just before an edge at which the frame controller
+       starts a frame or commits a word, or the NoC master issues a burst,
+       reached some of the registers that the reset does not clear and not
+       others (copied settings, cascade address, burst count).
+     - Every synchronizer asserts and releases at edges of its clock. The
+       core sees the control reset through its own synchronizer on ``clk``.
+       The reset pins are timed only to the synchronizers.
+     - ``check-reset-edges`` (fails on 2.0 at every watched input);
+       ``core_reset`` and ``ctl_reset`` with each reset an eighth of a period
+       before such an edge.
+   * - 23
+     - high
+     - A core reset within five cycles after the end record moved cleared
+       the frame controller's event registers before a ``clk_ctl`` edge took
+       ``FRAME_DONE``; the same for ``BUS_ERROR`` two cycles after the beat's
+       use.
+     - An end record that moved is owed its event until the frame's figures
+       are written, and a core reset that comes first raises it. The event
+       registers are cleared only by a system reset.
+     - ``core_reset``: reset acting from one edge before to eleven after the
+       record's move, and around an error beat, at both ``clk_ctl`` phases.
+   * - 24
+     - high
+     - A ``rst_ctl_n`` pulse that spans one ``clk_ctl`` edge reached the
+       control registers two ``clk_ctl`` edges late, after the core had
+       stopped seeing it, so the core could start a pending frame or write a
+       waiting commit at the edge at which they cleared.
+     - The core sees the control reset until the control registers' own
+       reset has ended too.
+     - ``ctl_reset``, a pulse over one ``clk_ctl`` edge at a frame's end.
+   * - 25
+     - high
+     - With the synchronizers asserting at edges, a ``rst_n`` pulse of one or
+       two edges held the top in reset for as many edges, and ended before
+       the hits that the lanes, reset two edges later, had sent.
+     - The core reset is held two edges longer than its synchronizer.
+     - ``core_reset``, core resets of one to three edges while hits arrive.
+   * - 26
+     - high
+     - A commit that the core took at the edge before a core reset acts was
+       dropped by the lane ports while the control side could still answer
+       it. Seen on 2.0 as well.
+     - No acknowledge reaches the control side while the core reset holds,
+       so the word is written again after the reset.
+     - ``core_reset``, a commit taken at each edge around a core reset's
+       start, at both ``clk_ctl`` phases.
+   * - 27
+     - high
+     - The overlap that makes a system reset was not defined in the
+       integration notes, so a NoC reset with two resets that overlap
+       between edges, or two resets that meet within an edge, could leave the
+       burst count wrong.
+     - Both pins 0 at one ``clk`` edge make a system reset. The integration
+       notes ask for two core cycles of overlap with a NoC reset, or more
+       than one core cycle between the two resets otherwise.
+     - Documents; ``system_reset`` holds both low for 12 core cycles.
+   * - 28
+     - medium
+     - A transfer at the edge at which a reset acts is still taken at the
+       port. A control request or response then is lost, and its master
+       would wait.
+     - The interface note gives the outcome at each port, and the
+       integration notes ask for the control port's master to be reset with
+       ``rst_ctl_n``. The same held at the first reset edge of 2.0.
+     - Port checks in every run; ``ctl_reset``, a read pending as the
+       control reset acts.
+   * - 29
+     - low
+     - Edge counts in the reset notes had no meaning for pulses shorter than
+       three edges; the ``ctl_*`` outputs at power-up, the NoC master's kept
+       registers, the value of read data across a core reset and the
+       ``STATUS.CORE_RESET`` window were not given.
+     - The notes count every edge from each low edge of the pin and give
+       the missing outcomes.
+     - Documents; port checks in every run.

@@ -721,7 +721,9 @@ interface note.
 
 No port accepts a transfer while the logic behind it is in reset: the ready
 outputs of ``ctl_``, ``noc_r`` and the lane links are 0 then, and
-``box_valid`` is 0.
+``box_valid`` is 0. In a system reset ``clk_ctl`` stops, so the ``ctl_``
+outputs keep their levels, with no edge to take a transfer, until the control
+registers clear after the divider starts again.
 
 Test
 ----
