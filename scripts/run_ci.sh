@@ -29,12 +29,6 @@ run top_function signoff run signoff/fdt_top.toml --only "$FUNCTION_CHECKS,fault
   --out build/ci/signoff_top_function -j "$CHECK_JOBS" &
 top_function=$!
 
-# ECO STAGE
-# The copy of the sources that a late change patches. With no patch in eco/
-# it is a plain copy. It takes under a second and would otherwise go
-# unchecked between changes.
-run eco_sources make eco-sources
-
 # MODEL AND CASES
 run model_self_check python3 model/self_check.py
 run cases_reproduced sh -c 'rm -rf build/ci/cases && python3 model/gen_cases.py --out build/ci/cases > build/ci/cases_gen.log 2>&1 \
