@@ -50,14 +50,15 @@ module fdt_port_checks (
 
   // CORE SIDE
   // Bit k of a history is 1 when its pin was 0 at the clk edge k edges
-  // before the present one. The registers behind rst_n are in reset at an
-  // edge two after one with the pin at 0, and the outputs show the cleared
-  // registers one edge later. Both pins at 0 stop the control clock two
-  // edges later in the same way.
-  logic [4:0] core_low = '0;
+  // before the present one. The registers behind rst_n are in reset at the
+  // edges two, three and four after one with the pin at 0, and the outputs
+  // show the cleared registers one edge later. Both pins at 0 stop the
+  // control clock two edges later, without the two extra edges.
+  logic [5:0] core_low = '0;
   logic [4:0] system_low = '0;
-  bit core_reset_acts = 0;
+  bit core_in_reset = 0;
   bit core_outputs_cleared = 0;
+  bit core_cleared_before = 0;
   bit system_reset_held = 0;
   bit core_powered = 0;
 
@@ -79,10 +80,11 @@ module fdt_port_checks (
   logic bvalid_before = 1'b0;
 
   always @(posedge clk) begin
-    core_low = {core_low[3:0], rst_n !== 1'b1};
+    core_low = {core_low[4:0], rst_n !== 1'b1};
     system_low = {system_low[3:0], rst_n !== 1'b1 && rst_ctl_n !== 1'b1};
-    core_reset_acts = core_low[2];
-    core_outputs_cleared = core_low[3];
+    core_cleared_before = core_outputs_cleared;
+    core_in_reset = |core_low[4:2];
+    core_outputs_cleared = |core_low[5:3];
     system_reset_held = system_low[0];
 
     // Nothing is judged before the reset has acted once: from a random start
@@ -161,27 +163,30 @@ module fdt_port_checks (
       r_response = noc_rresp;
       r_last = noc_rlast;
 
+      // The port takes a beat in the first cycle after the reset, so the
+      // edge after the last cleared one finds noc_rready at 1.
       if (core_outputs_cleared && noc_rready !== 1'b0)
-        fail("noc_rready is 1 three edges after rst_n was 0");
+        fail("noc_rready is 1 three to five edges after rst_n was 0");
+      if (core_cleared_before && !core_outputs_cleared && noc_rready !== 1'b1)
+        fail("noc_rready is 0 at the first edge after the core reset");
 
       // face-box link
-      // A record still waiting when the reset acts is withdrawn at that edge.
+      // A record still waiting at an edge in reset is withdrawn at the next.
       if (core_outputs_cleared && box_valid !== 1'b0)
-        fail("box_valid is 1 three edges after rst_n was 0");
+        fail("box_valid is 1 three to five edges after rst_n was 0");
       if (box_waiting && (box_valid !== 1'b1 || box_data !== box_record))
         fail($sformatf("box record %016h withdrawn or changed before box_ready", box_record));
-      box_waiting = !core_reset_acts && box_valid === 1'b1 && box_ready !== 1'b1;
+      box_waiting = !core_in_reset && box_valid === 1'b1 && box_ready !== 1'b1;
       box_record = box_data;
 
       // cascade commit
       // A response that rose at the last edge needs the core out of reset at
-      // that edge or the one before, where it took the word. Both are
-      // allowed because clk_ctl, made by a register on clk, reaches the
-      // control registers a delta after the core's registers in a
-      // simulation without delays, so they see the core's word acknowledge
-      // at the edge that sets it, where the layout has them see it one edge
-      // later.
-      if (commit_open && ctl_bvalid === 1'b1 && bvalid_before !== 1'b1 && core_low[4] && core_low[3])
+      // this edge or the last one. Both are allowed because clk_ctl, made by
+      // a register on clk, reaches the control registers a delta after the
+      // core's registers in a simulation without delays, so they see the
+      // core's acknowledge after the edge that sets it, where the layout has
+      // them see it before.
+      if (commit_open && ctl_bvalid === 1'b1 && bvalid_before !== 1'b1 && core_in_reset && |core_low[5:3])
         fail("cascade commit answered while the core is in reset");
     end
     bvalid_before = ctl_bvalid;
@@ -193,6 +198,7 @@ module fdt_port_checks (
   logic [3:0] control_low = '0;
   bit control_reset_acts = 0;
   bit control_outputs_cleared = 0;
+  bit control_cleared_before = 0;
   bit control_powered = 0;
   int unsigned write_addresses = 0;
   int unsigned write_data = 0;
@@ -206,6 +212,7 @@ module fdt_port_checks (
 
   always @(posedge clk_ctl) begin
     control_low = {control_low[2:0], rst_ctl_n !== 1'b1};
+    control_cleared_before = control_outputs_cleared;
     control_reset_acts = control_low[2];
     control_outputs_cleared = control_low[3];
 
@@ -223,6 +230,9 @@ module fdt_port_checks (
       if ($isunknown({ctl_awready, ctl_wready, ctl_bvalid, ctl_arready, ctl_rvalid, ctl_irq}))
         fail("unknown value on a ctl_ ready, valid or irq output");
 
+      if (control_cleared_before && !control_outputs_cleared
+          && (ctl_awready !== 1'b1 || ctl_wready !== 1'b1 || ctl_arready !== 1'b1))
+        fail("ctl_ ready output is 0 at the first edge after the control reset");
       if (control_outputs_cleared) begin
         if (ctl_awready !== 1'b0 || ctl_wready !== 1'b0 || ctl_arready !== 1'b0)
           fail("ctl_ ready output is 1 three edges after rst_ctl_n was 0");
