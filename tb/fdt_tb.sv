@@ -1706,11 +1706,56 @@ module fdt_tb;
     return word;
   endfunction
 
+  // The same feature in a last stage of threshold -32768, so every window
+  // passes
+  function automatic logic [127:0] accepting_word();
+    logic [127:0] word;
+    word = rejecting_word();
+    word[127:112] = 16'h8000;
+    return word;
+  endfunction
+
   task automatic write_word_but_commit(input logic [127:0] word);
     write_ok(REG_CSC_ADDR, 32'h0);
     write_ok(REG_CSC_DATA0, word[31:0]);
     write_ok(REG_CSC_DATA1, word[63:32]);
     write_ok(REG_CSC_DATA2, word[95:64]);
+  endtask
+
+  task automatic write_word(input logic [127:0] word);
+    write_word_but_commit(word);
+    write_ok(REG_CSC_DATA3, word[127:96]);
+  endtask
+
+  // WORD CHECK FRAME
+  // A raster of four bands over a level 0 cut to 31 x 24 pixels gives every
+  // lane one band of two windows in one window row. Word 0 alone then
+  // decides each window, so the frame counts 8 hits with the accepting word
+  // in every lane and none with the rejecting one. MIN_GROUP_HITS at 15
+  // keeps the hits from opening a track. Level 0's size must be written
+  // back afterwards.
+  localparam logic [11:0] REG_LVL_SIZE = 12'h104;
+
+  task automatic word_check_frame(input string what, input logic [7:0] tag, output int unsigned hits);
+    logic [31:0] stats;
+    logic [7:0] ended_tag;
+
+    write_ok(REG_CTRL, 32'h3);
+    write_ok(REG_PYRAMID, 32'h1);
+    write_ok(REG_RASTER_QUOTA, 32'h0004_0004);
+    write_ok(REG_TRACK_CFG, 32'h0000_0F00);
+    write_ok(REG_LVL_SIZE, 32'h0018_001F);
+    write_ok(REG_IRQ_STATUS, 32'h1F);
+    write_ok(REG_DOORBELL, 32'h1);
+    collect_frame(what, ended_tag);
+    if (ended_tag !== tag)
+      fail($sformatf("%s: the word check frame has tag %0d, expected %0d", what, ended_tag, tag));
+    wait_frame_done(what);
+    read_ok(REG_FRAME_STATS, stats);
+    write_ok(REG_IRQ_STATUS, 32'h1F);
+    hits = 32'(stats[15:0]);
+    if (stats[31:24] != 8'd4 || stats[22:16] != 0 || (hits != 0 && hits != 8))
+      fail($sformatf("%s: the word check frame reads FRAME_STATS %08h, expected 4 bands and 0 or 8 hits", what, stats));
   endtask
 
   // The settings and level table of the script's first frame, without the
@@ -1829,9 +1874,6 @@ module fdt_tb;
   endtask
 
   // CORE RESET AT CLOCK EDGES
-  bit short_resets = 0;           // +short_resets adds the short resets below
-  bit late_commits = 0;           // +late_commits adds the commits below
-
   task automatic core_reset_edge_tests();
     commit_in_core_reset();
     first_frame_rejected();
@@ -1840,10 +1882,8 @@ module fdt_tb;
     burst_in_core_reset();
     bus_error_tests();
     frame_done_tests();
-    if (short_resets)
-      short_reset_tests();
-    if (late_commits)
-      late_commit_tests();
+    short_reset_tests();
+    late_commit_tests();
   endtask
 
   // A commit that waits for a held frame when rst_n falls waits on through
@@ -2124,19 +2164,14 @@ module fdt_tb;
   // With word 0 passing every window, hits reach the top in every cycle of
   // a band. rst_n is then 0 at one, two or three edges, and the next frame,
   // which has no band, must count no hit and no detection even with
-  // MIN_GROUP_HITS at 1. These cases fail on the present RTL for one and
-  // two edges and stay out of the sign-off runs.
+  // MIN_GROUP_HITS at 1.
   task automatic short_reset_tests();
-    logic [127:0] word;
     logic [31:0] stats;
     logic [7:0] tag;
     int unsigned accepted;
     string what;
 
-    word = rejecting_word();
-    word[127:112] = 16'h8000;
-    write_word_but_commit(word);
-    write_ok(REG_CSC_DATA3, word[127:96]);
+    write_word(accepting_word());
     for (int edges = 1; edges <= 3; edges++)
       for (int trial = 0; trial < 4; trial++) begin
         what = $sformatf("core reset of %0d edges while hits arrive, trial %0d", edges, trial);
@@ -2171,15 +2206,13 @@ module fdt_tb;
   // A commit waits for a frame whose end record the bench moves at edge M,
   // and the core takes it when it goes idle a few edges later. rst_n falls
   // from M + 1 to M + 5, at both clk_ctl phases, so one case puts the take
-  // at the second edge with rst_n at 0. A commit that is answered must be
-  // in every lane, which the script's first frame shows by finding no hit.
-  // The case with rst_n first 0 at M + 3 and clk_ctl rising at M fails on
-  // the present RTL, so these stay out of the sign-off runs.
+  // at the edge before the reset acts. Every commit must be answered and
+  // its word must then be in every lane, which the word check frame shows
+  // by finding no hit where the accepting word stood.
   task automatic late_commit_tests();
     logic [127:0] word;
     logic [1:0] response;
-    logic [31:0] stats;
-    logic [7:0] tag;
+    int unsigned hits;
     int move_edge;
     string what;
 
@@ -2188,8 +2221,7 @@ module fdt_tb;
         what = $sformatf("commit waiting for a frame whose end record moves at M, rst_n first 0 at M + %0d, %s", first,
                          clock_phase(phase, "M"));
         activity = what;
-        replay_first_word();
-        replay_settings();
+        write_word(accepting_word());
         write_ok(REG_PYRAMID, 32'h0);
         write_ok(REG_IRQ_STATUS, 32'h1F);
         box_hold = 1;
@@ -2228,17 +2260,13 @@ module fdt_tb;
         expect_register(REG_CSC_ADDR, 32'h1FF, 32'h1, what);
         if (response !== OKAY)
           fail($sformatf("%s: response %0d, expected OKAY", what, response));
-        replay_settings();
-        write_ok(REG_IRQ_STATUS, 32'h1F);
-        write_ok(REG_DOORBELL, 32'h1);
-        collect_frame(what, tag);
-        wait_frame_done(what);
-        read_ok(REG_FRAME_STATS, stats);
-        if (stats[15:0] != 0)
-          fail($sformatf("%s: the commit was answered, but the next frame finds %0d hits, so a lane lacks the word",
-                         what, stats[15:0]));
+        word_check_frame(what, 8'd1, hits);
+        if (hits != 0)
+          fail($sformatf("%s: the commit was answered, but the word check frame finds %0d hits, so a lane lacks the word",
+                         what, hits));
       end
     replay_first_word();
+    replay_settings();
   endtask
 
   // CONTROL RESET AT CLOCK EDGES
@@ -2376,8 +2404,6 @@ module fdt_tb;
       case_name = test_name;
     void'($value$plusargs("case_root=%s", case_root));
     void'($value$plusargs("seed=%d", seed));
-    short_resets = $test$plusargs("short_resets");
-    late_commits = $test$plusargs("late_commits");
     box_random ^= seed * 32'h0019_660D;
     pulse_random ^= seed * 32'h2F6B_5A3D;
     ctl_random ^= seed * 32'h3C6E_F372;
