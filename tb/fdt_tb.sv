@@ -1603,6 +1603,10 @@ module fdt_tb;
     return text;
   endfunction
 
+  function automatic string choose(input bit condition, input string yes, input string no);
+    return condition ? yes : no;
+  endfunction
+
   function automatic string edge_offset(input int offset);
     if (offset == 0)
       return "";
@@ -2279,6 +2283,10 @@ module fdt_tb;
     doorbell_in_control_reset();
     commit_in_control_reset();
     burst_in_control_reset();
+    for (int early = 0; early < 2; early++)
+      for (int ahead = 0; ahead <= 2; ahead++)
+        read_in_control_reset(ahead, early);
+    end_of_frame_tests();
     ctl_backpressure = backpressure;
   endtask
 
@@ -2387,6 +2395,261 @@ module fdt_tb;
     #(period_ns * 7.0 / 8.0);
     rst_ctl_n = 1'b1;
     check_first_frame("with a control reset at a burst");
+  endtask
+
+  // CONTROL RESET WITH A READ OPEN
+  // The read address is taken zero, one or two clk_ctl edges before the
+  // edge at which the control reset acts, and rst_ctl_n is 0 at that
+  // clk_ctl edge alone. Only the read taken two edges before gets its data,
+  // at the edge where the reset acts. A read made in the first cycle after
+  // the reset must then get its own value.
+  int unsigned read_responses = 0;
+  logic [31:0] read_response_data = '0;
+
+  always @(negedge clk)
+    if (clk_ctl_o === 1'b0 && ctl_rvalid === 1'b1 && ctl_rready === 1'b1) begin
+      read_responses++;
+      read_response_data = ctl_rdata;
+    end
+
+  task automatic read_in_control_reset(input int ahead, input int early);
+    localparam int ADDRESS_EDGE = 4;
+    int acting_edge;
+    int low_edge;
+    int unsigned responses;
+    logic [31:0] value;
+    logic [1:0] response;
+    string what;
+
+    what = $sformatf("ID read taken %0d clk_ctl edges before the control reset acts, rst_ctl_n falling just before a %sclk_ctl edge",
+                     ahead, choose(early, "clk edge ahead of a ", ""));
+    activity = what;
+    while (read_busy)
+      @(posedge clk_ctl_o);
+    read_busy = 1;
+    responses = read_responses;
+    acting_edge = ADDRESS_EDGE + ahead;
+    low_edge = acting_edge - 2;
+
+    // clk edge 2n is clk_ctl edge n
+    @(posedge clk_ctl_o);
+    for (int k = 1; k <= 2 * (acting_edge + 1); k++) begin
+      @(posedge clk);
+      #(period_ns / 4.0);
+      if (k == 2 * (ADDRESS_EDGE - 1)) begin
+        ctl_araddr = REG_ID;
+        ctl_arvalid = 1'b1;
+        ctl_rready = 1'b1;
+      end
+      if (k == 2 * ADDRESS_EDGE)
+        ctl_arvalid = 1'b0;
+      #(period_ns * 5.0 / 8.0);
+      if (k == 2 * ADDRESS_EDGE - 1 && ctl_arready !== 1'b1)
+        fail($sformatf("%s: ctl_arready is 0 where the address should be taken", what));
+      if (k == 2 * low_edge - early - 1)
+        rst_ctl_n = 1'b0;
+      if (k == 2 * low_edge)
+        rst_ctl_n = 1'b1;
+    end
+    ctl_rready = 1'b0;
+    read_busy = 0;
+    if (ahead == 2 && read_responses != responses + 1)
+      fail($sformatf("%s: %0d responses, expected the data at the edge where the reset acts", what,
+                     read_responses - responses));
+    else if (ahead == 2 && read_response_data[31:4] !== 28'h4644_541)
+      fail($sformatf("%s: the read returned %08h, expected ID", what, read_response_data));
+    else if (ahead < 2 && read_responses != responses)
+      fail($sformatf("%s: the read was answered, but the reset should have lost its response", what));
+
+    // the port in the first cycle after the reset
+    responses = read_responses;
+    ctl_read(REG_CTRL, value, response, 1);
+    if (response !== OKAY || value !== 32'h0 || read_responses != responses + 1)
+      fail($sformatf("%s: the next read of CTRL returned %08h with response %0d in %0d responses, expected 0 and OKAY once",
+                     what, value, response, read_responses - responses));
+    $display("%s: %s", what, choose(ahead == 2, "answered", "lost"));
+  endtask
+
+  // CONTROL RESET AT THE END OF A FRAME
+  // Frame A holds its end record at the port, with a doorbell pending for
+  // frame B and a commit of the rejecting word waiting behind it. The bench
+  // moves the record at edge M, and the core takes the commit d edges later
+  // and the doorbell at the edge after. A rst_ctl_n pulse spans one clk_ctl
+  // edge and is first 0 at clk edge F. The core may take both up to F + 1
+  // and ignores the control registers from F + 2 until their reset ends, so
+  // with s = M + d - F:
+  //
+  //   s >= 2    nothing is taken: no frame B, no word and no response
+  //   s = 1     the word is written whole and frame B is dropped
+  //   s = 0     the word is written and frame B runs
+  //   s <= -1   both, and the commit is answered before the reset
+  //
+  // Where the core takes the commit at F or F + 1 the response is free. In
+  // a simulation without delays the commit is answered at the first clk_ctl
+  // edge at or after the edge that takes it, so two cases without a reset,
+  // with M at each clk_ctl phase, give d as the earlier of their answers.
+  realtime bvalid_rise_time = -1.0;
+
+  always @(posedge ctl_bvalid)
+    bvalid_rise_time = $realtime;
+
+  task automatic end_of_frame_tests();
+    int answer[2];
+    int take;
+
+    activity = "core reset before the control resets at the end of a frame";
+    @(posedge clk);
+    core_pulse_before_edge(4);
+    drop_box_records();
+    wait_status(STATUS_CORE_RESET, 32'h0, "the core to leave reset");
+
+    for (int phase = 0; phase < 2; phase++)
+      end_of_frame_case(0, 0, 0, phase, 0, answer[phase]);
+    if (answer[0] < 0 || answer[1] < 0 || answer[0] - answer[1] > 1 || answer[1] - answer[0] > 1
+        || answer[0] == answer[1]) begin
+      fail($sformatf("commits without a reset answered %0d and %0d edges after M, expected two edges in a row",
+                     answer[0], answer[1]));
+      take = 0;
+    end
+    else begin
+      take = answer[0] < answer[1] ? answer[0] : answer[1];
+      $display("commit behind a frame end at M is taken at M + %0d", take);
+    end
+
+    for (int wide = 0; wide < 2; wide++)
+      for (int start = take - 6; start <= take + 1; start++)
+        end_of_frame_case(1, wide, start, 0, take, answer[0]);
+    replay_first_word();
+    replay_settings();
+  endtask
+
+  task automatic end_of_frame_case(input bit pulse, input bit wide, input int start, input int phase, input int take,
+                                   output int answer_edge);
+    logic [127:0] word;
+    logic [63:0] record;
+    logic [7:0] tag;
+    logic [1:0] response;
+    realtime move_time;
+    int move_edge;
+    int low_edge;
+    int last_edge;
+    int ends;
+    int unsigned hits;
+    bit answered;
+    bit frame_b;
+    bit written;
+    int slack;
+    string what;
+
+    if (pulse) begin
+      slack = take - start;
+      low_edge = 4 - wide;
+      move_edge = low_edge - start;
+      while (move_edge < 3) begin
+        move_edge += 2;
+        low_edge += 2;
+      end
+      what = $sformatf("control reset at the end of a frame, rst_ctl_n first 0 at M%s %s, s = %0d, %s",
+                       edge_offset(start), choose(wide, "for two clk edges", "for one clk edge"), slack,
+                       clock_phase(move_edge % 2, "M"));
+    end
+    else begin
+      move_edge = 4 + phase;
+      low_edge = 0;
+      what = $sformatf("commit and doorbell behind a frame end at M without a reset, %s", clock_phase(phase, "M"));
+    end
+    activity = what;
+
+    write_word(accepting_word());
+    write_ok(REG_CTRL, 32'h1);
+    write_ok(REG_PYRAMID, 32'h0);
+    write_ok(REG_TRACK_CFG, 32'h0000_0F00);
+    write_ok(REG_IRQ_STATUS, 32'h1F);
+    box_hold = 1;
+    write_ok(REG_DOORBELL, 32'h1);
+    hold_end_record(what);
+    tag = box_data[7:0];
+    write_ok(REG_DOORBELL, 32'h1);
+    expect_register(REG_STATUS, STATUS_BUSY | STATUS_PENDING, STATUS_BUSY | STATUS_PENDING, what);
+    word = rejecting_word();
+    write_word_but_commit(word);
+
+    // clk edge 2n is clk_ctl edge n
+    move_time = 0.0;
+    last_edge = pulse ? low_edge + wide : move_edge;
+    if (last_edge < move_edge)
+      last_edge = move_edge;
+    fork
+      ctl_write(REG_CSC_DATA3, word[127:96], 4'hF, response);
+      begin
+        while (!u_checks.commit_open)
+          @(posedge clk_ctl_o);
+        ctl_cycles(4);
+        @(posedge clk_ctl_o);
+        for (int k = 1; k <= last_edge; k++) begin
+          @(posedge clk);
+          if (k == move_edge)
+            move_time = $realtime;
+          #(period_ns / 4.0);
+          if (k == move_edge - 2)
+            box_release = 1;
+          if (k == move_edge - 1)
+            box_release = 0;
+          #(period_ns * 5.0 / 8.0);
+          if (pulse && k == low_edge - 1)
+            rst_ctl_n = 1'b0;
+          if (pulse && k == low_edge + wide)
+            rst_ctl_n = 1'b1;
+        end
+        if (pulse) begin
+          ctl_cycles(6);
+          write_abandon = 1;
+        end
+        while (write_busy)
+          @(posedge clk_ctl_o);
+        write_abandon = 0;
+      end
+    join
+    answered = write_answered;
+    if (end_move_time != move_time)
+      fail($sformatf("%s: the end record did not move at M", what));
+    answer_edge = -1;
+    if (answered) begin
+      if (response !== OKAY)
+        fail($sformatf("%s: response %0d, expected OKAY", what, response));
+      answer_edge = $rtoi((bvalid_rise_time - move_time) / period_ns + 0.5);
+    end
+
+    // frame B, whose end record follows A's
+    box_hold = 0;
+    core_cycles(400);
+    expect_register(REG_STATUS, STATUS_BUSY | STATUS_PENDING, 32'h0, what);
+    expect_register(REG_CSC_ADDR, 32'h1FF, pulse ? 32'h0 : 32'h1, what);
+    ends = 0;
+    while (box_queue.size() != 0) begin
+      next_box_record(record);
+      if (record[63:62] != BOX_KIND_END || record[7:0] !== tag + 8'(ends))
+        fail($sformatf("%s: record %016h, expected the end record of frame %0d", what, record, tag + 8'(ends)));
+      ends++;
+    end
+    if (ends < 1 || ends > 2)
+      fail($sformatf("%s: %0d end records, expected frame A's and perhaps B's", what, ends));
+    frame_b = ends == 2;
+    word_check_frame(what, tag + 8'(ends), hits);
+    written = hits == 0;
+
+    if (!pulse && !(frame_b && written))
+      fail($sformatf("%s: frame B %0d and word %0d, expected both", what, frame_b, written));
+    if (pulse && (frame_b != (slack <= 0) || written != (slack <= 1)))
+      fail($sformatf("%s: frame B %s and word %s, expected %s and %s", what, choose(frame_b, "ran", "dropped"),
+                     choose(written, "written", "not written"), choose(slack <= 0, "ran", "dropped"),
+                     choose(slack <= 1, "written", "not written")));
+    if (pulse && slack <= -1 && !answered)
+      fail($sformatf("%s: the commit, taken before rst_ctl_n fell, was not answered", what));
+    if (pulse && slack >= 2 && answered)
+      fail($sformatf("%s: the dropped commit was answered", what));
+    $display("%s: frame B %s, word %s, %s", what, choose(frame_b, "ran", "dropped"),
+             choose(written, "written", "not written"), choose(answered, "answered", "not answered"));
   endtask
 
   // RUN
