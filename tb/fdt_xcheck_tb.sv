@@ -80,11 +80,14 @@ module fdt_xcheck_tb;
 
   // POWER-UP ORDER
   // rst_n is released first and rst_ctl_n 20 core cycles later, as a
-  // system reset requires.
+  // system reset requires. Each pin changes a quarter period after an edge,
+  // so the synchronizers' first registers never sample it as it changes.
   initial begin
     repeat (40) @(posedge clk);
+    #0.21;
     rst_n = 1'b1;
     repeat (20) @(posedge clk);
+    #0.21;
     rst_ctl_n = 1'b1;
     repeat (400) begin
       @(negedge clk);
