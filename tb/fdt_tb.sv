@@ -1880,8 +1880,9 @@ module fdt_tb;
   // CORE RESET AT CLOCK EDGES
   task automatic core_reset_edge_tests();
     commit_in_core_reset();
-    first_frame_rejected();
+    committed_word_checked();
     replay_first_word();
+    replay_settings();
     doorbell_in_core_reset();
     burst_in_core_reset();
     bus_error_tests();
@@ -1892,7 +1893,7 @@ module fdt_tb;
 
   // A commit that waits for a held frame when rst_n falls waits on through
   // the reset and is answered once the core is out of it. The word is then
-  // in every lane, which the next frame shows.
+  // in every lane, which the word check frame shows.
   task automatic commit_in_core_reset();
     logic [127:0] word;
     logic [1:0] response;
@@ -1901,6 +1902,7 @@ module fdt_tb;
 
     what = "core reset with a cascade commit waiting";
     activity = what;
+    write_word(accepting_word());
     write_ok(REG_PYRAMID, 32'h0);
     write_ok(REG_IRQ_STATUS, 32'h1F);
     write_ok(REG_IRQ_ENABLE, 32'h1F);
@@ -1933,33 +1935,16 @@ module fdt_tb;
     expect_interrupts(32'h0, what);
   endtask
 
-  task automatic first_frame_rejected();
-    logic [31:0] expected;
-    logic [31:0] stats;
-    logic [7:0] tag;
-    int unsigned pc;
+  task automatic committed_word_checked();
+    int unsigned hits;
     string what;
 
-    what = "first frame with the committed word";
+    what = "word check frame after a commit met a core reset";
     activity = what;
-    expected = '0;
-    for (pc = first_frame_pc + 1; script[pc][127:124] inside {OP_BOX, OP_STATS, OP_READ}; pc++)
-      if (script[pc][127:124] == OP_STATS && script[pc][123:112] == REG_FRAME_STATS)
-        expected = script[pc][31:0];
-    if (expected[15:0] == 0)
-      fail($sformatf("%s: the case's first frame has no hit, so the word cannot be seen", what));
-    replay_settings();
-    write_ok(REG_IRQ_STATUS, 32'h1F);
-    write_ok(REG_DOORBELL, 32'h1);
-    collect_frame(what, tag);
-    if (tag !== 8'd1)
-      fail($sformatf("%s: frame tag %0d, expected 1 after a core reset", what, tag));
-    wait_frame_done(what);
-    read_ok(REG_FRAME_STATS, stats);
-    if (stats[22:0] != 0 || stats[31:24] != expected[31:24])
-      fail($sformatf("%s: FRAME_STATS %08h, expected %0d bands and no hit in every lane", what, stats, expected[31:24]));
-    write_ok(REG_IRQ_STATUS, 32'h1F);
-    $display("%s: %0d bands and no hit, against %0d hits with the script's word", what, stats[31:24], expected[15:0]);
+    word_check_frame(what, 8'd1, hits);
+    if (hits != 0)
+      fail($sformatf("%s: %0d hits, so a lane lacks the committed word", what, hits));
+    $display("%s: no hit, against 8 with the word before the commit", what);
   endtask
 
   // The doorbell's register write and the core's first look at it fall on
