@@ -96,11 +96,14 @@ thirteenth. ``basic`` still runs in four others.
 Resets
 ~~~~~~
 
-Each reset pin is sampled by two registers on a clock of its own domain, so
-a reset acts at the third rising edge at which its pin is 0 and ends after
-the second edge at which it is 1 again. The port checks
-(``tb/fdt_port_checks.sv``) keep the pin values of the last five edges of
-each domain and hold the outputs to the interface note at every edge:
+Each reset pin is sampled by two registers on a clock of its own domain.
+The registers behind ``rst_n`` are in reset at the second, third and fourth
+``clk`` edge after every edge with the pin at 0, because the core reset is
+held two edges longer than the pin is seen low. The control registers are
+in reset at the second ``clk_ctl`` edge after every ``clk_ctl`` edge with
+``rst_ctl_n`` at 0. The port checks (``tb/fdt_port_checks.sv``) keep the
+pin values of the last six ``clk`` edges and the last four ``clk_ctl``
+edges, and hold the outputs to the interface note at every edge:
 
 .. list-table::
    :header-rows: 1
@@ -109,12 +112,17 @@ each domain and hold the outputs to the interface note at every edge:
    * - output
      - checked
    * - ``noc_rready``, ``box_valid``
-     - 0 at every ``clk`` edge three after one with ``rst_n`` at 0
+     - 0 at every ``clk`` edge three, four or five after one with ``rst_n``
+       at 0
+   * - ``noc_rready``
+     - 1 at the first ``clk`` edge after those
    * - ``ctl_awready``, ``ctl_wready``, ``ctl_arready``, ``ctl_bvalid``,
        ``ctl_rvalid``, ``ctl_irq``
      - 0 at every ``clk_ctl`` edge three after one with ``rst_ctl_n`` at 0
+   * - ``ctl_awready``, ``ctl_wready``, ``ctl_arready``
+     - 1 at the first ``clk_ctl`` edge after those
    * - ``noc_arvalid``
-     - at those ``clk`` edges only for an address that waited for
+     - at the cleared ``clk`` edges only for an address that waited for
        ``noc_arready``
    * - ``clk_ctl_o``
      - low after every edge at which a system reset acts, and rising at the
@@ -123,20 +131,67 @@ each domain and hold the outputs to the interface note at every edge:
      - not rising while the core was in reset at that edge and at the one
        before
 
-A record or a transfer at the edge where a reset acts is dropped with it,
-so the checks forget it there. The commit rule allows the rising edge
-itself because ``clk_ctl`` is made by a register on ``clk``. In a simulation
-without delays the control registers therefore see the core's acknowledge
-at the edge that sets it, where a layout with balanced trees has them see
-it one edge later.
+The interface note says when a ready output must be 0 but not when it
+returns. The checks take the first edge after the cleared ones from the
+requirement that an access in the first cycle after a reset is served, and
+the design meets that at both ports. A record or a transfer at an edge in
+reset is dropped with it, so the checks forget it there. The commit rule
+allows either edge because ``clk_ctl`` is made by a register on ``clk``. In
+a simulation without delays the control registers therefore see the core's
+acknowledge after the edge that sets it, where a layout with balanced trees
+has them see it before.
 
-We ran the twelve runs on two copies of the RTL with the synchronizer
-changed: a third register, so that every reset acts and ends one edge late,
-and a release one edge early. Both copies fail ``core_reset``,
-``ctl_reset``, ``system_reset`` and ``window_mask`` on ``noc_rready``, the
-``ctl_`` ready outputs and ``clk_ctl_o``. The late copy also fails on
-``box_valid`` and on the cases below with the reset acting at M - 1 and
-``rst_n`` first 0 at X - 1.
+We ran the twelve runs on a trial copy of the clock and reset unit in which
+a plusarg chose one change of its reset timing. Every change but the last
+fails:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 22 38
+
+   * - change
+     - failing runs
+     - first failure
+   * - core reset ends one edge early (one hold register)
+     - all 12
+     - ``noc_rready is 1 three to five edges after rst_n was 0``
+   * - core reset ends one edge late (three hold registers)
+     - all 12
+     - ``noc_rready is 0 at the first edge after the core reset``
+   * - core reset acts one edge early
+     - ``core_reset``, 15 checks
+     - ``box record 8000000000000204 withdrawn or changed before
+       box_ready``
+   * - core reset acts one edge late
+     - the four reset runs
+     - ``noc_rready is 1 three to five edges after rst_n was 0``
+   * - control registers' reset one ``clk_ctl`` edge early
+     - all 12
+     - ``ctl_ ready output is 1 three edges after rst_ctl_n was 0``
+   * - the same one edge late, or ending one edge late
+     - all 12
+     - ``ctl_ ready output is 0 at the first edge after the control
+       reset``
+   * - the core's view of the control reset as before 1323604
+     - ``ctl_reset``, 9 checks
+     - end of a frame, s = 4: ``frame B dropped and word written``
+   * - that view acting one ``clk`` edge early
+     - ``ctl_reset``, 4 checks
+     - s = 1: ``word not written``
+   * - that view acting one ``clk`` edge late
+     - ``ctl_reset``, 5 checks
+     - s = 2: ``word written``
+   * - that view ending one ``clk`` edge early
+     - ``ctl_reset``, 8 checks
+     - s = 4: ``word written``
+   * - that view ending one ``clk`` edge late
+     - none
+     - none
+
+The last change cannot be seen at the ports. When the control registers'
+reset ends, none of them holds a doorbell or a commit, and the first write
+after it reaches the core four ``clk_ctl`` edges later, so the core ignoring
+the cleared registers for one more ``clk`` edge changes nothing.
 
 The ``core_reset`` and ``ctl_reset`` runs end with cases that move a reset
 pin an eighth of a period before a chosen ``clk`` edge:
@@ -151,8 +206,8 @@ pin an eighth of a period before a chosen ``clk`` edge:
    * - ``core_reset``
      - a cascade commit waits for a held frame as ``rst_n`` falls
      - answered OKAY after the reset with ``CSC_ADDR`` one on, and its word,
-       which rejects every window, is in every lane: the script's first
-       frame then sends its 104 bands and finds no hit, against 41
+       which rejects every window, is in every lane: the word check frame
+       finds no hit, against 8 with the accepting word before it
    * - ``core_reset``
      - ``rst_n`` falls before the edge at which the core takes a doorbell
      - no frame, nothing pending, no read and no record after the reset
@@ -171,6 +226,16 @@ pin an eighth of a period before a chosen ``clk`` edge:
      - ``FRAME_DONE`` and ``ctl_irq`` set unless the reset acts at M - 1,
        and ``FRAME_STATS``, ``PERF_CYCLES``, ``PERF_SLOTS`` and the
        ``STATUS`` tag 0 after every case
+   * - ``core_reset``
+     - ``rst_n`` 0 at one, two or three edges while hits arrive, four times
+       each (12 cases)
+     - the next frame, which has no band, counts no hit and no detection
+       with ``MIN_GROUP_HITS`` at 1
+   * - ``core_reset``
+     - a commit waits for a frame whose end record moves at M, ``rst_n``
+       first 0 at M + 1 to M + 5, at both phases (10 cases)
+     - answered OKAY with ``CSC_ADDR`` one on, and the word check frame
+       finds no hit
    * - ``ctl_reset``
      - ``rst_ctl_n`` falls before the edge at which the core takes a
        doorbell
@@ -184,9 +249,86 @@ pin an eighth of a period before a chosen ``clk`` edge:
      - ``rst_ctl_n`` falls as a burst is issued
      - the script's first frame, after a core reset, finishes with the
        script's records and results
+   * - ``ctl_reset``
+     - an ``ID`` read whose address is taken two, one or no ``clk_ctl``
+       edges before the control reset acts, with ``rst_ctl_n`` 0 at one
+       ``clk_ctl`` edge and falling before it or one ``clk`` edge earlier
+       (6 cases)
+     - only the read taken two edges before is answered, with ``ID``, at
+       the edge where the reset acts. A ``CTRL`` read in the first cycle
+       after the reset gets 0 and OKAY, and exactly one response
+   * - ``ctl_reset``
+     - a ``rst_ctl_n`` pulse over one ``clk_ctl`` edge as a frame ends with
+       a doorbell pending and a commit waiting (18 cases, below)
+     - frame B, the word and the response as the interface note gives them
 
 The control-reset cases answer every write at once, so that no response
 still waits for ``ctl_bready`` when a control reset clears it.
+
+A lost cascade word is found with a word check frame. Word 0 is first
+committed as a word that passes every window, and the word under test
+rejects every window. The frame then takes four raster bands of one level
+cut to 31 by 24 pixels, one band of two windows for each lane, with
+``MIN_GROUP_HITS`` at 15 so that no track opens. It counts 8 hits where a
+lane lacks the word under test and none where every lane has it.
+
+Control reset at the end of a frame
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Frame A holds its end record at the port, with a doorbell pending for frame
+B and a commit of the rejecting word waiting behind it. The bench moves the
+record at edge M, and the core takes the commit d edges later and the
+doorbell at the edge after. A ``rst_ctl_n`` pulse spans one ``clk_ctl``
+edge, with the pin 0 at one ``clk`` edge or at two, and F is the first
+``clk`` edge with the pin at 0. The core may take both requests up to F + 1
+and ignores the control registers from F + 2 until their reset ends, so
+with s = M + d - F the interface note gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - s
+     - frame B
+     - word
+     - response
+   * - 2 or more
+     - dropped
+     - not written
+     - none
+   * - 1
+     - dropped
+     - written whole
+     - free
+   * - 0
+     - runs
+     - written
+     - free
+   * - -1 or less
+     - runs
+     - written
+     - OKAY
+
+In a simulation without delays a commit is answered at the first
+``clk_ctl`` edge at or after the edge that takes it. Two cases without a
+reset, with M at each ``clk_ctl`` phase, therefore give d as the earlier of
+their two answers, and both simulators find d = 4. Sixteen cases then place
+the pulse for s = 6 down to -1 at both pulse widths. On this RTL each case
+gives the outcome of the table, and the response is OKAY where it is free.
+
+On 1323604^, where the core saw the control reset through its own
+synchronizer alone, nine of the sixteen cases fail. The core took the
+requests at edges at which the control registers had not yet cleared:
+
+.. code-block:: text
+
+   control reset at the end of a frame, rst_ctl_n first 0 at M + 2 for one clk edge, s = 2, clk_ctl rising at M: frame B ran and word written, expected dropped and not written
+   control reset at the end of a frame, rst_ctl_n first 0 at M for one clk edge, s = 4, clk_ctl rising at M: frame B dropped and word written, expected dropped and not written
+   control reset at the end of a frame, rst_ctl_n first 0 at M + 3 for one clk edge, s = 1, clk_ctl not rising at M: frame B ran and word written, expected dropped and written
+
+On c64cd76, whose control reset acted at once, the cases for s = 1 to -1
+fail the other way, with the requests dropped where the core should have
+taken them, and so do the six reads.
 
 Reset edges
 ~~~~~~~~~~~
@@ -207,71 +349,84 @@ four-state simulator and fails a run without BENCH PASS, with a watch that
 fired or with a watch that saw no change. CI and ``make signoff`` run it,
 and ``RESET_EDGES_RTL`` points it at another copy of the RTL.
 
+The benches move the reset pins a fraction of a period away from a ``clk``
+edge, because a pin that changes in the time step of an edge races the
+synchronizers' first registers. The four-state power-up check
+(``tb/fdt_xcheck_tb.sv``) used to release both pins at an edge, and now
+releases them a quarter period after one.
+
 Results
 ~~~~~~~
 
-The runs below used the bench of commit 6cae267 unless a row says
-otherwise, and c64cd76 is the RTL before the synchronizers were changed.
-On c64cd76 we built the same bench with the sign-off's Verilator options.
+The runs below used the bench of commit 8b88456 on this RTL (f6d1f6a). The
+older RTL was built with the bench of 3eb00d3, which differs only in the
+check of the commit that meets a core reset, with the sign-off's Verilator
+options. 1323604^ is the RTL before the core saw the control registers'
+own reset, 054ec71^ the one before the core reset was held longer,
+f6d1f6a^ the one before the commit acknowledge waited for the reset's end,
+and c64cd76 the one before the synchronizers were changed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 32 32
+   :widths: 36 64
 
    * - run
-     - this RTL
-     - c64cd76
-   * - ``signoff run signoff/fdt_top.toml --only design,bench``
-     - PASS, 12 of 12 runs
-     - 10 of 12 runs pass. ``core_reset`` fails 26 of its new cases and
-       ``ctl_reset`` the doorbell case
-   * - the same, simulation time of the 12 runs
-     - 22.2 s on the bench of 7f2bfee (``core_reset`` 3.1 s, ``ctl_reset``
-       1.9 s), and 28.0 s with 6cae267 while another sign-off kept 11 of
-       the 15 cores busy
-     - not measured
+     - result
    * - ``signoff run signoff/fdt_top.toml --only
-       design,bench,coverage,mutants,faults`` on the bench of 7f2bfee
-     - PASS, see "Top mutants"
-     - not run
-   * - ``signoff run signoff/fdt_lane.toml --only design,bench``, and with
-       ``coverage`` for the top's twelve runs as its extra bench
-     - PASS, and the extra bench's twelve runs pass
-     - not run
+       design,bench,coverage,mutants,faults``
+     - PASS: 12 of 12 runs, see "Top mutants" for the rest
+   * - the same, simulation time of the 12 runs
+     - 36.2 s while other work kept most of the 15 cores busy
+       (``core_reset`` 6.0 s, ``ctl_reset`` 3.5 s), and 33.8 s on the bench
+       of 3eb00d3. The bench of 6cae267 took 25.7 s on this RTL in another
+       such run, and the same runs differ by up to half from one run to the
+       next with the load. The new cases add about 52,000 cycles, under a
+       second
+   * - ``signoff run signoff/fdt_lane.toml --only design,bench,coverage``
+     - PASS: the lane's ten runs pass, and so do the top's twelve with the
+       lane in place. Coverage 99.28% of lines and 98.16% of branches with
+       them, 99.3% and 97.9% on the lane's own bench. The extra bench's
+       ``errors`` run still plays ``basic``, not ``misses``
    * - ``make sim-xcheck``
-     - XCHECK PASS
-     - not run
+     - XCHECK PASS, and XCHECK FAIL on a copy whose ``ctl_rvalid`` has no
+       reset
    * - ``make check-reset-edges``
-     - 4 of 4 runs pass, no change off an edge
-     - 4 of 4 runs fail, 1,057 changes off an edge in ``core_reset``, 40 in
-       ``ctl_reset`` and 34 each in the others. The watch on ``sys_rst`` of
-       ``fdt_frame_ctl``, which had no such input there, saw no change
-   * - ``+test=core_reset +short_resets`` (below)
-     - 3 of 12 cases fail
-     - 0 of 12 fail
-   * - ``+test=core_reset +late_commits`` (below)
-     - 1 of 10 cases fails
-     - 1 of 10 fails
-
-On c64cd76 ``FRAME_DONE`` is lost for the reset acting from M to M + 7,
-``BUS_ERROR`` for ``rst_n`` first 0 from X to X + 3, the error beat is not
-taken with ``rst_n`` first 0 at X - 1, the control reset stops the core
-from taking the doorbell, no burst is issued at the reset's first edge,
-and a held box record is withdrawn at the first edge with ``rst_n`` at 0.
-The commit, the core-reset doorbell, the rejecting word and the
-first-frame checks pass there, because a simulation without delays shows
-that reset's race only to the watches.
+     - 4 of 4 runs pass, no change off an edge, and no watch without a
+       change. With ``RESET_EDGES_RTL`` at c64cd76's RTL all four fail,
+       with 1,343 changes off an edge in ``core_reset``, 97 in
+       ``ctl_reset`` and 34 each in the others, and the watch on
+       ``sys_rst`` of ``fdt_frame_ctl``, an input that RTL lacks, sees no
+       change
+   * - the twelve runs on f6d1f6a^
+     - 11 pass. ``core_reset`` fails the late commit with ``rst_n`` first
+       0 at M + 3 and ``clk_ctl`` rising at M: ``the commit was answered,
+       but the word check frame finds 8 hits, so a lane lacks the word``
+   * - the twelve runs on 054ec71^
+     - all fail on ``noc_rready is 1 three to five edges after rst_n was
+       0``. ``core_reset`` also fails three of the twelve short resets and
+       the same late commit
+   * - the twelve runs on 1323604^
+     - all fail on ``noc_rready``, and ``ctl_reset`` fails nine of the
+       sixteen control resets at the end of a frame
+   * - the twelve runs on c64cd76
+     - all fail on ``noc_rready``. ``ctl_reset`` fails the doorbell case,
+       the six reads and six of the sixteen control resets at the end of a
+       frame, and ``core_reset`` the late commit with ``rst_n`` first 0 at
+       M + 5, a held box record withdrawn and the burst at the reset's
+       first edge
 
 Short core resets
 ~~~~~~~~~~~~~~~~~
 
 A reset pulse that spans one rising edge is a complete reset by the
-interface note. With ``+short_resets``, ``core_reset`` also makes word 0
-pass every window, so that hits reach the top in every cycle of a band,
-holds ``rst_n`` at 0 for one, two and three edges after 150 or more bursts
-of a frame, four times each, and then runs a frame without a band and with
-``MIN_GROUP_HITS`` at 1. That frame must count no hit and no detection.
-On this RTL three of the twelve cases fail in both simulators:
+interface note. ``core_reset`` makes word 0 pass every window, so that hits
+reach the top in every cycle of a band, holds ``rst_n`` at 0 for one, two
+and three edges after 150 or more bursts of a frame, four times each, and
+then runs a frame without a band and with ``MIN_GROUP_HITS`` at 1. That
+frame must count no hit and no detection. The lanes take their reset two
+edges after the top's units, and before 054ec71 a hit that a lane sent in
+those edges landed after a reset of one or two edges had ended. On 054ec71^
+three cases still fail:
 
 .. code-block:: text
 
@@ -279,42 +434,24 @@ On this RTL three of the twelve cases fail in both simulators:
    core reset of 1 edges while hits arrive, trial 3: the next frame, without a band, counts 2 hits and 1 detections
    core reset of 2 edges while hits arrive, trial 1: the next frame, without a band, counts 1 hits and 1 detections
 
-The lanes take their reset through the top's ``lane_rst_n`` register and
-their own, two edges after the top's units, and a hit that a lane sends in
-those edges lands in the top's port after a reset of one or two edges has
-ended. On c64cd76 a pin at 0 for one edge held the top in reset for three,
-which covered the lag, and none of the cases fails. This is a miss of the
-RTL, and the cases stay out of the sign-off runs until it is mended.
+They used to need ``+short_resets``, and now run in every ``core_reset``
+run.
 
 Commits taken as a core reset starts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With ``+late_commits``, ``core_reset`` also holds a commit behind a frame
-whose end record the bench moves at edge M, and ``rst_n`` is first 0 from
-M + 1 to M + 5, at both ``clk_ctl`` phases. The core takes the commit when
-it goes idle, and one case puts that at the second edge with ``rst_n`` at
-0. A commit that is answered must be in every lane, so the script's first
-frame must then find no hit. One case fails in both simulators:
-
-.. code-block:: text
-
-   commit waiting for a frame whose end record moves at M, rst_n first 0 at M + 3, clk_ctl rising at M: the commit was answered, but the next frame finds 41 hits, so a lane lacks the word
-
-That edge is a rising edge of ``clk_ctl``, so the control side answers the
-commit there, while the lane ports clear the word's write at the next edge,
-where the reset acts. The interface note takes a transfer at the first two
-edges as without a reset, so the word should reach every lane. At the
-other phase the control side sees the acknowledge only at the next edge,
-after the reset has cleared it, and takes the commit again after the reset
-in simulation. A layout, whose control registers see the core's registers
-one edge later, would answer it there too and lose the word. On c64cd76
-the same fault shows with ``rst_n`` first 0 at M + 5, so it is older than
-the synchronizer change. The cases stay out of the sign-off runs.
-
-The control master of the bench used to fail any commit answered while
-``rst_n`` was 0. A commit that the core takes at the first two edges may be
-answered then, so that check is gone, and the port checks hold the rule
-above instead.
+``core_reset`` also holds a commit behind a frame whose end record the
+bench moves at edge M, with ``rst_n`` first 0 at M + 1 to M + 5, at both
+``clk_ctl`` phases. The core takes the commit when it goes idle, and with
+``rst_n`` first 0 at M + 3 that is the edge before the reset acts. Every
+commit must be answered OKAY and its word must be in every lane, which the
+word check frame shows. Before f6d1f6a the lane ports dropped that word at
+the next edge, while a control side that saw the core's acknowledge at a
+``clk_ctl`` edge answered the write. Since f6d1f6a the acknowledge waits
+for the reset's end, and the core writes the word again after it. The cases
+used to need ``+late_commits`` and ran the script's first frame of 104 bands
+to find the word, 314,764 cycles for the ten cases. They now run in every
+``core_reset`` run with the word check frame, in 17,788 cycles.
 
 Top mutants
 ~~~~~~~~~~~
@@ -359,12 +496,13 @@ Top mutants
      - caught by ``exact`` frame 10: a frame that starts straight behind
        another searches with the old ``SEARCH_MARGIN`` and FRAME_STATS differ
 
-The table is R18's draw. The synchronizer change moved the draw, and with
-the bench of commit 7f2bfee ``signoff run signoff/fdt_top.toml --only
+The table is R18's draw, which the synchronizer change moved. With the
+bench of 8b88456 on this RTL, ``signoff run signoff/fdt_top.toml --only
 design,bench,coverage,mutants,faults`` passed every check: 98.84% of lines,
-97.10% of branches, 29 of 30 mutants (one more set aside by its rule and
-redrawn), 19 of 20 control mutants (one more proved equivalent and
-redrawn), and all six faults. Two mutants survive:
+97.10% of branches, 29 of 30 mutants (mutant 5, at a clock gate's test pin,
+set aside by its rule and redrawn), 20 of 20 control mutants (100 and 108
+proved equivalent and redrawn) and all six faults. The bench of 3eb00d3 gave
+the same figures. One mutant survives:
 
 .. list-table::
    :header-rows: 1
@@ -376,20 +514,19 @@ redrawn), and all six faults. Two mutants survive:
    * - 21
      - ``fdt_group.sv:98``: ``rst`` stuck at 0 in ``rst || clear`` of
        ``lookup_valid`` and ``update_valid``, the mutant that R18 drew as 20
-     - survives. A reset of three edges or more still clears what the
-       mutant leaves, because the hit path and then the group table clear
-       behind it. A reset of one or two edges would show it, but such a reset
-       also lets the lanes' last hits into the next frame without the
-       mutant (see "Short core resets"), so no run that passes on this RTL
-       can catch it.
-   * - 108
-     - ``fdt_mac.sv:25``: the reset of ``s0_valid`` lost
-     - survives, and no input can show it. After a reset of one edge the
-       stale valid leaves the five MAC stages within six cycles while the
-       tracker is idle, and its next MAC operation comes only with a
-       detection or a live track, neither of which a frame can have that
-       soon after a core reset. A longer reset clears ``s0_valid`` through
-       its input.
+     - survives, and no input can show it. The stale ``lookup_valid`` that
+       the mutant keeps at the first edge of a core reset reaches
+       ``update_valid`` at the second and writes a group entry at the
+       third, where the reset clears ``used`` and the overflow flag, and an
+       entry is written whole when it is next opened. Since 054ec71 every
+       core reset lasts three edges or more, and the short resets above,
+       the shortest that the pins can make, do not catch it.
+
+Mutant 108 (``fdt_mac.sv:25``, the reset of ``s0_valid`` lost) survived the
+bench of 7f2bfee, where a core reset of one edge could leave a stale valid
+in the MAC. A reset of three edges clears ``s0_valid`` through its input
+and ``s1_valid`` behind it, and the sign-off now proves the mutant
+equivalent.
 
 Miss-count faults
 ~~~~~~~~~~~~~~~~~
