@@ -17,7 +17,7 @@ fdt_top,bench_slot_use_pct,82
 fdt_top,cell_area_um2,8675.19
 fdt_top,core_area_um2,90034.6
 fdt_top,die_area_um2,210756
-fdt_top,excepted_endpoints,28
+fdt_top,excepted_endpoints,16
 fdt_top,exceptions,8
 fdt_top,hold_slack_ns,0.007993
 fdt_top,max_delays_ns,0.84175
@@ -25,8 +25,8 @@ fdt_top,period_ns,0.84175
 fdt_top,power_mw,221.327
 fdt_top,setup_slack_ns,0.019327
 fdt_top,synth_cells,43498
-fdt_top,timed_endpoints,66693
-fdt_top,wire_length_um,651197
+fdt_top,timed_endpoints,66702
+fdt_top,wire_length_um,636479
 fdt_top-eco,bench_cycles,88884
 fdt_top-eco,bench_slot_use_pct,82
 fdt_top-eco,cell_area_um2,8570.82
