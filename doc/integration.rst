@@ -274,17 +274,17 @@ the bumps, the package or the SoC's supply above M9 comes on top of the 3%.
      - value
      - run
    * - static drop, top, VDD and VSS (limit 2%)
-     - 1.22% and 1.12% (8.5 and 7.8 mV)
-     - R22
+     - 1.22% and 1.09% (8.5 and 7.6 mV)
+     - R24
    * - static drop, lane (limit 1%)
      - 0.164%
-     - R22
+     - R24
    * - power of the workload, TT, four lanes included
-     - 221.3 mW (release 1.2: 256.3 mW)
-     - R22
+     - 221.1 mW (release 1.2: 256.3 mW)
+     - R24
    * - of which each lane
      - 46.90 mW (release 1.2: 52.05 mW)
-     - R22
+     - R24
 
 Release 2.0 gates each memory's clock with its enable, which took 34.9 mW
 off the workload power (``doc/power.rst``). The drop fell with it, and the
@@ -453,19 +453,20 @@ disabled. Shift and capture are both timed in the ``shift`` mode at 5 ns.
      - registers each
      - order
    * - top, ``scan_in[j]`` to ``scan_out[j]``, j = 0 to 3
-     - 11,477
-     - chain ``j`` of lanes 0, 1, 2 and 3, then 3,225 of the top's own
-       registers
+     - 11,477 (j = 0), 11,478
+     - chain ``j`` of lanes 0, 1, 2 and 3, then 3,225 (j = 0) or 3,226 of
+       the top's own registers
    * - lane, ``scan_in[j]`` to ``scan_out[j]``, j = 0 to 3
      - 2,063
      - the lane's registers, stitched by location
 
-That is 45,908 scan registers: 12,900 in the top and 8,252 in each lane. The
+That is 45,911 scan registers: 12,903 in the top and 8,252 in each lane. The
 six reset synchronizer registers and the divider register are not in any
 chain. Every scan register drives only its inverted output, so a bit is
 inverted once per register. A bit at ``scan_in[j]`` at rising edge k appears
-at ``scan_out[j]`` after edge k + 11,476, inverted, since 11,477 is odd.
-``make scan-shift BLOCK=fdt_top`` checks this on the routed netlists of R18
+at ``scan_out[j]`` after edge k + L - 1, for a chain of L registers, inverted
+on chain 0, whose length is odd, and not on chains 1 to 3.
+``make scan-shift BLOCK=fdt_top`` checks this on the routed netlists of R24
 for all four chains.
 
 The memories have no built-in self-test and no bypass. While ``test_mode`` is

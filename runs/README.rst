@@ -260,3 +260,23 @@ paths or report lines, the diagnosis and the fix that followed.
      - 0
      - 8,675 um2 top, 5,550 um2 lane
      - ``r23_release.rst``
+   * - R24
+     - lane
+     - R22's layout rebuilt unchanged; SIGNOFF PASS ``fdt_lane`` (29 checks), the top's bench with synchronizers at clock edges
+     - +15.8 (sign-off)
+     - 0
+     - +12.6 (sign-off)
+     - -
+     - 0
+     - 5,550 um2
+     - ``r24_reset_synchronizers.rst``
+   * - R24
+     - top
+     - resets at clock edges, ``FRAME_DONE`` across a core reset; every check but ``record`` passed (wire length and excepted endpoints moved with the change, then recorded), 221.12 mW
+     - +17.1 (sign-off); flat +10.1
+     - 0
+     - +6.7 (sign-off); flat +4.1
+     - -
+     - 0
+     - 8,585 um2
+     - ``r24_reset_synchronizers.rst``
