@@ -13,12 +13,15 @@ patches in ``eco/``, which make applies to a copy of the sources in
 (``signoff/fdt_top_eco.toml``, with the same limits as the top and its own
 ``[frozen]`` table and goals) read that copy.
 
-No change is open now. ``eco/`` holds no patch, so ``make eco-sources``
-writes a plain copy of the sources, and CI runs it to keep the copy and its
-design description working. ``eco/start.sha256`` holds the sums of the
-release 2.0 start, copied from ``START.sha256`` in the views of its release
-run (R23). The next change adds its patch, its faults, its ``[frozen]`` reason and the
-outputs that its registers feed (``ECO_PORTS`` in the Makefile).
+No change is open now. ``eco/start.sha256`` holds the sums of the release
+2.0 start, copied from ``START.sha256`` in the views of its release run
+(R23), so the stage runs at commit c64cd76, whose sources rebuild that
+start. Release 2.1 changed the RTL and was laid out afresh, so at later
+commits ``eco-base`` stops on the sums, and neither the build nor CI runs
+the stage. A change to release 2.1 first copies ``START.sha256`` from the
+views of 2.1's release run into ``eco/start.sha256``, then adds its patch,
+its faults, its ``[frozen]`` reason and the outputs that its registers feed
+(``ECO_PORTS`` in the Makefile).
 
 Steps
 -----
