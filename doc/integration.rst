@@ -73,6 +73,24 @@ pins within their edge segments from the netlist, which changed: 196 of the
 top's 364 pins and 302 of the lane's 317 moved along their edge, by a few
 tracks for most of them. An SoC floorplan must take the new top LEF.
 
+.. list-table:: Views of release 2.1 against release 2.0
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - view
+     - changed
+     - why
+   * - GDS, netlist, SPEF, Liberty and constraints of the top
+     - yes
+     - new RTL of the clock and reset unit and the frame controller, new
+       layout, reset pins bounded only to the synchronizers
+   * - LEF abstract of the top
+     - rebuilt
+     - from the new layout, not compared with 2.0's
+   * - views of the lane
+     - no
+     - byte for byte those of release 2.0 (R25)
+
 .. list-table:: Views of release 2.0 against release 1.2
    :header-rows: 1
    :widths: 34 16 50
@@ -683,8 +701,12 @@ is optimism of the view.
      - 70.3 / 70.2
      - +0.1
 
-The views are at most 1.1 ps optimistic (hold of the ``ctl_*`` inputs at
-FF, where 31.1 ps are left) and at most 0.1 ps on the ``noc_*`` and
+On release 2.1's layout (R25) the views are at most 2.3 ps optimistic at
+SS, where flat timing leaves more than 20 ps, and 0.1 ps at FF, and the
+smallest view slack is hold of the ``box_*`` outputs at FF, +5.1 ps (flat
++5.0 ps). On release 1.2's layout, in the table above, the views are at
+most 1.1 ps optimistic (hold of the ``ctl_*`` inputs at FF, where 31.1 ps
+are left) and at most 0.1 ps on the ``noc_*`` and
 ``box_*`` outputs at FF, where flat timing leaves 2.0 and 4.8 ps.
 ``make views-compare`` fails if a view meets where flat timing misses, or is
 more than 2 ps optimistic where less than 20 ps are left flat. ``scan_out``

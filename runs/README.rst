@@ -280,3 +280,13 @@ paths or report lines, the diagnosis and the fix that followed.
      - 0
      - 8,585 um2
      - ``r24_reset_synchronizers.rst``
+   * - R25
+     - both
+     - ``make release`` from a clean clone of 608a069, empty build: release 2.1, SIGNOFF PASS ``fdt_lane`` (29) and ``fdt_top`` (31), 221.12 mW
+     - +17.1 (sign-off); flat +10.1
+     - 0
+     - +6.7 (sign-off); flat +4.1
+     - -
+     - 0
+     - 8,585 um2 top, 5,550 um2 lane
+     - ``r25_release.rst``

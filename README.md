@@ -12,53 +12,50 @@ Grouped face boxes go to the ISP's exposure statistics over a 64-bit link.
 
 ## Status
 
-Release 2.0 is commit 302229d. One `make release RUN=R23 THREADS=8` on a
-clean clone of it, with an empty build folder, ended in `SIGNOFF PASS
-fdt_lane: 29 passed` and `SIGNOFF PASS fdt_top: 31 passed` with the release
-bars, every project script passed, and the views and
-`build/views/RELEASE.txt` came from that build (`runs/r23_release.rst`).
-Its routed layouts are byte for byte those of the working build R22.
+Release 2.1 is commit 608a069: release 2.0 with two reset faults mended. One
+`make release RUN=R25 THREADS=8` on a clean clone of it, with an empty build
+folder, ended in `SIGNOFF PASS fdt_lane: 29 passed` and `SIGNOFF PASS
+fdt_top: 31 passed` with the release bars, every project script passed, and
+the views and `build/views/RELEASE.txt` came from that build
+(`runs/r25_release.rst`). Its routed layouts are byte for byte those of the
+working build R24 (`runs/r24_reset_synchronizers.rst`).
 
-Release 2.0 cuts the engine's workload power by 13.6%, from 256.26 mW in
-release 1.2 (R21) to 221.33 mW (R22, R23), and its workload energy from
-19,187 to 16,571 nJ, with the same function at the ports. Each memory wrapper now
-clocks its macro through a clock gate opened by the memory's enable, because
-the macro models charge their clock-pin power on every edge whether the
-macro is enabled or not (`doc/power.rst`). Every mask changes. The bench is
-the one of release 1.2, `tests/cases` are 1.2's, and `bench_cycles` (lane
-30,613, top 88,884) and slot use (82%) are as in R21.
+- Resets act at clock edges. Every reset synchronizer is two plain
+  registers, so a reset reaches every register that takes it at the same
+  edge, the registers that it does not clear included (a frame's copied
+  settings, the cascade write, the NoC master's address and burst count).
+  The core sees `rst_ctl_n` through a synchronizer of its own on `clk`,
+  held while the control registers' own holds, and the core reset lasts two
+  edges longer than its synchronizer, so that it covers the lanes' reset,
+  which comes two edges later. Each reset acts two edges after its pin, and
+  the interface note gives every edge.
+- `FRAME_DONE` and the other interrupt events survive a core reset that
+  follows them. The event registers are cleared only by a system reset, and
+  an end record that has moved is owed its `FRAME_DONE`.
+- A cascade commit that the core takes at the edge before a core reset acts
+  gets no answer until it has been written again after the reset.
+- The reset pins are bounded only to the synchronizers' first registers
+  (`doc/constraints.rst`).
+- The bench's `core_reset` and `ctl_reset` runs hold each reset's edges at
+  the ports and test the faults, and `make check-reset-edges` fails on any
+  reset input of a unit that changes away from a clock edge. Both fail on
+  release 2.0.
+- The top is laid out afresh. The lane's RTL and scripts are unchanged, and
+  its layout is R22's.
 
-| power, mW (sign-off, workload) | R21 (1.2) | R22 (2.0) |
+| figure | 2.0 (R22) | 2.1 (R24) |
 |---|---|---|
-| engine, the top's `power_mw` | 256.26 | 221.33 |
-| one lane, its own bench | 52.05 | 46.90 |
-| top's own cells and memories | 48.05 | 33.75 |
-| memory internal power, four lanes and top (Liberty) | 95.8 | 60.7 |
+| top setup / hold, sign-off | +19.3 / +8.0 ps | +17.1 / +6.7 ps |
+| flat hold, `func` FF / `shift` FF | +7.7 / +9.6 ps | +5.0 / +6.7 ps |
+| engine workload power | 221.33 mW | 221.12 mW |
+| insertion delay SS, skew SS | 551.3, 72.0 ps | 533.9, 73.2 ps |
 
-Release 2.0 against release 1.2:
-
-- RTL: one clock gate in each of the three memory wrappers (329910b); the
-  1.2 change is folded into the sources (6910b74). No pipeline, memory
-  organization or interface changed. The RTL is frozen again at 329910b.
-- Clock stage: a memory's own gate takes the place of its clock buffer at
-  both levels, resized to an ICGx4 beside the memory's pin.
-- Flow fixes found on the way (R22): the lane's ECO stage removes hold cells
-  from setup misses and pads scan inputs one by one; the top's balance after
-  routing moves at most 12 clock inputs onto a net and none onto a tap's own
-  wire; the top's ECO stage keeps 40 ps of hold at the data outputs, which
-  flat timing counts from a later reference, and moves a cell at a leftover
-  routing violation by two sites.
-- Hand-off views: the top's boundary constraints take their reference
-  latencies from a flat session, and the views are within 1.5 ps of flat
-  timing at every port (`doc/integration.rst`).
-- `make check-duty` holds every clock gate's enable duty on the workload to
-  `tests/power/`, and five power mutants (gates held open) fail it.
-
-Release 1.2 builds from its own commit, c0b019f, with `make release` in a
-checkout of it. Its ECO patch is folded into the sources, its six faults
-are faults of the top's own sign-off (`tests/faults/`), and the ECO stage
-stays for the next late change, starting from the last release's routed top
-(`doc/eco.rst`).
+Release 2.0 took the engine's workload power from 256.26 mW (release 1.2)
+to 221.33 mW with a clock gate in each memory wrapper (`doc/power.rst`).
+Release 1.2 builds from c0b019f. The metal-only ECO stage (`make eco-all`,
+`doc/eco.rst`) starts from release 2.0's routed top, whose sums
+`eco/start.sha256` holds, and runs at commit c64cd76. Release 2.1 is a new
+layout and needs no ECO, so those targets stay outside the build and CI.
 
 The memories have typical-only views, which the sign-off derates by 10%, so
 the figures for paths through the memories, power and IR drop are estimates.
@@ -79,7 +76,7 @@ Open weaknesses:
 - The bench allows 12 runs, so the `misses` case took the place of `basic`
   in the bus-error run; `basic` still runs in four others.
 - Four mutants survive with a written reason and no test
-  (`doc/verification.rst`): the top's 20 (a group port's reset, which every
+  (`doc/verification.rst`): the top's 21 (a group port's reset, which every
   legal reset flushes) and 27 (a staging memory enabled in test mode, which
   has no specified function), and the lane's 93 (a spare row register that
   is never read while it differs) and 94 (an integral memory enabled while
@@ -98,20 +95,32 @@ Open weaknesses:
   core reset, so no run combines the two.
 - The saturation of a lane word's 4-bit age and of its 30-bit live-slot count
   is not reached by any run.
-- A `rst_n` pulse that does not span a rising clock edge can reset the top
-  without its lanes. The interface note forbids it, and no run tests it.
+- A reset pulse that spans no rising edge of its clock may be missed by its
+  synchronizer or taken whole. The interface note forbids it, and no run
+  tests it.
+- A transfer at the edge at which a reset acts is still taken at the port.
+  A control port request or response in flight then is lost, so the control
+  port's master must be reset with `rst_ctl_n` (integration notes). The same
+  held at the first reset edge of release 2.0.
+- RTL and netlist simulation show a core register's new value to a `clk_ctl`
+  register at the same edge, because `clk_ctl` comes from a register on
+  `clk`, where a layout shows it one edge later. The bench's end-of-frame
+  control reset cases take their edge count from the RTL, and its check of
+  commit answers allows both edges.
+- The core's view of a control reset that ends one `clk` edge late shows at
+  no port, so no run would catch it.
 - The routed wires put the lane clock pins later than the clock stage's
   placement estimate (R16), and the balance does not correct for it.
 - Flat timing counts the top's output budgets from the mean of both levels'
   registers, which the lanes pull about 32 ps later at FF than the top's own
   mean. The top's ECO stage pads the data outputs to 40 ps of hold on its
-  own timing (74 pins in R22), so flat hold at FF is +7.7 ps in `func` and
-  +9.6 ps in `shift`, on the `box` outputs.
-- The smallest margins of R22: sign-off setup +15.8 ps in the lane (R21:
-  +35.2) and +19.3 ps in the top, flat setup +9.3 ps at SS in `func`, top
-  insertion delay 551.3 ps of 595 ps at SS (R21: 515.3 flat).
-- The top's hold buffers are 4.28% of its cell area and the lane's 5.10%
-  (R22). The lane's ECO stage removes hold cells from setup misses and pads
+  own timing, so flat hold at FF is +5.0 ps in `func` and +6.7 ps in
+  `shift`, on the `box` outputs (R24).
+- The smallest margins of R24: sign-off setup +15.8 ps in the lane (R21:
+  +35.2) and +17.1 ps in the top, flat setup +10.1 ps and flat hold +4.1 ps
+  at SS in `func`, top insertion delay 533.9 ps of 595 ps at SS.
+- The top's hold buffers are 3.63% of its cell area and the lane's 5.10%
+  (R24). The lane's ECO stage removes hold cells from setup misses and pads
   scan inputs one by one, which the flow had not needed before R22.
 - The top's ECO stage route left two M2 end-of-line violations at register
   pins in R22. A scripted step moves each cell at a marker by two sites and
@@ -129,39 +138,39 @@ Open weaknesses:
   reference latencies from a flat session, they are within 1.1 ps
   (`doc/integration.rst`). The TT model is not compared.
 - The spare registers and the control-domain spares are unproven in use.
-  Release 2.0 places all 282 spares afresh; the worst distance from a cell
-  to the nearest spare of each type is 129.0 um (R22, R21: 115.6 um).
+  Each new top layout places all 282 spares afresh; the worst distance from
+  a cell to the nearest spare of each type is 129.0 um (R24).
 
-The RTL is frozen again at commit 329910b, for release 2.0 (before it at
-76c2214). The lane outline is 125.280 x 220.320 um at 54.02% utilization, and the die 536.112 x 393.120 um with a notch of
+The RTL is frozen again at commit f6d1f6a, for release 2.1 (before it at
+329910b). The lane outline is 125.280 x 220.320 um at 54.02% utilization, and the die 536.112 x 393.120 um with a notch of
 214.272 x 136.080 um at the northeast corner.
 
 ## Targets and results
 
-Figures are from R22, the working build of release 2.0, which the release
-run R23 repeated with the same layouts, unless a cell names another run.
+Figures are from R24, the working build of release 2.1, unless a cell
+names another run.
 
 | target | limit | lane | top | flat, both levels |
 |---|---|---|---|---|
-| setup, every mode and corner | 0 ps or more | +15.8 ps | +19.3 ps | +9.3 ps func SS, +232.3 ps shift SS |
-| hold, every mode and corner | 0 ps or more over 8 ps | +12.6 ps | +8.0 ps (shift FF) | +7.7 ps func FF, +9.6 ps shift FF |
+| setup, every mode and corner | 0 ps or more | +15.8 ps | +17.1 ps | +10.1 ps func SS, +251.0 ps shift SS |
+| hold, every mode and corner | 0 ps or more over 8 ps | +12.6 ps | +6.7 ps (shift FF) | +4.1 ps func SS, +5.0 ps func FF, +6.7 ps shift FF |
 | setup and hold uncertainty | 25 ps and 8 ps | in the SDC | in the SDC | in the SDC |
-| port budgets (noc 420, box 300, ctl 670 ps) | as given | links 420 ps each side | sdc check passes | lane links 118.1 ps slack or more; box input +81.1 ps |
+| port budgets (noc 420, box 300, ctl 670 ps) | as given | links 420 ps each side | sdc check passes | lane pins +171.5 ps setup, +116.5 ps hold at SS, +44.1 ps hold at FF; box input +97.4 ps |
 | lane utilization | 54% | 54.02% | | |
 | channels between lanes | 12 um or less | | 9.936 um | |
-| SLVT share of cells | 32% or less | 4.3% | 9.1% | |
-| skew, flops and memory clock pins | 100 ps or less | | | 72.0 ps SS, 58.4 ps FF |
-| insertion delay, core | 595 ps or less | | | 551.3 ps SS |
-| insertion delay, divided clock | 714 ps or less | | | 553.9 ps SS |
-| hold buffers | under 10% of cell area | 5.10% | 4.28% | |
+| SLVT share of cells | 32% or less | 4.3% | 8.2% | |
+| skew, flops and memory clock pins | 100 ps or less | | | 73.2 ps SS, 65.8 ps FF |
+| insertion delay, core | 595 ps or less | | | 533.9 ps SS |
+| insertion delay, divided clock | 714 ps or less | | | 557.8 ps SS |
+| hold buffers | under 10% of cell area | 5.10% | 3.63% | |
 | static IR drop | 1% lane, 2% top of 3% | 0.164% (estimate) | 1.22% (estimate) | |
 | verdict latency | 12 cycles or less | 11 (lane assertion) | | |
 | slot use, workload | 80% or more | | 82% | |
-| workload power, `power_mw` | 230.6 mW or less (10% below R21) | 46.90 mW | 221.33 mW (engine) | |
-| scan shift, every chain | passes | 4 chains of 2,063 | 4 chains of 11,477 (42 spare registers off them) | |
+| workload power, `power_mw` | 230.6 mW or less (10% below R21) | 46.90 mW | 221.12 mW (engine) | |
+| scan shift, every chain | passes | 4 chains of 2,063 | chains of 11,477 and 11,478 (42 spare registers off them) | |
 | DRC, LVS | clean | pass | pass | |
-| sign-off verdict, release bars with `record` (R23) | SIGNOFF PASS | PASS (29 checks) | PASS (31 checks) | scripts pass |
-| coverage, lines and branches, main bench | 90% | 99.28%, 98.16% | 98.84%, 97.09% | |
+| sign-off verdict, release bars with `record` (R25) | SIGNOFF PASS | PASS (29 checks) | PASS (31 checks) | scripts pass |
+| coverage, lines and branches, main bench | 90% | 99.28%, 98.16% | 98.84%, 97.10% | |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 29, 19 | 29, 20 | |
 | power mutants caught by `make check-duty` | all | 5 of 5 | | |
 
@@ -180,7 +189,7 @@ run R23 repeated with the same layouts, unless a cell names another run.
 | `tools/` | tool-specific scripts and make include; `tools/README.rst` names the tools |
 | `scripts/` | the project's own checks and generators |
 | `signoff/` | sign-off configurations, locked limits and the list of open items |
-| `eco/` | the sums of the start database for the next metal-only change, and that change's patches when there is one |
+| `eco/` | the sums of release 2.0's routed top, from which the metal-only ECO stage starts at c64cd76 |
 | `designs/` | design descriptions read by the sign-off |
 | `doc/` | specification, interface, constraints, floorplan, integration notes, verification and review table |
 | `runs/` | table of runs and a record of each run that decided something |
@@ -203,9 +212,10 @@ The synthesis, place-and-route, simulation and equivalence tools are listed in
 | `make route BLOCK=fdt_lane` | the layout flow of one level up to routing |
 | `make views` | hand-off views: GDS, LEF, Liberty, netlists, SPEF, SDC |
 | `make check-duty` | every clock gate's enable duty on the power workloads at RTL against `tests/power/`; `check-duty-mutants` plants the five power mutants |
+| `make check-reset-edges` | the top's reset runs with a watch on every reset input of the units that keep registers their reset does not clear, failing on a change away from a clock edge |
 | `make power-tables RUN=NAME` | the tables of `doc/power.rst` from a sign-off run's power check |
 | `make check-spares BLOCK=fdt_top` | the top's spare cells against their plan and reach, on the routed layout |
-| `make eco-all` | a metal-only change: the last release's top rebuilt and checked against its sums, the patched sources, their synthesis, the patch and the rerouted top in `build/eco/fdt_top` |
+| `make eco-all` | at c64cd76, a metal-only change: release 2.0's top rebuilt and checked against its sums, the patched sources, their synthesis, the patch and the rerouted top in `build/eco/fdt_top` |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off and the project's own checks |
 | `make release RUN=NAME` | `make signoff` with the release bars, then the views of that build, their checks and `build/views/RELEASE.txt` |
 
@@ -217,9 +227,9 @@ fails on an unconstrained endpoint, an unmatched constraint, an illegal macro or
 an unconnected supply, an equivalence proof of that netlist against the RTL,
 `signoff run --early` on every level, and the floorplan and scan check. The
 top's function checks also plant the six faults in `tests/faults/`, each of
-which must fail the bench, `make eco-sources` writes the ECO stage's
-copy of the sources, and `make check-duty` and `check-duty-mutants` run the
-enable duty check and its five power mutants.
+which must fail the bench, `make check-duty` and `check-duty-mutants` run
+the enable duty check and its five power mutants, and `make
+check-reset-edges` runs the reset edge check.
 
 Only a run of `signoff` that ends in `SIGNOFF PASS` signs a level off. Items
 not yet met are listed in `signoff/pending`.
