@@ -26,10 +26,10 @@ RTL
   written, and a core reset that comes first raises the event. The event
   registers are cleared only by a system reset.
 - 1323604: the core's view of the control reset also holds while the
-  control registers' own synchronizer does. A reading of the change by a
-  reviewer who had no part in it showed that a ``rst_ctl_n`` pulse over one
-  ``clk_ctl`` edge ended the core's view before the control registers
-  cleared (``doc/design_review.rst``, row 24).
+  control registers' own synchronizer does. The design review of the
+  change showed that a ``rst_ctl_n`` pulse over one ``clk_ctl`` edge ended
+  the core's view before the control registers cleared
+  (``doc/design_review.rst``, row 24).
 - 054ec71: the core reset lasts two edges longer than its synchronizer
   holds it. The bench's short core resets (one to three edges while hits
   arrive) failed 3 of 12 on 1b0eaed, for example::
