@@ -333,3 +333,63 @@ bound check of ``make check-reset-edges``.
      - The notes count every edge from each low edge of the pin and give
        the missing outcomes.
      - Documents; port checks in every run.
+
+Short resets
+------------
+
+Release 2.1 was worked through with each port's partner reset by the same pin
+as the top, as the integration notes ask of the control port's master and of
+the NoC. The synchronizers make the top act two edges after its pin, so a
+partner that leaves reset with a short pulse can meet the port before the
+top's reset has acted. Each case below holds for the pulse lengths given and
+not for three edges or more. Gating the ports' outputs with the
+synchronized resets would mend rows 30 and 32, and row 31 at two edges, but
+not row 31 at one edge: at the master's first edge out of reset only a
+synchronizer's first register, or a register on ``clk`` read half a control
+cycle before that edge, knows of the reset. A least low time is needed
+either way, and one of three edges mends every row with the signed-off
+layout unchanged, so the fix is in the notes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 34 30 24
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - 30
+     - high
+     - ``rst_ctl_n`` 0 at one ``clk_ctl`` edge E, with the control master
+       reset by it: a write and a read raised after E + 1 are taken at E + 2,
+       where the control registers are in reset, and never answered.
+     - The integration notes ask for ``rst_ctl_n`` 0 at three or more
+       ``clk_ctl`` edges where the master is reset with it, and the
+       interface note gives what a shorter pulse does.
+     - Documents. No run resets the control master with the pin.
+   * - 31
+     - high
+     - ``rst_ctl_n`` 0 at one or two ``clk_ctl`` edges while a read or write
+       response waits for its ready: ``ctl_rvalid`` or ``ctl_bvalid`` is
+       still 1 at the master's first edge out of reset.
+     - As row 30.
+     - Documents. No run resets the control master with the pin.
+   * - 32
+     - high
+     - Both pins and the NoC's reset 0 at two ``clk`` edges while bursts are
+       issued: a burst loaded at the edge before the system reset acts is on
+       ``noc_ar*`` at the NoC's first edge out of reset, its beats take the
+       cleared outstanding count below 0, and no read is issued again.
+       Row 27's overlap of two core cycles was too short.
+     - The integration notes ask for both pins and the NoC's reset 0 together
+       at three or more ``clk`` edges.
+     - Documents. ``system_reset`` holds both pins low for 12 core cycles.
+   * - 33
+     - medium
+     - ``rst_n`` 0 at one or two ``clk`` edges with a box receiver reset by
+       it: the record that waited before the reset is still offered at the
+       receiver's first edge out of reset.
+     - The integration notes ask for three ``clk`` edges where the receiver
+       is reset with ``rst_n``.
+     - Documents. The bench's box receiver has no reset.

@@ -381,17 +381,32 @@ Power-up and every system reset:
    power-up also the level table, which has no reset, and the cascade
    (``CSC_ADDR``, ``CSC_DATA0`` to ``CSC_DATA3``).
 
-A reset pulse must span a rising edge of its domain's clock (``clk_ctl`` for
-``rst_ctl_n``), and is then a complete reset. A shorter one is not a reset of
-this design. The interface note gives the edges at which each reset acts and
-the transfers taken around them. The SoC may drive either reset from any
-source. Inside the top each reaches its synchronizers within one core cycle.
-The control port's master must be reset with ``rst_ctl_n``, or be idle,
-because a request whose response it has not taken when the control reset
-acts is lost.
+Hold each reset pin 0 at three or more consecutive rising edges of its
+clock (``clk_ctl_o`` for ``rst_ctl_n``). The top acts two edges after the
+pin, so only a pulse that long puts a partner reset with the same pin out of
+reset after the top's reset has acted. A shorter pulse still clears every
+register behind its pin, and can be used where no partner is reset with
+it. A pulse that spans no rising edge is not a reset of this design. The
+interface note gives the edges at which each reset acts, the transfers taken
+around them and what a partner sees after a shorter pulse. The SoC may
+drive either reset from any source. Inside the top each reaches its
+synchronizers within one core cycle.
+
+The control port's master must be reset with ``rst_ctl_n``, held 0 at three
+or more ``clk_ctl_o`` edges, or be idle, because a request whose response it
+has not taken when the control reset acts is lost. A master reset with a
+shorter pulse is not safe: it can have a request taken and lost, or be
+offered a response from before its reset. A face-box receiver reset with
+``rst_n`` needs three ``clk`` edges as well, or it can be offered a record
+that waited before its reset. In a system reset ``rst_ctl_n`` stays 0 at more
+than three ``clk_ctl_o`` edges after the divider starts, because of the
+release order above.
 
 Either reset may also be used alone. A system reset holds both low together
-for at least two core cycles, and the NoC is reset with it. Otherwise the low
+at three or more consecutive rising edges of ``clk``, with the NoC in reset
+at each of them. With fewer, the master can show a burst on ``noc_ar*`` at
+the NoC's first edge out of reset after the system reset has cleared its
+count, and it stops reading when the burst's beats arrive. Otherwise the low
 periods of the two must lie more than one core cycle apart, because both
 pins 0 at one ``clk`` edge make a system reset, which clears the NoC master's
 count of outstanding bursts:

@@ -628,9 +628,29 @@ A few rules complete the map:
   rising edge after the reset is the third ``clk`` edge at which ``rst_n`` is
   1. The ``ctl_*`` outputs are known from the third rising edge of
   ``clk_ctl_o`` after it.
-- A reset pulse must span a rising edge of its domain's clock (``clk_ctl``
-  for ``rst_ctl_n``), and is then a complete reset. A shorter one is not a
-  reset of this design.
+- A reset is complete at the ports when its pin is 0 at three or more
+  consecutive rising edges of its domain's clock (``clk_ctl`` for
+  ``rst_ctl_n``). A system reset is complete when both pins are 0 together
+  at three or more consecutive rising edges of ``clk``, with the NoC in
+  reset at each of them. The top's reset then
+  acts before a partner reset with the same pin leaves its own (the control
+  port's master with ``rst_ctl_n``, a face-box receiver with ``rst_n``, the
+  NoC with a system reset). From the partner's first edge out of reset the
+  port offers no response, box record or NoC request from before the reset,
+  and takes no request that the reset then drops.
+- A pin that is 0 at one or two rising edges clears every register behind
+  it, as a longer pulse does, but a partner reset with the same pin leaves
+  reset first. After a control reset of one edge such a master can have a
+  request taken at the edge at which the control registers clear, and lost.
+  After one or two edges it can be offered the response of a request from
+  before its reset. After a core reset of one or two edges a box receiver
+  reset with ``rst_n`` can be offered the record that waited before its
+  reset. A system reset of one or two edges can show ``noc_arvalid`` at 1 at
+  the NoC's first edge out of reset, for a burst that the reset has removed
+  from the outstanding count, and the master then stops reading when the
+  burst's beats arrive.
+- A pulse that spans no rising edge of its clock is not a reset of this
+  design.
 - An interrupt event that reaches the control registers while they are in
   reset is lost. A frame that ends then does not set ``FRAME_DONE``.
 

@@ -418,8 +418,8 @@ and c64cd76 the one before the synchronizers were changed.
 Short core resets
 ~~~~~~~~~~~~~~~~~
 
-A reset pulse that spans one rising edge is a complete reset by the
-interface note. ``core_reset`` makes word 0 pass every window, so that hits
+A reset pulse that spans one rising edge clears every register behind its
+pin by the interface note. ``core_reset`` makes word 0 pass every window, so that hits
 reach the top in every cycle of a band, holds ``rst_n`` at 0 for one, two
 and three edges after 150 or more bursts of a frame, four times each, and
 then runs a frame without a band and with ``MIN_GROUP_HITS`` at 1. That
@@ -591,6 +591,13 @@ cycle timing, so any change of the top's timing must renew them.
 A reset pulse that spans no rising edge of its clock is not seen by the
 synchronizers, which sample the pins only at edges. The interface note
 requires a pulse to span an edge, and no run tests a shorter one.
+
+The bench's control master runs through every control reset and its box
+receiver has no reset. Its NoC slave is reset while both pins are 0, but
+every system reset of the bench is long and the slave holds ``noc_arready``
+at 0 in reset. The least low times of three edges that the interface note
+gives for a partner reset with the same pin therefore rest on the RTL's
+edge counts, and no run holds them at the least.
 
 Lane bench
 ----------

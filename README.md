@@ -20,6 +20,12 @@ the views and `build/views/RELEASE.txt` came from that build
 (`runs/r25_release.rst`). Its routed layouts are byte for byte those of the
 working build R24 (`runs/r24_reset_synchronizers.rst`).
 
+Commits after 608a069 change documents only. The interface and integration
+notes now give the least low times of the resets where a port's partner is
+reset with the same pin, three edges of the pin's clock, where release 2.1's
+notes called a pulse over one edge a complete reset. The RTL, constraints,
+scripts and layouts are those of release 2.1.
+
 - Resets act at clock edges. Every reset synchronizer is two plain
   registers, so a reset reaches every register that takes it at the same
   edge, the registers that it does not clear included (a frame's copied
@@ -102,6 +108,17 @@ Open weaknesses:
   A control port request or response in flight then is lost, so the control
   port's master must be reset with `rst_ctl_n` (integration notes). The same
   held at the first reset edge of release 2.0.
+- Each reset acts two edges after its pin, so a partner reset with the same
+  pin needs the pin 0 at three or more edges of its clock, and a system
+  reset needs both pins and the NoC's reset 0 together at three or more
+  `clk` edges (integration notes). A control port master reset with a
+  `rst_ctl_n` pulse of one or two `clk_ctl` edges is not safe: it can have
+  a request taken and lost, or be offered a response from before its
+  reset. A system reset of one or two edges can leave a burst request for
+  the NoC's first edge out of reset, after which the master stops reading.
+  A box receiver reset with a one- or two-edge `rst_n` pulse can be offered
+  a record from before its reset. No bench run resets a partner with the
+  pins at the least low times.
 - RTL and netlist simulation show a core register's new value to a `clk_ctl`
   register at the same edge, because `clk_ctl` comes from a register on
   `clk`, where a layout shows it one edge later. The bench's end-of-frame
